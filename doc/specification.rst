@@ -1,0 +1,639 @@
+==========================================
+VSQ Vector Store Queue Specification
+==========================================
+
+1 Design
+========
+
+VSQ is the store queue of one out-of-order vector core. It holds store line
+segments from allocation until they drain to the L1 in program order, and it
+forwards their bytes to younger loads. Wide, unit-stride and strided vector
+stores reach it already cut into element-masked line segments, so every entry
+holds one 64-byte line segment with its byte mask.
+
+The block is a hard macro in ASAP7 at 850 MHz and is placed 96 times on the
+server part. It is implemented flat as one level, with top module ``vsq``, and
+contains no hardened partitions. Flat timing across a hierarchy therefore does
+not arise, and the whole IR drop budget of section 8.3 belongs to this one
+level.
+
+Each entry keeps its line address, byte mask and status in flops, which form
+the address and byte-mask CAM. The data of every entry is held in eight SRAM
+macros, one per 8-byte column. A load lookup compares its full line address
+and byte mask with every older entry. In each column the youngest older
+covering store wins, and a byte-select network merges up to eight winners
+with the L1 read data into one line. A column that needs bytes from two stores
+returns a replay. The full line address is compared in one step, unlike the
+partial early match with a later check described in Store-to-Load
+Forwarding, section Store Forwarding Rules.
+
+The main figures are given in the following table.
+
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+Core clock                     850 MHz (period 1176 ps)
+APB clock                      100 MHz, asynchronous to the core clock
+Entries                        ``ENTRIES`` = 40, legal 32 to 48
+Line                           64 bytes in 8 columns of 8 bytes
+Line address                   46 bits (52-bit physical address)
+Queue pointer                  7 bits, generation bit and 6-bit index
+Data storage                   8 macros ``fakeregfile_64x64``, one per column
+Lookup to merged line          3 cycles, the specification's limit is 7
+Store and lookup throughput    one each per cycle, 54.4 GB/s each way
+Drain                          one line per cycle on free macro read slots
+Size                           about 50,000 cells (estimate)
+Outline                        about 120 um by 144 um (estimate, section 6.1)
+=============================  ==================================================
+
+The throughput follows from one 64-byte segment per cycle: 64 B times 850 MHz
+is 54.4 GB/s. Throughput does not depend on ``ENTRIES``, which is set after
+the first synthesis count.
+
+The data flow is shown below, west to east, as it is placed.
+
+.. code-block:: text
+
+   west edge               centre                 east centre        east edge
+   st_addr, st_data  -->  entry array (CAM)  -->  8 macros      -->  drain buffer --> dr_
+   ld_               -->  compare, select    -->  (read ports)  -->  merge        --> lkr_
+   cm_, fl_          -->  queue control                              l1_ capture  <-- l1_
+                            north edge: APB registers, BIST, scan control
+
+Everything seen at the ports and registers, including the forwarding, replay,
+commit, flush and reset rules at cycle level, is specified in the VSQ
+Interface Specification. This document gives the structure that implements
+it.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two functional clocks and one test clock, listed below.
+
+============  ==============================  ===========  ===========
+Clock         Source                          Period       Modes
+============  ==============================  ===========  ===========
+``clk``       port ``clk``                    1176 ps      func, mbist
+``apb_clk``   port ``apb_clk``                10 ns        func, mbist
+``test_clk``  ports ``clk`` and ``apb_clk``   10 ns        shift
+============  ==============================  ===========  ===========
+
+The uncertainty is 35 ps for setup and 8 ps for hold on every clock. The two
+functional clocks are asynchronous. Every crossing between them goes through
+a two-flop synchronizer (``vsq_sync``), and multi-bit values are held stable
+under a synchronized request and acknowledge. Each crossing path is bounded by
+a maximum delay of one ``clk`` period (1176 ps) with clock latency ignored,
+so that no multi-bit value can skew past the synchronizer that qualifies it.
+
+In shift mode the tester drives ``clk`` and ``apb_clk`` together as one
+100 MHz clock. In scan capture the tester pulses exactly one of them in each
+capture cycle, because the paths between the two domains are not timed for
+hold (Interface Specification, section 9).
+
+2.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``apb_rst_n`` resets the ``apb_clk``
+domain. Both are asynchronous and active low. Each passes through its own
+two-stage reset synchronizer (``vsq_reset_sync``), and every flop with a reset
+uses a synchronous reset from that synchronizer, because no ASAP7 scan flop
+has an asynchronous reset. A reset therefore takes effect only while its clock
+runs.
+
+Every ready output is the AND of a register and "no stage of this domain's
+synchronizer asserted", so no transfer is accepted in a cycle in which the
+logic behind the port is in reset or about to enter it. The per-entry clock
+gates are forced open while the core reset is asserted, so the synchronous
+reset reaches every entry. In ``test_mode`` the synchronizers pass the reset
+pins straight through.
+
+A core reset alone empties the queue and drops every lookup in flight. The
+APB registers keep their values, and the core side requests every control
+value again and keeps its readies low until the values have arrived. An APB
+reset alone returns the APB registers to their defaults, and the core then
+receives the defaults while it keeps running. The cycle-level behaviour of
+each reset alone is given in the Interface Specification, section 8.
+
+2.3 Modes
+---------
+
+The timing modes are set by static test pins, as shown in the next table.
+
+=======  =============  ===========  ============  ================================================
+Mode     ``test_mode``  ``scan_en``  ``mbist_en``  Timed paths
+=======  =============  ===========  ============  ================================================
+func     0              0            0             functional paths at 850 MHz, APB at 100 MHz
+shift    1              1            0             scan shift at 100 MHz on ``test_clk``
+mbist    0              0            1             BIST controller to the macros at 850 MHz
+=======  =============  ===========  ============  ================================================
+
+Scan capture (``test_mode`` 1, ``scan_en`` 0) uses the functional paths at
+the tester's slow capture clock, so its setup is covered by func mode. Its
+hold between the domains is avoided by the single-clock capture rule of
+section 2.1.
+
+3 Units and pipeline
+====================
+
+3.1 Units
+---------
+
+The RTL has one module per file. The units are listed below, hardest first.
+
+========================  ==========================================================================
+Module                    Function
+========================  ==========================================================================
+``vsq_lookup``            lookup port registers, full line address compare and byte overlap against
+                          every entry, per-column youngest older select, replay decision, macro read
+                          request
+``vsq_column_select``     one per column, circular priority select of the youngest older covering
+                          entry
+``vsq_entry_array``       per-entry line address, byte mask, address-valid and data-valid bits in
+                          flops, with one clock gate per entry
+``vsq_queue_ctrl``        allocation, commit, drain read and retire pointers, flush, full and empty,
+                          entry reuse guard
+``vsq_store_port``        store address and data channel registers and ready generation
+``vsq_merge``             L1 data registers, byte-select network, lookup result registers
+``vsq_drain``             read slot arbitration, starvation guard, three-entry drain output buffer
+``vsq_data_bank``         wrapper of one macro with its BIST multiplexer
+``vsq_mbist``             March C- controller for all eight macros in parallel
+``vsq_apb_regs``          APB slave in the ``apb_clk`` domain and its crossings
+``vsq_clock_gate``        wrapper of the ``ICGx1`` clock gate
+``vsq_sync``              wrapper of the two-flop synchronizer
+``vsq_reset_sync``        wrapper of the two-stage reset synchronizer with test bypass
+========================  ==========================================================================
+
+3.2 Queue pointers
+------------------
+
+The queue is a circular buffer of ``ENTRIES`` entries. Its state is held in
+the pointers below, each 7 bits wide with a generation bit above the index
+(Interface Specification, section 4).
+
+==========================  ===============================================================
+Pointer                     Meaning
+==========================  ===============================================================
+address allocation (A)      entry of the next address half
+data allocation (D)         entry of the next data half
+commit (C)                  every entry before it is committed
+drain read (R)              next entry to be read for the drain
+retire head (H)             oldest entry not yet accepted by the L1, shown on ``st_head_ptr``
+==========================  ===============================================================
+
+Entry n is allocated by whichever of its two halves arrives first, as the
+address and data of one store are tracked with their own valid bits
+(Store Queue, section Yozuvning ikki qismi). The drain read pointer runs ahead
+of the retire head by at most the drain buffer depth of three. The commit
+pointer may run ahead of both allocation pointers, because a commit can name
+stores whose halves have not arrived yet.
+
+3.3 Lookup pipeline
+-------------------
+
+A lookup accepted at clock edge e0 passes the stages in the following table.
+Edge e1 is one cycle after e0, and so on.
+
+=====  =============  ==========================================================================
+Stage  Ends at edge   Work
+=====  =============  ==========================================================================
+LK0    e0             port registers capture the lookup while the L1 read starts outside
+LK1    e1             window from H to ``ld_age_ptr``, full line address compare, byte overlap,
+                      per-entry column hit bits registered
+LK2    e2             per-column select, store replay terms, macro read address sampled by each
+                      macro, ``l1_valid`` and ``l1_data`` captured
+LK3    e3             byte-select merge of macro read data and L1 data, ``l1_valid`` replay term,
+                      ``lkr_`` registers loaded
+=====  =============  ==========================================================================
+
+The ``l1_valid`` term of the replay is formed in LK3 from the value captured
+at e2, because the value captured at the LK2 decision belongs to the previous
+lookup. Macro c is read at e2 only when the winner of column c has its
+data-valid bit set. Because data-valid is set at the macro write edge, this
+also keeps a lookup from reading a word at the edge at which it is written.
+
+3.4 Store and drain paths
+-------------------------
+
+A store address half accepted at edge e is written into its entry flops at
+e+1. A data half accepted at edge e is written into all eight macros at e+1,
+with every write mask bit set, and its data-valid bit is set at the same edge.
+Word k of each macro belongs to entry k alone, and the entry's byte mask
+decides which bytes are forwarded. The drain carries the whole data half as
+accepted.
+
+The drain reads the entry at the drain read pointer in all eight macros at an
+edge at which LK2 reads no macro. The line reaches the drain output buffer one
+edge later. ``dr_ready`` enables the drain output registers in the cycle it
+arrives, because a registered ready cannot follow a valid and ready
+handshake. The buffer has three entries so that reads issued on registered
+occupancy sustain one line per cycle. The retire head advances one edge after
+each drain handshake.
+
+The starvation guard counts the cycles in which a drainable entry at the
+drain read pointer waits for a read slot. When the count reaches ``STARVE``
+it holds ``ld_ready`` low for one cycle, which leaves LK2 empty two cycles
+later, and the count restarts.
+
+4 Ordering and replay rules
+===========================
+
+The ordering and replay rules are stated here in terms of the internal state.
+The Interface Specification, sections 5 and 6, gives the same rules in terms
+of port events and handshake edges, and the bench checks those.
+
+1. Address halves and data halves each arrive in program order on their own
+   channel. The n-th address half and the n-th data half belong to one entry.
+2. The entries older than a lookup are those from H up to ``ld_age_ptr``,
+   excluded. An older entry covers a byte when its address half has been
+   written, its full line address equals the lookup's, and both masks have the
+   byte.
+3. In each column the winner is the youngest older entry that covers a
+   requested byte of that column. Requested bytes that the winner covers come
+   from the macro, and all other bytes come from ``l1_data``.
+4. A lookup replays when an older entry covers a requested byte that the
+   winner of its column does not, when a winner's data-valid bit is clear at
+   the LK2 decision, when ``ld_age_ptr`` lies beyond A, or when ``l1_valid``
+   is low and a requested byte has no covering older entry.
+5. A store half accepted at edge e is seen by lookups accepted at e+1 or later.
+   No macro word is read at the edge at which it is written.
+6. ``cm_ptr`` moves C forward. A flush removes every entry from the later of
+   ``fl_ptr`` and C up to the allocation pointers, so committed entries stay,
+   as in Store Queue, section Commit va chiqarish. Within one edge, accepted
+   halves come first, then the commit, then the flush.
+7. An entry drains when it is committed and both halves have been written.
+   Drains leave in order, one line a cycle while ``dr_ready`` stays high.
+8. A drain accepted at edge d is visible to L1 reads issued after d. A
+   lookup's L1 read is issued at its own handshake edge, so H advances at d+1
+   and a lookup accepted at d still searches the entry. The entry is not
+   written again before d+3, after the last lookup that may select it has
+   read its macros at d+2.
+9. The L1 returns the line of a lookup accepted at e at edge e+2. The lookup
+   result has no backpressure.
+10. The starvation guard bounds the wait of a drainable head behind
+    forwarding lookups.
+
+Rules 6 and 7 keep the distinction between commit and visibility that is set
+out in the article on store buffer retirement and forwarding, section
+Retirement dan global visibility adalah dua peristiwa berbeda. A committed
+store is architectural, but other agents see it only after its drain
+handshake.
+
+The ordering and replay rules are the main job of the block, so they are
+model-checked in Murphi before the RTL of ``vsq_queue_ctrl``, ``vsq_lookup``
+and ``vsq_drain`` is written. One model covers the pointer rules as messages,
+in which a message that a state does not expect is an error. The other covers
+the lookup and drain pipeline cycle by cycle with the tables and stalls of
+this section. Both check data, order and deadlock at the smallest size at
+which requests collide, and ``make model`` runs them. Each model states its
+own size and what it leaves out, and each counterexample becomes a bench case.
+
+5 Memories
+==========
+
+Each column is held in one ``fakeregfile_64x64``. The macro has 64 words of
+64 bits, separate read and write ports with their own clock pins, a size of
+8.36 um by 28.0 um, signal and supply pins on its west edge on M4, and
+obstructions on M1 to M4. Word k of macro c holds bytes 8c to 8c+7 of entry k,
+so the 64 words cover every legal ``ENTRIES``. Both clock pins of every macro
+are driven by ``clk``.
+
+The write mask pins are tied high in ``vsq_data_bank``, because every
+functional and BIST write sets all 64 mask bits. Each macro therefore has 78
+timed input pins (6 read address, read enable, 6 write address, write enable
+and 64 data).
+
+The Liberty view of the macro is typical only. Sign-off derates it by 10% at
+every corner, so every figure that rests on the macro's timing or power is an
+estimate. The macro's read output delay of 218 ps becomes 240 ps, and its
+50 ps setup and hold become 55 ps. The behavioral model shipped with the kit
+has the wrong ports, so the project uses its own model
+(``macros/fakeregfile_64x64.sv``) with the ports of the LEF view. The model
+writes at the rising write clock when the write enable is high, and its read
+data changes after the rising read clock when the read enable is high and
+holds until the next read. A read of the word that is written at the same
+edge returns unknown data in the model, so a violation of rule 5 shows in
+four-state simulation as well as in the bank wrapper's assertion.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is a portrait rectangle whose height is 1.2 times its width,
+because the west and east edges carry 96% of the pins. Its area comes from
+48% starting utilization, counted as cells and macros over the core area. The
+core fills the outline with no ring or margin, so the outline follows from
+
+.. math::
+
+   W = \sqrt{\frac{A_{cells} + A_{macros}}{0.48 \times 1.2}}, \qquad H = 1.2\,W
+
+and is rounded up to whole placement sites (0.054 um) and rows (0.27 um).
+
+The estimate, which stands until RTL freeze, is shown in the next table.
+
+=========================  ===============  ===========================================
+Quantity                   Estimate         Basis
+=========================  ===============  ===========================================
+Cell area                  6,400 um2        about 50,000 cells, 9,400 of them scan flops
+Macro area                 1,873 um2        8 x 8.36 um x 28.0 um
+Core area                  17,235 um2       (6,400 + 1,873) / 0.48
+Width W                    120 um           sqrt(17,235 / 1.2)
+Height H                   144 um           1.2 x W
+=========================  ===============  ===========================================
+
+At RTL freeze the cell area from the first synthesis at the chosen
+``ENTRIES`` replaces the estimate, the outline is computed again by the same
+formula, and it is then fixed and joins the sign-off limits. The figures of
+sections 6 to 8 that rest on the outline scale with it.
+
+6.2 Regions
+-----------
+
+The data flow sets the regions from west to east.
+
+1. The west strip holds the store and lookup port registers and the queue
+   control.
+2. The centre holds the entry array and its compare logic, with the entries
+   stacked north to south and the lookup port registers at mid-height, so that
+   the broadcast of the lookup address reaches the farthest entry over half
+   the height.
+3. The east centre holds the eight macros as two columns of four. Every macro
+   keeps its pins facing west (orientation R0 or MX), and each macro column
+   has a channel of at least 6 um on its west side for pin escape and hold
+   buffers. Macro row k, counted from the south, holds columns 2k and 2k+1.
+4. The east strip holds the L1 data registers, the merge network, the lookup
+   result registers and the drain output buffer in eight slices, one per
+   column. Column 0 is at the south, and each slice is 18 um high (144 um
+   over 8 slices), so that macro row k lies level with slices 2k and 2k+1.
+
+A sketch of the estimated outline follows. Macro cN holds column N, and the
+channels (ch) lie on the west side of each macro column.
+
+.. code-block:: text
+
+   y=144 +------------------------------------------------------------+
+         |  APB, test pins           clk, rst_n                        |
+         |          |                 |ch|    |ch|    |  slice 7       |
+         |  store   |  entry array    |  | c6 |  | c7 |  slice 6       |
+         |  port    |  (CAM, compare, |  | c4 |  | c5 |  slice 5       |
+         |  regs    |  column select) |  |    |  |    |  slice 4       |
+         |  lookup  |  lookup regs    |  | c2 |  | c3 |  slice 3       |
+         |  regs    |  at mid-height  |  |    |  |    |  slice 2       |
+         |  queue   |                 |  | c0 |  | c1 |  slice 1       |
+         |  control |                 |  |    |  |    |  slice 0       |
+   y=0   +------------------------------------------------------------+
+        x=0  west pins                                    east pins  x=120
+
+6.3 Pins and layers
+-------------------
+
+Pins stand on the edges given in the following table.
+
+========  =====================================================  ======  ======  ============
+Edge      Interfaces                                             Pins    Layers  Slots used
+========  =====================================================  ======  ======  ============
+west      ``st_``, ``ld_``, ``cm_``, ``fl_``                     776     M4, M6  30% of 2,625
+east      ``l1_``, ``lkr_``, ``dr_``                             1,659   M4, M6  63% of 2,625
+north     ``apb_``, ``test_``, ``scan_``, ``mbist_``, ``clk``    106     M5      17% of 625
+========  =====================================================  ======  ======  ============
+
+Pins use every second track. The west and east edges are 144 um long, which
+gives 1,500 slots on M4 (48 nm pitch) and 1,125 on M6 (64 nm pitch). The APB
+and test pins stand on the west half of the north edge, which is 60 um long
+and has 625 slots at the 48 nm M5 pitch. ``clk`` and ``rst_n`` stand at the
+middle of the north edge.
+
+The east pins are grouped by column so that column c of ``l1_data``,
+``lkr_line`` and ``dr_data``, and bits 8c to 8c+7 of ``dr_byte_mask``, lie in
+slice c beside macro c. That is 200 pins in the 327 slots of an 18 um slice.
+The remaining 59 east pins (``l1_valid``, ``lkr_valid``, ``lkr_tag``,
+``lkr_replay``, ``dr_valid``, ``dr_ready`` and ``dr_line_addr``) stand at the
+boundary of slices 3 and 4.
+
+Signals use M1 to M7, and M8 and M9 carry power only. One third of the M7
+tracks are kept free for the top level over the whole block. They are kept as
+full-height routing blockages of 32 tracks in every 96, starting at the
+westmost M7 track. Each blockage is 2.048 um wide and they repeat every
+6.144 um. On the estimated width of 120 um this keeps 20 groups, or 640 of
+the 1,875 M7 tracks (34%). The abstract shows no obstruction on these tracks.
+
+7 Clock tree
+============
+
+One tree from ``clk`` feeds every ``clk`` flop, the 40 per-entry clock gates
+and all 16 macro clock pins. The macro pins stay sinks of the tree builder
+with their Liberty load of 25 fF each, about the load of 55 flops, so that
+nothing is attached after the tree is built. Their latency must lie within the
+spread of the flop latencies. The 16 macro pins weigh as about 880 flops
+against about 9,000 ``clk`` flops.
+
+Clock wires are estimated at M5 resistance, and trunks get double width and
+double spacing. The skew goal is 80 ps over all ``clk`` sinks, macro pins
+included, at SS and at FF.
+
+Each per-entry clock gate is an ``ICGx1`` behind ``vsq_clock_gate``. It
+opens in every cycle in which its entry is written or reset, and always while
+``CTRL.GATE_OPEN`` is set. Its test enable is ``scan_en``. With ``GATE_OPEN``
+set, every functional clock gate is open while the flops behind it hold their
+values through their own enables, so the power virus loads the CAM's clock
+network as a free-running clock would. ``apb_clk`` has its own small tree.
+In shift the two trees are driven from one source, and the chains cross
+between them only through lockup latches (section 9.1).
+
+8 Power grid, bumps and IR drop
+===============================
+
+8.1 Grid
+--------
+
+The grid has M1 and M2 rails along the rows, M5 and M6 straps, M7 straps only
+outside the kept M7 tracks, and wide M8 and M9 straps. Each macro gets M5
+straps across its M4 supply pins, which run the full width of the macro every
+1.536 um. M8 and M9 carry nothing but VDD and VSS.
+
+8.2 Bumps
+---------
+
+Bumps stand on a 50 um grid whose origin is at (25 um, 25 um) from the
+block's lower-left corner. The bump at grid index (i, j) is VDD when i + j is
+even and VSS when it is odd. Each bump is taken as a 16 um square landing on
+the M9 straps under it, and a bump is used only when its square lies wholly
+inside the outline. VDD and VSS straps alternate on M9 with at least two
+straps of each net under every bump square, so that every bump lands on its
+own net whatever its parity.
+
+On the estimated outline the grid gives two bump columns (x = 25 um and
+75 um) and three rows (y = 25 um, 75 um and 125 um), which is 3 VDD and 3 VSS
+bumps.
+
+8.3 IR drop budget
+------------------
+
+The specification's limit is a static drop of at most 3% per rail at 1.25
+times the power-virus power, and no 10 um by 10 um window averaging over
+2.5%. Sign-off computes static IR drop at the power of the virus run itself.
+Static drop is proportional to current, so both limits are held at 1.0 times
+the virus power divided by 1.25, at the SS corner (0.63 V).
+
+===========================  =============  ==============  ===========
+Limit                        At 1.25 x P    At 1.0 x P      At 0.63 V
+===========================  =============  ==============  ===========
+worst drop per rail          3%             2.4%            15.1 mV
+10 um window average         2.5%           2.0%            12.6 mV
+===========================  =============  ==============  ===========
+
+VSQ is one flat level, so the whole budget belongs to it. The estimated virus
+power is about 40 mW, of which 28 mW is in the eight macros at 3.5 mW each.
+At 0.63 V that is about 63 mA per rail, or about 21 mA per bump of each net,
+so the path from each bump to the cells it feeds must stay below about
+0.7 ohm on average. These figures rest on the typical-only macro power and
+are estimates.
+
+The CAM and its clock buffers switch every cycle under the virus and sit
+between the west strip and the macros, so they form the hot spot. Straps
+added there use M5 and M6 first, and on M7 they take only the two thirds of
+the tracks that the top does not keep, where they compete with the merge
+buses.
+
+9 Test
+======
+
+9.1 Scan
+--------
+
+Every flop is a scan flop ``SDFHx1``. It has only an inverted output, so each
+flop inverts the chain data. Eight chains run from ``scan_in[i]`` to
+``scan_out[i]``, and the longest is at most 5% longer than the shortest.
+Flops are swapped for scan flops after floorplanning and stitched by location
+after global placement, so ``scan_out`` is tied low in the RTL and the chains
+exist only in the netlist.
+
+The ``apb_clk`` flops stand at the head of the chains that hold them, so a
+chain passes between the two clock trees at most once, from ``apb_clk`` to
+``clk``. A lockup latch ``DLLx1`` on the ``apb_clk`` tree stands at each such
+crossing. The clock gates are ``ICGx1`` cells with their test enable on
+``scan_en``, so every gated clock runs during shift. In ``test_mode`` the
+reset synchronizers pass ``rst_n`` and ``apb_rst_n`` straight through.
+
+With about 9,400 flops (estimate) a chain holds about 1,175 flops, so one load
+takes about 1,175 shift cycles, or 11.8 us at 100 MHz.
+
+9.2 Memory BIST
+---------------
+
+``vsq_mbist`` runs March C- on all eight macros in parallel through the
+multiplexer in each ``vsq_data_bank``. It starts when the core reset is
+released with ``mbist_en`` high, and it reports on ``mbist_done`` and
+``mbist_fail`` and in the ``STATUS`` register. BIST writes set every mask bit,
+like functional writes. While ``mbist_en`` is high no functional transfer is
+accepted, so BIST and functional traffic never meet on a macro.
+
+10 Timing budgets
+=================
+
+10.1 Stages
+-----------
+
+The budget of each internal stage at SS, 0.63 V and 100 C, with 5% OCV and
+35 ps of uncertainty, is estimated in the following table. The available time
+is 1176 ps less 35 ps, or 1141 ps, and every estimate includes the derate.
+Figures that rest on the macro are estimates for that reason too.
+
+==========================================================================  ========  ======
+Path                                                                        Estimate  Margin
+==========================================================================  ========  ======
+LK1: lookup register, broadcast to 40 entries, 46-bit compare, overlap      450 ps    691 ps
+LK2: column select, encode, wire to the macros, macro address setup         560 ps    581 ps
+LK3: macro read (240 ps), wire, merge, register                             370 ps    771 ps
+Store address register to 40 entries                                        300 ps    841 ps
+Store data register across about 90 um to the macro write                   350 ps    791 ps
+Drain read: macro read (240 ps) to the drain buffer                         340 ps    801 ps
+==========================================================================  ========  ======
+
+LK2 has the least margin, because its winners address eight macros spread
+over the east centre. The LK2 and LK3 paths are the ones that the placement
+of the entry array, the macros and the east slices serves.
+
+10.2 Ports
+----------
+
+Port budgets count from the mean clock arrival at the port registers, so the
+clock insertion delay cancels except for a register's offset from the mean.
+The time inside the block is the period less the outside delay and the 35 ps
+uncertainty, as shown in the next table. Minimum delays outside are 0 ps,
+every input is driven by ``BUFx2_ASAP7_75t_L``, and every output carries
+5 fF.
+
+==============================================  =======  =======  ========  ======
+Ports                                           Outside  Inside   Estimate  Margin
+==============================================  =======  =======  ========  ======
+``st_``, ``ld_``, ``cm_``, ``fl_`` inputs       530 ps   611 ps   60 ps     551 ps
+``st_``, ``ld_`` outputs                        590 ps   551 ps   90 ps     461 ps
+``l1_`` inputs                                  590 ps   551 ps   60 ps     491 ps
+``dr_ready`` to about 1,900 register enables    590 ps   551 ps   200 ps    351 ps
+``lkr_`` outputs                                590 ps   551 ps   80 ps     471 ps
+``dr_`` outputs                                 470 ps   671 ps   80 ps     591 ps
+==============================================  =======  =======  ========  ======
+
+The APB ports have 4 ns of their 10 ns period outside the block, which leaves
+5965 ps inside for a register next to each pin.
+
+The outputs on ``st_`` and ``ld_`` are held to 590 ps, the tightest output
+budget of the requirements. The ready outputs pass one AND gate after their
+register, and ``dr_ready`` is the only input used without a port register.
+The test and BIST pins have 40% of the period of the clock that times them
+outside the block (Interface Specification, section 2). The clock domain
+crossings are bounded by 1176 ps as in section 2.1.
+
+Hold is checked at FF with 8 ps of uncertainty. A port register later than
+the mean needs hold repair only for its offset, and sign-off holds port
+registers within 5% of the period of the mean arrival. The macro inputs need 55 ps of
+hold, which the channel of section 6.2 holds buffers for.
+
+11 Sizes and margins
+====================
+
+The main sizes and margins are derived in the following table.
+
+=================================  =================================================================
+Size                               Derivation
+=================================  =================================================================
+Entries                            40 planned. A 7-bit pointer with a 6-bit index allows up to 64,
+                                   and a 64-word macro holds up to 64 entries, so 32 to 48 fit both
+Flops (estimate)                   entry array 40 x 113 = 4,520, drain buffer 3 x 623 = 1,869, store
+                                   ports 624, L1 capture 513, lookup result 522, lookup pipeline
+                                   about 700, APB and BIST about 500, control about 150, total
+                                   about 9,400
+Lookup latency                     3 cycles against the specification's limit of 7, a margin of 4
+Drain buffer                       3 entries, so reads issued on registered occupancy sustain one
+                                   line a cycle
+Entry reuse guard                  3 edges after a drain handshake, so a drain costs at most 2
+                                   entries of capacity while it is in the guard
+Starvation guard                   default 16, which costs at most 1 lookup slot in 17 while a
+                                   drainable head waits
+East pin slots                     1,659 pins in 2,625 slots, 37% spare
+M7 kept tracks                     640 of 1,875 on the estimated width, 34% against 33%
+Scan chains                        about 1,175 flops each, balanced within 5%
+IR budget                          2.4% per rail and 2.0% per window at the virus power
+Clock skew                         80 ps over all ``clk`` sinks, macro pins included
+Vt mix                             SLVT at most 32% of cells, LVT unrestricted
+=================================  =================================================================
+
+12 Verification
+===============
+
+The self-checking testbench is written from the Interface Specification
+against a SystemVerilog reference model. Its sustained workload measures the store and lookup throughput and
+the lookup latency, and its power-virus run sets ``CTRL.GATE_OPEN`` and gives
+the activity for power and IR drop. Sign-off judges the testbench, equivalence,
+clock-domain crossings, timing in every mode at both corners, the layout, the
+power grid and static IR drop. The project's own scripts cover the scan shift
+simulation through all eight chains, a four-state reset simulation, skew,
+utilization, the Vt mix, chain balance, the kept M7 tracks and the 10 um IR
+windows. The design review and the test or run that covers each finding are
+kept in the VSQ Design Review.
