@@ -27,6 +27,9 @@ module fakeregfile_64x64 (
   logic [63:0] memory [64];
 
   // Fault setting
+  string       setting;
+  int          fields;
+  int          bank;
   logic        stuck_enable;
   logic [5:0]  stuck_word;
   logic [5:0]  stuck_bit;
@@ -47,27 +50,17 @@ module fakeregfile_64x64 (
     return (last < 0) ? -1 : path.substr(first, last).atoi();
   endfunction
 
-  // Fault plusarg
+  // The block declares nothing, so that its scope adds no name to the path
   initial begin
-    string      setting;
-    int         fields;
-    int         bank;
-    logic [5:0] word;
-    logic [5:0] bit_index;
-    logic       value;
-    stuck_enable = 1'b0;
+    fields       = 0;
+    bank         = -1;
     stuck_word   = '0;
     stuck_bit    = '0;
     stuck_value  = 1'b0;
     if ($value$plusargs("mbist_stuck=%s", setting)) begin
-      fields = $sscanf(setting, "%d:%d:%d:%d", bank, word, bit_index, value);
-      if (fields == 4 && bank == own_bank($sformatf("%m"))) begin
-        stuck_enable = 1'b1;
-        stuck_word   = word;
-        stuck_bit    = bit_index;
-        stuck_value  = value;
-      end
+      fields = $sscanf(setting, "%d:%d:%d:%d", bank, stuck_word, stuck_bit, stuck_value);
     end
+    stuck_enable = fields == 4 && bank == own_bank($sformatf("%m"));
   end
 
   // Masked write
