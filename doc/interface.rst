@@ -294,9 +294,9 @@ Stores drain in pointer order, each exactly once. ``dr_line_addr`` and
 data half as accepted. The retire head advances after each handshake, and
 ``STORES`` counts the handshakes.
 
-A store becomes eligible at the latest of these edges: its commit, the
-acceptance of each of its halves, and the drain handshake of the store before
-it. While ``dr_ready`` is high, an eligible store is presented within 16 edges
+A store becomes eligible at the latest of the edges of its commit, of the
+acceptance of each of its halves and of the drain handshake of the store
+before it. While ``dr_ready`` is high, an eligible store is presented within 16 edges
 when no accepted lookup reads the macros, and within ``STARVE`` + 16 edges
 whatever the lookups do, provided ``STARVE`` is not 0. With ``dr_ready`` high
 at every edge and no lookup reading the macros, one line drains at every edge.
@@ -569,7 +569,7 @@ read 0 and ignore writes.
 =======  ============  ======  =============  =========================================================
 Address  Name          Access  Reset value    Fields
 =======  ============  ======  =============  =========================================================
-0x000    ``CTRL``      RW      0x0000_0000    [0] ``GATE_OPEN``: every functional clock gate open
+0x000    ``CTRL``      RW      0x0000_0000    [0] ``GATE_OPEN``, every functional clock gate open
 0x004    ``STARVE``    RW      0x0000_0010    [7:0] starvation guard threshold, 0 turns it off
 0x008    ``STATUS``    RO      see below      [0] ``MBIST_DONE`` [1] ``MBIST_FAIL``
                                               [2] ``CORE_IN_RESET`` [3] ``CONFIG_LOADED``

@@ -46,19 +46,19 @@ Size                           about 50,000 cells (estimate)
 Outline                        about 120 um by 144 um (estimate, section 6.1)
 =============================  ==================================================
 
-The throughput follows from one 64-byte segment per cycle: 64 B times 850 MHz
-is 54.4 GB/s. Throughput does not depend on ``ENTRIES``, which is set after
+The throughput follows from one 64-byte segment per cycle, since 64 B times
+850 MHz is 54.4 GB/s. Throughput does not depend on ``ENTRIES``, which is set after
 the first synthesis count.
 
 The data flow is shown below, west to east, as it is placed.
 
 .. code-block:: text
 
-   west edge               centre                 east centre        east edge
-   st_addr, st_data  -->  entry array (CAM)  -->  8 macros      -->  drain buffer --> dr_
-   ld_               -->  compare, select    -->  (read ports)  -->  merge        --> lkr_
-   cm_, fl_          -->  queue control                              l1_ capture  <-- l1_
-                            north edge: APB registers, BIST, scan control
+   west strip           centre               east centre      east strip
+   store port regs -->  entry array (CAM) -->  8 macros    -->  drain buffer --> dr_
+   lookup regs     -->  compare, select   -->  read ports  -->  merge        --> lkr_
+   queue control                                                 l1_ capture  <-- l1_
+   north edge holds the APB registers, BIST and scan control
 
 Everything seen at the ports and registers, including the forwarding, replay,
 commit, flush and reset rules at cycle level, is specified in the VSQ
@@ -547,12 +547,12 @@ Figures that rest on the macro are estimates for that reason too.
 ==========================================================================  ========  ======
 Path                                                                        Estimate  Margin
 ==========================================================================  ========  ======
-LK1: lookup register, broadcast to 40 entries, 46-bit compare, overlap      450 ps    691 ps
-LK2: column select, encode, wire to the macros, macro address setup         560 ps    581 ps
-LK3: macro read (240 ps), wire, merge, register                             370 ps    771 ps
+LK1, lookup register, broadcast to 40 entries, 46-bit compare, overlap      450 ps    691 ps
+LK2, column select, encode, wire to the macros, macro address setup         560 ps    581 ps
+LK3, macro read (240 ps), wire, merge, register                             370 ps    771 ps
 Store address register to 40 entries                                        300 ps    841 ps
 Store data register across about 90 um to the macro write                   350 ps    791 ps
-Drain read: macro read (240 ps) to the drain buffer                         340 ps    801 ps
+Drain read, macro read (240 ps) to the drain buffer                         340 ps    801 ps
 ==========================================================================  ========  ======
 
 LK2 has the least margin, because its winners address eight macros spread
