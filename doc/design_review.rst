@@ -5,12 +5,12 @@ VSQ Design Review
 1 Findings
 ==========
 
-The plan was worked through concrete cases before any design work: ordinary
-traffic, limits, errors, mode changes, and its timing, area and power
-budgets. Every fault shown with a failing case is listed in the following
+The architecture was worked through concrete cases before any design work,
+covering ordinary traffic, limits, errors, mode changes, and its timing, area
+and power budgets. Every fault shown with a failing case is listed in the following
 table, with its severity, the fix or the reason for none, and the test or run
-that covers it. Rows DR-1 to DR-10 come from the review of the plan, and rows
-R2-1 to R2-4 from the review of the amended plan.
+that covers it. Rows DR-1 to DR-10 come from the review of the architecture,
+and rows R2-1 to R2-4 from the review of the amended architecture.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +112,9 @@ R2-1 to R2-4 from the review of the amended plan.
        that every gated clock toggles.
      - TBD-bench, TBD-run
    * - R2-3
-     - The plan gave two write mask rules, and with the byte-mask rule a data
-       half ahead of its address writes only the previous store's bytes.
+     - The architecture gave two write mask rules. With the byte-mask rule, a
+       data half ahead of its address writes only the bytes in the mask left
+       by the entry's previous store.
      - high
      - Every write mask bit is set on every store write.
      - TBD-bench

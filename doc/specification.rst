@@ -603,7 +603,7 @@ The main sizes and margins are derived in the following table.
 =================================  =================================================================
 Size                               Derivation
 =================================  =================================================================
-Entries                            40 planned. A 7-bit pointer with a 6-bit index allows up to 64,
+Entries                            40 chosen. A 7-bit pointer with a 6-bit index allows up to 64,
                                    and a 64-word macro holds up to 64 entries, so 32 to 48 fit both
 Flops (estimate)                   entry array 40 x 113 = 4,520, drain buffer 3 x 623 = 1,869, store
                                    ports 624, L1 capture 513, lookup result 522, lookup pipeline
