@@ -56,6 +56,7 @@ module vsq_apb_regs (
   // APB domain
   // ==========================================================================
 
+  // APB side
   logic        pready_register;
   logic        ctrl_gate_open;
   logic [7:0]  starve;
@@ -66,33 +67,38 @@ module vsq_apb_regs (
   logic        start;
   logic        complete;
   logic [31:0] local_data;
-
-  logic        config_write;
-  logic        config_start;
-  logic        config_dirty;
-  logic        config_request;
-  logic [8:0]  config_value;
-  logic        config_acknowledge_apb;
-
-  logic        core_pending;
-  logic        core_request;
-  logic [3:0]  request_word;
-  logic        request_write;
-  logic [2:0]  request_clear;
-  logic        core_acknowledge_apb;
-
   logic [3:0]  status;
   logic        core_in_reset_apb;
   logic        config_loaded_apb;
   logic        mbist_done_apb;
   logic        mbist_fail_apb;
 
+  // Control value handshake
+  logic        config_write;
+  logic        config_start;
+  logic        config_dirty;
+  logic        config_request;
+  logic [8:0]  config_value;
+  logic        config_acknowledge_apb;
   logic        config_request_core;
   logic        config_acknowledge;
+  logic        config_take;
+
+  // Core register handshake
+  logic        core_pending;
+  logic        core_request;
+  logic [3:0]  request_word;
+  logic        request_write;
+  logic [2:0]  request_clear;
+  logic        core_acknowledge_apb;
   logic        core_request_core;
   logic        core_acknowledge;
-  logic        config_take;
   logic        core_take;
+  logic [31:0] core_value;
+  logic [31:0] core_data;
+  logic        core_error;
+
+  // Core side
   logic [2:0]  error_flags;
   logic [2:0]  error_clear;
   logic [31:0] stores;
@@ -100,9 +106,6 @@ module vsq_apb_regs (
   logic [31:0] forwards;
   logic [31:0] replays;
   logic [31:0] guards;
-  logic [31:0] core_value;
-  logic [31:0] core_data;
-  logic        core_error;
 
   // Address decode
   assign word          = apb_paddr[5:2];

@@ -65,11 +65,11 @@ module vsq_mbist (
   assign waddr      = raddr;
   assign wdata      = {64{element[0]}};
 
-  // Each word is read in one cycle and written in the next, never at one edge
+  // Macro enables
   assign ren        = active && !write_phase && element != FIRST_ELEMENT;
   assign wen        = active && write_phase && element != LAST_ELEMENT;
 
-  // Compare in the cycle after each read
+  // Compare after each read
   assign expected   = !element[0];
   assign mismatch   = |(rdata ^ {8{{64{expected}}}});
 
