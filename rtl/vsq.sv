@@ -104,7 +104,6 @@ module vsq #(
   logic [PTR_W-1:0]              drain_ptr;
   logic [PTR_W-1:0]              addr_count;
   logic [PTR_W-1:0]              data_count;
-  logic [PTR_W-1:0]              drain_count;
   logic                          drainable;
 
   // Entries
@@ -140,6 +139,7 @@ module vsq #(
 
   // Events and errors
   logic                          ev_lookup;
+  logic                          ev_guard;
   logic                          ev_forward;
   logic                          ev_replay;
   logic                          err_commit_back;
@@ -194,7 +194,7 @@ module vsq #(
     .ev_lookup           (ev_lookup),
     .ev_forward          (ev_forward),
     .ev_replay           (ev_replay),
-    .ev_guard            (guard_hold),
+    .ev_guard            (ev_guard),
     .err_commit_back     (err_commit_back),
     .err_flush_committed (err_flush_committed),
     .err_age_range       (err_age_range),
@@ -249,7 +249,6 @@ module vsq #(
     .drain_ptr           (drain_ptr),
     .addr_count          (addr_count),
     .data_count          (data_count),
-    .drain_count         (drain_count),
     .err_commit_back     (err_commit_back),
     .err_flush_committed (err_flush_committed)
   );
@@ -294,6 +293,7 @@ module vsq #(
     .head_ptr        (head_ptr),
     .addr_alloc_ptr  (addr_alloc_ptr),
     .data_alloc_ptr  (data_alloc_ptr),
+    .data_write      (data_write),
     .drain_ptr       (drain_ptr),
     .read_slot       (read_slot),
     .read_enable     (lookup_read),
@@ -340,12 +340,12 @@ module vsq #(
     .read_allowed    (~bist_requested),
     .cfg_starve      (cfg_starve),
     .drainable       (drainable),
-    .drain_count     (drain_count),
     .drain_index     (drain_ptr[IDX_W-1:0]),
     .read_slot_taken (read_slot),
     .drain_read      (drain_read),
     .drain_retire    (drain_retire),
     .guard_hold      (guard_hold),
+    .ev_guard        (ev_guard),
     .entry_line_addr (entry_line_addr),
     .entry_byte_mask (entry_byte_mask),
     .bank_data       (bank_data),
@@ -361,11 +361,13 @@ module vsq #(
   // ==========================================================================
 
   // Drain reads take only free slots
+  // The address follows the registered slot owner, so the late drain
+  // decision drives only the read enables.
   assign bank_read = lookup_read | {COLUMNS{drain_read}};
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_bank
 
-    assign bank_index[column] = drain_read ? drain_ptr[IDX_W-1:0] : lookup_index[column];
+    assign bank_index[column] = read_slot ? lookup_index[column] : drain_ptr[IDX_W-1:0];
 
     vsq_data_bank #(
       .BANK (column)
@@ -416,12 +418,12 @@ module vsq #(
                && !(ld_valid && ld_ready));
 
   // One reader of the macros at a time
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     drain_read |-> (lookup_read == '0));
 
   // No word read at the edge it is written
   for (genvar column = 0; column < COLUMNS; column++) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
       (data_write && bank_read[column]) |-> (bank_index[column] != data_alloc_ptr[IDX_W-1:0]));
   end
 

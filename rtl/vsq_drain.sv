@@ -13,12 +13,12 @@ module vsq_drain #(
 
   // Queue state
   input  logic                                             drainable,
-  input  logic [vsq_pkg::PTR_W-1:0]                        drain_count,
   input  logic [vsq_pkg::IDX_W-1:0]                        drain_index,
   input  logic                                             read_slot_taken,
   output logic                                             drain_read,
   output logic                                             drain_retire,
   output logic                                             guard_hold,
+  output logic                                             ev_guard,
 
   // Line sources
   input  logic [ENTRIES-1:0][vsq_pkg::ADDR_W-1:0]          entry_line_addr,
@@ -35,12 +35,13 @@ module vsq_drain #(
 
   import vsq_pkg::*;
 
-  // Lines read and not yet retired
+  // Output buffer lines
   localparam int DEPTH = 3;
 
   // Line layout in the buffer
   localparam int LINE_BITS = ADDR_W + LINE_BYTES + LINE_W;
 
+  logic [1:0]           pending;
   logic                 room;
   logic                 wanted;
   logic                 waiting;
@@ -67,9 +68,16 @@ module vsq_drain #(
   // Read slot
   // --------------------------------------------------------------------------
 
-  // Room counts the retirement that happens at this edge
-  assign room = (drain_count < PTR_W'(DEPTH))
-              || (drain_retire && (drain_count == PTR_W'(DEPTH)));
+  // Lines read and not retired, counting the retirement at this edge
+  assign room = (pending < 2'(DEPTH)) || drain_retire;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending <= '0;
+    end else begin
+      pending <= pending + 2'(drain_read) - 2'(drain_retire);
+    end
+  end
 
   assign wanted     = read_allowed & drainable & room;
   assign drain_read = wanted & ~read_slot_taken;
@@ -78,6 +86,14 @@ module vsq_drain #(
   // Starvation guard
   assign starve_next = {1'b0, starve_count} + 9'd1;
   assign guard_hold  = waiting && (cfg_starve != 8'd0) && (starve_next >= {1'b0, cfg_starve});
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ev_guard <= 1'b0;
+    end else begin
+      ev_guard <= guard_hold;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -165,14 +181,14 @@ module vsq_drain #(
   // --------------------------------------------------------------------------
 
   // No spare slot overwritten
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     arrival |-> spare_count < 2'd2);
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     spare_count <= 2'd2);
 
   // Output holds until taken
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (dr_valid && !dr_ready) |=> (dr_valid && $stable(head_line)));
 
 endmodule

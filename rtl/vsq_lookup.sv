@@ -26,6 +26,7 @@ module vsq_lookup #(
   input  logic [vsq_pkg::PTR_W-1:0]                      head_ptr,
   input  logic [vsq_pkg::PTR_W-1:0]                      addr_alloc_ptr,
   input  logic [vsq_pkg::PTR_W-1:0]                      data_alloc_ptr,
+  input  logic                                           data_write,
   input  logic [vsq_pkg::PTR_W-1:0]                      drain_ptr,
 
   // Macro reads at the end of LK2
@@ -69,9 +70,6 @@ module vsq_lookup #(
   logic [ENTRIES-1:0]                   entry_hit;
   logic [ENTRIES-1:0][COLUMNS-1:0]      overlap;
   logic [COLUMNS-1:0][ENTRIES-1:0]      column_hit;
-  logic [LINE_BYTES-1:0]                covered;
-  logic [PTR_W-1:0]                     age_position;
-  logic [PTR_W-1:0]                     addr_position;
 
   // LK2 stage registers
   logic                                 stage_valid;
@@ -79,8 +77,7 @@ module vsq_lookup #(
   logic [COLUMNS-1:0][ENTRIES-1:0]      stage_hit;
   logic [ENTRIES-1:0]                   stage_below_age;
   logic [PTR_W-1:0]                     stage_head_ptr;
-  logic [LINE_BYTES-1:0]                stage_covered;
-  logic                                 stage_uncovered;
+  logic [LINE_BYTES-1:0]                stage_request;
   logic                                 stage_age_beyond;
   logic                                 stage_forward;
 
@@ -88,25 +85,27 @@ module vsq_lookup #(
   logic [ENTRIES-1:0]                   stage_at_or_above_head;
   logic [ENTRIES-1:0]                   below_data;
   logic [ENTRIES-1:0]                   data_valid;
+  logic [LINE_BYTES-1:0]                covered;
   logic [COLUMNS-1:0][ENTRIES-1:0]      winner;
   logic [COLUMNS-1:0]                   found;
   logic [COLUMNS-1:0][IDX_W-1:0]        winner_index;
-  logic [COLUMNS-1:0][7:0]              winner_mask;
-  logic [COLUMNS-1:0]                   winner_data;
-  logic [COLUMNS-1:0]                   partial;
+  logic [COLUMNS-1:0][ENTRIES-1:0]      serves;
+  logic [COLUMNS-1:0]                   winner_serves;
+  logic [ENTRIES-1:0]                   data_written;
+  logic [COLUMNS-1:0]                   write_conflict;
   logic                                 replay;
 
-  // Window position from the retire head
-  function automatic logic [PTR_W-1:0] position(input logic [PTR_W-1:0] pointer,
-                                                input logic [PTR_W-1:0] head);
-    logic [PTR_W-1:0] index;
-    logic [PTR_W-1:0] base;
-    index = PTR_W'(pointer[IDX_W-1:0]);
-    base  = PTR_W'(head[IDX_W-1:0]);
-    if (pointer[PTR_W-1] == head[PTR_W-1]) begin
-      return index - base;
+  // Window order of two pointers, both at most ENTRIES places after the head
+  function automatic logic precedes(input logic [PTR_W-1:0] first,
+                                  input logic [PTR_W-1:0] second,
+                                  input logic [PTR_W-1:0] head);
+    if (first[PTR_W-1] == second[PTR_W-1]) begin
+      return first[IDX_W-1:0] < second[IDX_W-1:0];
     end
-    return index + PTR_W'(ENTRIES) - base;
+    if (first[IDX_W-1:0] == second[IDX_W-1:0]) begin
+      return first[PTR_W-1] == head[PTR_W-1];
+    end
+    return first[IDX_W-1:0] > second[IDX_W-1:0];
   endfunction
 
   // --------------------------------------------------------------------------
@@ -181,19 +180,10 @@ module vsq_lookup #(
     end
   end
 
-  // Requested bytes covered by any older entry
-  always_comb begin
-    covered = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      covered = covered | (entry_byte_mask[entry] & {LINE_BYTES{entry_hit[entry]}});
-    end
-    covered = covered & port_byte_mask[0];
-  end
-
-  // Age pointer against the address allocation pointer
-  assign age_position  = position(port_age_ptr, head_ptr);
-  assign addr_position = position(addr_alloc_ptr, head_ptr);
-  assign err_age_range = port_valid && (age_position > PTR_W'(ENTRIES));
+  // Age pointer range
+  assign err_age_range = port_valid
+                       && (port_age_ptr[PTR_W-1] != head_ptr[PTR_W-1])
+                       && (port_age_ptr[IDX_W-1:0] > head_ptr[IDX_W-1:0]);
 
   // LK2 stage registers
   always_ff @(posedge clk) begin
@@ -201,9 +191,8 @@ module vsq_lookup #(
     stage_hit        <= column_hit;
     stage_below_age  <= below_age;
     stage_head_ptr   <= head_ptr;
-    stage_covered    <= covered;
-    stage_uncovered  <= |(port_byte_mask[0] & ~covered);
-    stage_age_beyond <= age_position > addr_position;
+    stage_request    <= port_byte_mask[0];
+    stage_age_beyond <= precedes(addr_alloc_ptr, port_age_ptr, head_ptr);
   end
 
   always_ff @(posedge clk) begin
@@ -212,7 +201,7 @@ module vsq_lookup #(
       stage_forward <= 1'b0;
     end else begin
       stage_valid   <= port_valid;
-      stage_forward <= port_valid && (|covered);
+      stage_forward <= port_valid && (|column_hit);
     end
   end
 
@@ -232,6 +221,18 @@ module vsq_lookup #(
                     ? (stage_at_or_above_head & below_data)
                     : (stage_at_or_above_head | below_data);
 
+  // Requested bytes covered by any older entry
+  always_comb begin
+    for (int byte_index = 0; byte_index < LINE_BYTES; byte_index++) begin
+      covered[byte_index] = 1'b0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        covered[byte_index] = covered[byte_index]
+                            | (stage_hit[byte_index / 8][entry] & entry_byte_mask[entry][byte_index]);
+      end
+    end
+    covered = covered & stage_request;
+  end
+
   // Column winners
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
 
@@ -245,36 +246,47 @@ module vsq_lookup #(
       .index     (winner_index[column])
     );
 
+    // Entries whose data has arrived and whose mask holds every covered byte
     always_comb begin
-      winner_mask[column] = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        winner_mask[column] = winner_mask[column]
-                            | (entry_byte_mask[entry][column*8 +: 8] & {8{winner[column][entry]}});
+        serves[column][entry] = data_valid[entry]
+                              & ~|(covered[column*8 +: 8] & ~entry_byte_mask[entry][column*8 +: 8]);
       end
     end
 
-    assign winner_data[column] = |(winner[column] & data_valid);
-    assign partial[column]     = |(stage_covered[column*8 +: 8] & ~winner_mask[column]);
+    assign winner_serves[column] = |(winner[column] & serves[column]);
 
   end
 
   // Replay terms known by LK2
-  assign replay = (|partial)
-                | (|(found & ~winner_data))
-                | stage_age_beyond;
+  // A winner that lacks a covered byte, or whose data half has not been
+  // written, cannot serve its column.
+  assign replay = (|(found & ~winner_serves)) | stage_age_beyond;
 
   // Macro read request
+  // The entry written at this edge covers a column only when that column's
+  // winner lacks its data, so the lookup replays and the skipped read is not
+  // missed. This keeps the slow winner select off the read enables.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      data_written[entry] = data_write && (data_alloc_ptr[IDX_W-1:0] == IDX_W'(entry));
+    end
+    for (int column = 0; column < COLUMNS; column++) begin
+      write_conflict[column] = |(stage_hit[column] & data_written);
+    end
+  end
+
   assign read_slot   = stage_forward;
-  assign read_enable = {COLUMNS{stage_valid}} & found & winner_data;
+  assign read_enable = {COLUMNS{stage_valid}} & found & ~write_conflict;
   assign read_index  = winner_index;
 
   // LK3 stage registers
   always_ff @(posedge clk) begin
     merge_tag       <= stage_tag;
-    merge_select    <= stage_covered;
+    merge_select    <= covered;
     merge_replay    <= replay;
-    merge_uncovered <= stage_uncovered;
-    merge_forward   <= |stage_covered;
+    merge_uncovered <= |(stage_request & ~covered);
+    merge_forward   <= |covered;
   end
 
   always_ff @(posedge clk) begin
@@ -301,8 +313,8 @@ module vsq_lookup #(
   end
 
   // An entry leaves the window only after its drain handshake
-  assert property (@(posedge clk) disable iff (reset)
-    (port_valid && (age_position >= position(drain_ptr, head_ptr)))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (port_valid && !err_age_range && !precedes(port_age_ptr, drain_ptr, head_ptr))
       |-> ((drain_pending & ~older) == '0));
 
   function automatic logic [COLUMNS-1:0] covered_columns(input logic [LINE_BYTES-1:0] bytes);
@@ -312,7 +324,7 @@ module vsq_lookup #(
   endfunction
 
   // A winner exactly where a column has covered bytes
-  assert property (@(posedge clk) disable iff (reset)
-    stage_valid |-> (found == covered_columns(stage_covered)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    stage_valid |-> (found == covered_columns(covered)));
 
 endmodule

@@ -37,7 +37,6 @@ module vsq_merge (
   logic [LINE_W-1:0]     l1_data_q;
   logic [LINE_W-1:0]     merged;
   logic                  replay;
-  logic                  forward_q;
 
   // L1 pin registers
   always_ff @(posedge clk) begin
@@ -61,21 +60,20 @@ module vsq_merge (
   always_ff @(posedge clk) begin
     lkr_tag   <= merge_tag;
     lkr_line  <= merged;
-    forward_q <= merge_forward;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       lkr_valid  <= 1'b0;
       lkr_replay <= 1'b0;
+      ev_forward <= 1'b0;
+      ev_replay  <= 1'b0;
     end else begin
       lkr_valid  <= merge_valid;
       lkr_replay <= merge_valid & replay;
+      ev_forward <= merge_valid & ~replay & merge_forward;
+      ev_replay  <= merge_valid & replay;
     end
   end
-
-  // Events
-  assign ev_forward = lkr_valid & ~lkr_replay & forward_q;
-  assign ev_replay  = lkr_valid & lkr_replay;
 
 endmodule

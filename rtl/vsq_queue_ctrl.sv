@@ -33,7 +33,6 @@ module vsq_queue_ctrl #(
   // Positions from the head
   output logic [vsq_pkg::PTR_W-1:0] addr_count,
   output logic [vsq_pkg::PTR_W-1:0] data_count,
-  output logic [vsq_pkg::PTR_W-1:0] drain_count,
 
   // Errors
   output logic                      err_commit_back,
@@ -47,18 +46,18 @@ module vsq_queue_ctrl #(
   logic             flush_valid;
   logic [PTR_W-1:0] flush_request;
   logic [PTR_W-1:0] commit_ptr;
+  logic [PTR_W-1:0] drain_count;
 
-  logic [PTR_W-1:0] addr_written;
-  logic [PTR_W-1:0] data_written;
-  logic             commit_forward;
+  logic             commit_taken;
   logic [PTR_W-1:0] commit_next;
-  logic [PTR_W-1:0] commit_next_position;
   logic             flush_behind_commit;
   logic [PTR_W-1:0] flush_bound;
-  logic [PTR_W-1:0] flush_bound_position;
+  logic             addr_cut_by_commit;
+  logic             data_cut_by_commit;
+  logic             addr_cut;
+  logic             data_cut;
   logic [PTR_W-1:0] addr_alloc_next;
   logic [PTR_W-1:0] data_alloc_next;
-  logic [PTR_W-1:0] commit_count;
 
   // Window position from the retire head
   function automatic logic [PTR_W-1:0] position(input logic [PTR_W-1:0] pointer,
@@ -71,6 +70,32 @@ module vsq_queue_ctrl #(
       return index - base;
     end
     return index + PTR_W'(ENTRIES) - base;
+  endfunction
+
+  // Window order of two pointers, both at most ENTRIES places after the head
+  // Pointers of one generation compare by index. Across a generation the
+  // larger index is the older, and equal indexes are told apart by the head.
+  function automatic logic precedes(input logic [PTR_W-1:0] first,
+                                  input logic [PTR_W-1:0] second,
+                                  input logic [PTR_W-1:0] head);
+    if (first[PTR_W-1] == second[PTR_W-1]) begin
+      return first[IDX_W-1:0] < second[IDX_W-1:0];
+    end
+    if (first[IDX_W-1:0] == second[IDX_W-1:0]) begin
+      return first[PTR_W-1] == head[PTR_W-1];
+    end
+    return first[IDX_W-1:0] > second[IDX_W-1:0];
+  endfunction
+
+  // Bound before an allocation pointer after its write at this edge
+  function automatic logic cuts(input logic [PTR_W-1:0] bound,
+                                input logic [PTR_W-1:0] alloc,
+                                input logic             write,
+                                input logic [PTR_W-1:0] head);
+    if (write) begin
+      return !precedes(alloc, bound, head);
+    end
+    return precedes(bound, alloc, head);
   endfunction
 
   // Pointer increment with generation toggle
@@ -104,41 +129,48 @@ module vsq_queue_ctrl #(
   // Positions
   // --------------------------------------------------------------------------
 
-  assign addr_count   = position(addr_alloc_ptr, head_ptr);
-  assign data_count   = position(data_alloc_ptr, head_ptr);
-  assign drain_count  = position(drain_ptr, head_ptr);
-  assign commit_count = position(commit_ptr, head_ptr);
+  assign addr_count  = position(addr_alloc_ptr, head_ptr);
+  assign data_count  = position(data_alloc_ptr, head_ptr);
+  assign drain_count = position(drain_ptr, head_ptr);
 
   // --------------------------------------------------------------------------
   // Halves, then commit, then flush
   // --------------------------------------------------------------------------
 
-  // Accepted halves
-  assign addr_written = addr_write ? increment(addr_alloc_ptr) : addr_alloc_ptr;
-  assign data_written = data_write ? increment(data_alloc_ptr) : data_alloc_ptr;
+  // Every compare below works on the registers, so the commit and flush
+  // steps of one edge are resolved in parallel.
 
   // Commit
-  assign commit_forward       = position(commit_request, head_ptr) >= commit_count;
-  assign commit_next          = (commit_valid && commit_forward) ? commit_request : commit_ptr;
-  assign commit_next_position = position(commit_next, head_ptr);
-  assign err_commit_back      = commit_valid && !commit_forward;
+  assign commit_taken    = commit_valid && !precedes(commit_request, commit_ptr, head_ptr);
+  assign commit_next     = commit_taken ? commit_request : commit_ptr;
+  assign err_commit_back = commit_valid && !commit_taken;
 
   // Flush bound
   // Committed entries stay, so the flush starts no earlier than the commit
   // pointer that this edge sets.
-  assign flush_behind_commit  = position(flush_request, head_ptr) < commit_next_position;
-  assign flush_bound          = flush_behind_commit ? commit_next : flush_request;
-  assign flush_bound_position = position(flush_bound, head_ptr);
-  assign err_flush_committed  = flush_valid && flush_behind_commit;
+  assign flush_behind_commit = commit_taken ? precedes(flush_request, commit_request, head_ptr)
+                                            : precedes(flush_request, commit_ptr, head_ptr);
+  assign flush_bound         = flush_behind_commit ? commit_next : flush_request;
+  assign err_flush_committed = flush_valid && flush_behind_commit;
 
   // Allocation pointers cut back to the bound
+  assign addr_cut_by_commit = commit_taken ? cuts(commit_request, addr_alloc_ptr, addr_write, head_ptr)
+                                           : cuts(commit_ptr, addr_alloc_ptr, addr_write, head_ptr);
+  assign data_cut_by_commit = commit_taken ? cuts(commit_request, data_alloc_ptr, data_write, head_ptr)
+                                           : cuts(commit_ptr, data_alloc_ptr, data_write, head_ptr);
+
+  assign addr_cut = flush_valid && (flush_behind_commit ? addr_cut_by_commit
+                                                        : cuts(flush_request, addr_alloc_ptr, addr_write, head_ptr));
+  assign data_cut = flush_valid && (flush_behind_commit ? data_cut_by_commit
+                                                        : cuts(flush_request, data_alloc_ptr, data_write, head_ptr));
+
   always_comb begin
-    addr_alloc_next = addr_written;
-    data_alloc_next = data_written;
-    if (flush_valid && (flush_bound_position < position(addr_written, head_ptr))) begin
+    addr_alloc_next = addr_write ? increment(addr_alloc_ptr) : addr_alloc_ptr;
+    data_alloc_next = data_write ? increment(data_alloc_ptr) : data_alloc_ptr;
+    if (addr_cut) begin
       addr_alloc_next = flush_bound;
     end
-    if (flush_valid && (flush_bound_position < position(data_written, head_ptr))) begin
+    if (data_cut) begin
       data_alloc_next = flush_bound;
     end
   end
@@ -148,9 +180,9 @@ module vsq_queue_ctrl #(
   // --------------------------------------------------------------------------
 
   // Committed with both halves written
-  assign drainable = (drain_count < commit_count)
-                   && (drain_count < addr_count)
-                   && (drain_count < data_count);
+  assign drainable = precedes(drain_ptr, commit_ptr, head_ptr)
+                   && precedes(drain_ptr, addr_alloc_ptr, head_ptr)
+                   && precedes(drain_ptr, data_alloc_ptr, head_ptr);
 
   // --------------------------------------------------------------------------
   // Pointer registers
@@ -187,26 +219,28 @@ module vsq_queue_ctrl #(
   end
 
   // Window legality
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (addr_count <= PTR_W'(ENTRIES)) && (data_count <= PTR_W'(ENTRIES)));
 
-  assert property (@(posedge clk) disable iff (reset)
-    (drain_count <= commit_count) && (drain_count <= addr_count) && (drain_count <= data_count));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (drain_count <= position(commit_ptr, head_ptr))
+      && (drain_count <= addr_count)
+      && (drain_count <= data_count));
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     drain_count <= PTR_W'(3));
 
   // Entry reuse no earlier than three edges after the drain handshake
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     addr_write |-> (addr_count < PTR_W'(ENTRIES))
                    && !(retired_last && (addr_count == PTR_W'(ENTRIES - 1))));
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     data_write |-> (data_count < PTR_W'(ENTRIES))
                    && !(retired_last && (data_count == PTR_W'(ENTRIES - 1))));
 
   // Drain only what is drainable
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     drain_read |-> drainable);
 
 endmodule
