@@ -1,0 +1,12 @@
+# ============================================================================
+# vsq_layout.sdc
+# Functional constraints with the scan and BIST enables free
+# ============================================================================
+
+# Mode pins
+# Synthesis and layout leave scan_en and mbist_en free, so that the scan
+# enable tree and the BIST paths are timed and repaired with the functional
+# paths. test_mode stays low because it only bypasses the reset synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/vsq_mission.sdc
