@@ -1,0 +1,183 @@
+# ============================================================================
+# floorplan.tcl
+# Outline, bank macros, pins, kept tracks and taps
+# ============================================================================
+
+source flow/settings.tcl
+source flow/read_kit.tcl
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set tech  [ord::get_db_tech]
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+foreach library [[ord::get_db] getLibs] {
+  set site [$library findSite $site_name]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+set core_area  [expr {($cell_area + $macro_area) / $core_utilization}]
+set width      [expr {sqrt($core_area / $core_aspect)}]
+set width      [expr {ceil($width / $site_width) * $site_width}]
+set height     [expr {ceil($core_aspect * $width / $row_height) * $row_height}]
+
+initialize_floorplan -site $site_name -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+source $platform/openRoad/make_tracks.tcl
+
+set outline_report [open $::env(REPORTS_DIR)/outline.rpt w]
+puts $outline_report [format "%-22s %10.1f um2" "cell area"        $cell_area]
+puts $outline_report [format "%-22s %10.1f um2" "macro area"       $macro_area]
+puts $outline_report [format "%-22s %10.3f"     "utilization"      [expr {($cell_area + $macro_area) / ($width * $height)}]]
+puts $outline_report [format "%-22s %10.3f um"  "width"            $width]
+puts $outline_report [format "%-22s %10.3f um"  "height"           $height]
+puts $outline_report [format "%-22s %10.4f"     "aspect"           [expr {$height / $width}]]
+close $outline_report
+
+# ============================================================================
+# Bank macros
+# ============================================================================
+
+# Banks are ordered by the column index in their instance name. Row k holds
+# columns 2k (west) and 2k+1 (east), level with that pair's east-edge pins.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} continue
+  regexp {(\d+)} [$inst getName] -> column
+  lappend banks [list $column $inst]
+}
+set banks [lsort -integer -index 0 $banks]
+if {[llength $banks] != 2 * $bank_rows} {
+  error "floorplan: found [llength $banks] banks, expected [expr {2 * $bank_rows}]"
+}
+
+set bank_master_db [[lindex $banks 0 1] getMaster]
+set bank_width     [expr {double([$bank_master_db getWidth]) / $dbu}]
+set bank_height    [expr {double([$bank_master_db getHeight]) / $dbu}]
+set band_height    [expr {$height / $bank_rows}]
+
+set east_x [expr {floor(($width * (1.0 - $bank_east_strip) - $bank_width) / $site_width) * $site_width}]
+set west_x [expr {floor(($east_x - $bank_channel - $bank_width) / $site_width) * $site_width}]
+
+foreach entry $banks {
+  lassign $entry column inst
+  set row [expr {$column / 2}]
+  set x   [expr {$column % 2 ? $east_x : $west_x}]
+  set y   [expr {floor((($row + 0.5) * $band_height - $bank_height / 2) / $row_height) * $row_height}]
+  $inst setOrient $bank_orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "bank %d  %-40s  x %8.3f  y %8.3f  %s" $column [$inst getName] $x $y $bank_orient]
+}
+
+# Keep the pin-side channel of each column light, so that hold buffers find room there.
+foreach x [list $west_x $east_x] {
+  set x1 [expr {round(($x - $bank_channel) * $dbu)}]
+  set x2 [expr {round($x * $dbu)}]
+  set y1 [expr {round((0.5 * $band_height - $bank_height / 2) * $dbu)}]
+  set y2 [expr {round(($height - 0.5 * $band_height + $bank_height / 2) * $dbu)}]
+  set channel [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $channel setSoft
+}
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $bank_halo -halo_width_y $bank_halo
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc ports_like {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Store, lookup, commit and flush
+set_io_pin_constraint -region left:* -pin_names [ports_like {st_* ld_* cm_* fl_*}]
+
+# East slices
+# Column c of the line buses stands beside bank c: the lower half of band k
+# for column 2k and the upper half for column 2k+1.
+set slice_height [expr {$band_height / 2}]
+for {set column 0} {$column < 2 * $bank_rows} {incr column} {
+  set slice {}
+  for {set bit [expr {64 * $column}]} {$bit < 64 * ($column + 1)} {incr bit} {
+    lappend slice "l1_data\[$bit\]" "lkr_line\[$bit\]" "dr_data\[$bit\]"
+  }
+  for {set bit [expr {8 * $column}]} {$bit < 8 * ($column + 1)} {incr bit} {
+    lappend slice "dr_byte_mask\[$bit\]"
+  }
+  set row    [expr {$column / 2}]
+  set bottom [expr {$row * $band_height + ($column % 2) * $slice_height}]
+  set_io_pin_constraint -region [format "right:%.3f-%.3f" $bottom [expr {$bottom + $slice_height}]] -pin_names $slice
+}
+set_io_pin_constraint -region right:* -pin_names [ports_like {l1_valid lkr_valid lkr_tag* lkr_replay dr_valid dr_ready dr_line_addr*}]
+
+# APB and test
+set_io_pin_constraint -region [format "top:0-%.3f" [expr {$pin_north_share * $width}]] \
+  -pin_names [ports_like {apb_* test_* scan_* mbist_*}]
+
+# Clock and reset
+# Both stand at the middle of the north edge, on M5 tracks.
+set m5_layer  [$tech findLayer M5]
+set m5_grid   [$block findTrackGrid $m5_layer]
+set m5_x0     [expr {double([lindex [$m5_grid getGridX] 0]) / $dbu}]
+set m5_step   [expr {double([lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]) / $dbu}]
+set middle    [expr {$m5_x0 + round(($width / 2 - $m5_x0) / $m5_step) * $m5_step}]
+place_pin -pin_name clk   -layer M5 -location [list $middle $height] -force_to_die_boundary
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle + $pin_clock_spacing}] $height] -force_to_die_boundary
+
+place_pins -hor_layers $pin_side_layers -ver_layers $pin_north_layers
+
+# ============================================================================
+# Kept M7 tracks
+# ============================================================================
+
+# One third of the M7 tracks stays free over the full height for the level
+# above: the first kept_tracks of every kept_period tracks.
+set kept_db     [$tech findLayer $kept_layer]
+set kept_grid   [$block findTrackGrid $kept_db]
+set kept_x0     [lindex [$kept_grid getGridX] 0]
+set kept_pitch  [expr {[lindex [$kept_grid getGridX] 1] - $kept_x0}]
+set die_top     [expr {round($height * $dbu)}]
+set die_right   [expr {round($width * $dbu)}]
+for {set track 0} {$kept_x0 + $track * $kept_pitch < $die_right} {incr track $kept_period} {
+  set x1 [expr {max(0, $kept_x0 + $track * $kept_pitch - $kept_pitch / 2)}]
+  set x2 [expr {min($die_right, $kept_x0 + ($track + $kept_tracks) * $kept_pitch - $kept_pitch / 2)}]
+  odb::dbObstruction_create $block $kept_db $x1 0 $x2 $die_top
+}
+
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,26 @@
+# ============================================================================
+# read_kit.tcl
+# Technology, cell and macro views for every stage
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+
+# Layout views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+
+# Slow corner
+foreach library $::env(LIB_FILES) {
+  read_liberty $library
+}
+
+# Parasitics
+source $platform/setRC.tcl
+
+# The kit gives M8 and M9 no resistance, which stops drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set_thread_count $::env(THREADS)

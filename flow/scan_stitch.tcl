@@ -1,0 +1,216 @@
+# ============================================================================
+# scan_stitch.tcl
+# Scan chains stitched by location, with lockup latches
+# ============================================================================
+
+source flow/settings.tcl
+source flow/read_kit.tcl
+
+read_db $::env(STAGE_IN)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Tracing through buffers and clock gates
+# ============================================================================
+
+# source_of NET: the port or register output that drives the net, seen
+# through buffers, inverters and the clock pin of clock gates
+proc source_of {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return {none ""} }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[[$inst getMaster] isSequential]} {
+      return [list register $inst]
+    } else {
+      return {logic ""}
+    }
+  }
+  return {none ""}
+}
+
+# ============================================================================
+# Scan flops by clock domain
+# ============================================================================
+
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [source_of [[$inst findITerm CLK] getNet]] kind clock
+  if {$kind ne "port"} { error "scan_stitch: no clock port found for [$inst getName]" }
+  dict set domain_of $inst $clock
+  dict lappend domains $clock $inst
+}
+
+# A first synchronizer stage samples a foreign register or a reset port.
+set first_stages {}
+dict for {inst clock} $domain_of {
+  lassign [source_of [[$inst findITerm D] getNet]] kind source
+  if {$kind eq "port" && $source in {rst_n apb_rst_n}} {
+    lappend first_stages $inst
+  } elseif {$kind eq "register" && [dict exists $domain_of $source] && [dict get $domain_of $source] ne $clock} {
+    lappend first_stages $inst
+  }
+}
+
+set apb_flops  [expr {[dict exists $domains apb_clk] ? [dict get $domains apb_clk] : {}}]
+set core_flops [dict get $domains clk]
+set total      [expr {[llength $apb_flops] + [llength $core_flops]}]
+puts "scan flops: [llength $core_flops] on clk, [llength $apb_flops] on apb_clk, [llength $first_stages] first synchronizer stages"
+
+# ============================================================================
+# Order by location
+# ============================================================================
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# serpentine INSTS STRIP: rows of the given height, alternately west to east
+# and east to west, from north to south
+proc serpentine {insts strip} {
+  set rows {}
+  foreach inst $insts {
+    lassign [center $inst] x y
+    dict lappend rows [expr {-int($y / $strip)}] [list $x $inst]
+  }
+  set order {}
+  set reverse 0
+  foreach row [lsort -integer [dict keys $rows]] {
+    set line [lsort -real -index 0 [dict get $rows $row]]
+    if {$reverse} { set line [lreverse $line] }
+    foreach item $line { lappend order [lindex $item 1] }
+    set reverse [expr {!$reverse}]
+  }
+  return $order
+}
+
+# The APB flops head chain 0, which starts next to the north test pins.
+# Core flops are cut into bands of equal count from north to south.
+set by_height {}
+foreach inst $core_flops {
+  lappend by_height [list [lindex [center $inst] 1] $inst]
+}
+set by_height [lsort -real -decreasing -index 0 $by_height]
+
+set strip [expr {round(5.4 * $dbu)}]
+set taken 0
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set length [expr {($total * ($chain + 1)) / $scan_chains - ($total * $chain) / $scan_chains}]
+  if {$chain == 0} { set length [expr {$length - [llength $apb_flops]}] }
+  set band [lmap item [lrange $by_height $taken [expr {$taken + $length - 1}]] { lindex $item 1 }]
+  incr taken $length
+  lappend chains [serpentine $band $strip]
+}
+lset chains 0 [concat [serpentine $apb_flops $strip] [lindex $chains 0]]
+
+# ============================================================================
+# Stitch
+# ============================================================================
+
+set lockup_cell [[ord::get_db] findMaster $lockup_master]
+set apb_clock   [[$block findBTerm apb_clk] getNet]
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# output_net INST: the net on QN, made if the flop drives nothing yet
+proc output_net {inst} {
+  set pin [$inst findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $pin connect $net
+  }
+  return $net
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+set lockups 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set cells [lindex $chains $chain]
+
+  # A chain must not end on a first synchronizer stage.
+  set last [expr {[llength $cells] - 1}]
+  while {[lindex $cells $last] in $first_stages} { incr last -1 }
+  if {$last != [llength $cells] - 1} {
+    set cells [concat [lrange $cells 0 $last-1] [lrange $cells $last+1 end] [list [lindex $cells $last]]]
+  }
+
+  set previous [port_net "scan_in\[$chain\]"]
+  set previous_clock ""
+  foreach inst $cells {
+    set clock [dict get $domain_of $inst]
+
+    # Lockup latch where the chain passes from the APB tree to the core tree
+    if {$previous_clock eq "apb_clk" && $clock eq "clk"} {
+      set latch [odb::dbInst_create $block $lockup_cell "scan_lockup_$chain"]
+      lassign [center $inst] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect $apb_clock
+      set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      [$latch findITerm Q] connect $previous
+      incr lockups
+    }
+
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst]
+    set previous_clock $clock
+  }
+
+  # The RTL ties each scan output low, so the port leaves its tie net.
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$bterm getNet]
+  $bterm disconnect
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+  $bterm connect $previous
+
+  puts $report [format "chain %d  length %5d  first %s  last %s" $chain [llength $cells] \
+    [[lindex $cells 0] getName] [[lindex $cells end] getName]]
+}
+close $report
+
+# ============================================================================
+# Balance
+# ============================================================================
+
+set lengths [lmap cells $chains { llength $cells }]
+set longest  [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+if {$longest > (1.0 + $scan_balance) * $shortest} {
+  error "scan_stitch: chains of $shortest to $longest flops exceed the balance limit"
+}
+
+global_connect
+puts "stage scan_stitch: $scan_chains chains of $shortest to $longest flops, $lockups lockup latches"
+
+write_db  $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def

@@ -1,0 +1,88 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of the VSQ block by stage
+# ============================================================================
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set core_utilization    0.48
+set core_aspect         1.2
+set site_name           asap7sc7p5t
+
+# Macro columns sit west of an east strip that holds the merge slices.
+set bank_master         fakeregfile_64x64
+set bank_orient         R0
+set bank_rows           4
+set bank_east_strip     0.25
+set bank_channel        8.0
+set bank_halo           1.08
+
+set tap_master          TAPCELL_ASAP7_75t_L
+set tap_distance        25
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pin_side_layers     {M4 M6}
+set pin_north_layers    {M5}
+set pin_north_share     0.5
+set pin_clock_spacing   0.96
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+# Cell pins are on M1, so signal wires start on M2 and stay below M8.
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set kept_layer          M7
+set kept_tracks         32
+set kept_period         96
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width          0.018
+set rail_pitch          0.54
+set m5_width            0.12
+set m5_spacing          0.072
+set m5_pitch            5.4
+set m5_offset           0.300
+set m6_width            0.288
+set m6_spacing          0.096
+set m6_pitch            5.4
+set m6_offset           0.513
+set m7_width            0.544
+set m7_spacing          1.0
+set m8_width            1.6
+set m8_spacing          3.8
+set m8_pitch            10.8
+set m9_width            1.6
+set m9_spacing          3.8
+set m9_pitch            10.8
+set bank_strap_width    0.12
+set bank_strap_pitch    2.0
+set m6_m7_cut_pitch     0.078
+set m8_m9_cut_pitch     0.114
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chains         8
+set scan_balance        0.05
+set scan_master         SDFHx1_ASAP7_75t_L
+set scan_flops          {DFFHQNx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L}
+set lockup_master       DLLx1_ASAP7_75t_L
+set scan_enable_port    scan_en
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density       0.62
+set setup_margin        0.0
