@@ -14,9 +14,11 @@ EQUIV_TOOL    ?= eqcheck
 $(SYNTH_NETLIST): $(RESULTS_DIR)/hash/synth.hash | $(LOGS_DIR)
 	@mkdir -p $(dir $@)
 	rm -rf $(dir $@)stages
+	@start=$$(date +%s); echo "synth: $(SYNTH_TOOL) tools/synth.tcl"; \
 	SYNTH_DIR=$(dir $@) TOP=$(DESIGN_NAME) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) \
 	CELL_LIBS="$(LVT_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE="$(DONT_USE)" \
-	$(SYNTH_TOOL) tools/synth.tcl > $(LOGS_DIR)/synth.log 2>&1 || { tail -40 $(LOGS_DIR)/synth.log; false; }
+	$(SYNTH_TOOL) tools/synth.tcl > $(LOGS_DIR)/synth.log 2>&1 || { tail -40 $(LOGS_DIR)/synth.log; exit 1; }; \
+	echo "synth: $$(( $$(date +%s) - start )) s"
 	@grep -E "^ +[0-9]+ +[0-9.]+ cells|worst slack|total negative slack" $(LOGS_DIR)/synth.log
 
 # ============================================================================
@@ -25,8 +27,10 @@ $(SYNTH_NETLIST): $(RESULTS_DIR)/hash/synth.hash | $(LOGS_DIR)
 
 # run_layout STAGE, INPUT: one stage script in a fresh session
 define run_layout
+	@start=$$(date +%s); echo "$(1): $(LAYOUT_TOOL) -exit flow/$(1).tcl"; \
 	SYNTH_NETLIST=$(SYNTH_NETLIST) STAGE_IN=$(2) STAGE_OUT=$@ \
-	$(LAYOUT_TOOL) -exit flow/$(1).tcl > $(LOGS_DIR)/$(1).log 2>&1 || { tail -40 $(LOGS_DIR)/$(1).log; false; }
+	$(LAYOUT_TOOL) -exit flow/$(1).tcl > $(LOGS_DIR)/$(1).log 2>&1 || { tail -40 $(LOGS_DIR)/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s"
 	@grep -E "^(stage|wns|tns|util|cells)" $(LOGS_DIR)/$(1).log || true
 endef
 
@@ -34,7 +38,7 @@ endef
 # Timing by mode
 # ============================================================================
 
-TIMING_STAGE ?= detail_place
+TIMING_STAGE ?= $(LAST_STAGE)
 TIMING_MODES ?= func mbist shift
 
 timing: $(RESULTS_DIR)/$(TIMING_STAGE).odb
@@ -65,7 +69,7 @@ ci-flow: $(RESULTS_DIR)/$(CI_STAGE).odb
 # Equivalence
 # ============================================================================
 
-EQ_STAGE      ?= detail_place
+EQ_STAGE      ?= $(LAST_STAGE)
 EQ_DIR        := $(abspath $(realpath build))/flow/$(DESIGN_NAME)/eqcheck
 
 # The checker refuses links and inputs in its own folder, so the job runs in
