@@ -44,18 +44,19 @@ export DESIGN_NAME THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR LIB_FILES SDC_FI
 
 # Each stage reads the checkpoint of the one before and writes its own. A
 # stage runs again when the content of its inputs changes: its hash file
-# holds a digest of its scripts, settings and the hash of the stage before.
+# holds a digest of its script, the common settings and the hash of the
+# stage before. Clock tree, routing, ECO and finish join the list as
+# flow/cts.tcl, route.tcl, eco.tcl and finish.tcl land.
 LAYOUT_STAGES := floorplan power_grid scan_swap global_place scan_stitch detail_place
-LATER_STAGES  := cts route eco finish
 FLOW_COMMON   := flow/settings.tcl flow/read_kit.tcl $(SDC_SOURCES)
 
 SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(DESIGN_NAME).v
+LAST_STAGE    := $(lastword $(LAYOUT_STAGES))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch detail_place \
-        ci-flow eqcheck check-layout check-layout-bad picture timing clean FORCE
+.PHONY: all synth $(LAYOUT_STAGES) ci-flow eqcheck timing check-layout check-layout-bad picture clean FORCE
 
-all: detail_place
+all: $(LAST_STAGE)
 
 $(RESULTS_DIR)/hash $(REPORTS_DIR) $(LOGS_DIR):
 	@mkdir -p $@
@@ -67,27 +68,20 @@ $(RESULTS_DIR)/hash/$(1).hash: $(filter %.hash,$(2)) FORCE | $(RESULTS_DIR)/hash
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call hash_rule,synth,$(RTL_FILES) $(SDC_SOURCES) tools/synth.tcl tools/flow.mk))
-$(eval $(call hash_rule,floorplan,$(RESULTS_DIR)/hash/synth.hash flow/floorplan.tcl $(FLOW_COMMON)))
-$(eval $(call hash_rule,power_grid,$(RESULTS_DIR)/hash/floorplan.hash flow/power_grid.tcl $(FLOW_COMMON)))
-$(eval $(call hash_rule,scan_swap,$(RESULTS_DIR)/hash/power_grid.hash flow/scan_swap.tcl $(FLOW_COMMON)))
-$(eval $(call hash_rule,global_place,$(RESULTS_DIR)/hash/scan_swap.hash flow/global_place.tcl $(FLOW_COMMON)))
-$(eval $(call hash_rule,scan_stitch,$(RESULTS_DIR)/hash/global_place.hash flow/scan_stitch.tcl $(FLOW_COMMON)))
-$(eval $(call hash_rule,detail_place,$(RESULTS_DIR)/hash/scan_stitch.hash flow/detail_place.tcl $(FLOW_COMMON)))
-
-# stage_rule NAME, PREVIOUS CHECKPOINT
+# stage_rule NAME, PREVIOUS NAME, PREVIOUS OUTPUT
 define stage_rule
+$(eval $(call hash_rule,$(1),$(RESULTS_DIR)/hash/$(2).hash flow/$(1).tcl $(FLOW_COMMON)))
 $(1): $(RESULTS_DIR)/$(1).odb
-$(RESULTS_DIR)/$(1).odb: $(RESULTS_DIR)/hash/$(1).hash | $(2) $(REPORTS_DIR) $(LOGS_DIR)
-	$$(call run_layout,$(1),$(2))
+$(RESULTS_DIR)/$(1).odb: $(RESULTS_DIR)/hash/$(1).hash | $(3) $(REPORTS_DIR) $(LOGS_DIR)
+	$$(call run_layout,$(1),$(3))
 endef
 
-$(eval $(call stage_rule,floorplan,$(SYNTH_NETLIST)))
-$(eval $(call stage_rule,power_grid,$(RESULTS_DIR)/floorplan.odb))
-$(eval $(call stage_rule,scan_swap,$(RESULTS_DIR)/power_grid.odb))
-$(eval $(call stage_rule,global_place,$(RESULTS_DIR)/scan_swap.odb))
-$(eval $(call stage_rule,scan_stitch,$(RESULTS_DIR)/global_place.odb))
-$(eval $(call stage_rule,detail_place,$(RESULTS_DIR)/scan_stitch.odb))
+$(eval $(call hash_rule,synth,$(RTL_FILES) $(SDC_SOURCES) tools/synth.tcl tools/flow.mk))
+
+previous = $(if $(filter 1,$(1)),synth,$(word $(shell expr $(1) - 1),$(LAYOUT_STAGES)))
+previous_output = $(if $(filter 1,$(1)),$(SYNTH_NETLIST),$(RESULTS_DIR)/$(call previous,$(1)).odb)
+$(foreach index,$(shell seq $(words $(LAYOUT_STAGES))), \
+  $(eval $(call stage_rule,$(word $(index),$(LAYOUT_STAGES)),$(call previous,$(index)),$(call previous_output,$(index)))))
 
 synth: $(SYNTH_NETLIST)
 
@@ -99,7 +93,7 @@ include tools/flow.mk
 # Layout checks and picture
 # ============================================================================
 
-CHECK_STAGE   ?= detail_place
+CHECK_STAGE   ?= $(LAST_STAGE)
 OPENROAD      ?= openroad
 
 check-layout: $(RESULTS_DIR)/$(CHECK_STAGE).odb
@@ -116,9 +110,9 @@ check-layout-bad: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 
 picture: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/$(CHECK_STAGE).def \
-	PICTURE_PNG=$(RESULTS_DIR)/$(DESIGN_NAME)_placed.png \
-	$(OPENROAD) -no_init -gui -exit flow/picture.tcl > $(LOGS_DIR)/picture.log 2>&1 || { tail -20 $(LOGS_DIR)/picture.log; false; }
-	@echo $(RESULTS_DIR)/$(DESIGN_NAME)_placed.png
+	PICTURE_PNG=$(realpath build)/flow/$(DESIGN_NAME)/$(DESIGN_NAME)_placed.png \
+	$(OPENROAD) -no_init -exit flow/picture.tcl > $(LOGS_DIR)/picture.log 2>&1 || { tail -20 $(LOGS_DIR)/picture.log; false; }
+	@ls $(RESULTS_DIR)/$(DESIGN_NAME)_placed.png
 
 clean:
 	rm -rf $(RESULTS_DIR)

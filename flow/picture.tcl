@@ -10,9 +10,7 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M7" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width 600 $::env(PICTURE_PNG)
+# Supply wires and the kept M7 tracks would hide the cells, so the picture
+# shows cells, macros and pins alone.
+save_image -width 600 -display_option {Layers/* false} -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} -display_option {Blockages/* false} $::env(PICTURE_PNG)
