@@ -62,7 +62,7 @@ ci-flow: $(RESULTS_DIR)/$(CI_STAGE).odb
 	    || { tail -30 $(LOGS_DIR)/ci_checks_$$mode.log; exit 1; }; \
 	  grep -E "^check" $(LOGS_DIR)/ci_checks_$$mode.log; \
 	done
-	@! grep -E "STA-[0-9]+.*(not found|matches nothing|no match)|SDC-002" $(LOGS_DIR)/ci_checks_*.log $(LOGS_DIR)/synth.log
+	@! grep -E "STA-[0-9]+.*(not found|does nothing|matches nothing)|SDC-002" $(LOGS_DIR)/ci_checks_*.log $(LOGS_DIR)/synth.log
 	$(MAKE) --no-print-directory check-layout CHECK_STAGE=$(CI_STAGE)
 
 # ============================================================================
