@@ -36,7 +36,7 @@ LIB_FILES     := $(LVT_LIBS) $(SLVT_LIBS) $(MACRO_LIBS)
 # DFFHQx4 has no scan twin, and SDF and ICG cells come only from the RTL and the scan swap.
 DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASR* DHL* DLL*
 
-export DESIGN_NAME THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR LIB_FILES SDC_FILE
+export DESIGN_NAME THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR LIB_FILES SDC_FILE DONT_USE
 
 # ============================================================================
 # Stages

@@ -16,6 +16,9 @@ foreach library $::env(LIB_FILES) {
   read_liberty $library
 }
 
+# Cells that synthesis may not use stay out of repair too.
+set_dont_use $::env(DONT_USE)
+
 # Parasitics
 source $platform/setRC.tcl
 
