@@ -1,6 +1,6 @@
 # ============================================================================
 # vsq_mission.sdc
-# Clocks and port budgets of the functional and BIST modes
+# Clocks and port budgets of functional and BIST modes
 # ============================================================================
 
 source /opt/signoff/sdc.tcl
