@@ -53,6 +53,8 @@ puts $outline_report [format "%-22s %10.3f um"  "width"            $width]
 puts $outline_report [format "%-22s %10.3f um"  "height"           $height]
 puts $outline_report [format "%-22s %10.4f"     "aspect"           [expr {$height / $width}]]
 close $outline_report
+puts [format "stage floorplan: %.3f x %.3f um from %.1f um2 of cells and %.1f um2 of macros" \
+  $width $height $cell_area $macro_area]
 
 # ============================================================================
 # Bank macros

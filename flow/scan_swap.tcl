@@ -1,6 +1,6 @@
 # ============================================================================
 # scan_swap.tcl
-# Every flop becomes a scan flop on the scan enable
+# Every flop swapped to a scan flop
 # ============================================================================
 
 source flow/settings.tcl
