@@ -54,7 +54,7 @@ SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(DESIGN_NAME).v
 LAST_STAGE    := $(lastword $(LAYOUT_STAGES))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth $(LAYOUT_STAGES) ci-flow eqcheck timing check-layout check-layout-bad picture clean FORCE
+.PHONY: all synth $(LAYOUT_STAGES) ci ci-flow eqcheck timing check-layout check-layout-bad picture clean FORCE
 
 all: $(LAST_STAGE)
 
@@ -113,6 +113,19 @@ picture: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 	PICTURE_PNG=$(realpath build)/flow/$(DESIGN_NAME)/$(DESIGN_NAME)_placed.png \
 	$(OPENROAD) -no_init -exit flow/picture.tcl > $(LOGS_DIR)/picture.log 2>&1 || { tail -20 $(LOGS_DIR)/picture.log; false; }
 	@ls $(RESULTS_DIR)/$(DESIGN_NAME)_placed.png
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+SIGNOFF       ?= signoff
+SIGNOFF_CONF  ?= signoff/$(DESIGN_NAME).toml
+
+ci:
+	$(SIGNOFF) run $(SIGNOFF_CONF) --only lock,design,bench
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory eqcheck EQ_STAGE=$(CI_STAGE)
+	$(SIGNOFF) run $(SIGNOFF_CONF) --early $(RESULTS_DIR)/$(CI_STAGE).def
 
 clean:
 	rm -rf $(RESULTS_DIR)
