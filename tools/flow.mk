@@ -70,7 +70,7 @@ ci-flow: $(RESULTS_DIR)/$(CI_STAGE).odb
 # ============================================================================
 
 EQ_STAGE      ?= $(LAST_STAGE)
-EQ_DIR        := $(abspath $(realpath build))/flow/$(DESIGN_NAME)/eqcheck
+EQ_DIR         = $(realpath $(RESULTS_DIR))/eqcheck
 
 # The checker refuses links and inputs in its own folder, so the job runs in
 # the real build folder with its inputs one level below. Scan outputs are
