@@ -110,7 +110,7 @@ check-layout-bad: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 
 picture: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/$(CHECK_STAGE).def \
-	PICTURE_PNG=$(realpath build)/flow/$(DESIGN_NAME)/$(DESIGN_NAME)_placed.png \
+	PICTURE_PNG=$(realpath $(RESULTS_DIR))/$(DESIGN_NAME)_placed.png \
 	$(OPENROAD) -no_init -exit flow/picture.tcl > $(LOGS_DIR)/picture.log 2>&1 || { tail -20 $(LOGS_DIR)/picture.log; false; }
 	@ls $(RESULTS_DIR)/$(DESIGN_NAME)_placed.png
 
