@@ -97,8 +97,8 @@ module vsq_lookup #(
 
   // Window order of two pointers, both at most ENTRIES places after the head
   function automatic logic precedes(input logic [PTR_W-1:0] first,
-                                  input logic [PTR_W-1:0] second,
-                                  input logic [PTR_W-1:0] head);
+                                    input logic [PTR_W-1:0] second,
+                                    input logic [PTR_W-1:0] head);
     if (first[PTR_W-1] == second[PTR_W-1]) begin
       return first[IDX_W-1:0] < second[IDX_W-1:0];
     end

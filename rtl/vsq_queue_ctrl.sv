@@ -76,8 +76,8 @@ module vsq_queue_ctrl #(
   // Pointers of one generation compare by index. Across a generation the
   // larger index is the older, and equal indexes are told apart by the head.
   function automatic logic precedes(input logic [PTR_W-1:0] first,
-                                  input logic [PTR_W-1:0] second,
-                                  input logic [PTR_W-1:0] head);
+                                    input logic [PTR_W-1:0] second,
+                                    input logic [PTR_W-1:0] head);
     if (first[PTR_W-1] == second[PTR_W-1]) begin
       return first[IDX_W-1:0] < second[IDX_W-1:0];
     end
