@@ -6,7 +6,7 @@
 package vsq_pkg;
 
   // Queue
-  localparam int ENTRIES    = 40;
+  localparam int ENTRIES    = 48;
   localparam int PTR_W      = 7;
   localparam int IDX_W      = 6;
 
