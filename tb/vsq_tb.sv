@@ -1,0 +1,1863 @@
+// ============================================================================
+// vsq_tb.sv
+// Self-checking testbench of the store queue
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module vsq_tb;
+
+  import vsq_pkg::*;
+  import vsq_ref_pkg::*;
+  import vsq_tb_pkg::*;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  localparam int    APB_LIMIT      = 32;
+  localparam real   APB_PERIOD_NS  = 10.0;
+  localparam longint NEVER         = 64'h3fff_ffff_ffff_ffff;
+
+  localparam logic [11:0] REG_CTRL     = 12'h000;
+  localparam logic [11:0] REG_STARVE   = 12'h004;
+  localparam logic [11:0] REG_STATUS   = 12'h008;
+  localparam logic [11:0] REG_ERROR    = 12'h00C;
+  localparam logic [11:0] REG_STORES   = 12'h010;
+  localparam logic [11:0] REG_LOOKUPS  = 12'h014;
+  localparam logic [11:0] REG_FORWARDS = 12'h018;
+  localparam logic [11:0] REG_REPLAYS  = 12'h01C;
+  localparam logic [11:0] REG_GUARD    = 12'h020;
+
+  string       test_name = "random";
+  int unsigned seed      = 1;
+  real         period_ns = 1.176;
+  longint      watchdog_cycles;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic                  clk = 0;
+  logic                  rst_n = 0;
+
+  logic                  st_addr_valid = 0;
+  logic                  st_addr_ready;
+  logic [ADDR_W-1:0]     st_line_addr = '0;
+  logic [LINE_BYTES-1:0] st_byte_mask = '0;
+  logic                  st_data_valid = 0;
+  logic                  st_data_ready;
+  logic [LINE_W-1:0]     st_data = '0;
+  logic [PTR_W-1:0]      st_head_ptr;
+
+  logic                  ld_valid = 0;
+  logic                  ld_ready;
+  logic [ADDR_W-1:0]     ld_line_addr = '0;
+  logic [LINE_BYTES-1:0] ld_byte_mask = '0;
+  logic [PTR_W-1:0]      ld_age_ptr = '0;
+  logic [TAG_W-1:0]      ld_tag = '0;
+
+  logic                  cm_valid = 0;
+  logic [PTR_W-1:0]      cm_ptr = '0;
+  logic                  fl_valid = 0;
+  logic [PTR_W-1:0]      fl_ptr = '0;
+
+  logic                  l1_valid = 0;
+  logic [LINE_W-1:0]     l1_data = '0;
+
+  logic                  lkr_valid;
+  logic [TAG_W-1:0]      lkr_tag;
+  logic [LINE_W-1:0]     lkr_line;
+  logic                  lkr_replay;
+
+  logic                  dr_valid;
+  logic                  dr_ready = 0;
+  logic [ADDR_W-1:0]     dr_line_addr;
+  logic [LINE_BYTES-1:0] dr_byte_mask;
+  logic [LINE_W-1:0]     dr_data;
+
+  logic                  apb_clk = 0;
+  logic                  apb_rst_n = 0;
+  logic                  apb_psel = 0;
+  logic                  apb_penable = 0;
+  logic                  apb_pwrite = 0;
+  logic [11:0]           apb_paddr = '0;
+  logic [31:0]           apb_pwdata = '0;
+  logic [31:0]           apb_prdata;
+  logic                  apb_pready;
+  logic                  apb_pslverr;
+
+  logic                  test_mode = 0;
+  logic                  scan_en = 0;
+  logic [7:0]            scan_in = '0;
+  logic [7:0]            scan_out;
+  logic                  mbist_en = 0;
+  logic                  mbist_done;
+  logic                  mbist_fail;
+
+  vsq dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .st_addr_valid (st_addr_valid),
+    .st_addr_ready (st_addr_ready),
+    .st_line_addr  (st_line_addr),
+    .st_byte_mask  (st_byte_mask),
+    .st_data_valid (st_data_valid),
+    .st_data_ready (st_data_ready),
+    .st_data       (st_data),
+    .st_head_ptr   (st_head_ptr),
+    .ld_valid      (ld_valid),
+    .ld_ready      (ld_ready),
+    .ld_line_addr  (ld_line_addr),
+    .ld_byte_mask  (ld_byte_mask),
+    .ld_age_ptr    (ld_age_ptr),
+    .ld_tag        (ld_tag),
+    .cm_valid      (cm_valid),
+    .cm_ptr        (cm_ptr),
+    .fl_valid      (fl_valid),
+    .fl_ptr        (fl_ptr),
+    .l1_valid      (l1_valid),
+    .l1_data       (l1_data),
+    .lkr_valid     (lkr_valid),
+    .lkr_tag       (lkr_tag),
+    .lkr_line      (lkr_line),
+    .lkr_replay    (lkr_replay),
+    .dr_valid      (dr_valid),
+    .dr_ready      (dr_ready),
+    .dr_line_addr  (dr_line_addr),
+    .dr_byte_mask  (dr_byte_mask),
+    .dr_data       (dr_data),
+    .apb_clk       (apb_clk),
+    .apb_rst_n     (apb_rst_n),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .mbist_en      (mbist_en),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail)
+  );
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  longint    cycle;
+  longint    apb_cycle;
+  vsq_random stimulus;
+
+  function automatic void fail(string message);
+    vsq_report::error(message);
+  endfunction
+
+  // ==========================================================================
+  // Core agent state
+  // ==========================================================================
+
+  // Store plan, by sequence number
+  typedef struct {
+    line_addr_t line_addr;
+    byte_mask_t byte_mask;
+    line_t      data;
+    longint     address_cycle;
+    longint     data_cycle;
+  } plan_t;
+
+  plan_t plan[longint];
+  longint   plan_next;
+
+  // Lookup requests and the one on the port
+  typedef enum int {AGE_ALL, AGE_FIXED, AGE_WINDOW_END, AGE_BEYOND, AGE_ILLEGAL} age_kind_t;
+  typedef enum int {L1_RATE, L1_HIT, L1_MISS} l1_kind_t;
+
+  typedef struct {
+    line_addr_t line_addr;
+    byte_mask_t byte_mask;
+    age_kind_t  age_kind;
+    longint     age;
+    l1_kind_t   l1_kind;
+    int         intent;
+    bit         checked;
+  } lookup_request_t;
+
+  lookup_request_t lookup_queue[$];
+  lookup_request_t lookup_current;
+  bit              lookup_offered;
+  longint          lookup_current_age;
+  logic [TAG_W-1:0] tag_next;
+  longint          age_recent[4];
+
+  // Lookup results awaited, by the edge at which lkr_valid is sampled
+  typedef struct {
+    lookup_t      partial;
+    logic [TAG_W-1:0] tag;
+    longint       accepted;
+    bit           l1_known;
+    bit           l1_seen;
+    line_t        l1_seen_data;
+    int           intent;
+    bit           checked;
+    bit           optional;
+  } expectation_t;
+
+  expectation_t expectations[longint];
+  longint       accepted_edges[$];
+
+  // L1 answers, by the drive step that puts them on the port
+  typedef struct {
+    bit    valid;
+    line_t data;
+  } l1_answer_t;
+
+  l1_answer_t l1_plan[longint];
+
+  // Knobs
+  typedef enum int {COMMIT_NONE, COMMIT_RANDOM, COMMIT_ALL} commit_mode_t;
+  typedef enum int {DRAIN_ALWAYS, DRAIN_NEVER, DRAIN_RANDOM, DRAIN_PATTERN, DRAIN_HOLD, DRAIN_PULSE} drain_mode_t;
+  typedef enum int {TRAFFIC_RANDOM, TRAFFIC_STREAM, TRAFFIC_VIRUS, TRAFFIC_GUARD, TRAFFIC_LINE} traffic_t;
+
+  bit           store_auto;
+  int           address_rate;
+  int           data_rate;
+  bit           lookup_auto;
+  int           lookup_rate;
+  int           l1_rate;
+  commit_mode_t commit_mode;
+  int           commit_rate;
+  int           flush_rate;
+  drain_mode_t  drain_mode;
+  int           drain_rate;
+  bit           drain_pattern[$];
+  int           drain_pattern_index;
+  int           drain_hold;
+  int           drain_pulses;
+  traffic_t     traffic;
+  line_addr_t   traffic_line;
+  longint       commit_request;
+  longint       flush_request;
+  line_t        virus_data;
+
+  // Channel state
+  longint address_offered;
+  longint data_offered;
+
+  // ==========================================================================
+  // Scoreboard state
+  // ==========================================================================
+
+  vsq_ref reference;
+
+  logic [4:0] rst_history;
+  logic [2:0] mbist_history;
+  int         rst_low_run;
+  bit         reset_edge_reported;
+  longint     head_check_from;
+  longint     head_one_back;
+  longint     head_two_back;
+  longint     ready_seen_cycle;
+  longint     outputs_known_from;
+
+  // Statistics
+  longint count_address;
+  longint count_data;
+  longint count_lookups;
+  longint count_results;
+  longint count_forwards;
+  longint count_replays;
+  longint count_two_stores;
+  longint count_no_data;
+  longint count_beyond;
+  longint count_l1_replays;
+  longint count_drains;
+  longint count_flushes;
+  longint count_commits;
+  longint count_guard_cycles;
+  longint count_reused_flushed;
+  longint latency_max;
+  longint guard_edges[$];
+  bit     drain_fired;
+  bit     lookup_fired;
+  longint last_data_edge;
+  bit     lookup_seen[longint];
+
+  // ==========================================================================
+  // Monitor
+  // ==========================================================================
+
+  function automatic void check_result(expectation_t expected);
+    bit    replay;
+    line_t line;
+    replay = reference.replay(expected.partial, expected.l1_seen);
+    if (!expected.checked)
+      return;
+    if (!expected.l1_known) begin
+      fail($sformatf("lookup accepted at %0d has no captured L1 answer", expected.accepted));
+      return;
+    end
+    reference.count_lookup(expected.partial, expected.l1_seen);
+    count_results++;
+    if (lkr_tag !== expected.tag)
+      fail($sformatf("lkr_tag %h, expected %h (lookup accepted at %0d)", lkr_tag, expected.tag, expected.accepted));
+    if (lkr_replay !== replay) begin
+      fail($sformatf("lkr_replay %b, expected %b (tag %h accepted at %0d; two stores %b, no data %b, beyond %b, L1 needed %b valid %b)",
+                     lkr_replay, replay, expected.tag, expected.accepted, expected.partial.two_stores,
+                     expected.partial.no_data, expected.partial.beyond, expected.partial.needs_l1, expected.l1_seen));
+      return;
+    end
+    if (expected.intent >= 0 && expected.intent != int'(replay))
+      fail($sformatf("directed lookup tag %h: the model gives replay %b against the case's %0d",
+                     expected.tag, replay, expected.intent));
+    if (replay) begin
+      count_replays++;
+      if (expected.partial.two_stores)
+        count_two_stores++;
+      if (expected.partial.no_data)
+        count_no_data++;
+      if (expected.partial.beyond)
+        count_beyond++;
+      if (!expected.partial.replay_store)
+        count_l1_replays++;
+      return;
+    end
+    if (expected.partial.store_bytes != 0)
+      count_forwards++;
+    line = reference.merge(expected.partial, expected.l1_seen_data);
+    if (lkr_line !== line) begin
+      for (int index = 0; index < LINE_BYTES; index++) begin
+        if (lkr_line[8*index +: 8] !== line[8*index +: 8]) begin
+          fail($sformatf("lkr_line byte %0d is %h, expected %h from %s (tag %h accepted at %0d)",
+                         index, lkr_line[8*index +: 8], line[8*index +: 8],
+                         expected.partial.store_bytes[index] ? "a store" : "l1_data",
+                         expected.tag, expected.accepted));
+          break;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_drain();
+    store_t expected;
+    string  message;
+    message = reference.drain_expect(expected);
+    if (message != "") begin
+      fail(message);
+      return;
+    end
+    if (dr_line_addr !== expected.line_addr)
+      fail($sformatf("dr_line_addr %h, expected %h for store %0d", dr_line_addr, expected.line_addr, reference.head));
+    if (dr_byte_mask !== expected.byte_mask)
+      fail($sformatf("dr_byte_mask %h, expected %h for store %0d", dr_byte_mask, expected.byte_mask, reference.head));
+    if (dr_data !== expected.data) begin
+      for (int index = 0; index < LINE_BYTES; index++) begin
+        if (dr_data[8*index +: 8] !== expected.data[8*index +: 8]) begin
+          fail($sformatf("dr_data byte %0d is %h, expected %h for store %0d",
+                         index, dr_data[8*index +: 8], expected.data[8*index +: 8], reference.head));
+          break;
+        end
+      end
+    end
+  endfunction
+
+  task automatic monitor_edge();
+    bit         address_fire;
+    bit         data_fire;
+    bit         lookup_fire;
+    bit         drain_fire;
+    bit         readies_blocked;
+    bit         drain_blocked;
+    string      message;
+    longint     limit;
+    lookup_t    partial;
+
+    cycle++;
+    vsq_report::cycle = cycle;
+    rst_history   = {rst_history[3:0], rst_n};
+    mbist_history = {mbist_history[1:0], mbist_en};
+
+    address_fire = st_addr_valid && st_addr_ready === 1'b1;
+    data_fire    = st_data_valid && st_data_ready === 1'b1;
+    lookup_fire  = ld_valid && ld_ready === 1'b1;
+    drain_fire   = dr_valid === 1'b1 && dr_ready;
+    drain_fired  = drain_fire;
+    lookup_fired = lookup_fire;
+
+    // Readies in reset and BIST. The first synchronizer stage takes the
+    // reset at the first edge that samples rst_n low (r), so the readies are
+    // low from r+1 and dr_valid from r+3. The checks below allow r one edge
+    // later, and a separate check reports the edge-late case once a reset.
+    readies_blocked = !rst_history[2] || (mbist_history[1] && mbist_history[2]);
+    drain_blocked   = rst_history[4:1] == 4'b0000 || mbist_history == 3'b111;
+    if (readies_blocked && (address_fire || data_fire || lookup_fire))
+      fail($sformatf("handshake while a reset stage or BIST holds the core (address %b, data %b, lookup %b, rst_n at the last edges %b)",
+                     address_fire, data_fire, lookup_fire, rst_history));
+    if (drain_blocked && dr_valid === 1'b1)
+      fail("dr_valid high while the core is held in reset or BIST");
+    if (!reset_edge_reported && rst_history[2:1] == 2'b10 && (address_fire || data_fire || lookup_fire)) begin
+      fail($sformatf("handshake at the edge after rst_n was first sampled low (address %b, data %b, lookup %b)",
+                     address_fire, data_fire, lookup_fire));
+      reset_edge_reported = 1;
+    end
+    if (!reset_edge_reported && rst_history[4:1] == 4'b1000 && dr_valid === 1'b1) begin
+      fail("dr_valid high at the third edge after rst_n was first sampled low");
+      reset_edge_reported = 1;
+    end
+    if (cycle >= outputs_known_from &&
+        $isunknown({st_addr_ready, st_data_ready, ld_ready, lkr_valid, dr_valid, st_head_ptr}))
+      fail("a control output is unknown after reset");
+    if (ld_ready === 1'b1 && ready_seen_cycle == NEVER)
+      ready_seen_cycle = cycle;
+    if (ld_ready === 1'b0 && ready_seen_cycle != NEVER && rst_history[2:0] == 3'b111 && !mbist_en) begin
+      count_guard_cycles++;
+      guard_edges.push_back(cycle);
+    end
+
+    // Drain
+    if (drain_fire) begin
+      check_drain();
+      count_drains++;
+    end
+
+    // Data half
+    if (data_fire) begin
+      message = reference.data_half(st_data, cycle);
+      if (message != "")
+        fail(message);
+      count_data++;
+      last_data_edge = cycle;
+    end
+
+    // Lookup, before this edge's address half
+    if (lookup_fire) begin
+      expectation_t expected;
+      partial           = reference.lookup(ld_line_addr, ld_byte_mask, ld_age_ptr);
+      expected.partial  = partial;
+      expected.tag      = ld_tag;
+      expected.accepted = cycle;
+      expected.l1_known = 0;
+      expected.l1_seen  = 0;
+      expected.l1_seen_data = '0;
+      expected.intent   = lookup_current.intent;
+      expected.checked  = lookup_current.checked && !partial.age_range;
+      expected.optional = rst_low_run > 0;
+      expectations[cycle + 4] = expected;
+      accepted_edges.push_back(cycle);
+      lookup_seen[cycle] = 1;
+      count_lookups++;
+    end
+
+    // Address half
+    if (address_fire) begin
+      message = reference.address_half(st_line_addr, st_byte_mask, cycle);
+      if (message != "")
+        fail(message);
+      count_address++;
+    end
+
+    // Commit, then flush
+    if (cm_valid) begin
+      reference.commit(cm_ptr);
+      count_commits++;
+    end
+    if (fl_valid) begin
+      limit = reference.flush(fl_ptr);
+      for (longint number = limit; number < plan_next; number++)
+        plan.delete(number);
+      if (plan_next > limit)
+        plan_next = limit;
+      count_flushes++;
+    end
+
+    // Retire
+    if (drain_fire)
+      reference.retire(cycle);
+
+    // L1 answer of the lookup accepted two edges ago
+    if (expectations.exists(cycle + 2)) begin
+      expectations[cycle + 2].l1_known     = 1;
+      expectations[cycle + 2].l1_seen      = l1_valid;
+      expectations[cycle + 2].l1_seen_data = l1_data;
+    end
+
+    // Lookup result
+    if (lkr_valid === 1'b1) begin
+      if (accepted_edges.size() > 0) begin
+        if (cycle - 1 - accepted_edges[0] > latency_max)
+          latency_max = cycle - 1 - accepted_edges[0];
+        void'(accepted_edges.pop_front());
+      end
+      if (expectations.exists(cycle)) begin
+        check_result(expectations[cycle]);
+        expectations.delete(cycle);
+      end else begin
+        fail("lkr_valid without a lookup accepted three edges before");
+      end
+    end else if (expectations.exists(cycle)) begin
+      if (expectations[cycle].checked && !expectations[cycle].optional)
+        fail($sformatf("no result for the lookup accepted at %0d (tag %h)",
+                       expectations[cycle].accepted, expectations[cycle].tag));
+      expectations.delete(cycle);
+    end
+
+    // Retire head on st_head_ptr
+    if (cycle >= head_check_from && st_head_ptr !== vsq_ref::pointer(head_two_back))
+      fail($sformatf("st_head_ptr %h, expected %h", st_head_ptr, vsq_ref::pointer(head_two_back)));
+    head_two_back = head_one_back;
+    head_one_back = reference.head;
+
+    // Core reset
+    if (!rst_history[0])
+      rst_low_run++;
+    else
+      rst_low_run = 0;
+    // Lookups accepted from r-1 on may be dropped
+    if (rst_low_run == 1) begin
+      foreach (expectations[edge_number])
+        if (edge_number >= cycle + 3)
+          expectations[edge_number].optional = 1;
+      accepted_edges.delete();
+      head_check_from     = NEVER;
+      reset_edge_reported = 0;
+    end
+    if (rst_low_run == 4) begin
+      reference.reset();
+      plan.delete();
+      plan_next  = 0;
+      head_one_back = 0;
+      head_two_back = 0;
+    end
+    if (rst_history[1:0] == 2'b01) begin
+      head_check_from    = cycle + 3;
+      outputs_known_from = cycle + 3;
+    end
+  endtask
+
+  // ==========================================================================
+  // Core driver
+  // ==========================================================================
+
+  function automatic void create_store();
+    plan_t store;
+    case (traffic)
+      TRAFFIC_VIRUS: begin
+        virus_data      = ~virus_data;
+        store.line_addr = traffic_line;
+        store.byte_mask = '1;
+        store.data      = virus_data;
+      end
+      TRAFFIC_STREAM: begin
+        store.line_addr = stimulus.store_line();
+        store.byte_mask = stimulus.mask();
+        store.data      = stimulus.line();
+      end
+      TRAFFIC_GUARD: begin
+        store.line_addr = traffic_line;
+        store.byte_mask = '1;
+        store.data      = stimulus.line();
+      end
+      TRAFFIC_LINE: begin
+        store.line_addr = traffic_line;
+        store.byte_mask = stimulus.mask();
+        store.data      = stimulus.line();
+      end
+      default: begin
+        store.line_addr = stimulus.store_line();
+        store.byte_mask = stimulus.mask();
+        store.data      = stimulus.line();
+      end
+    endcase
+    store.address_cycle = 0;
+    store.data_cycle    = 0;
+    plan[plan_next] = store;
+    plan_next++;
+  endfunction
+
+  function automatic longint youngest_recent_age();
+    longint result;
+    result = -1;
+    foreach (age_recent[index])
+      if (age_recent[index] > result)
+        result = age_recent[index];
+    return result;
+  endfunction
+
+  function automatic void make_lookup(output lookup_request_t request);
+    longint window_end;
+    longint target;
+    int     column;
+    request.checked = 1;
+    request.intent  = -1;
+    request.age     = 0;
+    request.l1_kind = L1_RATE;
+    case (traffic)
+      TRAFFIC_STREAM: begin
+        request.line_addr = ~LINE_BASE ^ line_addr_t'(stimulus.next());
+        request.byte_mask = stimulus.mask();
+        request.age_kind  = AGE_ALL;
+      end
+      TRAFFIC_VIRUS, TRAFFIC_GUARD: begin
+        request.line_addr = traffic_line;
+        request.byte_mask = '1;
+        request.age_kind  = AGE_ALL;
+      end
+      TRAFFIC_LINE: begin
+        request.line_addr = traffic_line;
+        request.byte_mask = stimulus.mask();
+        request.age_kind  = AGE_ALL;
+      end
+      default: begin
+        request.line_addr = stimulus.percent(10) ? line_addr_t'({stimulus.next(), stimulus.next()}) : stimulus.store_line();
+        request.byte_mask = stimulus.mask();
+
+        // Half of the lookups aim at part of one queued store
+        target = stimulus.range(reference.head, reference.address_next - 1);
+        if (stimulus.percent(50) && reference.stores.exists(target) && reference.stores[target].has_address) begin
+          request.line_addr = reference.stores[target].line_addr;
+          request.byte_mask = reference.stores[target].byte_mask;
+          if (stimulus.percent(60)) begin
+            column = int'(stimulus.next() % 8);
+            if ((request.byte_mask & vsq_random::column_mask(column, column)) != 0)
+              request.byte_mask &= vsq_random::column_mask(column, column);
+          end
+        end
+
+        case (stimulus.next() % 20)
+          0, 1, 2:  request.age_kind = AGE_FIXED;
+          3, 4:     request.age_kind = AGE_BEYOND;
+          default:  request.age_kind = AGE_ALL;
+        endcase
+        window_end  = reference.head + ENTRIES;
+        request.age = stimulus.range(reference.head, reference.address_next);
+        if (request.age > window_end)
+          request.age = window_end;
+      end
+    endcase
+  endfunction
+
+  function automatic longint resolve_age(lookup_request_t request);
+    longint age;
+    longint window_end;
+    window_end = reference.head + ENTRIES;
+    case (request.age_kind)
+      AGE_FIXED:      age = request.age;
+      AGE_WINDOW_END: age = window_end;
+      AGE_BEYOND:     age = reference.address_next + stimulus.range(1, 3);
+      default:        age = reference.address_next;
+    endcase
+    if (request.age_kind == AGE_ILLEGAL)
+      return window_end + 1;
+    if (age > window_end)
+      age = window_end;
+    if (age < reference.head)
+      age = reference.head;
+    return age;
+  endfunction
+
+  task automatic drive_edge();
+    longint         next;
+    longint         target;
+    longint         low;
+    longint         high;
+    longint         flush_cap;
+    bit             committing;
+    lookup_request_t request;
+    l1_answer_t     answer;
+
+    flush_cap = NEVER;
+
+    // L1 answer, on the port for the second edge after the lookup
+    if (lookup_fired) begin
+      case (lookup_current.l1_kind)
+        L1_HIT:  answer.valid = 1'b1;
+        L1_MISS: answer.valid = 1'b0;
+        default: answer.valid = stimulus.percent(l1_rate);
+      endcase
+      answer.data = stimulus.line();
+      l1_plan[cycle + 1] = answer;
+    end
+    if (l1_plan.exists(cycle)) begin
+      l1_valid <= l1_plan[cycle].valid;
+      l1_data  <= (traffic == TRAFFIC_VIRUS) ? ~l1_data : l1_plan[cycle].data;
+      l1_plan.delete(cycle);
+    end else begin
+      l1_valid <= stimulus.percent(50);
+      l1_data  <= (traffic == TRAFFIC_VIRUS) ? ~l1_data : stimulus.line();
+    end
+
+    // Commit
+    committing = 0;
+    cm_valid  <= 1'b0;
+    if (rst_history[0] && commit_request >= 0) begin
+      cm_valid      <= 1'b1;
+      cm_ptr        <= vsq_ref::pointer(commit_request);
+      commit_request = -1;
+      committing     = 1;
+    end else if (rst_history[0] && commit_mode == COMMIT_RANDOM && stimulus.percent(commit_rate)) begin
+      low  = reference.commit_next + 1;
+      high = reference.allocated() + 2;
+      if (high > reference.head + ENTRIES)
+        high = reference.head + ENTRIES;
+      if (low <= high) begin
+        target = stimulus.range(low, high);
+        while (plan_next < target)
+          create_store();
+        cm_valid  <= 1'b1;
+        cm_ptr    <= vsq_ref::pointer(target);
+        committing = 1;
+      end
+    end else if (rst_history[0] && commit_mode == COMMIT_ALL && reference.allocated() > reference.commit_next) begin
+      cm_valid  <= 1'b1;
+      cm_ptr    <= vsq_ref::pointer(reference.allocated());
+      committing = 1;
+    end
+
+    // Flush, never beyond a lookup that may still read the flushed entries
+    fl_valid <= 1'b0;
+    if (rst_history[0] && flush_request >= 0) begin
+      fl_valid     <= 1'b1;
+      fl_ptr       <= vsq_ref::pointer(flush_request);
+      flush_cap     = flush_request;
+      flush_request = -1;
+    end else if (rst_history[0] && !committing && flush_rate > 0 && stimulus.percent(flush_rate)) begin
+      low  = reference.commit_next;
+      if (youngest_recent_age() > low)
+        low = youngest_recent_age();
+      if (lookup_offered && lookup_current_age > low)
+        low = lookup_current_age;
+      high = reference.allocated();
+      if (low <= high && low >= reference.head) begin
+        target    = stimulus.range(low, high);
+        fl_valid <= 1'b1;
+        fl_ptr   <= vsq_ref::pointer(target);
+        flush_cap = target;
+      end
+    end
+
+    // Address channel
+    next = reference.address_next;
+    if (store_auto && next == plan_next && !plan.exists(next) &&
+        (address_offered == next || stimulus.percent(address_rate)))
+      create_store();
+    if (plan.exists(next) && plan[next].address_cycle <= cycle + 1 &&
+        (address_offered == next || stimulus.percent(address_rate))) begin
+      st_addr_valid  <= 1'b1;
+      st_line_addr   <= plan[next].line_addr;
+      st_byte_mask   <= plan[next].byte_mask;
+      address_offered = next;
+    end else begin
+      st_addr_valid  <= 1'b0;
+      address_offered = -1;
+    end
+
+    // Data channel
+    next = reference.data_next;
+    if (store_auto && next == plan_next && !plan.exists(next) &&
+        (data_offered == next || stimulus.percent(data_rate)))
+      create_store();
+    if (plan.exists(next) && plan[next].data_cycle <= cycle + 1 &&
+        (data_offered == next || stimulus.percent(data_rate))) begin
+      st_data_valid <= 1'b1;
+      st_data       <= plan[next].data;
+      data_offered   = next;
+    end else begin
+      st_data_valid <= 1'b0;
+      data_offered   = -1;
+    end
+
+    // Lookup
+    if (lookup_offered && !lookup_fired) begin
+      if (lookup_current_age < reference.head) begin
+        lookup_current_age = reference.head;
+        ld_age_ptr        <= vsq_ref::pointer(lookup_current_age);
+      end
+    end else begin
+      lookup_offered = 0;
+      if (lookup_queue.size() > 0) begin
+        request        = lookup_queue.pop_front();
+        lookup_offered = 1;
+      end else if (lookup_auto && stimulus.percent(lookup_rate)) begin
+        make_lookup(request);
+        lookup_offered = 1;
+      end
+      if (lookup_offered) begin
+        lookup_current     = request;
+        lookup_current_age = resolve_age(request);
+        if (lookup_current_age > flush_cap)
+          lookup_current_age = flush_cap;
+        ld_line_addr <= request.line_addr;
+        ld_byte_mask <= request.byte_mask;
+        ld_age_ptr   <= vsq_ref::pointer(lookup_current_age);
+        ld_tag       <= tag_next;
+        tag_next++;
+      end
+      ld_valid <= lookup_offered;
+    end
+    for (int index = 3; index > 0; index--)
+      age_recent[index] = age_recent[index - 1];
+    age_recent[0] = lookup_offered ? lookup_current_age : -1;
+
+    // Drain ready
+    case (drain_mode)
+      DRAIN_ALWAYS: dr_ready <= 1'b1;
+      DRAIN_NEVER:  dr_ready <= 1'b0;
+      DRAIN_RANDOM: dr_ready <= stimulus.percent(drain_rate);
+      DRAIN_PATTERN: begin
+        dr_ready <= drain_pattern[drain_pattern_index % drain_pattern.size()];
+        drain_pattern_index++;
+      end
+      DRAIN_HOLD: begin
+        if (drain_fired)
+          drain_hold = int'(stimulus.range(1, 6));
+        if (drain_hold > 0) begin
+          dr_ready <= 1'b0;
+          drain_hold--;
+        end else begin
+          dr_ready <= 1'b1;
+        end
+      end
+      DRAIN_PULSE: begin
+        if (drain_fired && drain_pulses > 0)
+          drain_pulses--;
+        dr_ready <= drain_pulses > 0;
+      end
+      default: dr_ready <= 1'b0;
+    endcase
+  endtask
+
+  always @(posedge clk) begin
+    monitor_edge();
+    drive_edge();
+  end
+
+  // ==========================================================================
+  // APB master and its monitor
+  // ==========================================================================
+
+  logic [3:0] apb_rst_history;
+
+  always @(posedge apb_clk) begin
+    apb_cycle++;
+    apb_rst_history = {apb_rst_history[2:0], apb_rst_n};
+    if (apb_psel && apb_penable && apb_pready === 1'b1 && (!apb_rst_history[1] || !apb_rst_history[2]))
+      fail("APB transfer completed while an APB reset stage is asserted");
+  end
+
+  // Requests are served by one process, so that every caller shares one
+  // copy of the handshake.
+  bit          apb_request;
+  bit          apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  logic [31:0] apb_response_data;
+  logic        apb_response_error;
+
+  initial apb_request = 0;
+
+  always begin
+    int waited;
+    wait (apb_request);
+    @(posedge apb_clk);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= apb_request_write;
+    apb_paddr   <= apb_request_address;
+    apb_pwdata  <= apb_request_data;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge apb_clk);
+      if (apb_rst_n)
+        waited++;
+    end while (apb_pready !== 1'b1 && waited <= APB_LIMIT);
+    if (apb_pready !== 1'b1)
+      fail($sformatf("apb_pready not within %0d APB cycles (%s %h)", APB_LIMIT,
+                     apb_request_write ? "write" : "read", apb_request_address));
+    apb_response_data  = apb_prdata;
+    apb_response_error = apb_pslverr;
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_request  = 0;
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output logic error);
+    apb_request_write   = write;
+    apb_request_address = address;
+    apb_request_data    = write_data;
+    apb_request         = 1;
+    wait (!apb_request);
+    read_data = apb_response_data;
+    error     = apb_response_error;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+    logic        error;
+    apb_transfer(1'b1, address, value, ignored, error);
+    if (error !== 1'b0)
+      fail($sformatf("APB write to %h answered with pslverr %b", address, error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
+    logic error;
+    apb_transfer(1'b0, address, '0, value, error);
+    if (error !== 1'b0)
+      fail($sformatf("APB read of %h answered with pslverr %b", address, error));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected);
+    logic [31:0] value;
+    apb_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
+  endtask
+
+  // ==========================================================================
+  // Test helpers
+  // ==========================================================================
+
+  task automatic step(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  function automatic void traffic_off();
+    store_auto  = 0;
+    lookup_auto = 0;
+    flush_rate  = 0;
+    commit_mode = COMMIT_NONE;
+  endfunction
+
+  function automatic void traffic_random();
+    traffic      = TRAFFIC_RANDOM;
+    store_auto   = 1;
+    address_rate = 70;
+    data_rate    = 70;
+    lookup_auto  = 1;
+    lookup_rate  = 80;
+    l1_rate      = 90;
+    commit_mode  = COMMIT_RANDOM;
+    commit_rate  = 30;
+    flush_rate   = 2;
+    drain_mode   = DRAIN_RANDOM;
+    drain_rate   = 75;
+  endfunction
+
+  // Returns the sequence number of the new store. A delay of NEVER holds the
+  // half until released.
+  function automatic longint add_store(line_addr_t line_addr, byte_mask_t byte_mask, line_t data,
+                                       longint address_delay = 0, longint data_delay = 0);
+    plan_t store;
+    store.line_addr     = line_addr;
+    store.byte_mask     = byte_mask;
+    store.data          = data;
+    store.address_cycle = (address_delay == NEVER) ? NEVER : cycle + 2 + address_delay;
+    store.data_cycle    = (data_delay == NEVER) ? NEVER : cycle + 2 + data_delay;
+    plan[plan_next] = store;
+    plan_next++;
+    return plan_next - 1;
+  endfunction
+
+  function automatic void add_lookup(line_addr_t line_addr, byte_mask_t byte_mask, int intent = -1,
+                                     age_kind_t age_kind = AGE_ALL, longint age = 0,
+                                     l1_kind_t l1_kind = L1_HIT);
+    lookup_request_t request;
+    request.line_addr = line_addr;
+    request.byte_mask = byte_mask;
+    request.intent    = intent;
+    request.age_kind  = age_kind;
+    request.age       = age;
+    request.l1_kind   = l1_kind;
+    request.checked   = 1;
+    lookup_queue.push_back(request);
+  endfunction
+
+  task automatic wait_stores_in(int limit = 2000);
+    int waited;
+    waited = 0;
+    while ((reference.address_next < plan_next || reference.data_next < plan_next) && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("store halves not accepted within %0d cycles (address %0d, data %0d, plan %0d)",
+                     limit, reference.address_next, reference.data_next, plan_next));
+    step(2);
+  endtask
+
+  task automatic wait_lookups_done();
+    int waited;
+    waited = 0;
+    while ((lookup_queue.size() > 0 || lookup_offered || expectations.size() > 0) && waited < 500) begin
+      step(1);
+      waited++;
+    end
+    if (waited >= 500)
+      fail("lookups still outstanding after 500 cycles");
+  endtask
+
+  // Commits every store of the plan and waits until all have drained
+  task automatic drain_all(int limit = 4000);
+    int waited;
+    while (plan_next < reference.commit_next)
+      void'(add_store(stimulus.store_line(), stimulus.mask(), stimulus.line()));
+    wait_stores_in(limit);
+    if (plan_next > reference.commit_next)
+      commit_request = plan_next;
+    waited = 0;
+    while (reference.head < plan_next && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("queue did not drain within %0d cycles (head %0d, commit %0d, plan %0d)",
+                     limit, reference.head, reference.commit_next, plan_next));
+  endtask
+
+  task automatic wait_core_ready(int limit = 2000);
+    int waited;
+    waited = 0;
+    while ((st_addr_ready !== 1'b1 || ld_ready !== 1'b1) && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail("core readies not high after reset");
+  endtask
+
+  // Asserts and releases rst_n at the given fractions of the clock period
+  task automatic core_reset(int cycles, real assert_phase, real release_phase);
+    @(posedge clk);
+    #(period_ns * assert_phase);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(period_ns * release_phase);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic power_on();
+    #(APB_PERIOD_NS * 3.3);
+    apb_rst_n = 1'b1;
+    repeat (12) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  // Interval between starvation guard events, with forwarding lookups every
+  // cycle and a drainable head. Returns 0 when no event is seen.
+  task automatic measure_guard(output int period);
+    int  intervals[$];
+    int  waited;
+    traffic_off();
+    drain_all();
+    wait_lookups_done();
+    traffic      = TRAFFIC_GUARD;
+    traffic_line = LINE_BASE ^ 46'h55;
+    drain_mode   = DRAIN_ALWAYS;
+    lookup_auto  = 1;
+    lookup_rate  = 100;
+    l1_rate      = 100;
+    for (int index = 0; index < 36; index++)
+      void'(add_store(traffic_line, '1, stimulus.line()));
+    wait_stores_in();
+    step(4);
+    guard_edges.delete();
+    commit_request = plan_next;
+    waited = 0;
+    while (guard_edges.size() < 7 && waited < 600) begin
+      step(1);
+      waited++;
+    end
+    period = 0;
+    if (guard_edges.size() >= 7) begin
+      for (int index = 2; index < 7; index++)
+        intervals.push_back(int'(guard_edges[index] - guard_edges[index - 1]));
+      period = intervals[0];
+      foreach (intervals[index])
+        if (intervals[index] != period)
+          fail($sformatf("starvation guard intervals differ: %p", intervals));
+    end
+    lookup_auto = 0;
+    wait_lookups_done();
+    drain_all();
+    traffic = TRAFFIC_RANDOM;
+    $display("INFO guard interval %0d cycles", period);
+  endtask
+
+  task automatic finish_run();
+    traffic_off();
+    wait_lookups_done();
+    drain_all();
+    step(12);
+    if (expectations.size() > 0)
+      fail($sformatf("%0d lookup results still awaited", expectations.size()));
+    $display("INFO stores %0d/%0d, drains %0d, commits %0d, flushes %0d", count_address, count_data,
+             count_drains, count_commits, count_flushes);
+    $display("INFO lookups %0d, results %0d, forwards %0d, replays %0d (two stores %0d, no data %0d, beyond %0d, L1 %0d)",
+             count_lookups, count_results, count_forwards, count_replays, count_two_stores, count_no_data,
+             count_beyond, count_l1_replays);
+    if (vsq_report::errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", vsq_report::errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Test helpers for directed cases
+  // ==========================================================================
+
+  task automatic wait_address(longint number, int limit = 500);
+    int waited;
+    waited = 0;
+    while (reference.address_next <= number && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("address half of store %0d not accepted within %0d cycles", number, limit));
+  endtask
+
+  task automatic wait_data(longint number, int limit = 500);
+    int waited;
+    waited = 0;
+    while (reference.data_next <= number && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("data half of store %0d not accepted within %0d cycles", number, limit));
+  endtask
+
+  task automatic wait_head(longint number, int limit = 500);
+    int waited;
+    waited = 0;
+    while (reference.head < number && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("retire head at %0d, store %0d not drained within %0d cycles", reference.head, number, limit));
+  endtask
+
+  task automatic fill_to_index(int index);
+    while (plan_next % (2 * ENTRIES) != index) begin
+      void'(add_store(stimulus.store_line(), stimulus.mask(), stimulus.line()));
+      if (plan_next - reference.head >= ENTRIES - 4)
+        drain_all();
+    end
+    drain_all();
+  endtask
+
+  function automatic void reached(string name, bit condition);
+    if (!condition)
+      fail($sformatf("case not reached: %s", name));
+    else
+      $display("INFO case reached: %s", name);
+  endfunction
+
+  // ==========================================================================
+  // Directed forwarding
+  // ==========================================================================
+
+  task automatic test_directed();
+    longint     first;
+    longint     second;
+    longint     third;
+    longint     fourth;
+    longint     held;
+    longint     base;
+    longint     beyond_before;
+    longint     data_edge;
+    line_addr_t line;
+
+    power_on();
+    wait_core_ready();
+    drain_mode = DRAIN_ALWAYS;
+
+    // Partial and overlapping masks
+    line   = LINE_BASE;
+    first  = add_store(line, vsq_random::byte_range(0, 3) | vsq_random::column_mask(2, 2), stimulus.line());
+    second = add_store(line, vsq_random::byte_range(2, 5), stimulus.line());
+    void'(add_store(line ^ 46'h1, vsq_random::column_mask(0, 0), stimulus.line()));
+    void'(add_store(line ^ (46'h1 << 45), vsq_random::column_mask(1, 1), stimulus.line()));
+    wait_stores_in();
+    add_lookup(line, vsq_random::byte_range(2, 3), 0);
+    add_lookup(line, vsq_random::byte_range(0, 5), 1);
+    add_lookup(line, vsq_random::column_mask(2, 2), 0);
+    add_lookup(line, vsq_random::column_mask(1, 1), 0);
+    add_lookup(line, vsq_random::byte_range(0, 5), 0, AGE_FIXED, second);
+    add_lookup(line, vsq_random::byte_range(4, 7), 0);
+    add_lookup(line ^ 46'h1, vsq_random::column_mask(0, 0), 0);
+    add_lookup(line, '1, 1);
+    add_lookup(line ^ (46'h1 << 45), vsq_random::column_mask(1, 2), 0);
+    add_lookup(line, vsq_random::byte_range(0, 1) | vsq_random::column_mask(2, 2), 0);
+    add_lookup(line, vsq_random::byte_range(2, 5), 0, AGE_ALL, 0, L1_MISS);
+    add_lookup(line, vsq_random::byte_range(2, 6), 1, AGE_ALL, 0, L1_MISS);
+    add_lookup(line, vsq_random::byte_range(0, 3), 0, AGE_FIXED, first + 1, L1_MISS);
+    add_lookup(line, vsq_random::byte_range(0, 3), 1, AGE_FIXED, first, L1_MISS);
+    wait_lookups_done();
+    drain_all();
+
+    // Data half not yet arrived
+    line = LINE_BASE ^ 46'h2;
+    held = add_store(line, vsq_random::column_mask(3, 3), stimulus.line(), 0, NEVER);
+    wait_address(held);
+    step(2);
+    add_lookup(line, vsq_random::column_mask(3, 3), 1);
+    add_lookup(line, vsq_random::column_mask(4, 4), 0);
+    add_lookup(line, vsq_random::byte_range(24, 25), 1);
+    wait_lookups_done();
+    plan[held].data_cycle = cycle + 2;
+    wait_stores_in();
+    add_lookup(line, vsq_random::column_mask(3, 3), 0);
+    wait_lookups_done();
+    drain_all();
+
+    // Data half last for a committed head, lookups on every edge around it
+    line = LINE_BASE ^ 46'h3;
+    held = add_store(line, '1, stimulus.line(), 0, NEVER);
+    commit_request = held + 1;
+    wait_address(held);
+    step(3);
+    for (int index = 0; index < 14; index++)
+      add_lookup(line, '1, -1);
+    step(5);
+    plan[held].data_cycle = cycle + 2;
+    wait_data(held);
+    data_edge = last_data_edge;
+    wait_lookups_done();
+    wait_head(held + 1);
+    reached("lookup accepted one edge before the data half of a committed head",
+            lookup_seen.exists(data_edge - 1));
+    reached("lookup accepted with the data half of a committed head", lookup_seen.exists(data_edge));
+
+    // Full queue, held store, lookups at the end of the window
+    drain_all();
+    drain_mode = DRAIN_NEVER;
+    line = LINE_BASE ^ 46'h4;
+    base = plan_next;
+    for (int index = 0; index < ENTRIES; index++)
+      void'(add_store(line, vsq_random::column_mask(index % 8, index % 8) | vsq_random::byte_range(index, index), stimulus.line()));
+    commit_request = base + ENTRIES;
+    wait_stores_in();
+    held = add_store(line, vsq_random::column_mask(0, 1), stimulus.line());
+    step(6);
+    reached("store held at a full queue", st_addr_valid === 1'b1 && st_addr_ready === 1'b0);
+    beyond_before = count_beyond;
+    for (int index = 0; index < 16; index++)
+      add_lookup(line, vsq_random::column_mask(0, 1), -1, AGE_WINDOW_END);
+    step(4);
+    drain_pulses = 1;
+    drain_mode   = DRAIN_PULSE;
+    wait_lookups_done();
+    reached("lookup past the address allocation pointer at a full queue", count_beyond > beyond_before);
+    drain_mode = DRAIN_ALWAYS;
+    drain_all();
+
+    // Commit sent before either half
+    base = plan_next;
+    commit_request = base + 3;
+    step(5);
+    for (int index = 0; index < 3; index++)
+      void'(add_store(LINE_BASE ^ 46'h5, stimulus.mask(), stimulus.line()));
+    wait_head(base + 3);
+
+    // Data half two edges ahead into a reused entry with a narrower mask
+    line   = LINE_BASE ^ 46'h6;
+    first  = add_store(line, vsq_random::byte_range(0, 7), stimulus.line());
+    second = add_store(line, vsq_random::byte_range(0, 31), stimulus.line());
+    drain_all();
+    for (int index = 0; index < ENTRIES - 2; index++) begin
+      void'(add_store(stimulus.store_line(), stimulus.mask(), stimulus.line()));
+      if (plan_next - reference.head >= ENTRIES - 4)
+        drain_all();
+    end
+    drain_all();
+    third  = add_store(line, '1, stimulus.line(), 2, 0);
+    fourth = add_store(line, vsq_random::byte_range(32, 63), stimulus.line(), 2, 0);
+    if (third != first + ENTRIES || fourth != second + ENTRIES)
+      fail("reused entries not reached");
+    wait_stores_in();
+    add_lookup(line, '1, 0);
+    add_lookup(line, vsq_random::byte_range(8, 15), 0);
+    add_lookup(line, vsq_random::byte_range(28, 35), 0);
+    wait_lookups_done();
+    drain_all();
+
+    // Circular window across both generation changes
+    for (int lap = 0; lap < 2; lap++) begin
+      fill_to_index(lap == 0 ? ENTRIES - 2 : 2 * ENTRIES - 2);
+      line   = LINE_BASE ^ 46'h7;
+      first  = add_store(line, vsq_random::column_mask(0, 1), stimulus.line());
+      second = add_store(line, vsq_random::column_mask(0, 0), stimulus.line());
+      third  = add_store(line, vsq_random::column_mask(0, 0), stimulus.line());
+      fourth = add_store(line, vsq_random::byte_range(0, 3), stimulus.line());
+      wait_stores_in();
+      add_lookup(line, vsq_random::column_mask(0, 0), 0, AGE_FIXED, third);
+      add_lookup(line, vsq_random::column_mask(0, 0), 0, AGE_FIXED, fourth);
+      add_lookup(line, vsq_random::byte_range(0, 3), 0);
+      add_lookup(line, vsq_random::column_mask(0, 0), 1);
+      add_lookup(line, vsq_random::column_mask(1, 1), 0);
+      add_lookup(line, vsq_random::column_mask(1, 1), 0, AGE_FIXED, second);
+      add_lookup(line, vsq_random::column_mask(0, 1), 0, AGE_FIXED, first);
+      wait_lookups_done();
+      for (int index = 0; index < 12; index++)
+        add_lookup(line, vsq_random::column_mask(0, 1), -1);
+      commit_request = plan_next;
+      wait_lookups_done();
+      drain_all();
+    end
+
+    // L1 valid alternating on back-to-back lookups
+    line = LINE_BASE ^ 46'h8;
+    for (int index = 0; index < 16; index++)
+      add_lookup(line ^ line_addr_t'(index << 8), stimulus.mask(), index % 2, AGE_ALL, 0,
+                 (index % 2) ? L1_MISS : L1_HIT);
+    wait_lookups_done();
+    held = add_store(line, vsq_random::column_mask(0, 0), stimulus.line());
+    wait_stores_in();
+    for (int index = 0; index < 8; index++)
+      add_lookup(line, vsq_random::column_mask(0, 0), 0, AGE_ALL, 0, (index % 2) ? L1_MISS : L1_HIT);
+    for (int index = 0; index < 8; index++)
+      add_lookup(line, vsq_random::column_mask(0, 1), index % 2, AGE_ALL, 0, (index % 2) ? L1_MISS : L1_HIT);
+    wait_lookups_done();
+    drain_all();
+
+    reached("replay for a column needing two stores", count_two_stores > 0);
+    reached("replay for a winner without data", count_no_data > 0);
+    reached("replay for an L1 miss", count_l1_replays > 0);
+  endtask
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+
+  task automatic test_random();
+    traffic_random();
+    power_on();
+    step(5000);
+  endtask
+
+  // ==========================================================================
+  // Drain backpressure
+  // ==========================================================================
+
+  task automatic test_drain();
+    traffic_random();
+    flush_rate = 0;
+    power_on();
+
+    // Random ready
+    drain_rate = 50;
+    step(800);
+
+    // Patterns of ready
+    drain_pattern       = '{1'b1, 1'b1, 1'b0};
+    drain_pattern_index = 0;
+    drain_mode          = DRAIN_PATTERN;
+    step(800);
+    drain_pattern = '{1'b1, 1'b0, 1'b0, 1'b0};
+    step(500);
+    drain_pattern = '{1'b1, 1'b0};
+    step(400);
+    drain_pattern = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1};
+    step(400);
+
+    // Ready low after each handshake, one line, lookups every cycle
+    traffic      = TRAFFIC_LINE;
+    traffic_line = LINE_BASE ^ 46'h33;
+    lookup_rate  = 100;
+    l1_rate      = 100;
+    drain_mode   = DRAIN_HOLD;
+    drain_hold   = 0;
+    step(2000);
+  endtask
+
+  // ==========================================================================
+  // Flush
+  // ==========================================================================
+
+  // A half waits at a full queue with ready low while the flush removes it.
+  task automatic flush_waiting_half(bit data_channel);
+    longint base;
+    longint held;
+    drain_all();
+    drain_mode = DRAIN_NEVER;
+    base = plan_next;
+    for (int index = 0; index < ENTRIES; index++)
+      void'(add_store(LINE_BASE ^ 46'h77, stimulus.mask(), stimulus.line()));
+    wait_stores_in();
+    commit_request = base + 30;
+    step(2);
+    held = add_store(LINE_BASE ^ 46'h77, '1, stimulus.line(), data_channel ? NEVER : 0, data_channel ? 0 : NEVER);
+    step(6);
+    if (data_channel)
+      reached("data half waiting with st_data_ready low", st_data_valid === 1'b1 && st_data_ready === 1'b0);
+    else
+      reached("address half waiting with st_addr_ready low", st_addr_valid === 1'b1 && st_addr_ready === 1'b0);
+    flush_request = base + 35;
+    step(3);
+    if (plan.exists(held))
+      fail("flushed store still in the plan");
+    if ((data_channel ? st_data_valid : st_addr_valid) !== 1'b0)
+      fail("flushed half not withdrawn");
+    step(6);
+    for (int index = 0; index < 8; index++)
+      void'(add_store(LINE_BASE ^ 46'h77, stimulus.mask(), stimulus.line()));
+    drain_mode = DRAIN_ALWAYS;
+    drain_all();
+  endtask
+
+  task automatic test_flush();
+    longint     held;
+    longint     again;
+    line_addr_t line;
+
+    power_on();
+    wait_core_ready();
+    flush_waiting_half(0);
+    flush_waiting_half(1);
+
+    // Entry allocated by its data half alone, flushed, then reused
+    line = LINE_BASE ^ 46'h78;
+    held = add_store(line, vsq_random::column_mask(0, 0), stimulus.line(), NEVER, 0);
+    wait_data(held);
+    step(2);
+    flush_request = held;
+    step(4);
+    again = add_store(line, vsq_random::column_mask(0, 0), stimulus.line(), 0, NEVER);
+    if (again != held)
+      fail("flushed entry not reused");
+    wait_address(again);
+    step(2);
+    add_lookup(line, vsq_random::column_mask(0, 0), 1);
+    wait_lookups_done();
+    plan[again].data_cycle = cycle + 2;
+    wait_stores_in();
+    add_lookup(line, vsq_random::column_mask(0, 0), 0);
+    wait_lookups_done();
+    drain_all();
+
+    // Random traffic with frequent flushes
+    traffic_random();
+    flush_rate = 10;
+    step(3000);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic check_counters();
+    apb_expect(REG_STORES,   '1, 32'(reference.count_stores));
+    apb_expect(REG_LOOKUPS,  '1, 32'(reference.count_lookups));
+    apb_expect(REG_FORWARDS, '1, 32'(reference.count_forwards));
+    apb_expect(REG_REPLAYS,  '1, 32'(reference.count_replays));
+  endtask
+
+  task automatic test_reset_core();
+    int interval_before;
+    int interval_after;
+
+    power_on();
+    wait_core_ready();
+    apb_write(REG_STARVE, 5);
+    apb_expect(REG_STARVE, 32'hff, 5);
+    measure_guard(interval_before);
+
+    traffic_random();
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      step(250);
+      if (pulse == 3) begin
+        fork
+          core_reset(160, 0.0625 + 0.15 * pulse, 0.8);
+          begin
+            step(6);
+            apb_write(REG_STARVE, 11);
+            apb_write(REG_CTRL, 1);
+            apb_expect(REG_STATUS, 32'h4, 32'h4);
+          end
+        join
+      end else begin
+        core_reset(6 + pulse, 0.0625 + 0.15 * pulse, 0.93 - 0.15 * pulse);
+      end
+    end
+    step(400);
+    traffic_off();
+    wait_lookups_done();
+    drain_all();
+    step(10);
+    apb_expect(REG_STARVE, 32'hff, 11);
+    apb_expect(REG_CTRL, 32'h1, 1);
+    apb_expect(REG_STATUS, 32'hc, 32'h8);
+    apb_expect(REG_ERROR, 32'h7, 0);
+    check_counters();
+    measure_guard(interval_after);
+    if (interval_after - interval_before != 11 - 5)
+      fail($sformatf("guard interval %0d after the core reset against %0d at STARVE 5: threshold in use is not 11",
+                     interval_after, interval_before));
+  endtask
+
+  // The APB master is offering a transfer when the reset comes, and starts a
+  // new one on the first edge after the reset ends.
+  task automatic apb_reset_case(int cycles, real assert_phase, real release_phase);
+    int          waited;
+    logic [31:0] value;
+    @(posedge apb_clk);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= 1'b0;
+    apb_paddr   <= REG_STARVE;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    #(APB_PERIOD_NS * assert_phase);
+    apb_rst_n = 1'b0;
+    repeat (cycles) @(posedge apb_clk);
+    #(APB_PERIOD_NS * release_phase);
+    apb_rst_n = 1'b1;
+    @(posedge apb_clk);
+    apb_penable <= 1'b0;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge apb_clk);
+      waited++;
+    end while (apb_pready !== 1'b1 && waited <= APB_LIMIT);
+    if (apb_pready !== 1'b1)
+      fail("apb_pready not within bound after an APB reset");
+    value = apb_prdata;
+    if (apb_pslverr !== 1'b0 || value[7:0] !== 8'd16)
+      fail($sformatf("STARVE after an APB reset reads %h with pslverr %b, expected default 16", value, apb_pslverr));
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic test_reset_apb();
+    int interval_before;
+    int interval_after;
+
+    power_on();
+    wait_core_ready();
+    apb_write(REG_STARVE, 5);
+    measure_guard(interval_before);
+
+    traffic_random();
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      step(200);
+      apb_write(REG_STARVE, 7 + pulse);
+      apb_write(REG_CTRL, 1);
+      apb_reset_case(3 + pulse, 0.15 + 0.2 * pulse, 0.85 - 0.2 * pulse);
+      apb_expect(REG_CTRL, 32'h1, 0);
+    end
+    step(300);
+    traffic_off();
+    wait_lookups_done();
+    drain_all();
+    apb_expect(REG_STARVE, 32'hff, 16);
+    check_counters();
+    measure_guard(interval_after);
+    if (interval_after - interval_before != 16 - 5)
+      fail($sformatf("guard interval %0d after the APB reset against %0d at STARVE 5: threshold in use is not 16",
+                     interval_after, interval_before));
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  task automatic test_apb();
+    logic [31:0] value;
+    logic        error;
+    longint      base;
+    int          low;
+    int          high;
+    int          disabled;
+    logic [11:0] unmapped[3];
+
+    unmapped = '{12'h024, 12'h100, 12'hffc};
+    power_on();
+    wait_core_ready();
+
+    // Defaults
+    apb_expect(REG_CTRL,     32'h1,  0);
+    apb_expect(REG_STARVE,   32'hff, 16);
+    apb_expect(REG_STATUS,   32'hf,  32'h8);
+    apb_expect(REG_ERROR,    32'h7,  0);
+    apb_expect(REG_STORES,   '1,     0);
+    apb_expect(REG_LOOKUPS,  '1,     0);
+    apb_expect(REG_FORWARDS, '1,     0);
+    apb_expect(REG_REPLAYS,  '1,     0);
+    apb_expect(REG_GUARD,    '1,     0);
+
+    // Unmapped addresses
+    foreach (unmapped[index]) begin
+      apb_transfer(1'b0, unmapped[index], '0, value, error);
+      if (error !== 1'b1 || value !== '0)
+        fail($sformatf("unmapped %h reads %h with pslverr %b", unmapped[index], value, error));
+    end
+
+    // Read and write
+    apb_write(REG_CTRL, 1);
+    apb_expect(REG_CTRL, 32'h1, 1);
+    apb_write(REG_CTRL, 0);
+    apb_expect(REG_CTRL, 32'h1, 0);
+    apb_write(REG_STARVE, 32'ha5);
+    apb_expect(REG_STARVE, 32'hff, 32'ha5);
+    apb_write(REG_STARVE, 16);
+
+    // Counters after traffic
+    traffic_random();
+    step(3000);
+    traffic_off();
+    wait_lookups_done();
+    drain_all();
+    step(20);
+    check_counters();
+    apb_expect(REG_GUARD, '1, 32'(count_guard_cycles));
+    apb_expect(REG_ERROR, 32'h7, 0);
+
+    // Threshold in use
+    apb_write(REG_STARVE, 4);
+    measure_guard(low);
+    apb_write(REG_STARVE, 9);
+    measure_guard(high);
+    if (high - low != 5)
+      fail($sformatf("guard interval %0d at STARVE 9 against %0d at STARVE 4", high, low));
+    apb_write(REG_STARVE, 0);
+    measure_guard(disabled);
+    if (disabled != 0)
+      fail("starvation guard acts with STARVE 0");
+    apb_write(REG_STARVE, 16);
+
+    // Error flags
+    drain_all();
+    base = plan_next;
+    commit_request = base + 3;
+    step(4);
+    commit_request = base + 1;
+    step(4);
+    flush_request = base + 1;
+    step(12);
+    apb_expect(REG_ERROR, 32'h7, 32'h3);
+    if (!reference.commit_back || !reference.flush_committed)
+      fail("error cases not reached");
+    apb_write(REG_ERROR, 32'h1);
+    apb_expect(REG_ERROR, 32'h7, 32'h2);
+    apb_write(REG_ERROR, 32'h2);
+    apb_expect(REG_ERROR, 32'h7, 32'h0);
+    add_lookup(LINE_BASE, '1, -1, AGE_ILLEGAL);
+    lookup_queue[lookup_queue.size() - 1].checked = 0;
+    wait_lookups_done();
+    step(12);
+    apb_expect(REG_ERROR, 32'h7, 32'h4);
+    apb_write(REG_ERROR, 32'h4);
+    apb_expect(REG_ERROR, 32'h7, 32'h0);
+    drain_all();
+  endtask
+
+  // ==========================================================================
+  // Memory BIST
+  // ==========================================================================
+
+  task automatic test_mbist();
+    bit faulty;
+    int waited;
+
+    faulty = $test$plusargs("mbist_stuck");
+    traffic_random();
+    flush_rate = 0;
+    power_on();
+    waited = 0;
+    while (mbist_done !== 1'b1 && waited < 30000) begin
+      step(1);
+      waited++;
+    end
+    if (mbist_done !== 1'b1)
+      fail("mbist_done not seen within 30000 cycles");
+    $display("INFO BIST done after %0d cycles, fail %b", waited, mbist_fail);
+    if (mbist_fail !== faulty)
+      fail($sformatf("mbist_fail %b, expected %b", mbist_fail, faulty));
+    if (count_address != 0 || count_data != 0 || count_lookups != 0 || count_drains != 0)
+      fail("functional transfer during BIST");
+    step(100);
+    apb_expect(REG_STATUS, 32'h3, {30'b0, faulty, 1'b1});
+
+    // Leave BIST
+    mbist_en = 1'b0;
+    step(8);
+    if (mbist_done !== 1'b0)
+      fail("mbist_done still high after mbist_en fell");
+    if (mbist_fail !== faulty)
+      fail("mbist_fail not held after mbist_en fell");
+    if (faulty) begin
+      traffic_off();
+      step(2);
+      plan.delete();
+      plan_next = reference.allocated();
+    end else begin
+      wait_core_ready();
+      step(1500);
+    end
+  endtask
+
+  // ==========================================================================
+  // Throughput and power workloads
+  // ==========================================================================
+
+  task automatic test_stream();
+    longint start_cycle;
+    longint start_address;
+    longint start_data;
+    longint start_lookups;
+    longint segments;
+    longint lookups;
+    real    window_ns;
+    real    store_gbps;
+    real    lookup_gbps;
+
+    traffic      = TRAFFIC_STREAM;
+    store_auto   = 1;
+    address_rate = 100;
+    data_rate    = 100;
+    lookup_auto  = 1;
+    lookup_rate  = 100;
+    l1_rate      = 100;
+    commit_mode  = COMMIT_ALL;
+    drain_mode   = DRAIN_ALWAYS;
+    power_on();
+    wait_core_ready();
+    step(300);
+
+    start_cycle   = cycle;
+    start_address = count_address;
+    start_data    = count_data;
+    start_lookups = count_lookups;
+    step(2000);
+    segments = count_address - start_address;
+    if (count_data - start_data < segments)
+      segments = count_data - start_data;
+    lookups   = count_lookups - start_lookups;
+    window_ns = real'(cycle - start_cycle) * period_ns;
+    store_gbps  = real'(segments * LINE_BYTES) / window_ns;
+    lookup_gbps = real'(lookups * LINE_BYTES) / window_ns;
+    $display("FIGURE store_gbps %0.2f", store_gbps);
+    $display("FIGURE lookup_gbps %0.2f", lookup_gbps);
+    $display("FIGURE lookup_cycles %0d", latency_max);
+    if (store_gbps < 54.4)
+      fail($sformatf("store throughput %0.2f GB/s below 54.4", store_gbps));
+    if (lookup_gbps < 54.4)
+      fail($sformatf("lookup throughput %0.2f GB/s below 54.4", lookup_gbps));
+    if (latency_max > 7 || latency_max == 0)
+      fail($sformatf("lookup latency %0d cycles", latency_max));
+  endtask
+
+  task automatic test_virus();
+    power_on();
+    wait_core_ready();
+    apb_write(REG_CTRL, 1);
+    apb_expect(REG_CTRL, 32'h1, 1);
+
+    traffic      = TRAFFIC_VIRUS;
+    traffic_line = LINE_BASE ^ 46'h99;
+    store_auto   = 1;
+    address_rate = 100;
+    data_rate    = 100;
+    lookup_auto  = 1;
+    lookup_rate  = 100;
+    l1_rate      = 100;
+    commit_mode  = COMMIT_ALL;
+    drain_mode   = DRAIN_ALWAYS;
+    step(20);
+    $display("FIGURE virus_from_ns %0d", $time);
+    step(3000);
+    $display("FIGURE virus_to_ns %0d", $time);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    stimulus = new(seed);
+
+    reference          = new();
+    cycle              = 0;
+    apb_cycle          = 0;
+    rst_history        = '0;
+    apb_rst_history    = '0;
+    mbist_history      = '0;
+    rst_low_run        = 0;
+    reset_edge_reported = 0;
+    head_check_from    = NEVER;
+    outputs_known_from = NEVER;
+    ready_seen_cycle   = NEVER;
+    head_one_back      = 0;
+    head_two_back      = 0;
+    plan_next       = 0;
+    address_offered    = -1;
+    data_offered       = -1;
+    lookup_offered     = 0;
+    tag_next           = '0;
+    commit_request     = -1;
+    flush_request      = -1;
+    latency_max        = 0;
+    last_data_edge     = -1;
+    virus_data         = stimulus.line();
+    foreach (age_recent[index])
+      age_recent[index] = -1;
+    traffic_random();
+    traffic_off();
+    drain_mode = DRAIN_ALWAYS;
+    mbist_en   = test_name == "mbist";
+
+    watchdog_cycles = 40000;
+    if (test_name == "random" || test_name == "flush" || test_name == "drain")
+      watchdog_cycles = 60000;
+
+    // Clocks
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(APB_PERIOD_NS * 0.37);
+        forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
+      end
+      begin
+        #(period_ns * watchdog_cycles);
+        $display("ERROR watchdog expired after %0d cycles", watchdog_cycles);
+        $display("BENCH FAIL (watchdog)");
+        $finish;
+      end
+    join_none
+
+    $display("INFO test %s seed %0d period %0.3f ns entries %0d", test_name, seed, period_ns, ENTRIES);
+    case (test_name)
+      "directed":   test_directed();
+      "random":     test_random();
+      "drain":      test_drain();
+      "flush":      test_flush();
+      "reset_core": test_reset_core();
+      "reset_apb":  test_reset_apb();
+      "apb":        test_apb();
+      "mbist":      test_mbist();
+      "stream":     test_stream();
+      "virus":      test_virus();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
