@@ -31,6 +31,7 @@ package vsq_ref_pkg;
     bit         two_stores;
     bit         no_data;
     bit         beyond;
+    longint     oldest_winner;
   } lookup_t;
 
   // ==========================================================================
@@ -227,6 +228,7 @@ package vsq_ref_pkg;
       result.two_stores   = 0;
       result.no_data      = 0;
       result.beyond       = 0;
+      result.oldest_winner = -1;
 
       // Window
       if (position(age_pointer) > ENTRIES) begin
@@ -276,6 +278,8 @@ package vsq_ref_pkg;
             result.replay_store = 1;
             result.two_stores   = 1;
           end
+          if (result.oldest_winner < 0 || winner < result.oldest_winner)
+            result.oldest_winner = winner;
           if (!stores[winner].has_data) begin
             result.replay_store = 1;
             result.no_data      = 1;

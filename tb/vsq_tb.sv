@@ -280,7 +280,8 @@ module vsq_tb;
   longint count_flushes;
   longint count_commits;
   longint count_guard_cycles;
-  longint count_reused_flushed;
+  longint count_presented_forwards;
+  bit     mbist_used;
   longint latency_max;
   longint guard_edges[$];
   bit     drain_fired;
@@ -412,6 +413,12 @@ module vsq_tb;
     if (cycle >= outputs_known_from &&
         $isunknown({st_addr_ready, st_data_ready, ld_ready, lkr_valid, dr_valid, st_head_ptr}))
       fail("a control output is unknown after reset");
+    if (mbist_en)
+      mbist_used = 1;
+    if (cycle >= outputs_known_from && scan_out !== '0)
+      fail($sformatf("scan_out %h in functional mode", scan_out));
+    if (cycle >= outputs_known_from && !mbist_used && (mbist_done !== 1'b0 || mbist_fail !== 1'b0))
+      fail($sformatf("mbist_done %b and mbist_fail %b without BIST", mbist_done, mbist_fail));
     if (ld_ready === 1'b1 && ready_seen_cycle == NEVER)
       ready_seen_cycle = cycle;
     if (ld_ready === 1'b0 && ready_seen_cycle != NEVER && rst_history[2:0] == 3'b111 && !mbist_en) begin
@@ -447,6 +454,8 @@ module vsq_tb;
       expected.intent   = lookup_current.intent;
       expected.checked  = lookup_current.checked && !partial.age_range;
       expected.optional = rst_low_run > 0;
+      if (dr_valid === 1'b1 && partial.oldest_winner == reference.head && !partial.replay_store)
+        count_presented_forwards++;
       expectations[cycle + 4] = expected;
       accepted_edges.push_back(cycle);
       lookup_seen[cycle] = 1;
@@ -1103,6 +1112,7 @@ module vsq_tb;
     $display("INFO lookups %0d, results %0d, forwards %0d, replays %0d (two stores %0d, no data %0d, beyond %0d, L1 %0d)",
              count_lookups, count_results, count_forwards, count_replays, count_two_stores, count_no_data,
              count_beyond, count_l1_replays);
+    $display("INFO lookups forwarding from the line on the drain port %0d", count_presented_forwards);
     if (vsq_report::errors == 0)
       $display("BENCH PASS");
     else
@@ -1379,6 +1389,7 @@ module vsq_tb;
     drain_mode   = DRAIN_HOLD;
     drain_hold   = 0;
     step(2000);
+    reached("lookup forwarding from the line held on the drain port", count_presented_forwards > 0);
   endtask
 
   // ==========================================================================
@@ -1463,6 +1474,32 @@ module vsq_tb;
     apb_expect(REG_REPLAYS,  '1, 32'(reference.count_replays));
   endtask
 
+  // The queue was full of complete stores when the reset came, so a data-valid
+  // bit left over from before it would forward old data here.
+  task automatic stale_entry_check();
+    longint     held;
+    line_addr_t line;
+    traffic_off();
+    lookup_queue.delete();
+    drain_mode = DRAIN_ALWAYS;
+    wait_core_ready();
+    wait_lookups_done();
+    drain_all();
+    line = stimulus.store_line();
+    held = add_store(line, '1, stimulus.line(), 0, NEVER);
+    wait_address(held);
+    step(2);
+    add_lookup(line, '1, 1);
+    add_lookup(line, vsq_random::column_mask(7, 7), 1);
+    wait_lookups_done();
+    plan[held].data_cycle = cycle + 2;
+    wait_stores_in();
+    add_lookup(line, '1, 0);
+    wait_lookups_done();
+    drain_all();
+    traffic_random();
+  endtask
+
   task automatic test_reset_core();
     int interval_before;
     int interval_after;
@@ -1480,12 +1517,22 @@ module vsq_tb;
         fork
           core_reset(160, 0.0625 + 0.15 * pulse, 0.8);
           begin
+            logic [31:0] value;
+            logic        error;
             step(6);
             apb_write(REG_STARVE, 11);
             apb_write(REG_CTRL, 1);
-            apb_expect(REG_STATUS, 32'h4, 32'h4);
+            apb_expect(REG_STATUS, 32'hc, 32'h4);
+            apb_transfer(1'b0, REG_LOOKUPS, '0, value, error);
+            if (error !== 1'b1 || value !== '0)
+              fail($sformatf("LOOKUPS read during a core reset gives %h with pslverr %b", value, error));
           end
         join
+      end else if (pulse == 5) begin
+        drain_mode = DRAIN_NEVER;
+        step(120);
+        core_reset(8, 0.0625 + 0.15 * pulse, 0.2);
+        stale_entry_check();
       end else begin
         core_reset(6 + pulse, 0.0625 + 0.15 * pulse, 0.93 - 0.15 * pulse);
       end
