@@ -28,11 +28,13 @@ module vsq_reset_sync (
   // A third register drives the domain's reset, so that reset_any can lead it
   // by one cycle without reading the first stage, which may be metastable.
   always_ff @(posedge clk) begin
-    reset_register <= ~released;
+    reset_register <= ~released & ~test_mode;
   end
 
   // Test bypass
-  assign reset     = test_mode ? ~rst_n_async : reset_register;
+  // Written as an OR, not a select, so that synthesis adds no consensus term
+  // that would leave the raw pin on the functional reset with test_mode at 0.
+  assign reset     = reset_register | (test_mode & ~rst_n_async);
   assign reset_any = reset | ~released;
 
 endmodule
