@@ -259,6 +259,9 @@ module vsq_tb;
   logic [2:0] mbist_history;
   int         rst_low_run;
   bit         reset_edge_reported;
+  bit         core_reset_acted;
+  longint     trace_from = 0;
+  longint     trace_to = 0;
   longint     head_check_from;
   longint     head_one_back;
   longint     head_two_back;
@@ -288,6 +291,8 @@ module vsq_tb;
   bit     lookup_fired;
   longint last_data_edge;
   bit     lookup_seen[longint];
+  longint address_edges[longint];
+  longint data_edges[longint];
 
   // ==========================================================================
   // Monitor
@@ -383,6 +388,23 @@ module vsq_tb;
     rst_history   = {rst_history[3:0], rst_n};
     mbist_history = {mbist_history[1:0], mbist_en};
 
+    if (cycle >= trace_from && cycle <= trace_to)
+      $display("TRACE %0d rst %b readies a%b d%b l%b valids a%b d%b l%b dr %b/%b lkr %b head %h ref head %0d addr %0d data %0d commit %0d plan %0d q %0d off %b",
+               cycle, rst_history, st_addr_ready, st_data_ready, ld_ready, st_addr_valid, st_data_valid, ld_valid,
+               dr_valid, dr_ready, lkr_valid, st_head_ptr, reference.head, reference.address_next, reference.data_next,
+               reference.commit_next, plan_next, lookup_queue.size(), lookup_offered);
+
+    // Nothing is judged before the first reset has acted, because a netlist
+    // may start from any state.
+    if (!core_reset_acted) begin
+      rst_low_run = rst_history[0] ? 0 : rst_low_run + 1;
+      if (rst_low_run >= 4) begin
+        core_reset_acted = 1;
+        reference.reset();
+      end
+      return;
+    end
+
     address_fire = st_addr_valid && st_addr_ready === 1'b1;
     data_fire    = st_data_valid && st_data_ready === 1'b1;
     lookup_fire  = ld_valid && ld_ready === 1'b1;
@@ -434,6 +456,7 @@ module vsq_tb;
 
     // Data half
     if (data_fire) begin
+      data_edges[reference.data_next] = cycle;
       message = reference.data_half(st_data, cycle);
       if (message != "")
         fail(message);
@@ -464,6 +487,7 @@ module vsq_tb;
 
     // Address half
     if (address_fire) begin
+      address_edges[reference.address_next] = cycle;
       message = reference.address_half(st_line_addr, st_byte_mask, cycle);
       if (message != "")
         fail(message);
@@ -537,6 +561,8 @@ module vsq_tb;
     end
     if (rst_low_run == 4) begin
       reference.reset();
+      address_edges.delete();
+      data_edges.delete();
       plan.delete();
       plan_next  = 0;
       head_one_back = 0;
@@ -680,6 +706,8 @@ module vsq_tb;
     l1_answer_t     answer;
 
     flush_cap = NEVER;
+    if (!core_reset_acted)
+      return;
 
     // L1 answer, on the port for the second edge after the lookup
     if (lookup_fired) begin
@@ -1296,6 +1324,8 @@ module vsq_tb;
     if (third != first + ENTRIES || fourth != second + ENTRIES)
       fail("reused entries not reached");
     wait_stores_in();
+    reached("data halves two edges ahead of their addresses into reused entries",
+            address_edges[third] - data_edges[third] >= 2 && address_edges[fourth] - data_edges[fourth] >= 2);
     add_lookup(line, '1, 0);
     add_lookup(line, vsq_random::byte_range(8, 15), 0);
     add_lookup(line, vsq_random::byte_range(28, 35), 0);
@@ -1311,6 +1341,8 @@ module vsq_tb;
       third  = add_store(line, vsq_random::column_mask(0, 0), stimulus.line());
       fourth = add_store(line, vsq_random::byte_range(0, 3), stimulus.line());
       wait_stores_in();
+      reached($sformatf("window across the generation change at pointer %h", vsq_ref::pointer(third)),
+              vsq_ref::pointer(second) == {lap[0], 6'(ENTRIES - 1)} && vsq_ref::pointer(third) == {~lap[0], 6'd0});
       add_lookup(line, vsq_random::column_mask(0, 0), 0, AGE_FIXED, third);
       add_lookup(line, vsq_random::column_mask(0, 0), 0, AGE_FIXED, fourth);
       add_lookup(line, vsq_random::byte_range(0, 3), 0);
@@ -1719,9 +1751,16 @@ module vsq_tb;
     bit faulty;
     int waited;
 
+    // With a fault injected only lookups are offered, since stores would meet
+    // the faulty bit after the BIST.
     faulty = $test$plusargs("mbist_stuck");
     traffic_random();
     flush_rate = 0;
+    if (faulty) begin
+      traffic_off();
+      lookup_auto = 1;
+      lookup_rate = 50;
+    end
     power_on();
     waited = 0;
     while (mbist_done !== 1'b1 && waited < 30000) begin
@@ -1745,15 +1784,8 @@ module vsq_tb;
       fail("mbist_done still high after mbist_en fell");
     if (mbist_fail !== faulty)
       fail("mbist_fail not held after mbist_en fell");
-    if (faulty) begin
-      traffic_off();
-      step(2);
-      plan.delete();
-      plan_next = reference.allocated();
-    end else begin
-      wait_core_ready();
-      step(1500);
-    end
+    wait_core_ready();
+    step(faulty ? 200 : 1500);
   endtask
 
   // ==========================================================================
@@ -1837,6 +1869,8 @@ module vsq_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
     stimulus = new(seed);
 
     reference          = new();
@@ -1847,6 +1881,29 @@ module vsq_tb;
     mbist_history      = '0;
     rst_low_run        = 0;
     reset_edge_reported = 0;
+    core_reset_acted    = 0;
+    mbist_used          = 0;
+    drain_hold          = 0;
+    drain_pulses        = 0;
+    drain_pattern_index = 0;
+    count_address       = 0;
+    count_data          = 0;
+    count_lookups       = 0;
+    count_results       = 0;
+    count_forwards      = 0;
+    count_replays       = 0;
+    count_two_stores    = 0;
+    count_no_data       = 0;
+    count_beyond        = 0;
+    count_l1_replays    = 0;
+    count_drains        = 0;
+    count_flushes       = 0;
+    count_commits       = 0;
+    count_guard_cycles  = 0;
+    count_presented_forwards = 0;
+    drain_fired         = 0;
+    lookup_fired        = 0;
+    traffic_line        = LINE_BASE;
     head_check_from    = NEVER;
     outputs_known_from = NEVER;
     ready_seen_cycle   = NEVER;
