@@ -1,0 +1,135 @@
+# ============================================================================
+# checks.mk
+# Own sign-off checks and their failing cases
+# ============================================================================
+
+include tools/checks.mk
+
+CHECKS_DIR    := build/checks
+RESULTS_DIR   ?= build/flow/vsq
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD      ?= openroad
+YOSYS         ?= yosys
+CHECK_SECONDS ?= 60
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+# The final views once the flow writes them, the last placed stage until then
+final_or      = $(firstword $(wildcard $(RESULTS_DIR)/final.$(1)) $(RESULTS_DIR)/$(2).$(1))
+CHECK_NETLIST ?= $(call final_or,v,detail_place)
+SCAN_REPORT   ?= $(RESULTS_DIR)/reports/scan_chains.rpt
+MODEL_LIBS    ?= $(LVT_LIBS) $(SLVT_LIBS)
+
+# A bad case is a file of plusargs that comes before the run's own, so that
+# its values win.
+CHECK_CASE    ?=
+case_args      = $(if $(CHECK_CASE),$$(cat $(CHECK_CASE)))
+
+CELL_MODELS   := $(CHECKS_DIR)/sim/cells.v
+NETLIST_TB    := vsq_netlist_tb
+NETLIST_FILES  = rtl/vsq_pkg.sv $(CELL_MODELS) sim/cells/ICGx1_ASAP7_75t_L.sv macros/fakeregfile_64x64.sv \
+                 $(CHECK_NETLIST) tb/$(NETLIST_TB).sv
+
+.PHONY: check-all check-all-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
+        check-bist-netlist check-bist-netlist-bad
+
+check-all: check-scan check-reset-x check-bist-netlist
+check-all-bad: check-scan-bad check-reset-x-bad check-bist-netlist-bad
+
+# verdict CHECK, LOG, STATUS, SUBJECT: the verdict line of the log, which
+# must be a pass with a zero exit status; a log without one fails
+verdict = line=$$(grep -m1 -E '^$(1) (PASS|FAIL)' $(2)); \
+          if [ -z "$$line" ]; then echo "$(1) FAIL cannot run: no verdict, exit status $(3), see $(2)"; exit 1; fi; \
+          echo "$$line ($(4))"; \
+          case "$$line" in "$(1) PASS"*) ;; *) exit 1 ;; esac; \
+          [ $(3) -eq 0 ] || { echo "$(1) FAIL exit status $(3), see $(2)"; exit 1; }
+
+# expect_failure CHECK, SETTINGS: the check must reach a FAIL verdict on the
+# bad case; a run that cannot reach a verdict shows nothing
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)
+	@log=$(CHECKS_DIR)/$(1)-bad.log; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) $(2) > $$log 2>&1; then \
+	  tail -3 $$log; echo "$(1)-bad FAIL the bad case passed"; false; \
+	elif grep -E '^$(1) FAIL' $$log | grep -qv 'cannot run'; then \
+	  grep -m1 -E '^$(1) FAIL' $$log; echo "$(1)-bad PASS the bad case failed, as it must"; \
+	else \
+	  tail -5 $$log; echo "$(1)-bad FAIL the check did not reach a verdict on the bad case"; false; \
+	fi
+endef
+
+# ============================================================================
+# Cell models
+# ============================================================================
+
+$(CELL_MODELS): scripts/cell_models.tcl
+	@mkdir -p $(dir $@)
+	@PLATFORM_DIR=$(PLATFORM_DIR) MODELS_OUT=$@ MODEL_LIBS="$(MODEL_LIBS)" TMPDIR=/tmp \
+	  $(YOSYS) -q -c scripts/cell_models.tcl > $(CHECKS_DIR)/sim/cells.log 2>&1 \
+	  || { tail -10 $(CHECKS_DIR)/sim/cells.log; rm -f $@; exit 1; }
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+SCAN_DIR  := $(CHECKS_DIR)/scan
+SCAN_ARGS := $(SCAN_DIR)/chains.args
+
+check-scan: $(CELL_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_ARGS)
+	@PLATFORM_DIR=$(PLATFORM_DIR) SCAN_NETLIST=$(CHECK_NETLIST) SCAN_REPORT=$(SCAN_REPORT) SCAN_ARGS=$(SCAN_ARGS) \
+	  timeout $(CHECK_SECONDS) $(OPENROAD) -no_init -exit scripts/scan_chains.tcl > $(SCAN_DIR)/trace.log 2>&1 \
+	  && test -s $(SCAN_ARGS) \
+	  || { grep -E '^scan_chains|rror' $(SCAN_DIR)/trace.log | head -3; \
+	       echo "check-scan FAIL cannot run: chains not traced in $(CHECK_NETLIST), see $(SCAN_DIR)/trace.log"; exit 1; }
+	@$(call netlist_sim,$(NETLIST_FILES),$(NETLIST_TB),+test=scan $(case_args) $$(cat $(SCAN_ARGS)),$(SCAN_DIR)/sim.log); \
+	  status=$$?; $(call verdict,check-scan,$(SCAN_DIR)/sim.log,$$status,$(CHECK_NETLIST))
+
+# One chain is given one flop fewer than it has.
+check-scan-bad:
+	$(call expect_failure,check-scan,CHECK_CASE=tests/cases/scan_bad.args)
+
+# ============================================================================
+# Reset from an unknown state
+# ============================================================================
+
+RESET_X_DIR := $(CHECKS_DIR)/reset_x
+
+check-reset-x: $(CELL_MODELS)
+	@mkdir -p $(RESET_X_DIR)
+	@$(call netlist_sim,$(NETLIST_FILES),$(NETLIST_TB),+test=reset_x $(case_args),$(RESET_X_DIR)/sim.log); \
+	  status=$$?; $(call verdict,check-reset-x,$(RESET_X_DIR)/sim.log,$$status,$(CHECK_NETLIST))
+
+# Neither reset is ever asserted.
+check-reset-x-bad:
+	$(call expect_failure,check-reset-x,CHECK_CASE=tests/cases/reset_x_bad.args)
+
+# ============================================================================
+# Memory BIST
+# ============================================================================
+
+# A clean run must pass, and a run with a stuck bit in bank 5 must report
+# the fault.
+BIST_DIR   := $(CHECKS_DIR)/bist_netlist
+BIST_FAULT := +mbist_stuck=5:17:33:1
+
+check-bist-netlist: $(CELL_MODELS)
+	@mkdir -p $(BIST_DIR)
+	@$(call netlist_sim,$(NETLIST_FILES),$(NETLIST_TB),+test=bist $(case_args),$(BIST_DIR)/clean.log); clean=$$?; \
+	  $(call netlist_sim,$(NETLIST_FILES),$(NETLIST_TB),+test=bist $(BIST_FAULT) +expect_fail,$(BIST_DIR)/fault.log); fault=$$?; \
+	  clean_line=$$(grep -m1 -E '^check-bist-netlist (PASS|FAIL)' $(BIST_DIR)/clean.log); \
+	  fault_line=$$(grep -m1 -E '^check-bist-netlist (PASS|FAIL)' $(BIST_DIR)/fault.log); \
+	  if [ -z "$$clean_line" ] || [ -z "$$fault_line" ]; then \
+	    echo "check-bist-netlist FAIL cannot run: no verdict, exit status $$clean and $$fault, see $(BIST_DIR)"; exit 1; fi; \
+	  result=FAIL; \
+	  case "$$clean_line $$fault_line" in "check-bist-netlist PASS"*"check-bist-netlist PASS"*) result=PASS ;; esac; \
+	  [ $$clean -eq 0 ] && [ $$fault -eq 0 ] || result=FAIL; \
+	  echo "check-bist-netlist $$result clean run:$${clean_line#check-bist-netlist ????}; with $(BIST_FAULT):$${fault_line#check-bist-netlist ????} ($(CHECK_NETLIST))"; \
+	  [ $$result = PASS ]
+
+# The clean run gets the fault.
+check-bist-netlist-bad:
+	$(call expect_failure,check-bist-netlist,CHECK_CASE=tests/cases/bist_netlist_bad.args)
