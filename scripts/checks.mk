@@ -19,6 +19,8 @@ CHECK_SECONDS ?= 60
 # The final views once the flow writes them, the last placed stage until then
 final_or      = $(firstword $(wildcard $(RESULTS_DIR)/final.$(1)) $(RESULTS_DIR)/$(2).$(1))
 CHECK_NETLIST ?= $(call final_or,v,detail_place)
+CHECK_PLACED  ?= $(call final_or,def,detail_place)
+CHECK_ROUTED  ?= $(RESULTS_DIR)/final.def
 SCAN_REPORT   ?= $(RESULTS_DIR)/reports/scan_chains.rpt
 MODEL_LIBS    ?= $(LVT_LIBS) $(SLVT_LIBS)
 
@@ -33,10 +35,10 @@ NETLIST_FILES  = rtl/vsq_pkg.sv $(CELL_MODELS) sim/cells/ICGx1_ASAP7_75t_L.sv ma
                  $(CHECK_NETLIST) tb/$(NETLIST_TB).sv
 
 .PHONY: check-all check-all-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
-        check-bist-netlist check-bist-netlist-bad
+        check-bist-netlist check-bist-netlist-bad check-vt check-vt-bad check-m7 check-m7-bad
 
-check-all: check-scan check-reset-x check-bist-netlist
-check-all-bad: check-scan-bad check-reset-x-bad check-bist-netlist-bad
+check-all: check-scan check-reset-x check-bist-netlist check-vt check-m7
+check-all-bad: check-scan-bad check-reset-x-bad check-bist-netlist-bad check-vt-bad check-m7-bad
 
 # verdict CHECK, LOG, STATUS, SUBJECT: the verdict line of the log, which
 # must be a pass with a zero exit status; a log without one fails
@@ -133,3 +135,29 @@ check-bist-netlist: $(CELL_MODELS)
 # The clean run gets the fault.
 check-bist-netlist-bad:
 	$(call expect_failure,check-bist-netlist,CHECK_CASE=tests/cases/bist_netlist_bad.args)
+
+# ============================================================================
+# Layout targets
+# ============================================================================
+
+LAYOUT_CHECK_DIR := $(CHECKS_DIR)/layout
+
+check-vt:
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@PLATFORM_DIR=$(PLATFORM_DIR) VT_DEF=$(CHECK_PLACED) \
+	  timeout $(CHECK_SECONDS) $(OPENROAD) -no_init -exit scripts/check_vt.tcl > $(LAYOUT_CHECK_DIR)/vt.log 2>&1; \
+	  status=$$?; $(call verdict,check-vt,$(LAYOUT_CHECK_DIR)/vt.log,$$status,$(CHECK_PLACED))
+
+# Half of the logic cells are SLVT.
+check-vt-bad:
+	$(call expect_failure,check-vt,CHECK_PLACED=tests/cases/layout_bad.def)
+
+check-m7:
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@PLATFORM_DIR=$(PLATFORM_DIR) M7_DEF=$(CHECK_ROUTED) \
+	  timeout $(CHECK_SECONDS) $(OPENROAD) -no_init -exit scripts/check_m7.tcl > $(LAYOUT_CHECK_DIR)/m7.log 2>&1; \
+	  status=$$?; $(call verdict,check-m7,$(LAYOUT_CHECK_DIR)/m7.log,$$status,$(CHECK_ROUTED))
+
+# A signal wire, a via and a supply strap stand on kept tracks.
+check-m7-bad:
+	$(call expect_failure,check-m7,CHECK_ROUTED=tests/cases/layout_bad.def)

@@ -1,0 +1,131 @@
+# ============================================================================
+# check_m7.tcl
+# Kept M7 tracks free of routed wires
+# ============================================================================
+
+# The specification keeps the first 32 of every 96 M7 tracks, counted from
+# the first track of the layer, free of signal and supply wires over the full
+# height of the block. Any M7 shape over a kept track fails it, vias included.
+
+set kept_tracks 32
+set kept_period 96
+set check       check-m7
+
+set def $::env(M7_DEF)
+if {![file exists $def]} {
+  puts "$check FAIL cannot run: no routed DEF at $def"
+  exit 1
+}
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_def $def
+
+set block [ord::get_db_block]
+set m7    [[ord::get_db_tech] findLayer M7]
+set grid  [$block findTrackGrid $m7]
+if {$grid eq "NULL" || [llength [$grid getGridX]] < $kept_period} {
+  puts "$check FAIL cannot run: $def has no vertical M7 tracks"
+  exit 1
+}
+
+# ============================================================================
+# Kept tracks
+# ============================================================================
+
+set tracks [$grid getGridX]
+set half   [expr {[$m7 getWidth] / 2}]
+set kept   {}
+for {set index 0} {$index < [llength $tracks]} {incr index} {
+  if {$index % $kept_period < $kept_tracks} {
+    lappend kept [lindex $tracks $index]
+  }
+}
+
+# hit XMIN XMAX: the number of kept tracks whose wire footprint the span touches
+proc hit {xmin xmax} {
+  set count 0
+  foreach x $::kept {
+    if {$xmax > $x - $::half && $xmin < $x + $::half} { incr count }
+  }
+  return $count
+}
+
+# has_m7 VIA: whether a via has metal on M7
+proc has_m7 {via} {
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $::m7} { return 1 }
+  }
+  return 0
+}
+
+# ============================================================================
+# Wires
+# ============================================================================
+
+set signal_hits  0
+set supply_hits  0
+set signal_nets  {}
+set m7_shapes    0
+set path         [odb::dbWirePath]
+set path_shape   [odb::dbWirePathShape]
+
+foreach net [$block getNets] {
+  # Supply straps and their vias
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        if {![has_m7 $via]} continue
+      } elseif {[$box getTechLayer] ne $m7} {
+        continue
+      }
+      incr m7_shapes
+      incr supply_hits [hit [$box xMin] [$box xMax]]
+    }
+  }
+
+  # Routed signal wires and their vias
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        if {![has_m7 $via]} continue
+      } elseif {[$shape getTechLayer] ne $m7} {
+        continue
+      }
+      incr m7_shapes
+      set count [hit [$shape xMin] [$shape xMax]]
+      if {$count} {
+        incr signal_hits $count
+        dict set signal_nets [$net getName] 1
+      }
+    }
+  }
+}
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+set total [llength $tracks]
+set share [expr {100.0 * [llength $kept] / $total}]
+set hits  [expr {$signal_hits + $supply_hits}]
+set ok    [expr {$hits == 0 && 3 * [llength $kept] >= $total}]
+puts [format "%s %s %d wire crossings of kept tracks (%d signal on %d nets, %d supply) among %d M7 shapes, %d of %d tracks kept (%.1f%%)" \
+  $check [expr {$ok ? "PASS" : "FAIL"}] $hits $signal_hits [dict size $signal_nets] $supply_hits $m7_shapes \
+  [llength $kept] $total $share]
+if {[dict size $signal_nets]} {
+  puts "nets on kept tracks: [lrange [dict keys $signal_nets] 0 9]"
+}
+if {!$ok} { exit 1 }
