@@ -10,6 +10,7 @@ RESULTS_DIR   ?= build/flow/vsq
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD      ?= openroad
 YOSYS         ?= yosys
+TCLSH         ?= tclsh
 CHECK_SECONDS ?= 60
 
 # ============================================================================
@@ -22,6 +23,8 @@ CHECK_NETLIST ?= $(call final_or,v,detail_place)
 CHECK_PLACED  ?= $(call final_or,def,detail_place)
 CHECK_ROUTED  ?= $(RESULTS_DIR)/final.def
 SCAN_REPORT   ?= $(RESULTS_DIR)/reports/scan_chains.rpt
+IR_DIR        ?= build/signoff/$(DESIGN_NAME)/ir
+IR_LIBERTY    ?= $(firstword $(LVT_LIBS))
 MODEL_LIBS    ?= $(LVT_LIBS) $(SLVT_LIBS)
 
 # A bad case is a file of plusargs that comes before the run's own, so that
@@ -35,10 +38,11 @@ NETLIST_FILES  = rtl/vsq_pkg.sv $(CELL_MODELS) sim/cells/ICGx1_ASAP7_75t_L.sv ma
                  $(CHECK_NETLIST) tb/$(NETLIST_TB).sv
 
 .PHONY: check-all check-all-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
-        check-bist-netlist check-bist-netlist-bad check-vt check-vt-bad check-m7 check-m7-bad
+        check-bist-netlist check-bist-netlist-bad check-vt check-vt-bad check-m7 check-m7-bad \
+        check-ir-windows check-ir-windows-bad
 
-check-all: check-scan check-reset-x check-bist-netlist check-vt check-m7
-check-all-bad: check-scan-bad check-reset-x-bad check-bist-netlist-bad check-vt-bad check-m7-bad
+check-all: check-scan check-reset-x check-bist-netlist check-vt check-m7 check-ir-windows
+check-all-bad: check-scan-bad check-reset-x-bad check-bist-netlist-bad check-vt-bad check-m7-bad check-ir-windows-bad
 
 # verdict CHECK, LOG, STATUS, SUBJECT: the verdict line of the log, which
 # must be a pass with a zero exit status; a log without one fails
@@ -161,3 +165,17 @@ check-m7:
 # A signal wire, a via and a supply strap stand on kept tracks.
 check-m7-bad:
 	$(call expect_failure,check-m7,CHECK_ROUTED=tests/cases/layout_bad.def)
+
+# ============================================================================
+# Drop in 10 um windows
+# ============================================================================
+
+check-ir-windows:
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@IR_DIR=$(IR_DIR) IR_LIBERTY=$(IR_LIBERTY) \
+	  timeout $(CHECK_SECONDS) $(TCLSH) scripts/check_ir_windows.tcl > $(LAYOUT_CHECK_DIR)/ir_windows.log 2>&1; \
+	  status=$$?; $(call verdict,check-ir-windows,$(LAYOUT_CHECK_DIR)/ir_windows.log,$$status,$(IR_DIR))
+
+# Three pins near one point of VDD drop 17 to 19 mV.
+check-ir-windows-bad:
+	$(call expect_failure,check-ir-windows,IR_DIR=tests/cases/ir_windows_bad)
