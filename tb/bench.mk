@@ -27,7 +27,7 @@ BENCH_RUNS    := test=directed \
                  test=reset_apb,seed=6 \
                  test=apb,seed=7 \
                  test=mbist \
-                 test=mbist,mbist_stuck=5:17:33:1 \
+                 test=mbist,mbist_stuck=5:45:33:1 \
                  test=stream \
                  test=virus
 

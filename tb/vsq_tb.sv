@@ -884,6 +884,8 @@ module vsq_tb;
     apb_rst_history = {apb_rst_history[2:0], apb_rst_n};
     if (apb_psel && apb_penable && apb_pready === 1'b1 && (!apb_rst_history[1] || !apb_rst_history[2]))
       fail("APB transfer completed while an APB reset stage is asserted");
+    if (apb_rst_history == 4'b1111 && $isunknown({apb_pready, apb_pslverr}))
+      fail("apb_pready or apb_pslverr unknown after the APB reset");
   end
 
   // Requests are served by one process, so that every caller shares one
@@ -1385,7 +1387,7 @@ module vsq_tb;
   task automatic test_random();
     traffic_random();
     power_on();
-    step(5000);
+    step(8000);
   endtask
 
   // ==========================================================================
