@@ -36,22 +36,30 @@ if {$grid eq "NULL" || [llength [$grid getGridX]] < $kept_period} {
 # Kept tracks
 # ============================================================================
 
-set tracks [$grid getGridX]
-set half   [expr {[$m7 getWidth] / 2}]
-set kept   {}
-for {set index 0} {$index < [llength $tracks]} {incr index} {
-  if {$index % $kept_period < $kept_tracks} {
-    lappend kept [lindex $tracks $index]
-  }
+set tracks      [$grid getGridX]
+set track_count [llength $tracks]
+set first       [lindex $tracks 0]
+set pitch       [expr {[lindex $tracks 1] - $first}]
+set half        [expr {[$m7 getWidth] / 2}]
+if {[lindex $tracks end] != $first + ($track_count - 1) * $pitch} {
+  puts "$check FAIL cannot run: the M7 tracks of $def are not evenly spaced"
+  exit 1
+}
+set kept 0
+for {set index 0} {$index < $track_count} {incr index} {
+  if {$index % $kept_period < $kept_tracks} { incr kept }
 }
 
 # hit XMIN XMAX: the number of kept tracks whose wire footprint the span touches
 proc hit {xmin xmax} {
-  set count 0
-  foreach x $::kept {
-    if {$xmax > $x - $::half && $xmin < $x + $::half} { incr count }
+  global first pitch half track_count kept_period kept_tracks
+  set low  [expr {max(0, int(floor(double($xmin - $half - $first) / $pitch)) + 1)}]
+  set high [expr {min($track_count - 1, int(ceil(double($xmax + $half - $first) / $pitch)) - 1)}]
+  set hits 0
+  for {set index $low} {$index <= $high} {incr index} {
+    if {$index % $kept_period < $kept_tracks} { incr hits }
   }
-  return $count
+  return $hits
 }
 
 # has_m7 VIA: whether a via has metal on M7
@@ -105,9 +113,9 @@ foreach net [$block getNets] {
         continue
       }
       incr m7_shapes
-      set count [hit [$shape xMin] [$shape xMax]]
-      if {$count} {
-        incr signal_hits $count
+      set crossed [hit [$shape xMin] [$shape xMax]]
+      if {$crossed} {
+        incr signal_hits $crossed
         dict set signal_nets [$net getName] 1
       }
     }
@@ -118,13 +126,12 @@ foreach net [$block getNets] {
 # Verdict
 # ============================================================================
 
-set total [llength $tracks]
-set share [expr {100.0 * [llength $kept] / $total}]
+set share [expr {100.0 * $kept / $track_count}]
 set hits  [expr {$signal_hits + $supply_hits}]
-set ok    [expr {$hits == 0 && 3 * [llength $kept] >= $total}]
+set ok    [expr {$hits == 0 && 3 * $kept >= $track_count}]
 puts [format "%s %s %d wire crossings of kept tracks (%d signal on %d nets, %d supply) among %d M7 shapes, %d of %d tracks kept (%.1f%%)" \
   $check [expr {$ok ? "PASS" : "FAIL"}] $hits $signal_hits [dict size $signal_nets] $supply_hits $m7_shapes \
-  [llength $kept] $total $share]
+  $kept $track_count $share]
 if {[dict size $signal_nets]} {
   puts "nets on kept tracks: [lrange [dict keys $signal_nets] 0 9]"
 }
