@@ -205,11 +205,6 @@ package vsq_ref_pkg;
       count_stores++;
     endfunction
 
-    function bit drainable();
-      return head < commit_next && stores.exists(head) &&
-             stores[head].has_address && stores[head].has_data;
-    endfunction
-
     // ------------------------------------------------------------------------
     // Lookup
     // ------------------------------------------------------------------------

@@ -151,7 +151,6 @@ module vsq_tb;
   // ==========================================================================
 
   longint    cycle;
-  longint    apb_cycle;
   vsq_random stimulus;
 
   function automatic void fail(string message);
@@ -171,8 +170,8 @@ module vsq_tb;
     longint     data_cycle;
   } plan_t;
 
-  plan_t plan[longint];
-  longint   plan_next;
+  plan_t  plan[longint];
+  longint plan_next;
 
   // Lookup requests and the one on the port
   typedef enum int {AGE_ALL, AGE_FIXED, AGE_WINDOW_END, AGE_BEYOND, AGE_ILLEGAL} age_kind_t;
@@ -188,24 +187,24 @@ module vsq_tb;
     bit         checked;
   } lookup_request_t;
 
-  lookup_request_t lookup_queue[$];
-  lookup_request_t lookup_current;
-  bit              lookup_offered;
-  longint          lookup_current_age;
+  lookup_request_t  lookup_queue[$];
+  lookup_request_t  lookup_current;
+  bit               lookup_offered;
+  longint           lookup_current_age;
   logic [TAG_W-1:0] tag_next;
-  longint          age_recent[4];
+  longint           age_recent[4];
 
   // Lookup results awaited, by the edge at which lkr_valid is sampled
   typedef struct {
-    lookup_t      partial;
+    lookup_t          partial;
     logic [TAG_W-1:0] tag;
-    longint       accepted;
-    bit           l1_known;
-    bit           l1_seen;
-    line_t        l1_seen_data;
-    int           intent;
-    bit           checked;
-    bit           optional;
+    longint           accepted;
+    bit               l1_known;
+    bit               l1_seen;
+    line_t            l1_seen_data;
+    int               intent;
+    bit               checked;
+    bit               optional;
   } expectation_t;
 
   expectation_t expectations[longint];
@@ -261,7 +260,7 @@ module vsq_tb;
   bit         reset_edge_reported;
   bit         core_reset_acted;
   longint     trace_from = 0;
-  longint     trace_to = 0;
+  longint     trace_to   = 0;
   longint     head_check_from;
   longint     head_one_back;
   longint     head_two_back;
@@ -696,14 +695,14 @@ module vsq_tb;
   endfunction
 
   task automatic drive_edge();
-    longint         next;
-    longint         target;
-    longint         low;
-    longint         high;
-    longint         flush_cap;
-    bit             committing;
+    longint          next;
+    longint          target;
+    longint          low;
+    longint          high;
+    longint          flush_cap;
+    bit              committing;
     lookup_request_t request;
-    l1_answer_t     answer;
+    l1_answer_t      answer;
 
     flush_cap = NEVER;
     if (!core_reset_acted)
@@ -880,7 +879,6 @@ module vsq_tb;
   logic [3:0] apb_rst_history;
 
   always @(posedge apb_clk) begin
-    apb_cycle++;
     apb_rst_history = {apb_rst_history[2:0], apb_rst_n};
     if (apb_psel && apb_penable && apb_pready === 1'b1 && (!apb_rst_history[1] || !apb_rst_history[2]))
       fail("APB transfer completed while an APB reset stage is asserted");
@@ -1739,6 +1737,8 @@ module vsq_tb;
     lookup_queue[lookup_queue.size() - 1].checked = 0;
     wait_lookups_done();
     step(12);
+    if (!reference.age_range)
+      fail("age range case not reached");
     apb_expect(REG_ERROR, 32'h7, 32'h4);
     apb_write(REG_ERROR, 32'h4);
     apb_expect(REG_ERROR, 32'h7, 32'h0);
@@ -1877,7 +1877,6 @@ module vsq_tb;
 
     reference          = new();
     cycle              = 0;
-    apb_cycle          = 0;
     rst_history        = '0;
     apb_rst_history    = '0;
     mbist_history      = '0;
