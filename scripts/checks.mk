@@ -6,7 +6,8 @@
 include tools/checks.mk
 
 CHECKS_DIR    := build/checks
-RESULTS_DIR   ?= build/flow/vsq
+DESIGN_NAME   ?= vsq
+RESULTS_DIR   ?= build/flow/$(DESIGN_NAME)
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD      ?= openroad
 YOSYS         ?= yosys
@@ -89,8 +90,8 @@ check-scan: $(CELL_MODELS)
 	@PLATFORM_DIR=$(PLATFORM_DIR) SCAN_NETLIST=$(CHECK_NETLIST) SCAN_REPORT=$(SCAN_REPORT) SCAN_ARGS=$(SCAN_ARGS) \
 	  timeout $(CHECK_SECONDS) $(OPENROAD) -no_init -exit scripts/scan_chains.tcl > $(SCAN_DIR)/trace.log 2>&1 \
 	  && test -s $(SCAN_ARGS) \
-	  || { grep -E '^scan_chains|rror' $(SCAN_DIR)/trace.log | head -3; \
-	       echo "check-scan FAIL cannot run: chains not traced in $(CHECK_NETLIST), see $(SCAN_DIR)/trace.log"; exit 1; }
+	  || { line=$$(grep -m1 '^check-scan FAIL' $(SCAN_DIR)/trace.log); \
+	       echo "$${line:-check-scan FAIL cannot run: chains not traced, see $(SCAN_DIR)/trace.log} ($(CHECK_NETLIST))"; exit 1; }
 	@$(call netlist_sim,$(NETLIST_FILES),$(NETLIST_TB),+test=scan $(case_args) $$(cat $(SCAN_ARGS)),$(SCAN_DIR)/sim.log); \
 	  status=$$?; $(call verdict,check-scan,$(SCAN_DIR)/sim.log,$$status,$(CHECK_NETLIST))
 

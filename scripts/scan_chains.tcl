@@ -47,7 +47,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set in_port  [$block findBTerm "scan_in\[$chain\]"]
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   if {$in_port eq "NULL" || $out_port eq "NULL" || [$in_port getNet] eq "NULL" || [$out_port getNet] eq "NULL"} {
-    puts "scan_chains: chain $chain has no connected scan_in or scan_out port"
+    puts "check-scan FAIL chain $chain has no connected scan_in or scan_out port"
     exit 1
   }
   set net      [$in_port getNet]
@@ -59,14 +59,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   while {$net ne $out} {
     set stage [next_stage $net $out]
     if {$stage eq ""} {
-      puts "scan_chains: chain $chain stops at net [$net getName] after $flops flops"
+      puts "check-scan FAIL chain $chain stops at net [$net getName] after $flops flops"
       exit 1
     }
     lassign $stage cell inverters
     incr inverted $inverters
     if {$cell eq $out} break
     if {[dict exists $seen $cell]} {
-      puts "scan_chains: chain $chain loops at [$cell getName]"
+      puts "check-scan FAIL chain $chain loops at [$cell getName]"
       exit 1
     }
     dict set seen $cell 1
@@ -81,7 +81,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set net [[$cell findITerm QN] getNet]
     }
     if {$net eq "NULL"} {
-      puts "scan_chains: chain $chain ends unconnected at [$cell getName]"
+      puts "check-scan FAIL chain $chain ends unconnected at [$cell getName]"
       exit 1
     }
   }
@@ -100,8 +100,12 @@ foreach line [split [read $report] "\n"] {
   }
 }
 close $report
+if {[llength $stitched] == 0} {
+  puts "check-scan FAIL cannot run: no chain lines in $::env(SCAN_REPORT)"
+  exit 1
+}
 if {$stitched ne $lengths} {
-  puts "scan_chains: netlist lengths $lengths differ from the stitch report's $stitched"
+  puts "check-scan FAIL netlist lengths $lengths differ from the stitch report's $stitched"
   exit 1
 }
 
