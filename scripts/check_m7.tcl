@@ -62,12 +62,28 @@ proc hit {xmin xmax} {
   return $hits
 }
 
-# has_m7 VIA: whether a via has metal on M7
-proc has_m7 {via} {
+# m7_spans VIA X Y: the x spans of the via's M7 metal when placed at X, Y
+proc m7_spans {via x y} {
+  set spans {}
   foreach box [$via getBoxes] {
-    if {[$box getTechLayer] eq $::m7} { return 1 }
+    if {[$box getTechLayer] eq $::m7} {
+      lappend spans [list [expr {$x + [$box xMin]}] [expr {$x + [$box xMax]}]]
+    }
   }
-  return 0
+  return $spans
+}
+
+# shape_spans SHAPE: the x spans of a wire or via shape on M7
+proc shape_spans {shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} { set via [$shape getBlockVia] }
+    return [m7_spans $via {*}[$shape getViaXY]]
+  }
+  if {[$shape getTechLayer] eq $::m7} {
+    return [list [list [$shape xMin] [$shape xMax]]]
+  }
+  return {}
 }
 
 # ============================================================================
@@ -80,43 +96,32 @@ set signal_nets  {}
 set m7_shapes    0
 set path         [odb::dbWirePath]
 set path_shape   [odb::dbWirePathShape]
+set iterator     [odb::dbWirePathItr]
 
 foreach net [$block getNets] {
   # Supply straps and their vias
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} { set via [$box getBlockVia] }
-        if {![has_m7 $via]} continue
-      } elseif {[$box getTechLayer] ne $m7} {
-        continue
+      foreach span [shape_spans $box] {
+        incr m7_shapes
+        incr supply_hits [hit {*}$span]
       }
-      incr m7_shapes
-      incr supply_hits [hit [$box xMin] [$box xMax]]
     }
   }
 
   # Routed signal wires and their vias
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set iterator [odb::dbWirePathItr]
   $iterator begin $wire
   while {[$iterator getNextPath $path]} {
     while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        if {![has_m7 $via]} continue
-      } elseif {[$shape getTechLayer] ne $m7} {
-        continue
-      }
-      incr m7_shapes
-      set crossed [hit [$shape xMin] [$shape xMax]]
-      if {$crossed} {
-        incr signal_hits $crossed
-        dict set signal_nets [$net getName] 1
+      foreach span [shape_spans [$path_shape cget -shape]] {
+        incr m7_shapes
+        set crossed [hit {*}$span]
+        if {$crossed} {
+          incr signal_hits $crossed
+          dict set signal_nets [$net getName] 1
+        }
       }
     }
   }
