@@ -3,8 +3,9 @@
 # Testbench builds and runs in both simulators
 # ============================================================================
 
-# The simulator's own command comes from tools/sim.mk (SIM_RUN, which takes
-# a file list, a top and plusargs, and compiles and runs at once).
+# The four-state simulator's command comes from tools/sim.mk as the function
+# SIM_RUN, called with the top, the files and the plusargs, which compiles
+# and runs at once.
 -include tools/sim.mk
 
 BENCH_DIR     := build/bench
@@ -35,7 +36,12 @@ VERILATOR_BIN := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
 .PHONY: bench bench-verilator bench-simulator
 
-bench: bench-verilator bench-simulator
+# Both simulators run even when the first reports a failure
+bench:
+	@status=0; \
+	$(MAKE) --no-print-directory -f tb/bench.mk bench-verilator || status=1; \
+	$(MAKE) --no-print-directory -f tb/bench.mk bench-simulator || status=1; \
+	exit $$status
 
 # ============================================================================
 # Verilator
@@ -51,7 +57,7 @@ bench-verilator: $(VERILATOR_BIN)
 	@failed=0; start=$$(date +%s%N); \
 	for run in $(BENCH_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(PERIOD_NS)"; \
-	  log=$(BENCH_DIR)/verilator_$$(echo $$run | tr '=,:' '___').log; \
+	  log=$(BENCH_DIR)/verilator/$$(echo $$run | tr '=,:' '___').log; \
 	  timeout 120 $(VERILATOR_BIN) $$args > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ]; then echo "pass  verilator  $$run"; \
@@ -71,7 +77,7 @@ bench-simulator:
 	for run in $(BENCH_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(PERIOD_NS)"; \
 	  log=$(BENCH_DIR)/simulator/$$(echo $$run | tr '=,:' '___').log; \
-	  $(SIM_RUN) $(ALL_FILES) --top $(BENCH_TOP) $$args > $$log 2>&1; \
+	  $(call SIM_RUN,$(BENCH_TOP),$(ALL_FILES),$$args) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); \
 	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass  simulator  $$run"; \
 	  else echo "FAIL  simulator  $$run  ($$last)"; failed=1; fi; \
