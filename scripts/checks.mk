@@ -71,7 +71,7 @@ endef
 # Cell models
 # ============================================================================
 
-$(CELL_MODELS): scripts/cell_models.tcl
+$(CELL_MODELS): scripts/cell_models.tcl $(MODEL_LIBS)
 	@mkdir -p $(dir $@)
 	@PLATFORM_DIR=$(PLATFORM_DIR) MODELS_OUT=$@ MODEL_LIBS="$(MODEL_LIBS)" TMPDIR=/tmp \
 	  $(YOSYS) -q -c scripts/cell_models.tcl > $(CHECKS_DIR)/sim/cells.log 2>&1 \
