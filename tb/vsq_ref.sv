@@ -205,6 +205,12 @@ package vsq_ref_pkg;
       count_stores++;
     endfunction
 
+    // Committed and complete, so the drain owes it a line
+    function bit eligible();
+      return head < commit_next && stores.exists(head) &&
+             stores[head].has_address && stores[head].has_data;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Lookup
     // ------------------------------------------------------------------------

@@ -293,6 +293,21 @@ module vsq_tb;
   longint address_edges[longint];
   longint data_edges[longint];
 
+  // Progress bounds
+  int     starve_setting;
+  int     starve_limit;
+  bit     readies_up;
+  longint address_wait_number;
+  int     address_wait;
+  longint data_wait_number;
+  int     data_wait;
+  int     drain_wait;
+  bit     drain_previous_valid;
+  bit     drain_previous_fire;
+  logic [ADDR_W-1:0]     drain_previous_line;
+  logic [LINE_BYTES-1:0] drain_previous_mask;
+  logic [LINE_W-1:0]     drain_previous_data;
+
   // ==========================================================================
   // Monitor
   // ==========================================================================
@@ -447,6 +462,49 @@ module vsq_tb;
       guard_edges.push_back(cycle);
     end
 
+    // Progress: a half with room is accepted within four edges, an eligible
+    // store is presented within STARVE + 16 edges of ready, and a presented
+    // line holds until its handshake.
+    if (rst_history != 5'b11111 || mbist_history != 3'b000)
+      readies_up = 0;
+    else if (st_addr_ready === 1'b1 && st_data_ready === 1'b1)
+      readies_up = 1;
+    if (readies_up && st_addr_valid && !address_fire &&
+        reference.address_next < head_two_back + ENTRIES) begin
+      address_wait = (address_wait_number == reference.address_next) ? address_wait + 1 : 1;
+      address_wait_number = reference.address_next;
+      if (address_wait == 4)
+        fail($sformatf("address half %0d offered with room at four edges and not accepted", address_wait_number));
+    end else begin
+      address_wait = 0;
+    end
+    if (readies_up && st_data_valid && !data_fire &&
+        reference.data_next < head_two_back + ENTRIES) begin
+      data_wait = (data_wait_number == reference.data_next) ? data_wait + 1 : 1;
+      data_wait_number = reference.data_next;
+      if (data_wait == 4)
+        fail($sformatf("data half %0d offered with room at four edges and not accepted", data_wait_number));
+    end else begin
+      data_wait = 0;
+    end
+    if (readies_up && dr_ready && starve_setting != 0 && reference.eligible() && !drain_fire) begin
+      drain_wait++;
+      if (drain_wait == starve_limit + 17)
+        fail($sformatf("store %0d eligible and not presented within %0d edges of dr_ready", reference.head,
+                       starve_limit + 16));
+    end else begin
+      drain_wait = 0;
+    end
+    if (rst_history == 5'b11111 && drain_previous_valid && !drain_previous_fire &&
+        (dr_valid !== 1'b1 || dr_line_addr !== drain_previous_line || dr_byte_mask !== drain_previous_mask ||
+         dr_data !== drain_previous_data))
+      fail("presented drain line changed or withdrawn before its handshake");
+    drain_previous_valid = dr_valid === 1'b1;
+    drain_previous_fire  = drain_fire;
+    drain_previous_line  = dr_line_addr;
+    drain_previous_mask  = dr_byte_mask;
+    drain_previous_data  = dr_data;
+
     // Drain
     if (drain_fire) begin
       check_drain();
@@ -474,7 +532,7 @@ module vsq_tb;
       expected.l1_seen  = 0;
       expected.l1_seen_data = '0;
       expected.intent   = lookup_current.intent;
-      expected.checked  = lookup_current.checked && !partial.age_range;
+      expected.checked  = lookup_current.checked;
       expected.optional = rst_low_run > 0;
       if (dr_valid === 1'b1 && partial.oldest_winner == reference.head && !partial.replay_store)
         count_presented_forwards++;
@@ -941,6 +999,11 @@ module vsq_tb;
     apb_transfer(1'b1, address, value, ignored, error);
     if (error !== 1'b0)
       fail($sformatf("APB write to %h answered with pslverr %b", address, error));
+    if (address == REG_STARVE) begin
+      starve_setting = value[7:0];
+      if (value[7:0] > starve_limit)
+        starve_limit = value[7:0];
+    end
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
@@ -1635,6 +1698,7 @@ module vsq_tb;
       apb_write(REG_STARVE, 7 + pulse);
       apb_write(REG_CTRL, 1);
       apb_reset_case(3 + pulse, 0.15 + 0.2 * pulse, 0.85 - 0.2 * pulse);
+      starve_setting = 16;
       apb_expect(REG_CTRL, 32'h1, 0);
     end
     step(300);
@@ -1734,7 +1798,6 @@ module vsq_tb;
     apb_write(REG_ERROR, 32'h2);
     apb_expect(REG_ERROR, 32'h7, 32'h0);
     add_lookup(LINE_BASE, '1, -1, AGE_ILLEGAL);
-    lookup_queue[lookup_queue.size() - 1].checked = 0;
     wait_lookups_done();
     step(12);
     if (!reference.age_range)
@@ -1883,6 +1946,16 @@ module vsq_tb;
     rst_low_run        = 0;
     reset_edge_reported = 0;
     core_reset_acted    = 0;
+    starve_setting      = 16;
+    starve_limit        = 16;
+    readies_up          = 0;
+    address_wait        = 0;
+    address_wait_number = -1;
+    data_wait           = 0;
+    data_wait_number    = -1;
+    drain_wait          = 0;
+    drain_previous_valid = 0;
+    drain_previous_fire  = 0;
     mbist_used          = 0;
     drain_hold          = 0;
     drain_pulses        = 0;
