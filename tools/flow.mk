@@ -31,7 +31,7 @@ define run_layout
 	SYNTH_NETLIST=$(SYNTH_NETLIST) STAGE_IN=$(2) STAGE_OUT=$@ \
 	$(LAYOUT_TOOL) -exit flow/$(1).tcl > $(LOGS_DIR)/$(1).log 2>&1 || { tail -40 $(LOGS_DIR)/$(1).log; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s"
-	@grep -E "^(stage|wns|tns|util|cells)" $(LOGS_DIR)/$(1).log || true
+	@grep -E "^(stage|wns|tns|hold|util|cells|scan|drc|antenna|overflow)" $(LOGS_DIR)/$(1).log || true
 endef
 
 # ============================================================================
