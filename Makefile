@@ -33,10 +33,17 @@ SLVT_LIBS     := $(subst _LVT_,_SLVT_,$(LVT_LIBS))
 MACRO_LIBS    := $(LIB_DIR)/fakeregfile_64x64.lib
 LIB_FILES     := $(LVT_LIBS) $(SLVT_LIBS) $(MACRO_LIBS)
 
+# Layout repairs setup at the slow corner and hold at both. The bank macro
+# has one typical view, which serves both corners.
+CORNERS       ?= slow fast
+SLOW_LIB_FILES := $(LIB_FILES)
+FAST_LIB_FILES := $(subst _SS_,_FF_,$(LVT_LIBS) $(SLVT_LIBS)) $(MACRO_LIBS)
+
 # DFFHQx4 has no scan twin, and SDF and ICG cells come only from the RTL and the scan swap.
 DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASR* DHL* DLL*
 
 export DESIGN_NAME THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR LIB_FILES SDC_FILE DONT_USE
+export CORNERS SLOW_LIB_FILES FAST_LIB_FILES
 
 # ============================================================================
 # Stages
@@ -45,9 +52,9 @@ export DESIGN_NAME THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR LIB_FILES SDC_FI
 # Each stage reads the checkpoint of the one before and writes its own. A
 # stage runs again when the content of its inputs changes: its hash file
 # holds a digest of its script, the common settings and the hash of the
-# stage before. Clock tree, routing, ECO and finish join the list as
-# flow/cts.tcl, route.tcl, eco.tcl and finish.tcl land.
-LAYOUT_STAGES := floorplan power_grid scan_swap global_place scan_stitch detail_place
+# stage before.
+LAYOUT_STAGES := floorplan power_grid scan_swap global_place scan_stitch detail_place cts global_route \
+                 detail_route eco finish
 FLOW_COMMON   := flow/settings.tcl flow/read_kit.tcl $(SDC_SOURCES)
 
 SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(DESIGN_NAME).v
@@ -56,7 +63,7 @@ LAST_STAGE    := $(lastword $(LAYOUT_STAGES))
 .DELETE_ON_ERROR:
 .PHONY: all synth $(LAYOUT_STAGES) ci ci-flow eqcheck timing check-layout check-layout-bad picture clean FORCE
 
-all: $(LAST_STAGE)
+all: $(LAST_STAGE) gds
 
 $(RESULTS_DIR)/hash $(REPORTS_DIR) $(LOGS_DIR):
 	@mkdir -p $@
@@ -88,6 +95,30 @@ synth: $(SYNTH_NETLIST)
 include tools/flow.mk
 -include model/model.mk
 -include tb/bench.mk
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+PYTHON        ?= python3
+FINAL_DEF     := $(RESULTS_DIR)/final.def
+FINAL_GDS     := $(RESULTS_DIR)/final.gds
+LEF_FILES     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_GDS      := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+.PHONY: gds
+gds: $(FINAL_GDS)
+
+# The kit has no layout of the bank macro, so it stays a black box.
+$(FINAL_GDS): $(RESULTS_DIR)/finish.odb flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LEF_FILES) --gds $(CELL_GDS) --allow-empty 'fakeregfile_.*' --out $@ \
+	  > $(LOGS_DIR)/merge_gds.log 2>&1 || { tail -20 $(LOGS_DIR)/merge_gds.log; rm -f $@; false; }
+	@tail -3 $(LOGS_DIR)/merge_gds.log
 
 # ============================================================================
 # Layout checks and picture

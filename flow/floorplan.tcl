@@ -78,6 +78,16 @@ set bank_width     [expr {double([$bank_master_db getWidth]) / $dbu}]
 set bank_height    [expr {double([$bank_master_db getHeight]) / $dbu}]
 set band_height    [expr {$height / $bank_rows}]
 
+# Bank pins are on M4 at the west edge, and the router reaches them only
+# on M4 tracks, so a bank's y is a multiple of both the row height and
+# the M4 track pitch.
+set m4_grid    [$block findTrackGrid [$tech findLayer M4]]
+set m4_pitch   [expr {[lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]}]
+set row_dbu    [$site getHeight]
+set bank_step  $row_dbu
+while {$bank_step % $m4_pitch} { incr bank_step $row_dbu }
+set bank_step  [expr {double($bank_step) / $dbu}]
+
 set east_x [expr {floor(($width * (1.0 - $bank_east_strip) - $bank_width) / $site_width) * $site_width}]
 set west_x [expr {floor(($east_x - $bank_channel - $bank_width) / $site_width) * $site_width}]
 
@@ -85,7 +95,7 @@ foreach entry $banks {
   lassign $entry column inst
   set row [expr {$column / 2}]
   set x   [expr {$column % 2 ? $east_x : $west_x}]
-  set y   [expr {floor((($row + 0.5) * $band_height - $bank_height / 2) / $row_height) * $row_height}]
+  set y   [expr {round((($row + 0.5) * $band_height - $bank_height / 2) / $bank_step) * $bank_step}]
   $inst setOrient $bank_orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
@@ -162,7 +172,25 @@ set middle    [expr {$m5_x0 + round(($width / 2 - $m5_x0) / $m5_step) * $m5_step
 place_pin -pin_name clk   -layer M5 -location [list $middle $height] -force_to_die_boundary
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle + $pin_clock_spacing}] $height] -force_to_die_boundary
 
-place_pins -hor_layers $pin_side_layers -ver_layers $pin_north_layers
+# Supply straps
+# The grid is built after the pins, so pins keep clear of where its M5
+# straps will cross the north edge and its M6 straps the side edges. A
+# strap offset is the centre line of the first strap of a pair.
+set excluded {}
+for {set x $m5_offset} {$x < $width} {set x [expr {$x + $m5_pitch}]} {
+  set x1 [expr {$x - $m5_width / 2 - $pin_strap_clearance}]
+  set x2 [expr {$x + 1.5 * $m5_width + $m5_spacing + $pin_strap_clearance}]
+  lappend excluded -exclude [format "top:%.3f-%.3f" [expr {max(0.0, $x1)}] [expr {min($width, $x2)}]]
+}
+for {set y $m6_offset} {$y < $height} {set y [expr {$y + $m6_pitch}]} {
+  set y1 [expr {max(0.0, $y - $m6_width / 2 - $pin_strap_clearance)}]
+  set y2 [expr {min($height, $y + 1.5 * $m6_width + $m6_spacing + $pin_strap_clearance)}]
+  foreach edge {left right} {
+    lappend excluded -exclude [format "%s:%.3f-%.3f" $edge $y1 $y2]
+  }
+}
+
+place_pins -hor_layers $pin_side_layers -ver_layers $pin_north_layers {*}$excluded
 
 # ============================================================================
 # Kept M7 tracks

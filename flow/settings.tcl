@@ -30,6 +30,7 @@ set pin_side_layers     {M4 M6}
 set pin_north_layers    {M5}
 set pin_north_share     0.5
 set pin_clock_spacing   0.96
+set pin_strap_clearance 0.12
 
 # ============================================================================
 # Routing layers
@@ -86,3 +87,30 @@ set scan_enable_port    scan_en
 
 set place_density       0.62
 set setup_margin        0.0
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_max_skew      40
+set clock_ndr           clock_trunk
+set hold_margin         10.0
+set hold_buffer_share   30
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Cell pins need room on M2 to M4 only. Above them the straps are already
+# counted as blockages, and the merge buses cross the banks on M6.
+set route_adjust_lower  {M2-M4 0.25}
+set route_adjust_upper  {M5-M7 0.10}
+set route_iterations    64
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+set filler_masters      {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*}

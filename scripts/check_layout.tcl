@@ -64,7 +64,7 @@ dict for {column inst} $banks {
   set centre [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
   set row    [expr {int($centre / $band)}]
   set legal  [expr {[$inst getOrient] eq "R0" && [$inst isFixed] && [$box xMin] >= [$die xMin] && [$box xMax] <= [$die xMax]
-                    && [$box yMin] >= [$die yMin] && [$box yMax] <= [$die yMax] && [$box xMin] % 54 == 0 && [$box yMin] % 270 == 0}]
+                    && [$box yMin] >= [$die yMin] && [$box yMax] <= [$die yMax] && [$box xMin] % 54 == 0 && [$box yMin] % 270 == 0 && [$box yMin] % 48 == 0}]
   check "bank $column place" [expr {$legal && $row == $column / 2}] [format "x %.3f y %.3f %s row %d" $x $y [$inst getOrient] $row]
 
   # Pin-side channel: no other macro within 6 um west. Keep-out: no row

@@ -1,0 +1,113 @@
+# ============================================================================
+# eco.tcl
+# Last timing fixes on the routed database
+# ============================================================================
+
+source flow/settings.tcl
+source flow/read_kit.tcl
+
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+# ============================================================================
+# Cells before the repair
+# ============================================================================
+
+set before {}
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+global_route -start_incremental
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+detailed_placement
+check_placement -verbose
+
+# Wires of every net on a new, moved, resized or removed cell are taken
+# out, so that the router draws them again to the new pins.
+set touched {}
+set now {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set now $name 1
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+  }
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    foreach net $nets { dict set touched $net 1 }
+    if {[dict exists $before $name]} {
+      foreach net [lindex [dict get $before $name] 3] { dict set touched $net 1 }
+    }
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $now $name]} {
+    foreach net [lindex $state 3] { dict set touched $net 1 }
+  }
+}
+
+set rewired 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco: [expr {[dict size $now] - [dict size $before]}] cells added, $rewired nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ============================================================================
+# Routes
+# ============================================================================
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_end_iter $route_iterations -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.rpt]
+
+# ============================================================================
+# Figures
+# ============================================================================
+
+set markers [detailed_route -check_only]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+puts "stage eco"
+puts "drc markers $markers"
+puts "antenna violations $antennas"
+foreach corner $::env(CORNERS) {
+  puts [format "wns %s %.1f" $corner [sta::worst_slack -max -corner $corner]]
+  puts [format "hold %s %.1f" $corner [sta::worst_slack -min -corner $corner]]
+}
+puts [format "tns %.1f" [sta::total_negative_slack -max]]
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORTS_DIR)/eco_paths.rpt
+
+write_db $::env(STAGE_OUT)
