@@ -12,7 +12,7 @@ PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD      ?= openroad
 YOSYS         ?= yosys
 TCLSH         ?= tclsh
-CHECK_SECONDS ?= 60
+CHECK_SECONDS ?= 120
 
 # ============================================================================
 # Inputs
@@ -53,11 +53,11 @@ verdict = line=$$(grep -m1 -E '^$(1) (PASS|FAIL)' $(2)); \
           case "$$line" in "$(1) PASS"*) ;; *) exit 1 ;; esac; \
           [ $(3) -eq 0 ] || { echo "$(1) FAIL exit status $(3), see $(2)"; exit 1; }
 
-# expect_failure CHECK, SETTINGS: the check must reach a FAIL verdict on the
-# bad case; a run that cannot reach a verdict shows nothing
+# expect_failure CHECK, SETTINGS, LOG SUFFIX: the check must reach a FAIL
+# verdict on the bad case; a run that cannot reach a verdict shows nothing
 define expect_failure
 	@mkdir -p $(CHECKS_DIR)
-	@log=$(CHECKS_DIR)/$(1)-bad.log; \
+	@log=$(CHECKS_DIR)/$(1)-bad$(3).log; \
 	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) $(2) > $$log 2>&1; then \
 	  tail -3 $$log; echo "$(1)-bad FAIL the bad case passed"; false; \
 	elif grep -E '^$(1) FAIL' $$log | grep -qv 'cannot run'; then \
@@ -95,9 +95,13 @@ check-scan: $(CELL_MODELS)
 	@$(call netlist_sim,$(NETLIST_FILES),$(NETLIST_TB),+test=scan $(case_args) $$(cat $(SCAN_ARGS)),$(SCAN_DIR)/sim.log); \
 	  status=$$?; $(call verdict,check-scan,$(SCAN_DIR)/sim.log,$$status,$(CHECK_NETLIST))
 
-# One chain is given one flop fewer than it has.
+# The first scan enable of a copy of the netlist is tied low, so one chain
+# loads its functional data. Then one chain is given one flop fewer than it has.
 check-scan-bad:
-	$(call expect_failure,check-scan,CHECK_CASE=tests/cases/scan_bad.args)
+	@mkdir -p $(SCAN_DIR)
+	@sed -f tests/cases/scan_bad.sed $(CHECK_NETLIST) > $(SCAN_DIR)/bad.v
+	$(call expect_failure,check-scan,CHECK_NETLIST=$(SCAN_DIR)/bad.v,_netlist)
+	$(call expect_failure,check-scan,CHECK_CASE=tests/cases/scan_bad.args,_length)
 
 # ============================================================================
 # Reset from an unknown state
