@@ -91,16 +91,16 @@ package vsq_ref_pkg;
       return result;
     endfunction
 
+    // Positions wrap modulo 2*ENTRIES, so a pointer past the window has a
+    // position above ENTRIES and never a negative one.
     function longint position(pointer_t value);
+      longint linear;
+      longint head_linear;
       pointer_t head_pointer;
-      longint   index;
-      longint   head_index;
       head_pointer = pointer(head);
-      index        = value[IDX_W-1:0];
-      head_index   = head_pointer[IDX_W-1:0];
-      if (value[PTR_W-1] == head_pointer[PTR_W-1])
-        return index - head_index;
-      return index + ENTRIES - head_index;
+      linear       = value[PTR_W-1] * ENTRIES + value[IDX_W-1:0];
+      head_linear  = head_pointer[PTR_W-1] * ENTRIES + head_pointer[IDX_W-1:0];
+      return (linear - head_linear + 2 * ENTRIES) % (2 * ENTRIES);
     endfunction
 
     function longint number_of(pointer_t value);

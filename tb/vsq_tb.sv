@@ -617,6 +617,10 @@ module vsq_tb;
       reset_edge_reported = 0;
     end
     if (rst_low_run == 4) begin
+      lookup_queue.delete();
+      lookup_offered = 0;
+      foreach (age_recent[index])
+        age_recent[index] = -1;
       reference.reset();
       address_edges.delete();
       data_edges.delete();
@@ -1029,7 +1033,9 @@ module vsq_tb;
   endtask
 
   function automatic void traffic_off();
-    store_auto  = 0;
+    store_auto   = 0;
+    address_rate = 100;
+    data_rate    = 100;
     lookup_auto = 0;
     flush_rate  = 0;
     commit_mode = COMMIT_NONE;
