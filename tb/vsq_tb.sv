@@ -259,6 +259,7 @@ module vsq_tb;
   int         rst_low_run;
   bit         reset_edge_reported;
   bit         core_reset_acted;
+  bit         config_hold;
   longint     trace_from = 0;
   longint     trace_to   = 0;
   longint     head_check_from;
@@ -437,6 +438,8 @@ module vsq_tb;
                      address_fire, data_fire, lookup_fire, rst_history));
     if (drain_blocked && dr_valid === 1'b1)
       fail("dr_valid high while the core is held in reset or BIST");
+    if (config_hold && (address_fire || data_fire || lookup_fire))
+      fail("core transfer accepted after a core reset while the APB domain is still in reset");
     if (!reset_edge_reported && rst_history[2:1] == 2'b10 && (address_fire || data_fire || lookup_fire)) begin
       fail($sformatf("handshake at the edge after rst_n was first sampled low (address %b, data %b, lookup %b)",
                      address_fire, data_fire, lookup_fire));
@@ -1652,6 +1655,35 @@ module vsq_tb;
     if (interval_after - interval_before != 11 - 5)
       fail($sformatf("guard interval %0d after the core reset against %0d at STARVE 5: threshold in use is not 11",
                      interval_after, interval_before));
+
+    // Core reset ending while the APB domain is still in reset
+    traffic_random();
+    step(100);
+    fork
+      begin
+        @(posedge apb_clk);
+        #(APB_PERIOD_NS * 0.3);
+        apb_rst_n = 1'b0;
+        repeat (30) @(posedge apb_clk);
+        #(APB_PERIOD_NS * 0.6);
+        apb_rst_n = 1'b1;
+      end
+      begin
+        step(20);
+        core_reset(12, 0.4, 0.5);
+        config_hold = 1;
+        wait (apb_rst_n);
+        config_hold = 0;
+      end
+    join
+    starve_setting = 16;
+    wait_core_ready();
+    step(300);
+    traffic_off();
+    wait_lookups_done();
+    drain_all();
+    apb_expect(REG_STARVE, 32'hff, 16);
+    check_counters();
   endtask
 
   // The APB master is offering a transfer when the reset comes, and starts a
@@ -1707,7 +1739,7 @@ module vsq_tb;
       starve_setting = 16;
       apb_expect(REG_CTRL, 32'h1, 0);
     end
-    step(300);
+    step(200);
     traffic_off();
     wait_lookups_done();
     drain_all();
@@ -1952,6 +1984,7 @@ module vsq_tb;
     rst_low_run        = 0;
     reset_edge_reported = 0;
     core_reset_acted    = 0;
+    config_hold         = 0;
     starve_setting      = 16;
     starve_limit        = 16;
     readies_up          = 0;
