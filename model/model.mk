@@ -13,6 +13,7 @@ MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 MODEL_FAULT   ?= none
 MODEL_CFLAGS  := -O2 -mcx16 -pthread
+MODEL_FLAGS   := --pack-state off
 
 RUMUR ?= rumur
 CC    ?= cc
@@ -42,13 +43,13 @@ model: model-tool
 	@set -e; for name in $(model_variants); do \
 	  source=$(MODEL_DIR)/$$name.$(MODEL_FAULT).m; \
 	  sed 's/^\(  FAULT  *: \)0;/\1$(fault_code_$(MODEL_FAULT));/' model/$$name.m > $$source; \
-	  $(RUMUR) --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$$name.$(MODEL_FAULT).c $$source; \
+	  $(RUMUR) --threads $(MODEL_THREADS) $(MODEL_FLAGS) --output $(MODEL_DIR)/$$name.$(MODEL_FAULT).c $$source; \
 	  $(CC) $(MODEL_CFLAGS) -o $(MODEL_DIR)/$$name.$(MODEL_FAULT) $(MODEL_DIR)/$$name.$(MODEL_FAULT).c; \
 	  log=$(MODEL_DIR)/$$name.$(MODEL_FAULT).log; \
 	  start=$$(date +%s); \
 	  status=0; timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$$name.$(MODEL_FAULT) > $$log 2>&1 || status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
-	  states=$$(grep -E '^[[:space:]]*[0-9]+ states' $$log | tail -1 | sed 's/^[[:space:]]*//'); \
+	  states=$$(grep -E '^[[:space:]]*[0-9]+ states' $$log | tail -1 | sed 's/^[[:space:]]*//; s/,.*//'); \
 	  failure=$$(grep -E 'failed|Assertion|error "|deadlock' $$log | head -1 | sed 's/^[[:space:]]*//'); \
 	  if [ $$status -eq 124 ]; then \
 	    echo "$$name ($(MODEL_FAULT)): FAIL, no answer in $(MODEL_TIMEOUT) s"; exit 1; \

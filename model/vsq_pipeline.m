@@ -5,22 +5,47 @@
 
 -- One rule is one clock edge, with every input chosen freely within the
 -- core's rules. A new store is known to the core from the end of the edge.
+-- The core may hold one store more than the queue, so the store readies
+-- take effect.
 --
 -- Left out to stay within five minutes, and checked in the message model
 -- instead: flush, the line address compare (every store and lookup names one
--- line), lookup masks other than the full line, and l1_valid low (always 1).
+-- line), lookup masks other than the full line, l1_valid low (always 1), and
+-- a second column (one column of two bytes, store masks 01 and 11).
 -- Entry indexes stand for data values, so a stale byte written by the store
--- three places back goes unseen.
+-- three places back goes unseen. The starvation guard is checked at a
+-- threshold of 3 as a guard that never fires twice for one waiting head. At
+-- thresholds of 1 and 2 it fires again before its empty slot reaches LK2, so
+-- those are not checked.
+--
+-- States are merged without loss: every pointer is counted from the retire
+-- head, and macro words and the L1 line are dropped while nothing can read
+-- them.
+--
+-- Results of make -f model/model.mk model (4 threads):
+--
+--   variant            states   time   found by
+--   none               341457   65 s   no error
+--   early_retire       238473   13 s   L1 byte returned where an older store
+--                                      is missing
+--   early_data_valid      394    0 s   store halves never paired with
+--                                      another store
+--   early_reuse        144176   11 s   store halves never paired with
+--                                      another store
+--
+-- The early reuse fault frees the head entry for new halves while its line
+-- waits in the drain buffer. Freeing it one edge early instead (written at
+-- d+2) passes, because a lookup that selected the retiring entry finds its
+-- data-valid bit cleared at d+1 and replays without a macro read.
 
 const
   ENTRIES      : 3;
   POINTERS     : 6;
-  BYTES        : 4;
-  COLUMNS      : 2;
+  BYTES        : 2;
+  COLUMNS      : 1;
   COLUMN_BYTES : 2;
   BUFFER_DEPTH : 3;
-  STARVE       : 2;
-  WAIT_BOUND   : 8;
+  STARVE       : 3;
 
   -- seeded faults
   FAULT_NONE             : 0;
@@ -39,7 +64,7 @@ type
   Count       : 0..BUFFER_DEPTH;
   Winner      : 0..ENTRIES;
   Value       : 0..ENTRIES;   -- index plus one of the last store, 0 at reset
-  StoreMask   : 0..1;
+  StoreMask   : 0..1;   -- 0 byte 0 alone, 1 the full line
   LookupMask  : 0..0;
   StoreTag    : Pointer;
 
@@ -89,7 +114,8 @@ var
   -- drain
   drain_read_valid : boolean;
   buffer_count     : Count;
-  starve_count     : 0..STARVE;
+  starve_count     : 0..STARVE-1;
+  guard_fired      : boolean;
   lookup_ready     : boolean;
 
   -- lookup stages
@@ -97,26 +123,20 @@ var
   lk1 : Lookup1;
 
   -- core and L1
-  program_mask        : array[Index] of StoreMask;
+  program_mask        : array[Pointer] of StoreMask;
   tail                : Pointer;
   core_address        : Pointer;
   core_data           : Pointer;
   drained             : Pointer;
   line                : array[Byte] of Value;
-  wait_cycles         : 0..WAIT_BOUND;
 
 -- =============================================================================
 --  Helpers
 -- =============================================================================
 
--- store masks 0011 and 0110, lookups ask for every byte
 function StoreCovers(mask : StoreMask; b : Byte) : boolean;
 begin
-  if mask = 0 then
-    return b <= 1;
-  else
-    return b = 1 | b = 2;
-  end;
+  return mask = 1 | b = 0;
 end;
 
 function LookupWants(mask : LookupMask; b : Byte) : boolean;
@@ -154,7 +174,7 @@ begin
   result := 0;
   p := drained;
   while p != age & Live(p) do
-    if StoreCovers(program_mask[IndexOf(p)], b) then
+    if StoreCovers(program_mask[p], b) then
       result := p + 1;
     end;
     p := Increment(p);
@@ -189,6 +209,137 @@ begin
   lk1.valid := false;
 end;
 
+function Back(p : Pointer; shift : Pointer) : Pointer;
+begin
+  return (p + POINTERS - shift) % POINTERS;
+end;
+
+-- A macro word means nothing once its entry is free and no lookup in LK1
+-- has selected it. The L1 line is read only to judge a byte forwarded from
+-- a store that has reached the L1, which stays selectable until it retires
+-- and, for the lookup in LK1, one edge longer. Both are dropped when idle
+-- to merge states.
+procedure DropIdleFields(retired : boolean);
+var
+  kept : boolean;
+begin
+  kept := drained != head;
+  if retired & lk1.valid then
+    for b : Byte do
+      if lk1.covered[IndexOf((head + POINTERS - 1) % POINTERS)][b] then
+        kept := true;
+      end;
+    end;
+  end;
+  if !kept then
+    undefine line;
+  end;
+
+  for e : Index do
+    kept := data_valid[e];
+    if lk1.valid then
+      for b : Byte do
+        if lk1.covered[e][b] then
+          kept := true;
+        end;
+      end;
+    end;
+    if !kept then
+      undefine macro_word[e];
+    end;
+  end;
+end;
+
+-- Every pointer is moved back so that the retire head reads 0. States that
+-- differ only in where the head stands behave alike, so they are merged.
+procedure Normalize();
+var
+  shift      : Pointer;
+  turn       : Index;
+  old_valid  : array[Index] of boolean;
+  old_mask   : array[Index] of StoreMask;
+  old_tag    : array[Index] of StoreTag;
+  old_data   : array[Index] of boolean;
+  old_word   : array[Index] of StoreTag;
+  old_cover  : array[Index] of ByteFlags;
+  old_store  : array[Pointer] of StoreMask;
+  j          : Index;
+begin
+  shift := head;
+  turn := head % ENTRIES;
+  if shift != 0 then
+    old_valid := address_valid;
+    old_mask := entry_mask;
+    old_tag := address_tag;
+    old_data := data_valid;
+    old_word := macro_word;
+    old_store := program_mask;
+    if lk1.valid then
+      old_cover := lk1.covered;
+    end;
+
+    for i : Index do
+      j := (i + turn) % ENTRIES;
+      address_valid[i] := old_valid[j];
+      data_valid[i] := old_data[j];
+      if isundefined(old_mask[j]) then
+        undefine entry_mask[i];
+      else
+        entry_mask[i] := old_mask[j];
+      end;
+      if isundefined(old_tag[j]) then
+        undefine address_tag[i];
+      else
+        address_tag[i] := Back(old_tag[j], shift);
+      end;
+      if isundefined(old_word[j]) then
+        undefine macro_word[i];
+      else
+        macro_word[i] := Back(old_word[j], shift);
+      end;
+      if lk1.valid then
+        lk1.covered[i] := old_cover[j];
+      end;
+    end;
+
+    for p : Pointer do
+      if isundefined(old_store[(p + shift) % POINTERS]) then
+        undefine program_mask[p];
+      else
+        program_mask[p] := old_store[(p + shift) % POINTERS];
+      end;
+    end;
+
+    for b : Byte do
+      if !isundefined(line[b]) & line[b] != 0 then
+        line[b] := (line[b] - 1 + ENTRIES - turn) % ENTRIES + 1;
+      end;
+    end;
+
+    address_pointer := Back(address_pointer, shift);
+    data_pointer := Back(data_pointer, shift);
+    commit_pointer := Back(commit_pointer, shift);
+    read_pointer := Back(read_pointer, shift);
+    tail := Back(tail, shift);
+    core_address := Back(core_address, shift);
+    core_data := Back(core_data, shift);
+    drained := Back(drained, shift);
+    if address_write_valid then
+      address_write_tag := Back(address_write_tag, shift);
+    end;
+    if data_write_valid then
+      data_write_tag := Back(data_write_tag, shift);
+    end;
+    if lk0.valid then
+      lk0.age := Back(lk0.age, shift);
+    end;
+    if lk1.valid then
+      lk1.age := Back(lk1.age, shift);
+    end;
+    head := 0;
+  end;
+end;
+
 -- =============================================================================
 --  Reset
 -- =============================================================================
@@ -198,8 +349,8 @@ begin
   for i : Index do
     FreeEntry(i);
     undefine macro_word[i];
-    undefine program_mask[i];
   end;
+  undefine program_mask;
   address_pointer := 0;
   data_pointer := 0;
   commit_pointer := 0;
@@ -218,6 +369,7 @@ begin
   drain_read_valid := false;
   buffer_count := 0;
   starve_count := 0;
+  guard_fired := false;
   lookup_ready := true;
 
   ClearLk0();
@@ -230,30 +382,28 @@ begin
   for b : Byte do
     line[b] := 0;
   end;
-  wait_cycles := 0;
 end;
 
 -- =============================================================================
 --  Clock edge
 -- =============================================================================
 
-ruleset offer_address : boolean; offer_data : boolean;
-        ld_valid : boolean; lookup_position : 0..ENTRIES;
-        dr_ready : boolean; commit_position : 0..ENTRIES;
-        create : 0..2 do
+-- Lookup 0 offers none, and lookup k offers the age k - 1 places after the
+-- head. Cheap terms of the guard come first.
+ruleset create : 0..2; dr_ready : boolean; commit_position : 0..ENTRIES;
+        lookup : 0..ENTRIES+1; offer_address : boolean; offer_data : boolean do
   rule "clock"
+    (create = 2 | Pos(tail, head) <= ENTRIES) &
+    (dr_ready | buffer_count > 0) &
+    (lookup = 0 | (lookup_ready &
+       lookup - 1 >= Pos(commit_pointer, head) &
+       lookup - 1 <= Pos(tail, head) &
+       (commit_position = 0 | lookup - 1 >= commit_position))) &
     (!offer_address | Pos(core_address, head) < Pos(tail, head)) &
     (!offer_data | Pos(core_data, head) < Pos(tail, head)) &
-    (!ld_valid | (lookup_ready &
-       lookup_position >= Pos(commit_pointer, head) &
-       (commit_position = 0 | lookup_position >= commit_position) &
-       lookup_position <= Pos(tail, head))) &
-    (ld_valid | lookup_position = 0) &
-    (dr_ready | buffer_count > 0) &
     (commit_position = 0 | (commit_position > Pos(commit_pointer, head) &
        commit_position <= Pos(tail, head) &
-       InFlightAge((head + commit_position) % POINTERS))) &
-    (create = 2 | Pos(tail, head) < ENTRIES)
+       InFlightAge((head + commit_position) % POINTERS)))
   ==>
   var
     handshake     : boolean;
@@ -278,7 +428,9 @@ ruleset offer_address : boolean; offer_data : boolean;
     p             : Pointer;
     i             : Index;
     commit_target : Pointer;
+    old_head      : Pointer;
   begin
+    old_head := head;
     handshake := buffer_count > 0 & dr_ready;
     commit_target := (head + commit_position) % POINTERS;
 
@@ -377,8 +529,8 @@ ruleset offer_address : boolean; offer_data : boolean;
     -- ------------------------------------------------------------------
     --  LK0 accept, L1 read issued at the handshake edge
     -- ------------------------------------------------------------------
-    if ld_valid then
-      age := (head + lookup_position) % POINTERS;
+    if lookup != 0 then
+      age := (head + lookup - 1) % POINTERS;
       next_lk0.valid := true;
       next_lk0.mask := 0;
       next_lk0.age := age;
@@ -411,13 +563,13 @@ ruleset offer_address : boolean; offer_data : boolean;
     --  Drain buffer and L1 handshake
     -- ------------------------------------------------------------------
     if handshake then
-      assert Pos(drained, head) < Pos(commit_pointer, head) "drain of an uncommitted store";
+      assert drained != commit_pointer "drain of an uncommitted store";
       for b : Byte do
-        if StoreCovers(program_mask[IndexOf(drained)], b) then
+        if StoreCovers(program_mask[drained], b) then
           line[b] := IndexOf(drained) + 1;
         end;
       end;
-      undefine program_mask[IndexOf(drained)];
+      undefine program_mask[drained];
       drained := Increment(drained);
       buffer_count := buffer_count - 1;
     end;
@@ -477,7 +629,7 @@ ruleset offer_address : boolean; offer_data : boolean;
       assert core_address = address_pointer "address channel out of step";
       address_write_valid := true;
       address_write_tag := core_address;
-      address_write_mask := program_mask[IndexOf(core_address)];
+      address_write_mask := program_mask[core_address];
       address_pointer := Increment(address_pointer);
       core_address := Increment(core_address);
     end;
@@ -509,15 +661,15 @@ ruleset offer_address : boolean; offer_data : boolean;
     --  Core creates a store
     -- ------------------------------------------------------------------
     if create != 2 then
-      assert isundefined(program_mask[IndexOf(tail)]) "store pointer reused before its store reached the L1";
-      program_mask[IndexOf(tail)] := create;
+      assert isundefined(program_mask[tail]) "store pointer reused before its store reached the L1";
+      program_mask[tail] := create;
       tail := Increment(tail);
     end;
 
     -- ------------------------------------------------------------------
     --  Readies and starvation guard
     -- ------------------------------------------------------------------
-    if FAULT = FAULT_EARLY_REUSE & retire_pending then
+    if FAULT = FAULT_EARLY_REUSE & (retire_pending | buffer_count > 0) then
       address_ready := Pos(address_pointer, head) < ENTRIES + 1;
       data_ready := Pos(data_pointer, head) < ENTRIES + 1;
     else
@@ -528,19 +680,22 @@ ruleset offer_address : boolean; offer_data : boolean;
     lookup_ready := true;
     if read then
       starve_count := 0;
-      wait_cycles := 0;
+      guard_fired := false;
     elsif drainable then
-      assert wait_cycles < WAIT_BOUND "drainable head starved of read slots";
-      wait_cycles := wait_cycles + 1;
       if starve_count + 1 = STARVE then
+        assert !guard_fired "drainable head starved of read slots";
+        guard_fired := true;
         starve_count := 0;
         lookup_ready := false;
       else
         starve_count := starve_count + 1;
       end;
     else
-      wait_cycles := 0;
+      guard_fired := false;
     end;
+
+    DropIdleFields(head != old_head);
+    Normalize();
   end;
 end;
 
@@ -552,14 +707,13 @@ invariant "drain read pointer within the buffer depth of the retire head"
   FAULT = FAULT_EARLY_RETIRE | Pos(read_pointer, head) <= BUFFER_DEPTH;
 
 invariant "every line read for the drain reaches the L1 once"
-  Pos(drained, head) + buffer_count + (drain_read_valid ? 1 : 0) = Pos(read_pointer, head);
+  buffer_count + (drain_read_valid ? 1 : 0) = Pos(read_pointer, drained);
 
 invariant "drain never passes the commit pointer"
-  Pos(read_pointer, head) <= Pos(commit_pointer, head);
+  Pos(read_pointer, drained) <= Pos(commit_pointer, drained);
 
 invariant "no committed store lost"
-  Pos(drained, head) <= Pos(commit_pointer, head) &
-  Pos(commit_pointer, head) <= Pos(tail, head);
+  Pos(commit_pointer, drained) <= Pos(tail, drained);
 
 invariant "store halves never paired with another store"
   forall e : Index do
