@@ -4,13 +4,31 @@
 -- =============================================================================
 
 -- Each handler takes one message and acts on it at once. A lookup's compare
--- and macro read happen when it is accepted, with its L1 read, and the L1 line
--- comes back later as a message of its own. Stores name line 0 or line 1,
+-- and macro read happen when it is accepted, with its L1 read. Its L1 line
+-- comes back later, and the core takes the result in the same step, because
+-- nothing else reads the line on its way. Stores name line 0 or line 1,
 -- lookups and the checked L1 line are line 0.
 --
 -- Cut down to stay within five minutes: one drained line in flight to the L1
 -- (the buffer depth is checked in the pipeline model), one lookup in flight,
--- store masks 0011 and 0110, and lookups of the full line.
+-- store masks 0011 and 0110, lookups of the full line, and stores to line 1
+-- with mask 0110 alone, as no byte of line 1 is checked. The core holds no
+-- more stores than the queue, so full readies are checked in the pipeline
+-- model only.
+--
+-- States are merged without loss: every pointer is counted from the retire
+-- head, a store's incarnation is reset while none of its halves or lines is
+-- held, and the L1 line is dropped while no drained store is left in the
+-- queue.
+--
+-- Results of make -f model/model.mk model (4 threads):
+--
+--   variant        states   time   found by
+--   none           454544   15 s   no error
+--   early_retire    22368    0 s   lookup byte is not the youngest older
+--                                  store
+--   keep_half         668    0 s   queue entries belong to live stores once
+--                                  a flush is taken
 
 const
   ENTRIES      : 3;
@@ -79,11 +97,6 @@ type
     correct  : ByteFlags;
   end;
 
-  L1Message : record
-    valid    : boolean;
-    l1_valid : boolean;
-  end;
-
   DrainMessage : record
     tag  : StoreTag;
     line : LineAddress;
@@ -112,15 +125,14 @@ var
   commit_channel  : PointerMessage;
   flush_channel   : PointerMessage;
   lookup_channel  : LookupMessage;
-  l1_channel      : L1Message;
   drain_count     : Count;
   drain_channel   : array[Slot] of DrainMessage;
   drain_ack       : PointerMessage;
 
   -- core and L1
-  program_line        : array[Index] of LineAddress;
-  program_mask        : array[Index] of StoreMask;
-  program_incarnation : array[Index] of Incarnation;
+  program_line        : array[Pointer] of LineAddress;
+  program_mask        : array[Pointer] of StoreMask;
+  program_incarnation : array[Pointer] of Incarnation;
   tail                : Pointer;
   core_address        : Pointer;
   core_data           : Pointer;
@@ -173,7 +185,7 @@ var
   tag : StoreTag;
 begin
   tag.pointer := p;
-  tag.incarnation := program_incarnation[IndexOf(p)];
+  tag.incarnation := program_incarnation[p];
   return tag;
 end;
 
@@ -187,7 +199,7 @@ begin
   result := 0;
   p := drained;
   while p != age & Live(p) do
-    if program_line[IndexOf(p)] = 0 & StoreCovers(program_mask[IndexOf(p)], b) then
+    if program_line[p] = 0 & StoreCovers(program_mask[p], b) then
       result := p + 1;
     end;
     p := Increment(p);
@@ -217,6 +229,165 @@ begin
   data_channel.valid := false;
 end;
 
+function Back(p : Pointer; shift : Pointer) : Pointer;
+begin
+  return (p + POINTERS - shift) % POINTERS;
+end;
+
+function Named(tag : StoreTag; p : Pointer) : boolean;
+begin
+  return tag.pointer = p;
+end;
+
+-- The incarnation of a store matters only while a half or a line of it is
+-- held somewhere, so it is reset to 0 when none is held.
+procedure DropIdleIncarnations();
+var
+  held : boolean;
+begin
+  for p : Pointer do
+    held := (address_channel.valid & Named(address_channel.tag, p)) |
+            (data_channel.valid & Named(data_channel.tag, p));
+    for i : Index do
+      if (address_valid[i] & Named(address_tag[i], p)) |
+         (data_valid[i] & Named(data_tag[i], p)) then
+        held := true;
+      end;
+    end;
+    for s : Slot do
+      if s < drain_count then
+        if Named(drain_channel[s].tag, p) | Named(drain_channel[s].data, p) then
+          held := true;
+        end;
+      end;
+    end;
+    if !held then
+      program_incarnation[p] := 0;
+    end;
+  end;
+end;
+
+-- Every pointer is moved back so that the retire head reads 0. States that
+-- differ only in where the head stands behave alike, so they are merged.
+procedure Normalize();
+var
+  shift         : Pointer;
+  turn          : Index;
+  j             : Pointer;
+  old_valid     : array[Index] of boolean;
+  old_line      : array[Index] of LineAddress;
+  old_mask      : array[Index] of StoreMask;
+  old_tag       : array[Index] of StoreTag;
+  old_data      : array[Index] of boolean;
+  old_data_tag  : array[Index] of StoreTag;
+  old_program_line : array[Pointer] of LineAddress;
+  old_program_mask : array[Pointer] of StoreMask;
+  old_incarnation  : array[Pointer] of Incarnation;
+begin
+  shift := head;
+  turn := head % ENTRIES;
+  if shift != 0 then
+    old_valid := address_valid;
+    old_line := entry_line;
+    old_mask := entry_mask;
+    old_tag := address_tag;
+    old_data := data_valid;
+    old_data_tag := data_tag;
+    for i : Index do
+      j := (i + turn) % ENTRIES;
+      address_valid[i] := old_valid[j];
+      data_valid[i] := old_data[j];
+      address_tag[i] := old_tag[j];
+      data_tag[i] := old_data_tag[j];
+      if address_valid[i] then
+        entry_line[i] := old_line[j];
+        entry_mask[i] := old_mask[j];
+        address_tag[i].pointer := Back(address_tag[i].pointer, shift);
+      else
+        undefine entry_line[i];
+        undefine entry_mask[i];
+      end;
+      if data_valid[i] then
+        data_tag[i].pointer := Back(data_tag[i].pointer, shift);
+      end;
+    end;
+
+    old_program_line := program_line;
+    old_program_mask := program_mask;
+    old_incarnation := program_incarnation;
+    for p : Pointer do
+      j := (p + shift) % POINTERS;
+      if isundefined(old_program_mask[j]) then
+        undefine program_line[p];
+        undefine program_mask[p];
+      else
+        program_line[p] := old_program_line[j];
+        program_mask[p] := old_program_mask[j];
+      end;
+      program_incarnation[p] := old_incarnation[j];
+    end;
+
+    for b : Byte do
+      if !isundefined(line[b]) & line[b] != 0 then
+        line[b] := (line[b] - 1 + ENTRIES - turn) % ENTRIES + 1;
+      end;
+    end;
+
+    address_pointer := Back(address_pointer, shift);
+    data_pointer := Back(data_pointer, shift);
+    commit_pointer := Back(commit_pointer, shift);
+    read_pointer := Back(read_pointer, shift);
+    tail := Back(tail, shift);
+    core_address := Back(core_address, shift);
+    core_data := Back(core_data, shift);
+    core_commit := Back(core_commit, shift);
+    drained := Back(drained, shift);
+    if lookup.valid then
+      lookup.age := Back(lookup.age, shift);
+    end;
+    if address_channel.valid then
+      address_channel.tag.pointer := Back(address_channel.tag.pointer, shift);
+    end;
+    if data_channel.valid then
+      data_channel.tag.pointer := Back(data_channel.tag.pointer, shift);
+    end;
+    if commit_channel.valid then
+      commit_channel.pointer := Back(commit_channel.pointer, shift);
+    end;
+    if flush_channel.valid then
+      flush_channel.pointer := Back(flush_channel.pointer, shift);
+    end;
+    if lookup_channel.valid then
+      lookup_channel.age := Back(lookup_channel.age, shift);
+    end;
+    for s : Slot do
+      if s < drain_count then
+        drain_channel[s].tag.pointer := Back(drain_channel[s].tag.pointer, shift);
+        drain_channel[s].data.pointer := Back(drain_channel[s].data.pointer, shift);
+      end;
+    end;
+    if drain_ack.valid then
+      drain_ack.pointer := Back(drain_ack.pointer, shift);
+    end;
+    if core_lookup_age.valid then
+      core_lookup_age.pointer := Back(core_lookup_age.pointer, shift);
+    end;
+    head := 0;
+  end;
+end;
+
+-- The L1 line is read only to judge a byte forwarded from a store that has
+-- reached the L1 but not yet left the queue, so it is dropped while there is
+-- none.
+procedure Settle();
+begin
+  DropIdleIncarnations();
+  Normalize();
+  if drained = head then
+    undefine line;
+  end;
+end;
+
 -- =============================================================================
 --  Reset
 -- =============================================================================
@@ -225,9 +396,11 @@ startstate "reset"
 begin
   for i : Index do
     FreeEntry(i);
-    undefine program_line[i];
-    undefine program_mask[i];
-    program_incarnation[i] := 0;
+  end;
+  for p : Pointer do
+    undefine program_line[p];
+    undefine program_mask[p];
+    program_incarnation[p] := 0;
   end;
   address_pointer := 0;
   data_pointer := 0;
@@ -245,8 +418,6 @@ begin
   flush_channel.valid := false;
   undefine lookup_channel;
   lookup_channel.valid := false;
-  undefine l1_channel;
-  l1_channel.valid := false;
   drain_count := 0;
   undefine drain_channel;
   undefine drain_ack;
@@ -270,13 +441,14 @@ end;
 
 ruleset address : LineAddress; mask : StoreMask do
   rule "core creates a store"
-    Pos(tail, head) < ENTRIES & !flush_channel.valid
+    Pos(tail, head) < ENTRIES & !flush_channel.valid & (address = 0 | mask = 1)
   ==>
   begin
-    assert isundefined(program_mask[IndexOf(tail)]) "store pointer reused before its store reached the L1";
-    program_line[IndexOf(tail)] := address;
-    program_mask[IndexOf(tail)] := mask;
+    assert isundefined(program_mask[tail]) "store pointer reused before its store reached the L1";
+    program_line[tail] := address;
+    program_mask[tail] := mask;
     tail := Increment(tail);
+    Settle();
   end;
 end;
 
@@ -286,9 +458,10 @@ rule "core sends an address half"
 begin
   address_channel.valid := true;
   address_channel.tag := TagOf(core_address);
-  address_channel.line := program_line[IndexOf(core_address)];
-  address_channel.mask := program_mask[IndexOf(core_address)];
+  address_channel.line := program_line[core_address];
+  address_channel.mask := program_mask[core_address];
   core_address := Increment(core_address);
+  Settle();
 end;
 
 rule "core sends a data half"
@@ -298,6 +471,7 @@ begin
   data_channel.valid := true;
   data_channel.tag := TagOf(core_data);
   core_data := Increment(core_data);
+  Settle();
 end;
 
 -- A load is never older than a committed store, and no store is committed
@@ -312,6 +486,7 @@ ruleset position : 1..ENTRIES do
     commit_channel.valid := true;
     commit_channel.pointer := (head + position) % POINTERS;
     core_commit := commit_channel.pointer;
+    Settle();
   end;
 end;
 
@@ -328,9 +503,9 @@ ruleset position : 0..ENTRIES-1 do
     flush_channel.pointer := (head + position) % POINTERS;
     p := flush_channel.pointer;
     while p != tail do
-      undefine program_line[IndexOf(p)];
-      undefine program_mask[IndexOf(p)];
-      program_incarnation[IndexOf(p)] := 1 - program_incarnation[IndexOf(p)];
+      undefine program_line[p];
+      undefine program_mask[p];
+      program_incarnation[p] := 1 - program_incarnation[p];
       p := Increment(p);
     end;
     tail := flush_channel.pointer;
@@ -340,6 +515,7 @@ ruleset position : 0..ENTRIES-1 do
     if Pos(core_data, head) > Pos(tail, head) then
       core_data := tail;
     end;
+    Settle();
   end;
 end;
 
@@ -354,6 +530,7 @@ ruleset position : 0..ENTRIES do
     lookup_channel.age := (head + position) % POINTERS;
     core_lookup_age.valid := true;
     core_lookup_age.pointer := lookup_channel.age;
+    Settle();
   end;
 end;
 
@@ -380,6 +557,7 @@ begin
   address_tag[i] := address_channel.tag;
   address_pointer := Increment(address_pointer);
   ClearAddressChannel();
+  Settle();
 end;
 
 rule "queue takes a data half"
@@ -399,6 +577,7 @@ begin
   data_tag[i] := data_channel.tag;
   data_pointer := Increment(data_pointer);
   ClearDataChannel();
+  Settle();
 end;
 
 rule "queue takes a commit"
@@ -411,6 +590,7 @@ begin
   commit_pointer := commit_channel.pointer;
   undefine commit_channel;
   commit_channel.valid := false;
+  Settle();
 end;
 
 -- Waiting halves of flushed stores are withdrawn by the core at once.
@@ -448,6 +628,7 @@ begin
   end;
   undefine flush_channel;
   flush_channel.valid := false;
+  Settle();
 end;
 
 rule "queue takes a lookup"
@@ -524,7 +705,7 @@ begin
       lookup.correct[b] := false;
     elsif youngest != 0 then
       lookup.correct[b] := word[b / COLUMN_BYTES].pointer + 1 = youngest &
-        word[b / COLUMN_BYTES].incarnation = program_incarnation[IndexOf(word[b / COLUMN_BYTES].pointer)];
+        word[b / COLUMN_BYTES].incarnation = program_incarnation[word[b / COLUMN_BYTES].pointer];
     else
       lookup.correct[b] := IndexOf(word[b / COLUMN_BYTES].pointer) + 1 = line[b];
     end;
@@ -532,38 +713,38 @@ begin
 
   undefine lookup_channel;
   lookup_channel.valid := false;
+  Settle();
 end;
 
--- The core takes the result in the same step.
-rule "queue takes the L1 line"
-  l1_channel.valid
-==>
-var
-  replay : boolean;
-begin
-  if !lookup.valid then
-    error "L1 line that no lookup expects";
-  end;
-  if !core_lookup_age.valid | core_lookup_age.pointer != lookup.age then
-    error "lookup result that no lookup expects";
-  end;
-  replay := lookup.replay;
-  for b : Byte do
-    if lookup.needs_l1[b] & !l1_channel.l1_valid then
-      replay := true;
+-- The L1 line comes back and the core takes the result in one step,
+-- because nothing else reads the line on its way.
+ruleset l1_valid : boolean do
+  rule "queue takes the L1 line"
+    lookup.valid
+  ==>
+  var
+    replay : boolean;
+  begin
+    if !core_lookup_age.valid | core_lookup_age.pointer != lookup.age then
+      error "lookup result that no lookup expects";
     end;
-  end;
-  if !replay then
+    replay := lookup.replay;
     for b : Byte do
-      assert lookup.correct[b] "lookup byte is not the youngest older store";
+      if lookup.needs_l1[b] & !l1_valid then
+        replay := true;
+      end;
     end;
+    if !replay then
+      for b : Byte do
+        assert lookup.correct[b] "lookup byte is not the youngest older store";
+      end;
+    end;
+    undefine lookup;
+    lookup.valid := false;
+    undefine core_lookup_age;
+    core_lookup_age.valid := false;
+    Settle();
   end;
-  undefine lookup;
-  lookup.valid := false;
-  undefine l1_channel;
-  l1_channel.valid := false;
-  undefine core_lookup_age;
-  core_lookup_age.valid := false;
 end;
 
 rule "queue reads a line for the drain"
@@ -586,6 +767,7 @@ begin
     FreeEntry(IndexOf(head));
     head := Increment(head);
   end;
+  Settle();
 end;
 
 rule "queue takes a drain acknowledge"
@@ -601,21 +783,12 @@ begin
   end;
   undefine drain_ack;
   drain_ack.valid := false;
+  Settle();
 end;
 
 -- =============================================================================
 --  L1
 -- =============================================================================
-
-ruleset l1_valid : boolean do
-  rule "L1 returns a lookup line"
-    lookup.valid & !l1_channel.valid
-  ==>
-  begin
-    l1_channel.valid := true;
-    l1_channel.l1_valid := l1_valid;
-  end;
-end;
 
 rule "L1 takes a drained line"
   drain_count > 0 & !drain_ack.valid
@@ -625,13 +798,13 @@ var
 begin
   message := drain_channel[0];
   if message.tag.pointer != drained | !Live(drained) |
-     message.tag.incarnation != program_incarnation[IndexOf(drained)] then
+     message.tag.incarnation != program_incarnation[drained] then
     error "drained line out of program order";
   end;
   if message.data != message.tag then
     error "drained line pairs halves of two stores";
   end;
-  if message.line != program_line[IndexOf(drained)] | message.mask != program_mask[IndexOf(drained)] then
+  if message.line != program_line[drained] | message.mask != program_mask[drained] then
     error "drained line has another store's address";
   end;
   if message.line = 0 then
@@ -641,8 +814,8 @@ begin
       end;
     end;
   end;
-  undefine program_line[IndexOf(drained)];
-  undefine program_mask[IndexOf(drained)];
+  undefine program_line[drained];
+  undefine program_mask[drained];
   drain_ack.valid := true;
   drain_ack.pointer := drained;
   drained := Increment(drained);
@@ -654,6 +827,7 @@ begin
   end;
   drain_count := drain_count - 1;
   undefine drain_channel[drain_count];
+  Settle();
 end;
 
 -- =============================================================================
@@ -661,18 +835,17 @@ end;
 -- =============================================================================
 
 invariant "drain never passes the commit pointer"
-  Pos(read_pointer, head) <= Pos(commit_pointer, head);
+  Pos(read_pointer, drained) <= Pos(commit_pointer, drained);
 
 invariant "no committed store lost"
-  Pos(commit_pointer, head) <= Pos(tail, head) &
-  Pos(drained, head) <= Pos(commit_pointer, head);
+  Pos(commit_pointer, drained) <= Pos(tail, drained);
 
 invariant "queue entries belong to live stores once a flush is taken"
   !flush_channel.valid ->
   forall i : Index do
     address_valid[i] -> (Pos(address_tag[i].pointer, head) < Pos(tail, head) &
       (Live(address_tag[i].pointer) ->
-        address_tag[i].incarnation = program_incarnation[IndexOf(address_tag[i].pointer)]))
+        address_tag[i].incarnation = program_incarnation[address_tag[i].pointer]))
   end;
 
 liveness "every committed store reaches the L1"
