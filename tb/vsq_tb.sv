@@ -1824,6 +1824,9 @@ module vsq_tb;
     base = plan_next;
     commit_request = base + 3;
     step(4);
+    commit_request = base + 3;
+    step(12);
+    apb_expect(REG_ERROR, 32'h7, 32'h0);
     commit_request = base + 1;
     step(4);
     flush_request = base + 1;
@@ -1843,6 +1846,22 @@ module vsq_tb;
     apb_expect(REG_ERROR, 32'h7, 32'h4);
     apb_write(REG_ERROR, 32'h4);
     apb_expect(REG_ERROR, 32'h7, 32'h0);
+    drain_all();
+
+    // Commit and flush at one edge: the commit comes first
+    base = plan_next;
+    for (int index = 0; index < 6; index++)
+      void'(add_store(LINE_BASE ^ 46'h66, stimulus.mask(), stimulus.line()));
+    wait_stores_in();
+    commit_request = base + 2;
+    flush_request  = base + 3;
+    step(12);
+    apb_expect(REG_ERROR, 32'h7, 32'h0);
+    commit_request = base + 5;
+    flush_request  = base + 4;
+    step(12);
+    apb_expect(REG_ERROR, 32'h7, 32'h2);
+    apb_write(REG_ERROR, 32'h2);
     drain_all();
   endtask
 
