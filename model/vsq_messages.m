@@ -21,7 +21,7 @@
 -- held, and the L1 line is dropped while no drained store is left in the
 -- queue.
 --
--- Results of make -f model/model.mk model (4 threads):
+-- Results of make -f model/model.mk model MODEL_FAULT=variant, on 4 threads:
 --
 --   variant        states   time   found by
 --   none           454544   15 s   no error

@@ -22,7 +22,7 @@
 -- head, and macro words and the L1 line are dropped while nothing can read
 -- them.
 --
--- Results of make -f model/model.mk model (4 threads):
+-- Results of make -f model/model.mk model MODEL_FAULT=variant, on 4 threads:
 --
 --   variant            states   time   found by
 --   none               341457   65 s   no error
@@ -35,8 +35,9 @@
 --
 -- The early reuse fault frees the head entry for new halves while its line
 -- waits in the drain buffer. Freeing it one edge early instead (written at
--- d+2) passes, because a lookup that selected the retiring entry finds its
--- data-valid bit cleared at d+1 and replays without a macro read.
+-- d+2) passes with 374199 states in 65 s, because a lookup that selected the
+-- retiring entry finds its data-valid bit cleared at d+1 and replays without
+-- a macro read.
 
 const
   ENTRIES      : 3;
