@@ -79,6 +79,7 @@ module vsq_lookup #(
   logic [PTR_W-1:0]                     stage_head_ptr;
   logic [LINE_BYTES-1:0]                stage_request;
   logic                                 stage_age_beyond;
+  logic                                 age_outside;
   logic                                 stage_forward;
 
   // LK2 logic
@@ -181,9 +182,13 @@ module vsq_lookup #(
   end
 
   // Age pointer range
-  assign err_age_range = port_valid
-                       && (port_age_ptr[PTR_W-1] != head_ptr[PTR_W-1])
-                       && (port_age_ptr[IDX_W-1:0] > head_ptr[IDX_W-1:0]);
+  // A legal age lies at most ENTRIES places after the head. Past that, the
+  // index is ahead of the head across a generation, or behind it within one.
+  assign age_outside = (port_age_ptr[PTR_W-1] != head_ptr[PTR_W-1])
+                     ? (port_age_ptr[IDX_W-1:0] > head_ptr[IDX_W-1:0])
+                     : (port_age_ptr[IDX_W-1:0] < head_ptr[IDX_W-1:0]);
+
+  assign err_age_range = port_valid & age_outside;
 
   // LK2 stage registers
   always_ff @(posedge clk) begin
@@ -192,7 +197,7 @@ module vsq_lookup #(
     stage_below_age  <= below_age;
     stage_head_ptr   <= head_ptr;
     stage_request    <= port_byte_mask[0];
-    stage_age_beyond <= precedes(addr_alloc_ptr, port_age_ptr, head_ptr);
+    stage_age_beyond <= precedes(addr_alloc_ptr, port_age_ptr, head_ptr) | age_outside;
   end
 
   always_ff @(posedge clk) begin
