@@ -41,7 +41,7 @@
       "+test=reset_apb +seed=6",
       "+test=apb +seed=7",
       "+test=mbist",
-      "+test=mbist +mbist_stuck=5:17:33:1",
+      "+test=mbist +mbist_stuck=5:45:33:1",
       "+test=stream",
       "+test=virus"
     ]
