@@ -257,7 +257,6 @@ module vsq_tb;
   logic [4:0] rst_history;
   logic [2:0] mbist_history;
   int         rst_low_run;
-  bit         reset_edge_reported;
   bit         core_reset_acted;
   bit         config_hold;
   longint     trace_from = 0;
@@ -427,11 +426,10 @@ module vsq_tb;
     drain_fired  = drain_fire;
     lookup_fired = lookup_fire;
 
-    // Readies in reset and BIST. The first synchronizer stage takes the
-    // reset at the first edge that samples rst_n low (r), so the readies are
-    // low from r+1 and dr_valid from r+3. The checks below allow r one edge
-    // later, and a separate check reports the edge-late case once a reset.
-    readies_blocked = !rst_history[2] || (mbist_history[1] && mbist_history[2]);
+    // Readies in reset and BIST. With r the first edge that samples rst_n
+    // low and s the first that samples it high again, no handshake may
+    // complete at r+2 to s+2, and dr_valid is low from r+4 while rst_n is low.
+    readies_blocked = !rst_history[2] || !rst_history[3] || (mbist_history[1] && mbist_history[2]);
     drain_blocked   = rst_history[4:1] == 4'b0000 || mbist_history == 3'b111;
     if (readies_blocked && (address_fire || data_fire || lookup_fire))
       fail($sformatf("handshake while a reset stage or BIST holds the core (address %b, data %b, lookup %b, rst_n at the last edges %b)",
@@ -440,15 +438,6 @@ module vsq_tb;
       fail("dr_valid high while the core is held in reset or BIST");
     if (config_hold && (address_fire || data_fire || lookup_fire))
       fail("core transfer accepted after a core reset while the APB domain is still in reset");
-    if (!reset_edge_reported && rst_history[2:1] == 2'b10 && (address_fire || data_fire || lookup_fire)) begin
-      fail($sformatf("handshake at the edge after rst_n was first sampled low (address %b, data %b, lookup %b)",
-                     address_fire, data_fire, lookup_fire));
-      reset_edge_reported = 1;
-    end
-    if (!reset_edge_reported && rst_history[4:1] == 4'b1000 && dr_valid === 1'b1) begin
-      fail("dr_valid high at the third edge after rst_n was first sampled low");
-      reset_edge_reported = 1;
-    end
     if (cycle >= outputs_known_from &&
         $isunknown({st_addr_ready, st_data_ready, ld_ready, lkr_valid, dr_valid, st_head_ptr}))
       fail("a control output is unknown after reset");
@@ -616,8 +605,7 @@ module vsq_tb;
         if (edge_number >= cycle + 3)
           expectations[edge_number].optional = 1;
       accepted_edges.delete();
-      head_check_from     = NEVER;
-      reset_edge_reported = 0;
+      head_check_from = NEVER;
     end
     if (rst_low_run == 4) begin
       lookup_queue.delete();
@@ -945,7 +933,7 @@ module vsq_tb;
 
   always @(posedge apb_clk) begin
     apb_rst_history = {apb_rst_history[2:0], apb_rst_n};
-    if (apb_psel && apb_penable && apb_pready === 1'b1 && (!apb_rst_history[1] || !apb_rst_history[2]))
+    if (apb_psel && apb_penable && apb_pready === 1'b1 && (!apb_rst_history[2] || !apb_rst_history[3]))
       fail("APB transfer completed while an APB reset stage is asserted");
     if (apb_rst_history == 4'b1111 && $isunknown({apb_pready, apb_pslverr}))
       fail("apb_pready or apb_pslverr unknown after the APB reset");
@@ -954,13 +942,17 @@ module vsq_tb;
   // Requests are served by one process, so that every caller shares one
   // copy of the handshake.
   bit          apb_request;
+  int          apb_wait_max;
   bit          apb_request_write;
   logic [11:0] apb_request_address;
   logic [31:0] apb_request_data;
   logic [31:0] apb_response_data;
   logic        apb_response_error;
 
-  initial apb_request = 0;
+  initial begin
+    apb_request  = 0;
+    apb_wait_max = 0;
+  end
 
   always begin
     int waited;
@@ -978,7 +970,9 @@ module vsq_tb;
       @(posedge apb_clk);
       if (apb_rst_n)
         waited++;
-    end while (apb_pready !== 1'b1 && waited <= APB_LIMIT);
+    end while (apb_pready !== 1'b1 && waited < APB_LIMIT);
+    if (waited > apb_wait_max)
+      apb_wait_max = waited;
     if (apb_pready !== 1'b1)
       fail($sformatf("apb_pready not within %0d APB cycles (%s %h)", APB_LIMIT,
                      apb_request_write ? "write" : "read", apb_request_address));
@@ -1213,6 +1207,7 @@ module vsq_tb;
              count_lookups, count_results, count_forwards, count_replays, count_two_stores, count_no_data,
              count_beyond, count_l1_replays);
     $display("INFO lookups forwarding from the line on the drain port %0d", count_presented_forwards);
+    $display("INFO longest APB access phase %0d cycles", apb_wait_max);
     if (vsq_report::errors == 0)
       $display("BENCH PASS");
     else
@@ -1711,7 +1706,7 @@ module vsq_tb;
     do begin
       @(posedge apb_clk);
       waited++;
-    end while (apb_pready !== 1'b1 && waited <= APB_LIMIT);
+    end while (apb_pready !== 1'b1 && waited < APB_LIMIT);
     if (apb_pready !== 1'b1)
       fail("apb_pready not within bound after an APB reset");
     value = apb_prdata;
@@ -1768,11 +1763,11 @@ module vsq_tb;
     power_on();
     wait_core_ready();
 
-    // Defaults
-    apb_expect(REG_CTRL,     32'h1,  0);
-    apb_expect(REG_STARVE,   32'hff, 16);
-    apb_expect(REG_STATUS,   32'hf,  32'h8);
-    apb_expect(REG_ERROR,    32'h7,  0);
+    // Defaults, reserved bits included
+    apb_expect(REG_CTRL,     '1,     0);
+    apb_expect(REG_STARVE,   '1,     16);
+    apb_expect(REG_STATUS,   '1,     32'h8);
+    apb_expect(REG_ERROR,    '1,     0);
     apb_expect(REG_STORES,   '1,     0);
     apb_expect(REG_LOOKUPS,  '1,     0);
     apb_expect(REG_FORWARDS, '1,     0);
@@ -1784,16 +1779,23 @@ module vsq_tb;
       apb_transfer(1'b0, unmapped[index], '0, value, error);
       if (error !== 1'b1 || value !== '0)
         fail($sformatf("unmapped %h reads %h with pslverr %b", unmapped[index], value, error));
+      apb_transfer(1'b1, unmapped[index], '1, value, error);
+      if (error !== 1'b1)
+        fail($sformatf("write to unmapped %h answered with pslverr %b", unmapped[index], error));
     end
 
-    // Read and write
-    apb_write(REG_CTRL, 1);
-    apb_expect(REG_CTRL, 32'h1, 1);
+    // Read and write, reserved bits ignored
+    apb_write(REG_CTRL, '1);
+    apb_expect(REG_CTRL, '1, 1);
     apb_write(REG_CTRL, 0);
-    apb_expect(REG_CTRL, 32'h1, 0);
-    apb_write(REG_STARVE, 32'ha5);
-    apb_expect(REG_STARVE, 32'hff, 32'ha5);
+    apb_expect(REG_CTRL, '1, 0);
+    apb_write(REG_STARVE, 32'hffff_ffa5);
+    apb_expect(REG_STARVE, '1, 32'ha5);
     apb_write(REG_STARVE, 16);
+    apb_write(REG_STATUS, '1);
+    apb_write(REG_STORES, '1);
+    apb_expect(REG_STATUS, '1, 32'h8);
+    apb_expect(REG_STORES, '1, 0);
 
     // Counters after traffic
     traffic_random();
@@ -1896,7 +1898,7 @@ module vsq_tb;
       fail($sformatf("mbist_fail %b, expected %b", mbist_fail, faulty));
     if (count_address != 0 || count_data != 0 || count_lookups != 0 || count_drains != 0)
       fail("functional transfer during BIST");
-    step(100);
+    repeat (4) @(posedge apb_clk);
     apb_expect(REG_STATUS, 32'h3, {30'b0, faulty, 1'b1});
 
     // Leave BIST
@@ -2001,7 +2003,6 @@ module vsq_tb;
     apb_rst_history    = '0;
     mbist_history      = '0;
     rst_low_run        = 0;
-    reset_edge_reported = 0;
     core_reset_acted    = 0;
     config_hold         = 0;
     starve_setting      = 16;
