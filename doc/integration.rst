@@ -88,10 +88,11 @@ Clock          Frequency   Use
 Both resets are asynchronous inputs, active low, synchronized inside the
 block. Each must stay low for at least 4 cycles of its own clock, and that
 clock must run while it is low, because every flop uses a synchronous reset.
-Either domain can be reset alone. A drain line presented before a core reset
-can still be accepted by the L1 for two edges after the reset is first
-sampled, and it then counts as drained (Interface Specification, section
-8.1).
+Either domain can be reset alone. The readies fall two edges after the
+reset is first sampled, and a transfer accepted before that is discarded. A
+drain line presented before a core reset can still be accepted by the L1 up
+to the third edge after the reset is first sampled, and it then counts as
+drained (Interface Specification, section 8.1).
 
 The L1 receives each lookup in parallel with the block, at the lookup's own
 handshake edge. It must return the line at the second edge after that
@@ -116,7 +117,7 @@ The test pins set the modes given below. They are static within a mode.
 --------
 
 Every flop is on one of eight chains, from ``scan_in[i]`` to ``scan_out[i]``.
-The chains are balanced within 5% and hold about 1,175 flops each (estimate).
+The chains are balanced within 5% and hold about 1,280 flops each.
 The netlist after stitching gives their lengths. Every scan flop inverts, so
 a chain of odd length returns its input inverted.
 

@@ -219,9 +219,10 @@ A legal ``ld_age_ptr``, ``cm_ptr`` or ``fl_ptr`` has an index below
 defined effect, except that of section 6.2 for ``ld_age_ptr``. ``ld_age_ptr`` is the
 pointer that the first store younger than the load has or will have.
 
-The retire head counts drain handshakes. After a handshake at edge d,
-``st_head_ptr`` moves to the next pointer at d+1 and is seen by the core at
-d+2. The value that the core sees is never ahead of the retire head, so a
+The retire head counts drain handshakes. Sampled at edge e, ``st_head_ptr``
+is the n-th pointer of the sequence, where n is the number of drain
+handshakes at edges up to e-2 since the last core reset. This holds from edge
+s+3 of a core reset on (section 8.1). The value that the core sees is never ahead of the retire head, so a
 pointer that is legal against it is legal against the retire head.
 
 5 Stores, commit, flush and drain
@@ -241,8 +242,8 @@ handshakes at edges up to e-2. The two edges after a drain handshake keep the
 freed entry out of reach of the lookups that may still read it.
 
 A store half is accepted only when it has room. A half that is offered at
-every edge from edge r on, and has room at every edge from r on, is accepted
-by edge r+3 at the latest. While the drain keeps up, one address half and one
+every edge from edge a on, and has room at every edge from a on, is accepted
+by edge a+3 at the latest. While the drain keeps up, one address half and one
 data half are accepted at every edge.
 
 ``st_addr_ready`` and ``st_data_ready`` are also low at every edge of a core
@@ -354,7 +355,9 @@ When ``lkr_replay`` is 1, ``lkr_line`` is not defined. A lookup whose
 ``ld_ready`` is high at every edge except the edges of a core reset, the
 edges while ``mbist_en`` is high, the edges after a core reset until
 ``STATUS.CONFIG_LOADED`` is set, and the one edge of each starvation guard
-event. With no guard event, one lookup is accepted at every edge.
+event. ``GUARD`` therefore equals the number of edges outside those cases at
+which ``ld_ready`` is low. With no guard event, one lookup is accepted at
+every edge.
 
 The L1 must return the line of a lookup accepted at edge e at edge e+2, with
 ``l1_valid`` high when the line is valid. That line must include every drain
@@ -363,7 +366,8 @@ edges are ignored.
 
 The result of a lookup accepted at edge e is loaded at edge e+3 and seen by
 the core at edge e+4, with ``lkr_valid`` high and ``lkr_tag`` equal to its
-``ld_tag``. Results come in the order of the handshakes, and ``LOOKUPS``,
+``ld_tag``. The latency is exactly 3 cycles whatever the other traffic, and
+no result comes at any other edge. Results come in the order of the handshakes, and ``LOOKUPS``,
 ``FORWARDS`` and ``REPLAYS`` count them (section 10).
 
 7 Requests that meet
@@ -419,8 +423,8 @@ port in one cycle is given in the following table.
      - The lookup takes the macros, and the drain waits for an edge at which
        no lookup reads them. The starvation guard bounds the wait.
    * - Transfer at the edge that a reset starts
-     - See section 8. A transfer accepted before the domain's readies fall is
-       accepted, and the reset then discards it.
+     - A transfer accepted at r or r+1, before the domain's readies fall, is
+       discarded by the reset (section 8.1).
    * - BIST and functional traffic
      - Never meet. While ``mbist_en`` is high no store, lookup or drain
        transfer is accepted or presented.
@@ -439,23 +443,37 @@ port in one cycle is given in the following table.
 8.1 Reset edges
 ---------------
 
-``rst_n`` and ``apb_rst_n`` are asynchronous and act through a two-stage
-synchronizer in their own domain. Let r be the first edge of the domain's
-clock at which the first stage holds the reset. Because the input is
-asynchronous, r is the first or the second edge after the fall. From the
-cycle after r, every ready of the domain is low. The domain's logic is reset
-at edges r+2 onward, while the reset lasts. When the reset input rises, let s
-be the first edge at which the first stage releases it, again the first or
-second edge after the rise. The logic is reset at s+1 for the last time, and
-the readies may rise from s+2 on. Each reset input must stay low for at least
-4 cycles of its clock, and its clock must run during that time.
+``rst_n`` and ``apb_rst_n`` are asynchronous. Each acts through the reset
+synchronizer of its own domain, which is a two-flop synchronizer on the pin
+followed by the domain's reset register. Let r be the first edge of the
+domain's clock at which the first flop holds the low value of the pin.
+Because the pin is asynchronous, r is the first or the second edge after the
+fall. The edges of a reset are given in the following table.
 
-A transfer accepted at edge r, while the readies are still high, is taken in
-and then discarded by the reset. No input transfer is accepted at any edge
-from r+1 to s+1. A line that the drain presents before the core logic is
-reset can still be accepted by the L1 up to edge r+2, and it then counts as
-drained. After the reset, any request that was pending across it is gone and
-never affects a later access.
+=========  ==================================================================
+Edge       Event
+=========  ==================================================================
+r          the first flop holds the reset, and the readies are still high
+r+1        the second flop holds the reset, and every ready of the domain is
+           low in every cycle after this edge while the reset lasts
+r+2        the reset register is set, and no transfer is accepted at this
+           edge or later
+r+3        the domain's logic is reset, and again at every edge until s+2
+=========  ==================================================================
+
+When the pin rises, let s be the first edge at which the first flop holds
+the high value, again the first or the second edge after the rise. The reset
+register is cleared at s+2, which is the last edge at which the logic is
+reset. No input transfer is accepted at any edge from r+2 to s+2, and a ready
+can be high at s+3 at the earliest. Each reset pin must stay low for at least
+4 cycles of its clock, and that clock must run while it is low.
+
+A transfer accepted at edge r or r+1 is lost with the rest of the domain's
+state. A lookup accepted at r-1 or later may get no result, and a result
+that does come is correct. A line that the drain presents before the core
+logic is reset can still be accepted by the L1 up to edge r+3, and it then
+counts as drained. After the reset, any request that was pending across it
+is gone and never affects a later access.
 
 8.2 Core reset alone
 --------------------
@@ -466,15 +484,16 @@ The effect of a core reset while ``apb_rst_n`` stays high is given below.
 Item                                        After a core reset alone
 ==========================================  =========================================================
 Queue                                       empty, every pointer 0, every store discarded
-Lookups in flight                           a lookup accepted at r-2 or earlier is answered, later
-                                            ones are dropped
-``lkr_valid``, ``dr_valid``                 low from edge r+3
-``st_head_ptr``                             0 from edge r+3
-store and lookup readies                    low from edge r+1 until ``CONFIG_LOADED`` is set
+Lookups in flight                           a lookup accepted at r-2 or earlier is answered, a later
+                                            one may get no result
+``lkr_valid``, ``dr_valid``                 low from edge r+4
+``st_head_ptr``                             0 from edge r+4
+store and lookup readies                    low from the cycle after r+1 until ``CONFIG_LOADED`` is
+                                            set
 ``mbist_done``, ``mbist_fail``              0
 ``CTRL``, ``STARVE``                        kept, and sent to the core again after the reset
 ``ERROR``, counters                         0
-``STATUS.CORE_IN_RESET``                    1 while the reset lasts, through a synchronizer
+``STATUS.CORE_IN_RESET``                    1 while the reset lasts (section 10.1)
 ``STATUS.CONFIG_LOADED``                    0 until the core has the control values again
 APB reads of ``ERROR`` and the counters     0 with ``apb_pslverr`` 1 while the core is in reset
 APB writes of ``CTRL`` and ``STARVE``       complete as usual
@@ -493,7 +512,7 @@ The effect of an APB reset while ``rst_n`` stays high is given below.
 ==========================================  =========================================================
 Item                                        After an APB reset alone
 ==========================================  =========================================================
-``apb_pready``                              low from the cycle after r, and an access in progress
+``apb_pready``                              low from the cycle after r+1, and an access in progress
                                             is abandoned
 ``CTRL``, ``STARVE``                        0 and 16, and the core then receives these defaults
 Core traffic                                continues with the control values last received
@@ -583,18 +602,23 @@ Address  Name          Access  Reset value    Fields
 0x020    ``GUARD``     RO      0x0000_0000    starvation guard events
 =======  ============  ======  =============  =========================================================
 
-``STATUS`` shows synchronized copies of core-domain state, so its value after
-reset follows the core. ``CORE_IN_RESET`` is 1 while ``rst_n`` holds the
-core in reset, and the other bits are 0 until the BIST or the control value
-transfer sets them. The counters wrap at 2^32. ``CTRL``, ``STARVE`` and
+Each ``STATUS`` bit is a synchronized copy of a core-domain value and follows
+it within 4 ``apb_clk`` cycles. ``MBIST_DONE`` and ``MBIST_FAIL`` follow the
+``mbist_done`` and ``mbist_fail`` pins. ``CORE_IN_RESET`` follows the core's
+reset register, which is set from edge r+2 to edge s+2 of a core reset
+(section 8.1). ``CONFIG_LOADED`` is 1 while the core domain holds the control
+values from the APB side, and 0 from a core reset until they have arrived
+again. The counters wrap at 2^32. ``CTRL``, ``STARVE`` and
 ``STATUS`` live in the APB domain. ``ERROR`` and the counters live in the core
 domain and are reset by the core reset only.
 
 10.2 Accesses
 -------------
 
-Every access, read or write, completes within 16 ``apb_clk`` cycles of its
-access phase, whatever the state of the core reset, as long as ``clk`` runs.
+Every access, read or write, completes within 32 ``apb_clk`` cycles, so
+``apb_pready`` is high at one of the first 32 edges of its access phase. This
+holds whatever the state of the core reset, as long as ``clk`` runs and
+``apb_rst_n`` stays high.
 The rules for each kind of access are given below.
 
 .. list-table::
@@ -604,7 +628,8 @@ The rules for each kind of access are given below.
    * - Access
      - Outcome
    * - Read of ``CTRL``, ``STARVE`` or ``STATUS``
-     - The APB-domain value, with ``apb_pslverr`` 0.
+     - The APB-domain value, with ``apb_pslverr`` 0, also while the core is
+       in reset.
    * - Write of ``CTRL`` or ``STARVE``
      - Completes with ``apb_pslverr`` 0, also while the core is in reset. The
        core domain uses the new value within 16 ``apb_clk`` cycles after
