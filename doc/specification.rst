@@ -17,8 +17,12 @@ contains no hardened partitions. Flat timing across a hierarchy therefore does
 not arise, and the whole IR drop budget of section 8.3 belongs to this one
 level.
 
-Each entry keeps its line address, byte mask and status in flops, which form
-the address and byte-mask CAM. The data of every entry is held in eight SRAM
+Each entry keeps its line address and byte mask in flops, which form the
+address and byte-mask CAM. The address-valid, data-valid and committed status
+of an entry is not held in flops of its own. It is decoded from the address
+allocation, data allocation and commit pointers, so a commit, a flush or a
+reset changes the status of every entry it concerns by moving one pointer.
+The data of every entry is held in eight SRAM
 macros, one per 8-byte column. A load lookup compares its full line address
 and byte mask with every older entry. In each column the youngest older
 covering store wins, and a byte-select network merges up to eight winners
@@ -34,7 +38,7 @@ Item                           Value
 =============================  ==================================================
 Core clock                     850 MHz (period 1176 ps)
 APB clock                      100 MHz, asynchronous to the core clock
-Entries                        ``ENTRIES`` = 40, legal 32 to 48
+Entries                        ``ENTRIES`` = 48, legal 32 to 48
 Line                           64 bytes in 8 columns of 8 bytes
 Line address                   46 bits (52-bit physical address)
 Queue pointer                  7 bits, generation bit and 6-bit index
@@ -47,8 +51,8 @@ Outline                        about 120 um by 144 um (estimate, section 6.1)
 =============================  ==================================================
 
 The throughput follows from one 64-byte segment per cycle, since 64 B times
-850 MHz is 54.4 GB/s. Throughput does not depend on ``ENTRIES``, which is set after
-the first synthesis count.
+850 MHz is 54.4 GB/s. Throughput does not depend on ``ENTRIES``, which was set
+at the first synthesis (section 11).
 
 The data flow is shown below, west to east, as it is placed.
 
@@ -98,17 +102,26 @@ hold (Interface Specification, section 9).
 
 ``rst_n`` resets the ``clk`` domain and ``apb_rst_n`` resets the ``apb_clk``
 domain. Both are asynchronous and active low. Each passes through its own
-two-stage reset synchronizer (``vsq_reset_sync``), and every flop with a reset
+reset synchronizer (``vsq_reset_sync``), and every flop with a reset
 uses a synchronous reset from that synchronizer, because no ASAP7 scan flop
 has an asynchronous reset. A reset therefore takes effect only while its clock
 runs.
 
-Every ready output is the AND of a register and "no stage of this domain's
-synchronizer asserted", so no transfer is accepted in a cycle in which the
-logic behind the port is in reset or about to enter it. The per-entry clock
-gates are forced open while the core reset is asserted, so the synchronous
-reset reaches every entry. In ``test_mode`` the synchronizers pass the reset
-pins straight through.
+Each synchronizer is a two-flop synchronizer (``vsq_sync``) on the pin,
+followed by the domain's reset register, which drives the synchronous reset.
+The first flop may go metastable, so nothing but the second flop reads it, as
+the crossing rules require. Every ready output is the AND of a register and
+"neither the second flop nor the reset register asserted". The readies
+therefore fall one edge before the logic enters reset and stay low through
+the last edge of the reset, so no port accepts a transfer while the logic
+behind it is in reset. A transfer accepted in the two edges before the
+readies fall is discarded with the rest of the domain's state. The edges are
+given in the Interface Specification, section 8.1.
+
+The core reset clears the queue pointers, which also clears the status of
+every entry (section 1). The per-entry clock gates are forced open while the
+core reset is asserted. In ``test_mode`` the synchronizers pass the reset pins
+straight through.
 
 A core reset alone empties the queue and drops every lookup in flight. The
 APB registers keep their values, and the core side requests every control
@@ -151,10 +164,10 @@ Module                    Function
                           request
 ``vsq_column_select``     one per column, circular priority select of the youngest older covering
                           entry
-``vsq_entry_array``       per-entry line address, byte mask, address-valid and data-valid bits in
-                          flops, with one clock gate per entry
-``vsq_queue_ctrl``        allocation, commit, drain read and retire pointers, flush, full and empty,
-                          entry reuse guard
+``vsq_entry_array``       per-entry line address and byte mask in flops, with one clock gate per
+                          entry
+``vsq_queue_ctrl``        allocation, commit, drain read and retire pointers, entry status decoded
+                          from them, flush, full and empty, entry reuse guard
 ``vsq_store_port``        store address and data channel registers and ready generation
 ``vsq_merge``             L1 data registers, byte-select network, lookup result registers
 ``vsq_drain``             read slot arbitration, starvation guard, three-entry drain output buffer
@@ -163,7 +176,7 @@ Module                    Function
 ``vsq_apb_regs``          APB slave in the ``apb_clk`` domain and its crossings
 ``vsq_clock_gate``        wrapper of the ``ICGx1`` clock gate
 ``vsq_sync``              wrapper of the two-flop synchronizer
-``vsq_reset_sync``        wrapper of the two-stage reset synchronizer with test bypass
+``vsq_reset_sync``        wrapper of the reset synchronizer and reset register with test bypass
 ========================  ==========================================================================
 
 3.2 Queue pointers
@@ -210,16 +223,18 @@ LK3    e3             byte-select merge of macro read data and L1 data, ``l1_val
 
 The ``l1_valid`` term of the replay is formed in LK3 from the value captured
 at e2, because the value captured at the LK2 decision belongs to the previous
-lookup. Macro c is read at e2 only when the winner of column c has its
-data-valid bit set. Because data-valid is set at the macro write edge, this
-also keeps a lookup from reading a word at the edge at which it is written.
+lookup. Macro c is read at e2 only when the winner of column c is marked
+data-valid. Because an entry is marked data-valid at its macro write edge,
+this also keeps a lookup from reading a word at the edge at which it is
+written.
 
 3.4 Store and drain paths
 -------------------------
 
 A store address half accepted at edge e is written into its entry flops at
 e+1. A data half accepted at edge e is written into all eight macros at e+1,
-with every write mask bit set, and its data-valid bit is set at the same edge.
+with every write mask bit set, and the data allocation pointer passes the
+entry at the same edge, which marks it data-valid.
 Word k of each macro belongs to entry k alone, and the entry's byte mask
 decides which bytes are forwarded. The drain carries the whole data half as
 accepted.
@@ -240,6 +255,9 @@ later, and the count restarts.
 4 Ordering and replay rules
 ===========================
 
+4.1 Rules
+---------
+
 The ordering and replay rules are stated here in terms of the internal state.
 The Interface Specification, sections 5 and 6, gives the same rules in terms
 of port events and handshake edges, and the bench checks those.
@@ -254,7 +272,7 @@ of port events and handshake edges, and the bench checks those.
    requested byte of that column. Requested bytes that the winner covers come
    from the macro, and all other bytes come from ``l1_data``.
 4. A lookup replays when an older entry covers a requested byte that the
-   winner of its column does not, when a winner's data-valid bit is clear at
+   winner of its column does not, when a winner is not marked data-valid at
    the LK2 decision, when ``ld_age_ptr`` lies beyond A, or when ``l1_valid``
    is low and a requested byte has no covering older entry.
 5. A store half accepted at edge e is seen by lookups accepted at e+1 or later.
@@ -281,14 +299,105 @@ Retirement dan global visibility adalah dua peristiwa berbeda. A committed
 store is architectural, but other agents see it only after its drain
 handshake.
 
-The ordering and replay rules are the main job of the block, so they are
+4.2 Protocol models
+-------------------
+
+The ordering and replay rules are the main job of the block, so they were
 model-checked in Murphi before the RTL of ``vsq_queue_ctrl``, ``vsq_lookup``
-and ``vsq_drain`` is written. One model covers the pointer rules as messages,
-in which a message that a state does not expect is an error. The other covers
-the lookup and drain pipeline cycle by cycle with the tables and stalls of
-this section. Both check data, order and deadlock at the smallest size at
-which requests collide, and ``make model`` runs them. Each model states its
-own size and what it leaves out, and each counterexample becomes a bench case.
+and ``vsq_drain`` was written. ``make model`` runs both models outside CI, and
+``MODEL_FAULT`` selects a broken variant, which passes only when its model
+reports an error. Both models run at the smallest size at which requests
+collide, as given in the following table, and the checker reports a state
+with no enabled rule as a deadlock.
+
+============================  ===========================  ===========================
+Item                          Message model                Pipeline model
+============================  ===========================  ===========================
+Entries, pointer values       3, 6                         3, 6
+Line                          4 bytes in 2 columns         2 bytes in 1 column
+Line addresses                2 (lookups use line 0)       1
+Store masks                   0011, 0110                   01 (byte 0), 11
+Lookup mask                   full line                    full line
+Drain buffer                  1 line                       3 lines
+Starvation guard              not modelled                 threshold 3
+States, time on 4 threads     454,544 in 15 s              341,457 in 65 s
+============================  ===========================  ===========================
+
+The message model has one rule per message, and each handler acts on its
+message at once, so a message that a state does not expect is an error. It
+checks ownership of entries ("address half for an entry that has one",
+"address half paired with another store's data half", "queue entries belong
+to live stores once a flush is taken"), data ("lookup byte is not the
+youngest older store", "drained line pairs halves of two stores"), order
+("drained line out of program order", "commit pointer moved back", "drain
+never passes the commit pointer", "no committed store lost") and progress
+(the liveness property "every committed store reaches the L1"). It leaves
+out cycle timing, more than one lookup and one drained line in flight, full
+readies (the core holds no more stores than the queue), lookup masks other
+than the full line, and the bytes of line 1.
+
+The pipeline model has one rule per clock edge, with the stages, tables and
+stalls of section 3 and every input chosen freely within the core's rules. It
+checks "forwarded byte is not the youngest older store", "L1 byte returned
+where an older store is missing", "forwarded byte read from a word never
+written", "macro word read at the edge it is written", "store halves never
+paired with another store", "every line read for the drain reaches the L1
+once", "drain read pointer within the buffer depth of the retire head" and
+"drainable head starved of read slots". It leaves out flush, the line address
+compare, lookup masks other than the full line, ``l1_valid`` low and a second
+column, which the message model covers. Entry indexes stand for data values,
+so a stale byte left by the store three places back is not seen. The bench
+covers that case (DR-3 of the VSQ Design Review).
+
+Each broken variant and the property that catches it are given in the
+following table.
+
+=======================  ========  ==========================================  =================================================
+Variant                  Model     Fault                                       Caught by
+=======================  ========  ==========================================  =================================================
+``early_retire``         message   retire head advances at the drain read      "lookup byte is not the youngest older store",
+                                                                               22,368 states
+``keep_half``            message   a flush leaves a waiting half on its        "queue entries belong to live stores once a
+                                   channel                                     flush is taken", 668 states
+``early_retire``         pipeline  retire head advances at the drain read      "L1 byte returned where an older store is
+                                                                               missing", 238,473 states
+``early_data_valid``     pipeline  data-valid set when the half is accepted    "store halves never paired with another store",
+                                                                               394 states
+``early_reuse``          pipeline  head entry freed while its line waits in    "store halves never paired with another store",
+                                   the drain buffer                            144,176 states
+=======================  ========  ==========================================  =================================================
+
+The models gave the following findings.
+
+1. LK2 issues no macro read for a winner whose data half has not been
+   written. Such a lookup replays anyway, and the data half may be written
+   at that very edge, which rule 5 forbids.
+2. The pipeline model checks the starvation guard at a threshold of 3, where
+   one guard event never fires twice for one waiting entry. At thresholds of
+   1 and 2 the guard fires again before the slot emptied by its first event
+   reaches LK2, so lookups give up more slots than the drain needs. These
+   values are legal but not model-checked.
+3. An entry freed by a drain handshake at edge d can safely be written at
+   d+2. The variant that does so passes with 374,199 states in 65 s, because
+   a lookup that selected the retiring entry finds it no longer data-valid at
+   d+1 and replays without a macro read. The design keeps d+3 (rule 8) as a
+   margin of one edge over what the model needs.
+
+The models fix the following rules, which the architecture left open. The
+Interface Specification states each of them at the ports.
+
+1. A lookup issues its L1 read at its own handshake edge, and its compare
+   sees the queue as it stands at that edge.
+2. A load is never older than a committed store, and the core commits no
+   store past a load whose lookup is in flight. A flush never starts before
+   the age pointer of a lookup in flight, so the result of a load on the
+   flushed path is not defined.
+3. The core withdraws the waiting halves of flushed stores at once.
+4. A new store is known to the core from the end of the edge that creates
+   it, and the core may hold one store more than the queue, so that full
+   readies take effect.
+
+Each counterexample is a bench case, as listed in the VSQ Design Review.
 
 5 Memories
 ==========
@@ -339,7 +448,7 @@ The estimate, which stands until RTL freeze, is shown in the next table.
 =========================  ===============  ===========================================
 Quantity                   Estimate         Basis
 =========================  ===============  ===========================================
-Cell area                  6,400 um2        about 50,000 cells, 9,400 of them scan flops
+Cell area                  6,400 um2        about 50,000 cells, 10,300 of them scan flops
 Macro area                 1,873 um2        8 x 8.36 um x 28.0 um
 Core area                  17,235 um2       (6,400 + 1,873) / 0.48
 Width W                    120 um           sqrt(17,235 / 1.2)
@@ -425,12 +534,12 @@ the 1,875 M7 tracks (34%). The abstract shows no obstruction on these tracks.
 7 Clock tree
 ============
 
-One tree from ``clk`` feeds every ``clk`` flop, the 40 per-entry clock gates
+One tree from ``clk`` feeds every ``clk`` flop, the 48 per-entry clock gates
 and all 16 macro clock pins. The macro pins stay sinks of the tree builder
 with their Liberty load of 25 fF each, about the load of 55 flops, so that
 nothing is attached after the tree is built. Their latency must lie within the
 spread of the flop latencies. The 16 macro pins weigh as about 880 flops
-against about 9,000 ``clk`` flops.
+against about 10,000 ``clk`` flops.
 
 Clock wires are estimated at M5 resistance, and trunks get double width and
 double spacing. The skew goal is 80 ps over all ``clk`` sinks, macro pins
@@ -520,8 +629,9 @@ crossing. The clock gates are ``ICGx1`` cells with their test enable on
 ``scan_en``, so every gated clock runs during shift. In ``test_mode`` the
 reset synchronizers pass ``rst_n`` and ``apb_rst_n`` straight through.
 
-With about 9,400 flops (estimate) a chain holds about 1,175 flops, so one load
-takes about 1,175 shift cycles, or 11.8 us at 100 MHz.
+Synthesis of the 48-entry design gives 10,240 flops, so a chain holds about
+1,280 flops, and one load takes about 1,280 shift cycles, or 12.8 us at
+100 MHz.
 
 9.2 Memory BIST
 ---------------
@@ -547,10 +657,10 @@ Figures that rest on the macro are estimates for that reason too.
 ==========================================================================  ========  ======
 Path                                                                        Estimate  Margin
 ==========================================================================  ========  ======
-LK1, lookup register, broadcast to 40 entries, 46-bit compare, overlap      450 ps    691 ps
+LK1, lookup register, broadcast to 48 entries, 46-bit compare, overlap      450 ps    691 ps
 LK2, column select, encode, wire to the macros, macro address setup         560 ps    581 ps
 LK3, macro read (240 ps), wire, merge, register                             370 ps    771 ps
-Store address register to 40 entries                                        300 ps    841 ps
+Store address register to 48 entries                                        300 ps    841 ps
 Store data register across about 90 um to the macro write                   350 ps    791 ps
 Drain read, macro read (240 ps) to the drain buffer                         340 ps    801 ps
 ==========================================================================  ========  ======
@@ -603,12 +713,15 @@ The main sizes and margins are derived in the following table.
 =================================  =================================================================
 Size                               Derivation
 =================================  =================================================================
-Entries                            40 chosen. A 7-bit pointer with a 6-bit index allows up to 64,
-                                   and a 64-word macro holds up to 64 entries, so 32 to 48 fit both
-Flops (estimate)                   entry array 40 x 113 = 4,520, drain buffer 3 x 623 = 1,869, store
-                                   ports 624, L1 capture 513, lookup result 522, lookup pipeline
-                                   about 700, APB and BIST about 500, control about 150, total
-                                   about 9,400
+Entries                            48, the legal size nearest to 50,000 cells at the first synthesis
+                                   (41,634 cells at 40, 43,565 at 44, 46,371 at 48). A 7-bit pointer
+                                   with a 6-bit index allows up to 64, and a 64-word macro holds up
+                                   to 64 entries, so 32 to 48 fit both
+Flops (estimate)                   entry array 48 x 110 = 5,280 (line address and byte mask only),
+                                   drain buffer 3 x 623 = 1,869, store ports 624, L1 capture 513,
+                                   lookup result 522, lookup pipeline about 800, APB and BIST about
+                                   500, control about 150, total about 10,300 against 10,240 in
+                                   synthesis
 Lookup latency                     3 cycles against the specification's limit of 7, a margin of 4
 Drain buffer                       3 entries, so reads issued on registered occupancy sustain one
                                    line a cycle
@@ -618,7 +731,7 @@ Starvation guard                   default 16, which costs at most 1 lookup slot
                                    drainable head waits
 East pin slots                     1,659 pins in 2,625 slots, 37% spare
 M7 kept tracks                     640 of 1,875 on the estimated width, 34% against 33%
-Scan chains                        about 1,175 flops each, balanced within 5%
+Scan chains                        about 1,280 flops each, balanced within 5%
 IR budget                          2.4% per rail and 2.0% per window at the virus power
 Clock skew                         80 ps over all ``clk`` sinks, macro pins included
 Vt mix                             SLVT at most 32% of cells, LVT unrestricted
@@ -628,9 +741,19 @@ Vt mix                             SLVT at most 32% of cells, LVT unrestricted
 ===============
 
 The self-checking testbench is written from the Interface Specification
-against a SystemVerilog reference model. Its sustained workload measures the store and lookup throughput and
-the lookup latency, and its power-virus run sets ``CTRL.GATE_OPEN`` and gives
-the activity for power and IR drop. Sign-off judges the testbench, equivalence,
+against a SystemVerilog reference model, and every run passes in both
+simulators. Its sustained workload (``+test=stream``) measures 54.42 GB/s of
+store segments and of lookups and a lookup latency of 3 cycles.
+
+The power-virus run (``+test=virus``) sets ``CTRL.GATE_OPEN`` and offers, at
+every edge, a full-mask store with inverted data and a full-mask lookup that
+hits every entry, with ``dr_ready`` always high. It keeps ``STARVE`` at its
+default of 16. Every lookup then forwards and takes the macro read slot, so
+the drain reads only in the slots that the starvation guard empties, the
+queue stays full, and a store is accepted about once in 17 cycles. The
+activity of this run gives the power and IR drop figures.
+
+Sign-off judges the testbench, equivalence,
 clock-domain crossings, timing in every mode at both corners, the layout, the
 power grid and static IR drop. The project's own scripts cover the scan shift
 simulation through all eight chains, a four-state reset simulation, skew,
