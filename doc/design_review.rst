@@ -7,14 +7,22 @@ VSQ Design Review
 
 The architecture was worked through concrete cases before any design work,
 covering ordinary traffic, limits, errors, mode changes, and its timing, area
-and power budgets. Every fault shown with a failing case is listed in the following
-table, with its severity, the fix or the reason for none, and the test or run
-that covers it. Rows DR-1 to DR-10 come from the review of the architecture,
-and rows R2-1 to R2-4 from the review of the amended architecture.
+and power budgets. Every fault shown with a failing case is listed in the
+following table, with its severity, the fix or the reason for none, and the
+test or run that covers it. Rows DR-1 to DR-10 come from the review of the
+architecture, and rows R2-1 to R2-4 from the review of the amended
+architecture. Row R3-1 records a later refinement of the reset edges of
+DR-7.
+
+Bench runs are named by their plusargs and run in both simulators with
+``make bench``. Bench checks are named by the message that they print on a
+failure, or by the case that they report as reached. RTL assertions are named
+by their file and the label above them, and model properties by their names
+in the models that ``make model`` runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 8 30 22
+   :widths: 7 28 8 27 30
 
    * - ID
      - Failing case
@@ -28,7 +36,13 @@ and rows R2-1 to R2-4 from the review of the amended architecture.
      - high
      - ``dr_ready`` enables the drain output registers in its own cycle, and
        a three-entry drain buffer sustains one line a cycle.
-     - TBD-bench, TBD-run
+     - ``+test=drain +seed=3`` (random ready, the patterns 1,1,0 and
+       1,0,0,0 and 1,0 and single pulses), with the drain checks "dr_data
+       byte ... expected" and "presented drain line changed or withdrawn
+       before its handshake". ``+test=stream`` gives ``store_gbps`` 54.42.
+       Assertion "Output holds until taken" in ``rtl/vsq_drain.sv``.
+       Pipeline model property "every line read for the drain reaches the
+       L1 once". The ``dr_ready`` path slack of each routed run in runs/.
    * - DR-2
      - One head pointer either stops searching an entry that the L1 does not
        hold yet, so a lookup gets stale bytes, or reads the same entry twice.
@@ -36,27 +50,46 @@ and rows R2-1 to R2-4 from the review of the amended architecture.
      - A drain read pointer runs ahead, and a retire head advances one edge
        after each drain handshake. A freed entry is not rewritten for three
        edges.
-     - TBD-bench, TBD-model
+     - ``+test=drain +seed=3`` with ``dr_ready`` low after each handshake and
+       same-line lookups at every edge (case "lookup forwarding from the line
+       held on the drain port"), checked by "lkr_line byte ... expected".
+       Assertions "An entry leaves the window only after its drain
+       handshake" in ``rtl/vsq_lookup.sv`` and "Entry reuse no earlier than
+       three edges after the drain handshake" in ``rtl/vsq_queue_ctrl.sv``.
+       Model properties "L1 byte returned where an older store is missing"
+       (pipeline, variant ``early_retire``), "lookup byte is not the
+       youngest older store" (message, ``early_retire``) and "store halves
+       never paired with another store" (pipeline, ``early_reuse``).
    * - DR-3
      - A data half that arrives before its address half is written with no
        valid mask, so the old bytes of the entry stay.
      - high
      - Every macro write sets all mask bits, and the entry's byte mask picks
        the bytes.
-     - TBD-bench
+     - ``+test=directed``, case "data halves two edges ahead of their
+       addresses into reused entries", checked by "dr_data byte ...
+       expected" and "lkr_line byte ... expected".
    * - DR-4
      - The replay decision in LK2 uses the ``l1_valid`` of the previous
        lookup, so a miss returns a wrong line without replay.
      - high
      - The ``l1_valid`` term of the replay is formed in LK3.
-     - TBD-bench
+     - ``+test=directed``, lookups with ``l1_valid`` alternating at back to
+       back edges, with and without forwarding, checked by "lkr_replay ...,
+       expected" and the case "replay for an L1 miss".
    * - DR-5
      - A data half that sets data-valid on acceptance lets a read at the write
        edge return the old word.
      - medium
      - Data-valid is set at the write edge, and no word is read at the edge it
        is written.
-     - TBD-bench
+     - Assertions "Read and write of one word" in ``rtl/vsq_data_bank.sv``
+       and "No word read at the edge it is written" in ``rtl/vsq.sv``.
+       ``+test=directed``, cases "lookup accepted one edge before the data
+       half of a committed head" and "lookup accepted with the data half of
+       a committed head". Pipeline model property "macro word read at the
+       edge it is written", and "store halves never paired with another
+       store" for the variant ``early_data_valid``.
    * - DR-6
      - With a full queue and a store held at ready low, a younger load sees
        every entry as older and misses that store. A commit sent before the
@@ -65,15 +98,33 @@ and rows R2-1 to R2-4 from the review of the amended architecture.
      - A lookup replays when its age pointer lies beyond the address
        allocation pointer. Commit comes from a pointer that may run ahead,
        and ``st_head_ptr`` bounds the core's pointers.
-     - TBD-bench, TBD-model
+     - ``+test=directed``, cases "store held at a full queue" and "lookup
+       past the address allocation pointer at a full queue", and the commit
+       sent before either half, checked by "retire head at ..., store ...
+       not drained". ``+test=apb +seed=7`` for an age pointer past the
+       window (``ERROR.AGE_RANGE`` and replay). Message model properties
+       "no committed store lost" and "drain never passes the commit
+       pointer".
    * - DR-7
      - A ready loaded from live state accepts a lookup in the first reset
        cycle, which is never answered. Closed entry clock gates keep old
        status bits through reset.
      - medium
-     - Each ready is low whenever any stage of its reset synchronizer is
-       asserted, and entry clock gates are forced open in reset.
-     - TBD-bench, TBD-run
+     - Each ready is low from the edge after the second synchronizer flop
+       takes the reset, one edge before the logic's reset (R3-1). Entry
+       status is decoded from the queue pointers, which the reset clears,
+       and entry clock gates are forced open in reset.
+     - ``+test=reset_core +seed=5`` (six core resets in traffic at phases
+       0.06 to 0.81 of the period, with traffic offered through each reset
+       and after it, and one reset of a full queue followed by lookups that
+       must not forward its old data) and ``+test=reset_apb +seed=6`` (four
+       APB resets with an access in progress and a new access at the first
+       edge after each), with "handshake while a
+       reset stage or BIST holds the core", "APB transfer completed while an
+       APB reset stage is asserted" and "dr_valid high while the core is held
+       in reset or BIST". Assertion "No transfer while any reset stage is
+       asserted" in ``rtl/vsq.sv``. Four-state reset simulation of the
+       netlist, ``make check-reset-x``.
    * - DR-8
      - A core reset alone leaves the core's copy of a control value apart
        from the APB register, and an APB write during it can hang.
@@ -81,47 +132,80 @@ and rows R2-1 to R2-4 from the review of the amended architecture.
      - The core requests every control value after its reset and keeps its
        readies low until they arrive. APB writes complete during a core
        reset.
-     - TBD-bench
+     - ``+test=reset_core +seed=5``, two APB writes and a ``STATUS`` and
+       ``LOOKUPS`` read during a core reset, with "apb_pready not within 32
+       APB cycles", and the guard interval after the reset compared with the
+       one before ("threshold in use is not 11"). The same run ends a core
+       reset while the APB domain is in reset ("core transfer accepted after
+       a core reset while the APB domain is still in reset").
    * - DR-9
      - Macro clock pins hung on leaves after the tree is built add about
        67 ps to those leaves and break the 80 ps skew goal.
      - high
      - The macro clock pins stay sinks of the tree builder with their Liberty
        load.
-     - TBD-run
+     - ``make check-skew`` on the routed block at both corners, over all
+       ``clk`` sinks with the macro pins, at most 80 ps, and
+       ``make check-skew-bad``. Hold slack at FF in mbist mode at the macro
+       inputs from the sign-off timing run. Both are recorded in runs/.
    * - DR-10
      - A minimum input delay of 0 ps with 190 ps of clock insertion appears to
        fail hold on every input.
      - rejected
      - Port budgets count from the mean clock arrival, so insertion delay
        cancels and only a register's offset from the mean needs repair.
-     - TBD-run
+     - The hold buffer column of the table of runs in runs/, after clock
+       tree synthesis, and the cell count of each run against the estimate
+       of 50,000.
    * - R2-1
      - A store half still waiting at ready low when its store is flushed is
-       accepted later and paired with the next store's other half.
+       accepted later and paired with the other half of the next store.
      - high
-     - The core withdraws every half of a flushed store from the edge after
-       the flush, whether or not ready was high.
-     - TBD-bench
+     - From the edge after the flush, the core withdraws every half of a
+       flushed store, whether or not ready was high.
+     - ``+test=flush +seed=4``, cases "address half waiting with
+       st_addr_ready low" and "data half waiting with st_data_ready low", with
+       "flushed half not withdrawn" and the drain checks after them. Message
+       model property "queue entries belong to live stores once a flush is
+       taken" (variant ``keep_half``).
    * - R2-2
-     - The power virus cannot open the per-entry clock gates, so the IR
-       analysis misses the CAM hot spot.
+     - The per-entry clock gates open only for a write, so the power virus
+       leaves the CAM clocks idle and the IR analysis misses its hot spot.
      - high
      - ``CTRL.GATE_OPEN`` forces every functional clock gate open while the
-       flops hold their values. The virus run sets it, and a check confirms
-       that every gated clock toggles.
-     - TBD-bench, TBD-run
+       flops hold their values. The virus run sets it.
+     - ``+test=virus``, whose activity gives the power and IR figures in
+       runs/. ``+test=apb +seed=7`` for the ``CTRL`` readback, and
+       ``+test=reset_core +seed=5``, which sets ``GATE_OPEN`` in traffic
+       and checks every result after it.
    * - R2-3
-     - The architecture gave two write mask rules. With the byte-mask rule, a
-       data half ahead of its address writes only the bytes in the mask left
-       by the entry's previous store.
+     - The architecture gave two write mask rules. Under the byte-mask rule, a
+       data half that leads its address half writes only the bytes of the mask
+       that the entry's previous store left.
      - high
      - Every write mask bit is set on every store write.
-     - TBD-bench
+     - As DR-3, ``+test=directed``, case "data halves two edges ahead of
+       their addresses into reused entries".
    * - R2-4
-     - A scan capture that pulses ``clk`` and ``apb_clk`` together has untimed
-       hold paths between the domains.
+     - A scan capture that pulses ``clk`` and ``apb_clk`` at once has untimed
+       hold paths between the two domains.
      - medium
-     - Each capture pulses only one of the two clocks. They are driven
-       together only during shift, as the integration notes require.
-     - TBD-run
+     - Each capture cycle pulses only one of the two clocks. They are driven
+       together only during shift, as the VSQ Integration Notes, section
+       6.1, require.
+     - The shift simulation through all eight chains on the netlist,
+       ``make check-scan``, and its bad case ``make check-scan-bad``.
+       Capture is a tester rule and has no run of its own.
+   * - R3-1
+     - Dropping the readies at the edge after the reset pin is first sampled
+       means reading the first synchronizer flop, which may be metastable,
+       in the ready logic of every port.
+     - medium
+     - Only the second flop reads the first. The readies fall after the
+       second flop takes the reset (edge r+1), and the reset register that
+       follows it resets the logic from r+3, so the readies still fall one
+       edge before the logic enters reset. A transfer accepted at r or r+1
+       is discarded with the domain's state.
+     - ``+test=reset_core +seed=5`` and ``+test=reset_apb +seed=6``, with
+       no handshake allowed from edge r+2 to two edges after the release,
+       in both domains. The sign-off crossing check of the reset pins.
