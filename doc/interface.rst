@@ -453,7 +453,8 @@ fall. The edges of a reset are given in the following table.
 =========  ==================================================================
 Edge       Event
 =========  ==================================================================
-r          the first flop holds the reset, and the readies are still high
+r          the first flop holds the reset, and the readies are not yet forced
+           low
 r+1        the second flop holds the reset, and every ready of the domain is
            low in every cycle after this edge while the reset lasts
 r+2        the reset register is set, and no transfer is accepted at this
