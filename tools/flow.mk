@@ -103,3 +103,17 @@ eqcheck: $(RESULTS_DIR)/$(EQ_STAGE).odb $(SYNTH_NETLIST)
 	cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml > $(abspath $(LOGS_DIR))/eqcheck.log 2>&1 \
 	  || { tail -30 $(abspath $(LOGS_DIR))/eqcheck.log; false; }
 	@tail -5 $(LOGS_DIR)/eqcheck.log
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# run_views CORNER, MAIN: parasitics and timing model of one corner in a
+# session of its own, and with MAIN 1 the abstract, netlist and SDC
+define run_views
+	@start=$$(date +%s); echo "views $(1): $(LAYOUT_TOOL) -exit flow/views.tcl"; \
+	CORNERS=$(1) VIEW_MAIN=$(2) STAGE_IN=$(RESULTS_DIR)/finish.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) \
+	$(LAYOUT_TOOL) -exit flow/views.tcl > $(LOGS_DIR)/views_$(1).log 2>&1 || { tail -30 $(LOGS_DIR)/views_$(1).log; exit 1; }; \
+	echo "views $(1): $$(( $$(date +%s) - start )) s"
+	@grep -E "^(wns|hold)" $(LOGS_DIR)/views_$(1).log
+endef
