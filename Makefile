@@ -61,7 +61,8 @@ SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(DESIGN_NAME).v
 LAST_STAGE    := $(lastword $(LAYOUT_STAGES))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth $(LAYOUT_STAGES) ci ci-flow eqcheck timing check-layout check-layout-bad picture clean FORCE
+.PHONY: all synth $(LAYOUT_STAGES) ci ci-flow eqcheck timing check-layout check-layout-bad check-skew check-skew-bad bumps \
+        signoff picture clean FORCE
 
 all: $(LAST_STAGE) gds
 
@@ -95,6 +96,7 @@ synth: $(SYNTH_NETLIST)
 include tools/flow.mk
 -include model/model.mk
 -include tb/bench.mk
+-include scripts/checks.mk
 
 # ============================================================================
 # GDS
@@ -121,10 +123,77 @@ $(FINAL_GDS): $(RESULTS_DIR)/finish.odb flow/merge_gds.py
 	@tail -3 $(LOGS_DIR)/merge_gds.log
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+VIEWS_DIR     := $(RESULTS_DIR)/views
+VIEW_SDC      := $(VIEWS_DIR)/sdc/vsq_func.sdc
+VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+# The mode constraints without their driving cells, which a timing model
+# would count into every arc
+$(VIEW_SDC): $(SDC_SOURCES)
+	@mkdir -p $(dir $@)
+	for file in $(SDC_SOURCES); do \
+	  sed -e '/set_driving_cell/d' -e 's#constraints/#$(VIEWS_DIR)/sdc/#' $$file > $(VIEWS_DIR)/sdc/$$(basename $$file); \
+	done
+
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib: $(RESULTS_DIR)/finish.odb $(VIEW_SDC) flow/views.tcl
+	$(call run_views,slow,1)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib: $(RESULTS_DIR)/finish.odb $(VIEW_SDC) flow/views.tcl
+	$(call run_views,fast,0)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib
+$(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef: $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib flow/abstract_lef.py
+	$(PYTHON) flow/abstract_lef.py --lef $(VIEWS_DIR)/$(DESIGN_NAME).raw.lef --rtl rtl/$(DESIGN_NAME).sv \
+	  --def $(FINAL_DEF) --layer M7 --out $@
+
+# ============================================================================
+# Clock skew
+# ============================================================================
+
+SKEW_LIMIT    ?= 80
+
+# Skew over all core clock sinks, bank pins included, on the routed layout
+# with its extracted parasitics at both corners
+check-skew: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
+	SKEW_DEF=$(FINAL_DEF) SKEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_%s.spef SKEW_LIMIT=$(SKEW_LIMIT) \
+	$(OPENROAD) -no_init -exit scripts/clock_skew.tcl > $(LOGS_DIR)/clock_skew.log 2>&1 \
+	  || { grep -E "^(corner|slow|fast| +earliest|bank|skew|Error)" $(LOGS_DIR)/clock_skew.log; false; }
+	@grep -E "^(corner|slow|fast| +earliest|bank|skew)" $(LOGS_DIR)/clock_skew.log
+
+# A limit that no tree meets must fail.
+check-skew-bad:
+	@if $(MAKE) --no-print-directory check-skew SKEW_LIMIT=1; then \
+	  echo "check-skew passed a limit of 1 ps"; false; \
+	else \
+	  echo "check-skew failed a limit of 1 ps, as it must"; \
+	fi
+
+# ============================================================================
+# Bumps
+# ============================================================================
+
+# The feed points follow the M9 straps of the final DEF, so the generated
+# file is written again after each layout and committed with it.
+bumps: $(FINAL_DEF)
+	$(PYTHON) scripts/bumps.py $(FINAL_DEF) --out signoff/$(DESIGN_NAME).bumps.toml
+
+# ============================================================================
 # Layout checks and picture
 # ============================================================================
 
-CHECK_STAGE   ?= $(LAST_STAGE)
+CHECK_STAGE   ?= detail_place
 OPENROAD      ?= openroad
 
 check-layout: $(RESULTS_DIR)/$(CHECK_STAGE).odb
@@ -157,6 +226,23 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory eqcheck EQ_STAGE=$(CI_STAGE)
 	$(SIGNOFF) run $(SIGNOFF_CONF) --early $(RESULTS_DIR)/$(CI_STAGE).def
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The project's own checks: every check-NAME target of the make files but
+# the bad cases and the groups.
+OWN_CHECKS    ?= $(filter-out %-bad check-all,$(shell sed -n 's/^\(check-[a-z0-9-]*\):.*/\1/p' $(MAKEFILE_LIST)))
+
+# The whole block is built again from nothing, ECO included, before the
+# sign-off command and the project's checks run on it.
+signoff:
+	rm -rf $(RESULTS_DIR)
+	$(MAKE) --no-print-directory all views
+	$(MAKE) --no-print-directory bumps
+	$(SIGNOFF) run $(SIGNOFF_CONF) -j $(THREADS)
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 clean:
 	rm -rf $(RESULTS_DIR)

@@ -25,9 +25,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -apply_ndr none
 
 # Trunk rule
-# Nets between tree cells get double width and spacing. Nets that reach
-# registers, gates or banks keep the default rule, so pin access stays easy.
-create_ndr -name $clock_ndr -width *2 -spacing *2
+# Nets between tree cells get double spacing. Nets that reach registers,
+# gates or banks keep the default rule, so pin access stays easy. The kit's
+# width tables allow no width between the minimum and five times it, and
+# wires of the wider widths must be plain rectangles, which the router can
+# not keep on trunks, so the trunks keep the minimum width.
+create_ndr -name $clock_ndr -spacing $clock_ndr_spacing
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
@@ -56,6 +59,29 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # ============================================================================
+# APB tree latency
+# ============================================================================
+
+# In shift both ports carry one test clock, so paths between the APB and
+# core registers are timed on one edge. Buffers at the APB root bring the
+# APB registers' mean latency up to the core's, and the shift mode then
+# sees one balanced tree. Repair must keep them, hence dont_touch.
+estimate_parasitics -placement
+set apb_port  [$block findBTerm apb_clk]
+set apb_place [$apb_port getBBox]
+set core_mean [mean_clock_arrival clk slow]
+set delays    0
+while {[mean_clock_arrival apb_clk slow] + $apb_delay_step / 2 < $core_mean && $delays < $apb_delay_limit} {
+  set_dont_touch [insert_buffer -net [[$apb_port getNet] getName] -buffer_cell $apb_delay_buffer \
+    -buffer_name apb_clock_delay -net_name apb_clock_delay \
+    -location [list [expr {[$apb_place xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$apb_place yMin] / double([$block getDbUnitsPerMicron]) - 2.0}]]]
+  estimate_parasitics -placement
+  incr delays
+}
+puts [format "apb clock delay: %d buffers, mean latency %.1f ps against %.1f ps for clk" \
+  $delays [mean_clock_arrival apb_clk slow] $core_mean]
+
+# ============================================================================
 # Repair
 # ============================================================================
 
@@ -65,6 +91,29 @@ detailed_placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every port that switches meets a buffer first. Repair and hold cells
+# buffered most of them, and the rest get one here, kept by dont_touch so
+# that later repair does not take it out again.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk apb_clk}} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {$bare} {
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_$name -net_name port_$name]
+    incr port_buffers
+  }
+}
+puts "port buffers: $port_buffers"
 
 detailed_placement
 optimize_mirroring

@@ -30,7 +30,10 @@ set antennas [check_antennas -report_file $::env(REPORTS_DIR)/antennas.rpt]
 # Figures
 # ============================================================================
 
-set markers [detailed_route -check_only]
+detailed_route -check_only -output_drc $::env(REPORTS_DIR)/detail_route_check.rpt
+set check   [open $::env(REPORTS_DIR)/detail_route_check.rpt]
+set markers [regexp -all -line {^violation type} [read $check]]
+close $check
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 

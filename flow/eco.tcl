@@ -96,7 +96,10 @@ set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.rpt]
 # Figures
 # ============================================================================
 
-set markers [detailed_route -check_only]
+detailed_route -check_only -output_drc $::env(REPORTS_DIR)/eco_check.rpt
+set check   [open $::env(REPORTS_DIR)/eco_check.rpt]
+set markers [regexp -all -line {^violation type} [read $check]]
+close $check
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 puts "stage eco"

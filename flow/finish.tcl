@@ -48,7 +48,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 puts "stage finish"
 puts [format "cells %d (SLVT %.1f%%), %.1f um2" $cells [expr {100.0 * $slvt / $cells}] $area]
 puts [format "util %.1f%%" [expr {100.0 * $area / ([$core dx] * [$core dy] / $dbu / $dbu)}]]
-puts "drc markers [detailed_route -check_only]"
+detailed_route -check_only -output_drc $::env(REPORTS_DIR)/finish_check.rpt
+set check [open $::env(REPORTS_DIR)/finish_check.rpt]
+puts "drc markers [regexp -all -line {^violation type} [read $check]]"
+close $check
 foreach corner $::env(CORNERS) {
   puts [format "wns %s %.1f" $corner [sta::worst_slack -max -corner $corner]]
   puts [format "hold %s %.1f" $corner [sta::worst_slack -min -corner $corner]]

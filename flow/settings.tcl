@@ -96,8 +96,13 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set clock_root_buffer   BUFx16f_ASAP7_75t_L
 set clock_max_skew      40
 set clock_ndr           clock_trunk
+set clock_ndr_spacing   *2
 set hold_margin         10.0
 set hold_buffer_share   30
+set apb_delay_buffer    BUFx4_ASAP7_75t_L
+set apb_delay_step      12.0
+set apb_delay_limit     24
+set port_buffer         BUFx2_ASAP7_75t_L
 
 # ============================================================================
 # Routing
