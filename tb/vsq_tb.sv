@@ -1281,6 +1281,11 @@ module vsq_tb;
     longint     base;
     longint     beyond_before;
     longint     data_edge;
+    longint     guard_before;
+    longint     drain_first;
+    longint     drain_last;
+    int         drained;
+    int         waited;
     line_addr_t line;
 
     power_on();
@@ -1437,6 +1442,52 @@ module vsq_tb;
       add_lookup(line, vsq_random::column_mask(0, 0), 0, AGE_ALL, 0, (index % 2) ? L1_MISS : L1_HIT);
     for (int index = 0; index < 8; index++)
       add_lookup(line, vsq_random::column_mask(0, 1), index % 2, AGE_ALL, 0, (index % 2) ? L1_MISS : L1_HIT);
+    wait_lookups_done();
+    drain_all();
+
+    // Stale line past the address allocation pointer
+    // Entry 13 keeps a drained store of the lookup's line while the pointer
+    // stands between indexes 6 and 13 of the next generation. The lookups
+    // replay by their age alone, so they must leave every read slot to the
+    // drain, which then moves one line per edge.
+    line = LINE_BASE ^ 46'h9;
+    fill_to_index(13);
+    held = add_store(line, vsq_random::column_mask(2, 5), stimulus.line());
+    drain_all();
+    fill_to_index(20);
+    drain_mode = DRAIN_NEVER;
+    base = plan_next;
+    for (int index = 0; index < 36; index++)
+      void'(add_store(stimulus.store_line(), stimulus.mask(), stimulus.line()));
+    commit_request = plan_next;
+    wait_stores_in();
+    reached("entry 13 stale with the address pointer at index 8 of the next generation",
+            vsq_ref::pointer(held) == 7'd13 && vsq_ref::pointer(reference.address_next) == {1'b1, 6'd8});
+    for (int index = 0; index < 64; index++)
+      add_lookup(line, vsq_random::column_mask(3, 3), 1, AGE_FIXED, base + 42);
+    step(6);
+
+    guard_before = count_guard_cycles;
+    drain_first  = -1;
+    drain_last   = -1;
+    drained      = 0;
+    waited       = 0;
+    drain_mode   = DRAIN_ALWAYS;
+    while (drained < 36 && waited < 400) begin
+      step(1);
+      waited++;
+      if (drain_fired) begin
+        if (drain_first < 0)
+          drain_first = cycle;
+        drain_last = cycle;
+        drained++;
+      end
+    end
+    if (drained < 36 || drain_last - drain_first > 36)
+      fail($sformatf("36 lines drained over %0d edges beside lookups that read no store", drain_last - drain_first + 1));
+    if (count_guard_cycles != guard_before)
+      fail("starvation guard acted beside lookups that read no store");
+    reached("lookups past the address pointer throughout the drain", lookup_queue.size() > 0);
     wait_lookups_done();
     drain_all();
 
