@@ -281,6 +281,12 @@ before the flush and are removed with the rest if they lie at or after that
 point. A ``fl_ptr`` at an earlier position than the commit pointer sets
 ``ERROR.FLUSH_COMMITTED``.
 
+The block orders ``cm_ptr`` and ``fl_ptr`` against the retire head one edge
+after it samples them. A legal core never sends either pointer behind its own
+commit pointer, so the order is always defined. A pointer behind the commit
+pointer that also names a store retired by that edge has no defined effect,
+and the error flags above are not assured for it.
+
 From edge f+1 on, the core offers no half of a removed store and withdraws any
 valid that it was holding for one, whether or not ready was high. The next
 half offered on each channel takes the moved-back count. A flush whose point

@@ -71,8 +71,13 @@ module fakeregfile_64x64 (
   end
 
   // Registered read
+  // A read of the word written at the same edge returns undefined data in
+  // the macro. The model returns the stored word inverted, so that such a
+  // collision shows in a two-state simulation too.
   always @(posedge rclk) begin
-    if (ren_in) begin
+    if (ren_in && wen_in && raddr_in == waddr_in) begin
+      rdata_out <= ~memory[raddr_in];
+    end else if (ren_in) begin
       rdata_out <= memory[raddr_in];
       if (stuck_enable && raddr_in == stuck_word) begin
         rdata_out[stuck_bit] <= stuck_value;
