@@ -54,7 +54,7 @@ export CORNERS SLOW_LIB_FILES FAST_LIB_FILES
 # holds a digest of its script, the common settings and the hash of the
 # stage before.
 LAYOUT_STAGES := floorplan power_grid scan_swap global_place scan_stitch detail_place cts global_route \
-                 detail_route eco finish
+                 detail_route eco eco_shift finish
 FLOW_COMMON   := flow/settings.tcl flow/read_kit.tcl $(SDC_SOURCES)
 
 SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(DESIGN_NAME).v

@@ -6,9 +6,12 @@
 source flow/settings.tcl
 source flow/read_kit.tcl
 
+# The stage that sources this script may name other constraints.
+if {![info exists eco_sdc]} { set eco_sdc $::env(SDC_FILE) }
+
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc $eco_sdc
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -37,8 +40,10 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+if {$eco_sdc eq $::env(SDC_FILE)} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 detailed_placement
 check_placement -verbose
@@ -80,7 +85,7 @@ foreach name [dict keys $touched] {
 }
 puts "eco: [expr {[dict size $now] - [dict size $before]}] cells added, $rewired nets to route again"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_[file rootname [file tail $::env(STAGE_OUT)]].rpt
 
 # ============================================================================
 # Routes
@@ -88,21 +93,21 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_end_iter $route_iterations -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+  -droute_end_iter $route_iterations -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $::env(STAGE_OUT)]]_drc.rpt -verbose 1
 
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.rpt]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/[file rootname [file tail $::env(STAGE_OUT)]]_antennas.rpt]
 
 # ============================================================================
 # Figures
 # ============================================================================
 
-detailed_route -check_only -output_drc $::env(REPORTS_DIR)/eco_check.rpt
-set check   [open $::env(REPORTS_DIR)/eco_check.rpt]
+detailed_route -check_only -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $::env(STAGE_OUT)]]_check.rpt
+set check   [open $::env(REPORTS_DIR)/[file rootname [file tail $::env(STAGE_OUT)]]_check.rpt]
 set markers [regexp -all -line {^violation type} [read $check]]
 close $check
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
-puts "stage eco"
+puts "stage eco [file rootname [file tail $eco_sdc]]"
 puts "drc markers $markers"
 puts "antenna violations $antennas"
 foreach corner $::env(CORNERS) {
@@ -110,7 +115,8 @@ foreach corner $::env(CORNERS) {
   puts [format "hold %s %.1f" $corner [sta::worst_slack -min -corner $corner]]
 }
 puts [format "tns %.1f" [sta::total_negative_slack -max]]
-report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_paths.rpt
-report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORTS_DIR)/eco_paths.rpt
+set paths $::env(REPORTS_DIR)/[file rootname [file tail $::env(STAGE_OUT)]]_paths.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $paths
+report_checks -path_delay min -group_path_count 5 -format end >> $paths
 
 write_db $::env(STAGE_OUT)
