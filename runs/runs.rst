@@ -1,0 +1,49 @@
+====
+Runs
+====
+
+1 Table of runs
+===============
+
+Each run that decided something is listed below, with its record beside this
+file. Slack and hold figures come from the flow's own timing at the stage
+reached, unless marked (s), which is the sign-off command's. WNS is setup at
+SS, hold is the worst over SS and FF, overflow is in tracks over the cut
+capacity after repair, DRC is the router's marker count, and cell area leaves
+out macros, taps and fill.
+
+=====  ========  ==============  ===========  =====  ==============  ========  =====  ==========
+Run    Commit    Stage reached   WNS ps       TNS    Hold WNS ps     Overflow  DRC    Area um2
+=====  ========  ==============  ===========  =====  ==============  ========  =====  ==========
+01     a2af1f7   detail_place    +85.0        0      not timed       none      none   8,340 (s1)
+02     f7c13ef   global_route    +128.8       0      +9.2            failed    none   none
+03     f7c13ef   detail_route    +170.1       0      +4.1            22        0      none
+04     f7c13ef   finish          +184.7 (s)   0      -119.3 (s) (2)  22        0      8,603.9
+05     dfb6cc5   finish          +116.7       0      +10.5           not read  255    8,684.3
+06     dfb6cc5   finish          +166.0 (s)   0      -9.0 (s) (2)    180       0      8,660.4
+07     38fb520   finish          +149.2       0      +10.3           2,485     0      8,724.4
+=====  ========  ==============  ===========  =====  ==============  ========  =====  ==========
+
+Notes to the table:
+
+(s1) Synthesized cell area before the scan swap.
+
+(2) The miss is in the scan shift mode. Functional and BIST hold met at both
+corners (+10.6 ps and +9.2 ps at FF).
+
+2 Records
+=========
+
+The records below give the cause, the report lines and the fix of each run.
+
+=====  ==============================  ============================================
+Run    Record                          Decision
+=====  ==============================  ============================================
+01     ``r01_entries48_place.rst``     48 entries place with +85 ps at SS
+02     ``r02_pin_access.rst``          banks on M4 tracks, pins clear of straps
+03     ``r03_congestion.rst``          10% capacity cut on M5 to M7
+04     ``r04_first_route.rst``         APB tree balanced, bare ports buffered
+05     ``r05_clock_trunk_rule.rst``    trunks at minimum width, double spacing
+06     ``r06_shift_and_ports.rst``     shift hold ECO on the routed database
+07     ``r07_bank_capacity.rst``       full capacity over banks taken back
+=====  ==============================  ============================================
