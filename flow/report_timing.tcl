@@ -6,18 +6,32 @@
 source flow/settings.tcl
 source flow/read_kit.tcl
 
+# Stages from the clock tree on are timed on the built tree, and routed
+# stages on extracted parasitics.
+set stage  [file rootname [file tail $::env(STAGE_IN)]]
+set ::clock_tree_built [expr {$stage in {cts global_route detail_route eco eco_shift finish}}]
+set routed [expr {$stage in {detail_route eco eco_shift finish}}]
+
 read_db $::env(STAGE_IN)
 read_sdc $::env(MODE_SDC)
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
-estimate_parasitics -placement
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 set mode $::env(MODE)
 set report $::env(REPORTS_DIR)/timing_$mode.rpt
 
 puts "mode $mode"
-puts [format "wns %.1f" [sta::worst_slack -max]]
+foreach corner $::env(CORNERS) {
+  puts [format "wns %s %.1f" $corner [sta::worst_slack -max -corner $corner]]
+  puts [format "worst hold %s %.1f" $corner [sta::worst_slack -min -corner $corner]]
+}
 puts [format "tns %.1f" [sta::total_negative_slack -max]]
-puts [format "worst hold %.1f" [sta::worst_slack -min]]
 
 report_checks -path_delay max -group_path_count 10 -format end  > $report
 report_checks -path_delay max -group_path_count 3 -digits 1    >> $report
