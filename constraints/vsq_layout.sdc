@@ -10,3 +10,9 @@
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/vsq_mission.sdc
+
+# Scan output gates
+# scan_en opens the gates before scan_out only in shift, whose constraints
+# time that path at the test clock. Here scan_en is left free, so the path
+# from it to scan_out is cut to keep repair off it.
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]

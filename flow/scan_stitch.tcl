@@ -123,7 +123,9 @@ lset chains 0 [concat [serpentine $apb_flops $strip] [lindex $chains 0]]
 # Stitch
 # ============================================================================
 
-set lockup_cell [[ord::get_db] findMaster $lockup_master]
+set lockup_cell   [[ord::get_db] findMaster $lockup_master]
+set scan_out_cell [[ord::get_db] findMaster $scan_out_master]
+set enable        [[$block findBTerm $scan_enable_port] getNet]
 set apb_clock   [[$block findBTerm apb_clk] getNet]
 
 proc port_net {name} {
@@ -191,7 +193,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
   }
-  $bterm connect $previous
+  # The chain end reaches the port through an AND with the scan enable, so
+  # scan_out stays low in functional operation, as the RTL has it.
+  set gate [odb::dbInst_create $block $scan_out_cell "scan_out_gate_$chain"]
+  lassign [center [lindex $cells end]] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $enable
+  set out_net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+  [$gate findITerm Y] connect $out_net
+  $bterm connect $out_net
 
   puts $report [format "chain %d  length %5d  first %s  last %s" $chain [llength $cells] \
     [[lindex $cells 0] getName] [[lindex $cells end] getName]]

@@ -79,6 +79,7 @@ set scan_balance        0.05
 set scan_master         SDFHx1_ASAP7_75t_L
 set scan_flops          {DFFHQNx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L}
 set lockup_master       DLLx1_ASAP7_75t_L
+set scan_out_master     AND2x2_ASAP7_75t_L
 set scan_enable_port    scan_en
 
 # ============================================================================

@@ -174,7 +174,8 @@ check "M7 straps" [expr {$crossing == 0}] "$crossing straps on kept tracks"
 # ============================================================================
 
 # next_cell NET OUT: the scan cell or lockup latch that the net feeds, or
-# OUT when the chain ends there, seen through repair buffers and inverters
+# OUT when the chain ends there, seen through repair buffers, inverters and
+# the scan output gate
 proc next_cell {net out} {
   set nets [list $net]
   while {[llength $nets]} {
@@ -186,6 +187,7 @@ proc next_cell {net out} {
       set master [[[$iterm getInst] getMaster] getName]
       if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} { return [$iterm getInst] }
       if {[regexp {^(BUF|HB|INV)} $master]} { lappend nets [[[$iterm getInst] findITerm Y] getNet] }
+      if {[string match scan_out_gate_* [[$iterm getInst] getName]] && $pin eq "A"} { lappend nets [[[$iterm getInst] findITerm Y] getNet] }
     }
   }
   return ""
