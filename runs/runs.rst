@@ -22,6 +22,8 @@ Run    Commit    Stage reached   WNS ps       TNS    Hold WNS ps     Overflow  D
 05     dfb6cc5   finish          +116.7       0      +10.5           not read  255    8,684.3
 06     dfb6cc5   finish          +166.0 (s)   0      -9.0 (s) (2)    180       0      8,660.4
 07     38fb520   finish          +149.2       0      +10.3           2,485     0      8,724.4
+08     38fb520   sign-off        (s) passed   0      (s) passed      180       0      8,724.9
+09     996ff59   finish          +153.3       0      +9.9            not read  0      8,739.6
 =====  ========  ==============  ===========  =====  ==============  ========  =====  ==========
 
 Notes to the table:
@@ -46,4 +48,5 @@ Run    Record                          Decision
 05     ``r05_clock_trunk_rule.rst``    trunks at minimum width, double spacing
 06     ``r06_shift_and_ports.rst``     shift hold ECO on the routed database
 07     ``r07_bank_capacity.rst``       full capacity over banks taken back
+08     ``r08_signoff.rst``             scan outputs gated by scan_en
 =====  ==============================  ============================================
