@@ -221,11 +221,11 @@ picture: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 SIGNOFF       ?= signoff
 SIGNOFF_CONF  ?= signoff/$(DESIGN_NAME).toml
 
+# Function checks with mutants and coverage, the flow through scan stitching
+# with its checks, equivalence, the early sign-off run and the own checks'
+# bad cases, each counted in the closing line.
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONF) --only lock,design,bench
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory eqcheck EQ_STAGE=$(CI_STAGE)
-	$(SIGNOFF) run $(SIGNOFF_CONF) --early $(RESULTS_DIR)/$(CI_STAGE).def
+	THREADS=$(THREADS) bash scripts/ci.sh
 
 # ============================================================================
 # Sign-off

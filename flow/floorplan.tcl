@@ -37,10 +37,8 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_area  [expr {($cell_area + $macro_area) / $core_utilization}]
-set width      [expr {sqrt($core_area / $core_aspect)}]
-set width      [expr {ceil($width / $site_width) * $site_width}]
-set height     [expr {ceil($core_aspect * $width / $row_height) * $row_height}]
+set width      $die_width
+set height     $die_height
 
 initialize_floorplan -site $site_name -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source $platform/openRoad/make_tracks.tcl

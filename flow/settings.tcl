@@ -9,6 +9,12 @@
 
 set core_utilization    0.48
 set core_aspect         1.2
+
+# Outline frozen with the RTL: 6,499.9 um2 of cells and 1,872.6 um2 of banks
+# at 48% starting utilization and a height of 1.2 times the width, rounded up
+# to whole sites and rows.
+set die_width           120.582
+set die_height          144.720
 set site_name           asap7sc7p5t
 
 # Macro columns sit west of an east strip that holds the merge slices.

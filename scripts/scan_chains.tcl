@@ -34,6 +34,9 @@ proc next_stage {net out} {
         lappend queue [list [[$inst findITerm Y] getNet] $inverters]
       } elseif {[string match INV* $master]} {
         lappend queue [list [[$inst findITerm Y] getNet] [expr {$inverters + 1}]]
+      } elseif {$pin eq "A" && [string match scan_out_gate_* [$inst getName]]} {
+        # Chain end gate, open while scan_en is high
+        lappend queue [list [[$inst findITerm Y] getNet] $inverters]
       }
     }
   }

@@ -3,7 +3,7 @@
 # Sign-off configuration of the VSQ block
 # ============================================================================
 
-include = "signoff/vsq.limits.toml"
+include = ["signoff/vsq.limits.toml", "signoff/vsq.bumps.toml"]
 design  = "design.json"
 patience = 3
 

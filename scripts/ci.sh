@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Continuous integration steps with a pass count
+# ============================================================================
+set -uo pipefail
+
+CONF=signoff/vsq.toml
+THREADS=${THREADS:-8}
+LOG_DIR=build/ci
+mkdir -p "$LOG_DIR"
+
+passed=0
+failed=0
+failed_steps=""
+
+# step NAME COMMAND...: run one step, keep its log, count the verdict
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$LOG_DIR/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failed_steps="$failed_steps $name"
+        echo "FAIL  $name  ($((SECONDS - start)) s)"
+        tail -25 "$LOG_DIR/$name.log"
+    fi
+}
+
+# Function: lock, design, bench, coverage and mutants
+step function signoff run $CONF --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-function
+
+# Flow through scan stitching, its checks and the layout check's bad case
+step flow make --no-print-directory ci-flow THREADS="$THREADS"
+step layout-bad make --no-print-directory check-layout-bad CHECK_STAGE=scan_stitch
+
+# Equivalence of the stitched netlist with the RTL
+step equivalence make --no-print-directory eqcheck EQ_STAGE=scan_stitch
+
+# Constraints and taps on the stitched layout
+step early signoff run $CONF --early build/flow/vsq/scan_stitch.def -j "$THREADS"
+
+# Own checks on their bad inputs
+step own-checks-bad make --no-print-directory check-vt-bad check-m7-bad check-ir-windows-bad
+
+echo
+[ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
