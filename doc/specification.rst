@@ -46,8 +46,8 @@ Data storage                   8 macros ``fakeregfile_64x64``, one per column
 Lookup to merged line          3 cycles, the specification's limit is 7
 Store and lookup throughput    one each per cycle, 54.4 GB/s each way
 Drain                          one line per cycle on free macro read slots
-Size                           about 50,000 cells (estimate)
-Outline                        about 120 um by 144 um (estimate, section 6.1)
+Size                           46,371 cells at synthesis, about 50,000 planned
+Outline                        120.582 um by 144.720 um, frozen (section 6.1)
 =============================  ==================================================
 
 The throughput follows from one 64-byte segment per cycle, since 64 B times
@@ -443,22 +443,22 @@ core fills the outline with no ring or margin, so the outline follows from
 
 and is rounded up to whole placement sites (0.054 um) and rows (0.27 um).
 
-The estimate, which stands until RTL freeze, is shown in the next table.
+The outline was fixed at RTL freeze from the synthesis at ``ENTRIES`` = 48,
+as the next table shows. It is a limit from then on.
 
 =========================  ===============  ===========================================
-Quantity                   Estimate         Basis
+Quantity                   Frozen value     Basis
 =========================  ===============  ===========================================
-Cell area                  6,400 um2        about 50,000 cells, 10,300 of them scan flops
-Macro area                 1,873 um2        8 x 8.36 um x 28.0 um
-Core area                  17,235 um2       (6,400 + 1,873) / 0.48
-Width W                    120 um           sqrt(17,235 / 1.2)
-Height H                   144 um           1.2 x W
+Cell area                  6,499.9 um2      synthesized cells, before the scan swap
+Macro area                 1,872.6 um2      8 x 8.36 um x 28.0 um
+Core area                  17,443 um2       (6,499.9 + 1,872.6) / 0.48
+Width W                    120.582 um       sqrt(17,443 / 1.2), rounded up to sites
+Height H                   144.720 um       1.2 x W, rounded up to rows
+Die area                   17,451 um2       W x H, the core fills the die
 =========================  ===============  ===========================================
 
-At RTL freeze the cell area from the first synthesis at the chosen
-``ENTRIES`` replaces the estimate, the outline is computed again by the same
-formula, and it is then fixed and joins the sign-off limits. The figures of
-sections 6 to 8 that rest on the outline scale with it.
+The figures of sections 6 to 8 that were first estimated on a 120 um by 144 um
+outline change by less than 1% on the frozen one.
 
 6.2 Regions
 -----------
