@@ -41,13 +41,13 @@ for block in re.split(r"^\s*- ", special, flags=re.M)[1:]:
 sources = {"VDD": [], "VSS": []}
 bumps = {"VDD": 0, "VSS": 0}
 row = 0
-while arguments.origin + row * arguments.pitch < die[3]:
+half = arguments.size / 2
+while arguments.origin + row * arguments.pitch - half < die[3]:
     column = 0
-    while arguments.origin + column * arguments.pitch < die[2]:
+    while arguments.origin + column * arguments.pitch - half < die[2]:
         centre_x = die[0] + arguments.origin + column * arguments.pitch
         centre_y = die[1] + arguments.origin + row * arguments.pitch
         net = "VDD" if (row + column) % 2 == 0 else "VSS"
-        half = arguments.size / 2
         left, bottom = max(die[0], centre_x - half), max(die[1], centre_y - half)
         right, top = min(die[2], centre_x + half), min(die[3], centre_y + half)
         points = []
@@ -66,8 +66,15 @@ while arguments.origin + row * arguments.pitch < die[3]:
                 while x <= min(x2, right):
                     points.append((x, y))
                     x += arguments.step
-        if not points:
+        # A bump that overhangs the edge feeds only the straps under its part
+        # over the block, and one with no such strap feeds nothing.
+        overhangs = centre_x + half > die[2] or centre_y + half > die[3]
+        if not points and not overhangs:
             raise SystemExit(f"bumps: no {net} strap under the bump at ({centre_x:.1f}, {centre_y:.1f})")
+        if not points:
+            print(f"bumps: the {net} bump at ({centre_x:.1f}, {centre_y:.1f}) has no strap under its part over the block")
+            column += 1
+            continue
         sources[net].extend(points)
         bumps[net] += 1
         column += 1
