@@ -62,7 +62,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # M5 straps cross the horizontal M4 supply pins of each bank.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master -halo $bank_halo
-add_pdn_stripe -grid banks -layer M5 -width $bank_strap_width -pitch $bank_strap_pitch -offset [expr {$bank_strap_pitch / 2}]
+add_pdn_stripe -grid banks -layer M5 -width $bank_strap_width -spacing $bank_strap_spacing -pitch $bank_strap_pitch \
+  -offset [expr {$bank_strap_pitch / 4}]
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 

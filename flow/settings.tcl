@@ -71,8 +71,9 @@ set m8_pitch            6.0
 set m9_width            1.92
 set m9_spacing          1.08
 set m9_pitch            6.0
-set bank_strap_width    0.12
-set bank_strap_pitch    2.0
+set bank_strap_width    0.312
+set bank_strap_spacing  0.188
+set bank_strap_pitch    1.0
 set m6_m7_cut_pitch     0.078
 set m8_m9_cut_pitch     0.114
 
