@@ -241,8 +241,10 @@ signoff:
 	rm -rf $(RESULTS_DIR)
 	$(MAKE) --no-print-directory all views
 	$(MAKE) --no-print-directory bumps
-	$(SIGNOFF) run $(SIGNOFF_CONF) -j $(THREADS)
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONF) -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(RESULTS_DIR)

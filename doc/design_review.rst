@@ -154,9 +154,12 @@ in the models that ``make model`` runs.
      - rejected
      - Port budgets count from the mean clock arrival, so insertion delay
        cancels and only a register's offset from the mean needs repair.
-     - The hold buffer column of the table of runs in runs/, after clock
-       tree synthesis, and the cell count of each run against the estimate
-       of 50,000.
+     - Run 08 in runs/. After the tree, hold repair added 7,783
+       cells, 4,617 of them on input paths, because the 5% derates and the
+       8 ps hold uncertainty leave a port register near the mean arrival a
+       few tens of ps short against a 0 ps minimum delay. The 185 ps miss
+       did not occur, but the repair did, and the routed block holds about
+       62,000 cells against the estimate of 50,000 at 50% utilization.
    * - R2-1
      - A store half still waiting at ready low when its store is flushed is
        accepted later and paired with the other half of the next store.

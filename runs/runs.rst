@@ -24,6 +24,9 @@ Run    Commit    Stage reached   WNS ps       TNS    Hold WNS ps     Overflow  D
 07     38fb520   finish          +149.2       0      +10.3           2,485     0      8,724.4
 08     38fb520   sign-off        (s) passed   0      (s) passed      180       0      8,724.9
 09     996ff59   finish          +153.3       0      +9.9            not read  0      8,739.6
+10     92838af   sign-off        (s) passed   0      (s) passed      not read  0      not read
+11     a186b03   sign-off        +159.7 (s)   0      +9.8 (s)        223       0      8,808.6 (s)
+12     e79d33d    power, IR       +159.0       0      +10.8           24        0      not read
 =====  ========  ==============  ===========  =====  ==============  ========  =====  ==========
 
 Notes to the table:
@@ -49,4 +52,7 @@ Run    Record                          Decision
 06     ``r06_shift_and_ports.rst``     shift hold ECO on the routed database
 07     ``r07_bank_capacity.rst``       full capacity over banks taken back
 08     ``r08_signoff.rst``             scan outputs gated by scan_en
+10     ``r10_signoff_ir.rst``          wider M8 and M9, overhanging bumps fed
+11     ``r11_signoff.rst``             27 checks pass, IR drop at the banks open
+12     ``r12_bank_grid.rst``           denser M5 straps over the banks
 =====  ==============================  ============================================
