@@ -56,3 +56,13 @@ Run    Record                          Decision
 11     ``r11_signoff.rst``             27 checks pass, IR drop at the banks open
 12     ``r12_bank_grid.rst``           denser M5 straps over the banks
 =====  ==============================  ============================================
+
+3 Pictures
+==========
+
+Two pictures are drawn by ``flow/picture.tcl`` (``make picture``) and kept
+here. ``vsq_placed.png`` shows the placed block at commit 62c3e75 (49,872
+cells, 54.6% utilization, setup slack +68.1 ps at SS in func and mbist, total
+negative slack 0), and ``vsq_final.png`` the finished block of run 11. Both
+show cells, banks and pins only, because the supply straps would hide them.
+
