@@ -132,7 +132,7 @@ var
   line                : array[Byte] of Value;
 
 -- =============================================================================
---  Helpers
+--  Functions
 -- =============================================================================
 
 function StoreCovers(mask : StoreMask; b : Byte) : boolean;
