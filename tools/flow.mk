@@ -75,7 +75,7 @@ EQ_DIR         = $(realpath $(RESULTS_DIR))/eqcheck
 # The checker refuses links and inputs in its own folder, so the job runs in
 # the real build folder with its inputs one level below. Scan outputs are
 # taken off both sides, and scan_en is held low.
-eqcheck: $(RESULTS_DIR)/$(EQ_STAGE).odb $(SYNTH_NETLIST)
+equivalence: $(RESULTS_DIR)/$(EQ_STAGE).odb $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cp -r $(RESULTS_DIR)/synth/stages $(EQ_DIR)/in/stages
 	$(SYNTH_TOOL) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LVT_LIBS) $(MACRO_LIBS)) \
