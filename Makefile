@@ -61,7 +61,7 @@ SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(DESIGN_NAME).v
 LAST_STAGE    := $(lastword $(LAYOUT_STAGES))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth $(LAYOUT_STAGES) ci ci-flow eqcheck timing check-layout check-layout-bad check-skew check-skew-bad bumps \
+.PHONY: all synth $(LAYOUT_STAGES) ci ci-flow equivalence timing check-layout check-layout-bad check-skew check-skew-bad bumps \
         signoff picture clean FORCE
 
 all: $(LAST_STAGE) gds

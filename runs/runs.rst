@@ -27,6 +27,7 @@ Run    Commit    Stage reached   WNS ps       TNS    Hold WNS ps     Overflow  D
 10     92838af   sign-off        (s) passed   0      (s) passed      not read  0      not read
 11     a186b03   sign-off        +159.7 (s)   0      +9.8 (s)        223       0      8,808.6 (s)
 12     e79d33d    power, IR       +159.0       0      +10.8           24        0      not read
+13     62c3e75   sign-off        +169.1 (s)   0      +10.7 (s)       not read  0      8,763.4 (s)
 =====  ========  ==============  ===========  =====  ==============  ========  =====  ==========
 
 Notes to the table:
@@ -55,6 +56,7 @@ Run    Record                          Decision
 10     ``r10_signoff_ir.rst``          wider M8 and M9, overhanging bumps fed
 11     ``r11_signoff.rst``             27 checks pass, IR drop at the banks open
 12     ``r12_bank_grid.rst``           denser M5 straps over the banks
+13     ``r13_signoff.rst``             27 checks pass, IR drop open, figures recorded
 =====  ==============================  ============================================
 
 3 Pictures
@@ -65,4 +67,7 @@ here. ``vsq_placed.png`` shows the placed block at commit 62c3e75 (49,872
 cells, 54.6% utilization, setup slack +68.1 ps at SS in func and mbist, total
 negative slack 0), and ``vsq_final.png`` the finished block of run 11. Both
 show cells, banks and pins only, because the supply straps would hide them.
+
+``signoff.csv`` holds the main figures of run 13. It is written by the sign-off
+command with ``--record`` (``make signoff``) and is not edited by hand.
 

@@ -38,7 +38,7 @@ step flow make --no-print-directory ci-flow THREADS="$THREADS"
 step layout-bad make --no-print-directory check-layout-bad CHECK_STAGE=scan_stitch
 
 # Equivalence of the stitched netlist with the RTL
-step equivalence make --no-print-directory eqcheck EQ_STAGE=scan_stitch
+step equivalence make --no-print-directory equivalence EQ_STAGE=scan_stitch
 
 # Constraints and taps on the stitched layout
 step early signoff run $CONF --early build/flow/vsq/scan_stitch.def -j "$THREADS"
