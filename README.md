@@ -77,6 +77,26 @@ of run 13 at commit 62c3e75.
 | Size | about 50,000 cells | 46,350 synthesized, 62,833 placed with clock tree and hold cells | sign-off size, placement |
 | DRC and LVS | no marker beyond a stock block's | 0 router markers, drc and lvs pass | sign-off |
 
+## Known weaknesses
+
+The points below were found by review of the results and are not yet
+covered by a check.
+
+- Mutant 3 of the sign-off draw (pointer order in the queue control)
+  survives. It changes an output only for a commit or flush pointer that
+  names a store retired at that edge, which the interface leaves undefined.
+- The reference model orders commit and flush pointers against the head after
+  the drains of the same edge, not the head as the core saw it. The bench
+  never sends pointers where the two differ.
+- The RTL assertions can fire from a random two-state start before the reset
+  has acted. The bench runs start from a defined state, so they pass.
+- Global routing ends with about 220 tracks of overflow against the reduced
+  capacity over the banks. Detailed routing still finishes with no marker.
+- The power window spans the whole virus run, including the cycles before
+  `CTRL.GATE_OPEN` is set. The entry clock gates pass 97.5% of the clock
+  edges over that window, and no check asserts that every gated clock
+  toggles.
+
 ## Use
 
 The tools on the machine are listed with their versions, and the step each
