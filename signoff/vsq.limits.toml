@@ -24,10 +24,13 @@ top_supply_layer = "M9"
 [limits]
 ir_drop_pct = 2.4
 
+# The specification analyses each bank at 3.5 mW with a read and a write
+# every cycle. The power check counts each bank at its Liberty power under
+# the virus, which already lies above that figure, and macro_mw would add
+# to it, so no macro power is set here.
 [power]
-corner                       = "SS"
-workload                     = "test=virus"
-macro_mw.fakeregfile_64x64   = 3.5
+corner   = "SS"
+workload = "test=virus"
 
 # ===========================================================================
 # Clocks
@@ -123,3 +126,8 @@ min    = 54.4
 [[goal]]
 figure = "bench_lookup_cycles"
 max    = 7
+
+# Outline fixed at RTL freeze: 120.582 um x 144.720 um
+[[goal]]
+figure = "die_area_um2"
+max    = 17451
