@@ -29,6 +29,16 @@ name = "mbist"
 sdc  = ["constraints/vsq_mbist.sdc"]
 
 # ============================================================================
+# Power window
+# ============================================================================
+
+# The virus run prints both figures: the window opens once CTRL.GATE_OPEN has
+# reached the core domain and closes at the end of the traffic.
+[power]
+from_ns = "virus_from_ns"
+to_ns   = "virus_to_ns"
+
+# ============================================================================
 # Macros
 # ============================================================================
 
