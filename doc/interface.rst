@@ -216,7 +216,8 @@ With lin(p) = gen(p) * ``ENTRIES`` + idx(p), the position of pointer p is
 
 A legal ``ld_age_ptr``, ``cm_ptr`` or ``fl_ptr`` has an index below
 ``ENTRIES`` and a position from 0 to ``ENTRIES``. An illegal pointer has no
-defined effect, except that of section 6.2 for ``ld_age_ptr``. ``ld_age_ptr`` is the
+defined effect, except that of section 6.2 for ``ld_age_ptr`` and that of
+section 5.4 for a ``cm_ptr`` or ``fl_ptr`` behind the head. ``ld_age_ptr`` is the
 pointer that the first store younger than the load has or will have.
 
 The retire head counts drain handshakes. Sampled at edge e, ``st_head_ptr``
@@ -281,11 +282,16 @@ before the flush and are removed with the rest if they lie at or after that
 point. A ``fl_ptr`` at an earlier position than the commit pointer sets
 ``ERROR.FLUSH_COMMITTED``.
 
-The block orders ``cm_ptr`` and ``fl_ptr`` against the retire head one edge
-after it samples them. A legal core never sends either pointer behind its own
-commit pointer, so the order is always defined. A pointer behind the commit
-pointer that also names a store retired by that edge has no defined effect,
-and the error flags above are not assured for it.
+A ``cm_ptr`` or ``fl_ptr`` sampled at edge e is ordered against the retire
+head as counted by the drain handshakes at edges up to and including e. A
+pointer with an index below ``ENTRIES`` whose position from that head lies
+above ``ENTRIES`` is 1 to ``ENTRIES`` - 1 places behind the head. It names a
+store that has retired, so it lies before the commit pointer. Such a
+``cm_ptr`` is ignored and sets ``ERROR.COMMIT_BACK``, and such a ``fl_ptr``
+sets ``ERROR.FLUSH_COMMITTED`` and flushes from the commit pointer. This
+includes a pointer that names the store whose drain handshake is at edge e
+itself. A pointer exactly ``ENTRIES`` places behind the head has position
+``ENTRIES`` and is taken as ahead of it.
 
 From edge f+1 on, the core offers no half of a removed store and withdraws any
 valid that it was holding for one, whether or not ready was high. The next
