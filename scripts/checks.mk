@@ -25,6 +25,7 @@ CHECK_PLACED  ?= $(call final_or,def,detail_place)
 CHECK_ROUTED  ?= $(RESULTS_DIR)/final.def
 SCAN_REPORT   ?= $(RESULTS_DIR)/reports/scan_chains.rpt
 IR_DIR        ?= build/signoff/$(DESIGN_NAME)/ir
+POWER_TSV     ?= build/signoff/$(DESIGN_NAME)/power/instances.tsv
 IR_LIBERTY    ?= $(firstword $(LVT_LIBS))
 MODEL_LIBS    ?= $(LVT_LIBS) $(SLVT_LIBS)
 
@@ -40,10 +41,11 @@ NETLIST_FILES  = rtl/vsq_pkg.sv $(CELL_MODELS) sim/cells/ICGx1_ASAP7_75t_L.sv ma
 
 .PHONY: check-all check-all-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
         check-bist-netlist check-bist-netlist-bad check-vt check-vt-bad check-m7 check-m7-bad \
-        check-ir-windows check-ir-windows-bad
+        check-ir-windows check-ir-windows-bad check-bank-power check-bank-power-bad
 
-check-all: check-scan check-reset-x check-bist-netlist check-vt check-m7 check-ir-windows
-check-all-bad: check-scan-bad check-reset-x-bad check-bist-netlist-bad check-vt-bad check-m7-bad check-ir-windows-bad
+check-all: check-scan check-reset-x check-bist-netlist check-vt check-m7 check-ir-windows check-bank-power
+check-all-bad: check-scan-bad check-reset-x-bad check-bist-netlist-bad check-vt-bad check-m7-bad check-ir-windows-bad \
+               check-bank-power-bad
 
 # verdict CHECK, LOG, STATUS, SUBJECT: the verdict line of the log, which
 # must be a pass with a zero exit status; a log without one fails
@@ -184,3 +186,17 @@ check-ir-windows:
 # Three pins near one point of VDD drop 17 to 19 mV.
 check-ir-windows-bad:
 	$(call expect_failure,check-ir-windows,IR_DIR=tests/cases/ir_windows_bad)
+
+# ============================================================================
+# Bank power
+# ============================================================================
+
+check-bank-power:
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@POWER_TSV=$(POWER_TSV) \
+	  timeout $(CHECK_SECONDS) $(TCLSH) scripts/check_bank_power.tcl > $(LAYOUT_CHECK_DIR)/bank_power.log 2>&1; \
+	  status=$$?; $(call verdict,check-bank-power,$(LAYOUT_CHECK_DIR)/bank_power.log,$$status,$(POWER_TSV))
+
+# Bank 5 draws 3.2 mW.
+check-bank-power-bad:
+	$(call expect_failure,check-bank-power,POWER_TSV=tests/cases/bank_power_bad.tsv)
