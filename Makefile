@@ -128,9 +128,16 @@ $(FINAL_GDS): $(RESULTS_DIR)/finish.odb flow/merge_gds.py
 
 VIEWS_DIR     := $(RESULTS_DIR)/views
 VIEW_SDC      := $(VIEWS_DIR)/sdc/vsq_func.sdc
-VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+VIEW_MODES    := func shift mbist
+VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef) \
+                 $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 
-.PHONY: views
+# Views kept in the repository, and the pin table drawn from the abstract
+VIEWS_KEPT    := views
+KEPT_FILES    := $(addprefix $(DESIGN_NAME),.lef _slow.lib _fast.lib)
+PIN_TABLE     := doc/pin_order.rst
+
+.PHONY: views views-commit pin-table
 views: $(VIEW_FILES)
 
 # The mode constraints without their driving cells, which a timing model
@@ -145,18 +152,39 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
+# One session for each corner, so that each view has only its own corner's
+# libraries loaded
 $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib: $(RESULTS_DIR)/finish.odb $(VIEW_SDC) flow/views.tcl
-	$(call run_views,slow,1)
+	$(call run_views,slow,model)
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib: $(RESULTS_DIR)/finish.odb $(VIEW_SDC) flow/views.tcl
-	$(call run_views,fast,0)
+	$(call run_views,fast,model)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib
+$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib
 $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef: $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
 
-$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib flow/abstract_lef.py
-	$(PYTHON) flow/abstract_lef.py --lef $(VIEWS_DIR)/$(DESIGN_NAME).raw.lef --rtl rtl/$(DESIGN_NAME).sv \
-	  --def $(FINAL_DEF) --layer M7 --out $@
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(SDC_SOURCES) flow/views.tcl
+	$(call run_views,slow,$*)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).raw.lef: $(RESULTS_DIR)/finish.odb flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_views,slow,abstract)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).v: $(VIEWS_DIR)/$(DESIGN_NAME).raw.lef
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/$(DESIGN_NAME).raw.lef flow/abstract_lef.py rtl/$(DESIGN_NAME).sv
+	$(PYTHON) flow/abstract_lef.py --lef $< --rtl rtl/$(DESIGN_NAME).sv \
+	  --def $(FINAL_DEF) --layer M7 --supply-layers M8 M9 --out $@
+
+# The abstract and the timing models are committed, and the sign-off command
+# compares them with the ones just built.
+views-commit: $(addprefix $(VIEWS_DIR)/,$(KEPT_FILES))
+	@mkdir -p $(VIEWS_KEPT)
+	cp $^ $(VIEWS_KEPT)/
+	$(PYTHON) scripts/pin_table.py --lef $(VIEWS_KEPT)/$(DESIGN_NAME).lef --out $(PIN_TABLE)
+
+pin-table:
+	$(PYTHON) scripts/pin_table.py --lef $(VIEWS_KEPT)/$(DESIGN_NAME).lef --out $(PIN_TABLE)
 
 # ============================================================================
 # Clock skew
