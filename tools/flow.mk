@@ -108,12 +108,13 @@ equivalence: $(RESULTS_DIR)/$(EQ_STAGE).odb $(SYNTH_NETLIST)
 # Hand-off views
 # ============================================================================
 
-# run_views CORNER, MAIN: parasitics and timing model of one corner in a
-# session of its own, and with MAIN 1 the abstract, netlist and SDC
+# run_views CORNER, KIND: one session at one corner that writes the timing
+# model and parasitics (model), the abstract and netlist (abstract) or the
+# constraints of one mode (func, shift or mbist)
 define run_views
-	@start=$$(date +%s); echo "views $(1): $(LAYOUT_TOOL) -exit flow/views.tcl"; \
-	CORNERS=$(1) VIEW_MAIN=$(2) STAGE_IN=$(RESULTS_DIR)/finish.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) \
-	$(LAYOUT_TOOL) -exit flow/views.tcl > $(LOGS_DIR)/views_$(1).log 2>&1 || { tail -30 $(LOGS_DIR)/views_$(1).log; exit 1; }; \
-	echo "views $(1): $$(( $$(date +%s) - start )) s"
-	@grep -E "^(wns|hold)" $(LOGS_DIR)/views_$(1).log
+	@start=$$(date +%s); echo "views $(1) $(2): $(LAYOUT_TOOL) -exit flow/views.tcl"; \
+	CORNERS=$(1) VIEW_KIND=$(2) STAGE_IN=$(RESULTS_DIR)/finish.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) \
+	$(LAYOUT_TOOL) -exit flow/views.tcl > $(LOGS_DIR)/views_$(1)_$(2).log 2>&1 || { tail -30 $(LOGS_DIR)/views_$(1)_$(2).log; exit 1; }; \
+	echo "views $(1) $(2): $$(( $$(date +%s) - start )) s"
+	@grep -E "^(wns|hold|insertion|sdc)" $(LOGS_DIR)/views_$(1)_$(2).log || true
 endef
