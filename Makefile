@@ -242,6 +242,28 @@ picture: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 	$(OPENROAD) -no_init -exit flow/picture.tcl > $(LOGS_DIR)/picture.log 2>&1 || { tail -20 $(LOGS_DIR)/picture.log; false; }
 	@ls $(RESULTS_DIR)/$(DESIGN_NAME)_placed.png
 
+PICTURE_DIR   ?= build/pictures
+UNITS_DEF     ?= $(FINAL_DEF)
+DROP_DIR      ?= build/signoff/$(DESIGN_NAME)/ir
+DROP_DEF      ?= $(FINAL_DEF)
+DROP_LIBERTY  ?= $(firstword $(LVT_LIBS))
+FEED_POINTS   ?= signoff/$(DESIGN_NAME).bumps.toml
+
+.PHONY: picture-units drop-map
+
+# The inputs are not prerequisites, so that a missing one stops the target
+# with the script's message instead of starting the flow.
+picture-units:
+	$(PYTHON) flow/picture_units.py --def $(UNITS_DEF) --lef $(LEF_FILES) \
+	  --picture $(PICTURE_DIR)/$(DESIGN_NAME)_units.png 800 --picture $(PICTURE_DIR)/$(DESIGN_NAME)_units_small.png 400
+
+# Feed points are drawn when FEED_POINTS names a file, which must match the
+# bumps of the analysed run.
+drop-map:
+	$(PYTHON) scripts/drop_map.py --ir-dir $(DROP_DIR) --liberty $(DROP_LIBERTY) --def $(DROP_DEF) --lef $(LEF_FILES) \
+	  $(if $(FEED_POINTS),--feed-points $(FEED_POINTS)) --title "VSQ static IR drop at the virus load" \
+	  --out $(PICTURE_DIR)/$(DESIGN_NAME)_drop.png
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
