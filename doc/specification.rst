@@ -201,7 +201,10 @@ address and data of one store are tracked with their own valid bits
 (Store Queue, section Yozuvning ikki qismi). The drain read pointer runs ahead
 of the retire head by at most the drain buffer depth of three. The commit
 pointer may run ahead of both allocation pointers, because a commit can name
-stores whose halves have not arrived yet.
+stores whose halves have not arrived yet. Commit and flush requests are
+ordered one edge after they are sampled, against H advanced by any drain
+handshake at the sampling edge, so a request that names a retired store lies
+behind H and before C.
 
 3.3 Lookup pipeline
 -------------------
@@ -743,7 +746,10 @@ Vt mix                             SLVT at most 32% of cells, LVT unrestricted
 The self-checking testbench is written from the Interface Specification
 against a SystemVerilog reference model, and every run passes in both
 simulators. Its sustained workload (``+test=stream``) measures 54.42 GB/s of
-store segments and of lookups and a lookup latency of 3 cycles.
+store segments and of lookups and a lookup latency of 3 cycles. The RTL
+assertions are enabled once a core reset applied at ``rst_n`` has been
+released, and ``make bench-random-start`` runs the bench from random
+two-state start values to show that none fires before the reset has acted.
 
 The power-virus run (``+test=virus``) sets ``CTRL.GATE_OPEN`` and offers, at
 every edge, a full-mask store with inverted data and a full-mask lookup that

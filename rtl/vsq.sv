@@ -83,6 +83,10 @@ module vsq #(
   logic                          apb_reset;
   logic                          apb_reset_any;
 
+  // Assertion enable
+  logic                          reset_pin_seen;
+  logic                          check_enable;
+
   // Control values
   logic                          cfg_gate_open;
   logic [7:0]                    cfg_starve;
@@ -234,6 +238,7 @@ module vsq #(
   ) u_queue_ctrl (
     .clk                 (clk),
     .reset               (reset),
+    .check_enable        (check_enable),
     .cm_valid            (cm_valid),
     .cm_ptr              (cm_ptr),
     .fl_valid            (fl_valid),
@@ -280,6 +285,7 @@ module vsq #(
     .clk             (clk),
     .reset           (reset),
     .reset_any       (reset_any),
+    .check_enable    (check_enable),
     .accept_enable   (accept_enable),
     .guard_hold      (guard_hold),
     .ld_valid        (ld_valid),
@@ -337,6 +343,7 @@ module vsq #(
   ) u_drain (
     .clk             (clk),
     .reset           (reset),
+    .check_enable    (check_enable),
     .read_allowed    (~bist_requested),
     .cfg_starve      (cfg_starve),
     .drainable       (drainable),
@@ -372,19 +379,20 @@ module vsq #(
     vsq_data_bank #(
       .BANK (column)
     ) u_data_bank (
-      .clk         (clk),
-      .wen         (data_write),
-      .waddr       (data_alloc_ptr[IDX_W-1:0]),
-      .wdata       (store_data[column*COLUMN_W +: COLUMN_W]),
-      .ren         (bank_read[column]),
-      .raddr       (bank_index[column]),
-      .rdata       (bank_data[column]),
-      .bist_active (bist_active),
-      .bist_wen    (bist_wen),
-      .bist_waddr  (bist_waddr),
-      .bist_wdata  (bist_wdata),
-      .bist_ren    (bist_ren),
-      .bist_raddr  (bist_raddr)
+      .clk          (clk),
+      .check_enable (check_enable),
+      .wen          (data_write),
+      .waddr        (data_alloc_ptr[IDX_W-1:0]),
+      .wdata        (store_data[column*COLUMN_W +: COLUMN_W]),
+      .ren          (bank_read[column]),
+      .raddr        (bank_index[column]),
+      .rdata        (bank_data[column]),
+      .bist_active  (bist_active),
+      .bist_wen     (bist_wen),
+      .bist_waddr   (bist_waddr),
+      .bist_wdata   (bist_wdata),
+      .bist_ren     (bist_ren),
+      .bist_raddr   (bist_raddr)
     );
 
   end
@@ -411,19 +419,38 @@ module vsq #(
   // Assertions
   // ==========================================================================
 
+  // Assertion enable
+  // A random start can leave the reset stages clear while rst_n is low, so
+  // the assertions wait for the release of a reset applied at the pin. These
+  // registers feed only assertions, so synthesis removes them, and their
+  // initial values hold whatever the start.
+  initial begin
+    reset_pin_seen = 1'b0;
+    check_enable   = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_pin_seen <= 1'b1;
+    end
+    if (reset_pin_seen && rst_n && !reset) begin
+      check_enable <= 1'b1;
+    end
+  end
+
   // No transfer while any reset stage is asserted
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!check_enable)
     reset_any |-> !(st_addr_valid && st_addr_ready)
                && !(st_data_valid && st_data_ready)
                && !(ld_valid && ld_ready));
 
   // One reader of the macros at a time
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!check_enable || reset !== 1'b0)
     drain_read |-> (lookup_read == '0));
 
   // No word read at the edge it is written
   for (genvar column = 0; column < COLUMNS; column++) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    assert property (@(posedge clk) disable iff (!check_enable || reset !== 1'b0)
       (data_write && bank_read[column]) |-> (bank_index[column] != data_alloc_ptr[IDX_W-1:0]));
   end
 

@@ -7,6 +7,7 @@ module vsq_data_bank #(
   parameter int BANK = 0
 ) (
   input  logic        clk,
+  input  logic        check_enable,
 
   // Functional ports
   input  logic        wen,
@@ -53,7 +54,8 @@ module vsq_data_bank #(
   );
 
   // Read and write of one word
-  assert property (@(posedge clk) read_enable && write_enable |-> read_address != write_address)
+  assert property (@(posedge clk) disable iff (!check_enable)
+    read_enable && write_enable |-> read_address != write_address)
     else $error("bank %0d reads and writes word %0d at one edge", BANK, read_address);
 
 endmodule

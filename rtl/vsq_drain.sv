@@ -8,6 +8,7 @@ module vsq_drain #(
 ) (
   input  logic                                             clk,
   input  logic                                             reset,
+  input  logic                                             check_enable,
   input  logic                                             read_allowed,
   input  logic [7:0]                                       cfg_starve,
 
@@ -181,14 +182,14 @@ module vsq_drain #(
   // --------------------------------------------------------------------------
 
   // No spare slot overwritten
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!check_enable || reset !== 1'b0)
     arrival |-> spare_count < 2'd2);
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!check_enable || reset !== 1'b0)
     spare_count <= 2'd2);
 
   // Output holds until taken
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!check_enable || reset !== 1'b0)
     (dr_valid && !dr_ready) |=> (dr_valid && $stable(head_line)));
 
 endmodule

@@ -9,6 +9,7 @@ module vsq_lookup #(
   input  logic                                           clk,
   input  logic                                           reset,
   input  logic                                           reset_any,
+  input  logic                                           check_enable,
   input  logic                                           accept_enable,
   input  logic                                           guard_hold,
 
@@ -318,7 +319,7 @@ module vsq_lookup #(
   end
 
   // An entry leaves the window only after its drain handshake
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!check_enable || reset !== 1'b0)
     (port_valid && !err_age_range && !precedes(port_age_ptr, drain_ptr, head_ptr))
       |-> ((drain_pending & ~older) == '0));
 
@@ -329,7 +330,7 @@ module vsq_lookup #(
   endfunction
 
   // A winner exactly where a column has covered bytes
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!check_enable || reset !== 1'b0)
     stage_valid |-> (found == covered_columns(covered)));
 
 endmodule

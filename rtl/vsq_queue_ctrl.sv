@@ -8,6 +8,7 @@ module vsq_queue_ctrl #(
 ) (
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      check_enable,
 
   // Commit and flush pins
   input  logic                      cm_valid,
@@ -48,6 +49,7 @@ module vsq_queue_ctrl #(
   logic [PTR_W-1:0] commit_ptr;
   logic [PTR_W-1:0] drain_count;
 
+  logic [PTR_W-1:0] head_next;
   logic             commit_taken;
   logic [PTR_W-1:0] commit_next;
   logic             flush_behind_commit;
@@ -85,6 +87,15 @@ module vsq_queue_ctrl #(
       return first[PTR_W-1] == head[PTR_W-1];
     end
     return first[IDX_W-1:0] > second[IDX_W-1:0];
+  endfunction
+
+  // Pointer 1 to ENTRIES-1 places behind the head
+  function automatic logic behind(input logic [PTR_W-1:0] pointer,
+                                  input logic [PTR_W-1:0] head);
+    if (pointer[PTR_W-1] == head[PTR_W-1]) begin
+      return pointer[IDX_W-1:0] < head[IDX_W-1:0];
+    end
+    return pointer[IDX_W-1:0] > head[IDX_W-1:0];
   endfunction
 
   // Bound before an allocation pointer after its write at this edge
@@ -137,32 +148,44 @@ module vsq_queue_ctrl #(
   // Halves, then commit, then flush
   // --------------------------------------------------------------------------
 
-  // Every compare below works on the registers, so the commit and flush
-  // steps of one edge are resolved in parallel.
+  // Every compare below works on the registers and on the retire head after
+  // this edge, so the commit and flush steps of one edge are resolved in
+  // parallel.
+
+  // Retire head after this edge
+  // drain_retire is the drain handshake registered, so head_ptr does not yet
+  // count the handshake at the edge that sampled the requests. The requests
+  // are ordered against the head that does.
+  assign head_next = drain_retire ? increment(head_ptr) : head_ptr;
 
   // Commit
-  assign commit_taken    = commit_valid && !precedes(commit_request, commit_ptr, head_ptr);
+  // A request behind the head names a retired store and lies before the
+  // commit pointer.
+  assign commit_taken    = commit_valid
+                        && !behind(commit_request, head_next)
+                        && !precedes(commit_request, commit_ptr, head_next);
   assign commit_next     = commit_taken ? commit_request : commit_ptr;
   assign err_commit_back = commit_valid && !commit_taken;
 
   // Flush bound
   // Committed entries stay, so the flush starts no earlier than the commit
   // pointer that this edge sets.
-  assign flush_behind_commit = commit_taken ? precedes(flush_request, commit_request, head_ptr)
-                                            : precedes(flush_request, commit_ptr, head_ptr);
+  assign flush_behind_commit = behind(flush_request, head_next)
+                            || (commit_taken ? precedes(flush_request, commit_request, head_next)
+                                             : precedes(flush_request, commit_ptr, head_next));
   assign flush_bound         = flush_behind_commit ? commit_next : flush_request;
   assign err_flush_committed = flush_valid && flush_behind_commit;
 
   // Allocation pointers cut back to the bound
-  assign addr_cut_by_commit = commit_taken ? cuts(commit_request, addr_alloc_ptr, addr_write, head_ptr)
-                                           : cuts(commit_ptr, addr_alloc_ptr, addr_write, head_ptr);
-  assign data_cut_by_commit = commit_taken ? cuts(commit_request, data_alloc_ptr, data_write, head_ptr)
-                                           : cuts(commit_ptr, data_alloc_ptr, data_write, head_ptr);
+  assign addr_cut_by_commit = commit_taken ? cuts(commit_request, addr_alloc_ptr, addr_write, head_next)
+                                           : cuts(commit_ptr, addr_alloc_ptr, addr_write, head_next);
+  assign data_cut_by_commit = commit_taken ? cuts(commit_request, data_alloc_ptr, data_write, head_next)
+                                           : cuts(commit_ptr, data_alloc_ptr, data_write, head_next);
 
   assign addr_cut = flush_valid && (flush_behind_commit ? addr_cut_by_commit
-                                                        : cuts(flush_request, addr_alloc_ptr, addr_write, head_ptr));
+                                                        : cuts(flush_request, addr_alloc_ptr, addr_write, head_next));
   assign data_cut = flush_valid && (flush_behind_commit ? data_cut_by_commit
-                                                        : cuts(flush_request, data_alloc_ptr, data_write, head_ptr));
+                                                        : cuts(flush_request, data_alloc_ptr, data_write, head_next));
 
   always_comb begin
     addr_alloc_next = addr_write ? increment(addr_alloc_ptr) : addr_alloc_ptr;
@@ -196,7 +219,7 @@ module vsq_queue_ctrl #(
       commit_ptr     <= '0;
       drain_ptr      <= '0;
     end else begin
-      head_ptr       <= drain_retire ? increment(head_ptr) : head_ptr;
+      head_ptr       <= head_next;
       addr_alloc_ptr <= addr_alloc_next;
       data_alloc_ptr <= data_alloc_next;
       commit_ptr     <= commit_next;
@@ -219,28 +242,28 @@ module vsq_queue_ctrl #(
   end
 
   // Window legality
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!check_enable || reset !== 1'b0)
     (addr_count <= PTR_W'(ENTRIES)) && (data_count <= PTR_W'(ENTRIES)));
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!check_enable || reset !== 1'b0)
     (drain_count <= position(commit_ptr, head_ptr))
       && (drain_count <= addr_count)
       && (drain_count <= data_count));
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!check_enable || reset !== 1'b0)
     drain_count <= PTR_W'(3));
 
   // Entry reuse no earlier than three edges after the drain handshake
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!check_enable || reset !== 1'b0)
     addr_write |-> (addr_count < PTR_W'(ENTRIES))
                    && !(retired_last && (addr_count == PTR_W'(ENTRIES - 1))));
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!check_enable || reset !== 1'b0)
     data_write |-> (data_count < PTR_W'(ENTRIES))
                    && !(retired_last && (data_count == PTR_W'(ENTRIES - 1))));
 
   // Drain only what is drainable
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!check_enable || reset !== 1'b0)
     drain_read |-> drainable);
 
 endmodule
