@@ -107,6 +107,16 @@ package vsq_ref_pkg;
       return head + position(value);
     endfunction
 
+    // Commit and flush pointers above position ENTRIES name retired stores,
+    // 1 to ENTRIES-1 places behind the head.
+    function longint ordered_number_of(pointer_t value);
+      longint offset;
+      offset = position(value);
+      if (offset > ENTRIES)
+        offset -= 2 * ENTRIES;
+      return head + offset;
+    endfunction
+
     function longint allocated();
       return (address_next > data_next) ? address_next : data_next;
     endfunction
@@ -156,9 +166,10 @@ package vsq_ref_pkg;
     // Commit and flush
     // ------------------------------------------------------------------------
 
+    // Called after the retire of the same edge
     function void commit(pointer_t value);
       longint target;
-      target = number_of(value);
+      target = ordered_number_of(value);
       if (target < commit_next)
         commit_back = 1;
       else
@@ -169,7 +180,7 @@ package vsq_ref_pkg;
     function longint flush(pointer_t value);
       longint target;
       longint limit;
-      target = number_of(value);
+      target = ordered_number_of(value);
       if (target < commit_next)
         flush_committed = 1;
       limit = (target > commit_next) ? target : commit_next;
@@ -180,6 +191,20 @@ package vsq_ref_pkg;
       if (data_next > limit)
         data_next = limit;
       return limit;
+    endfunction
+
+    // ERROR register, with bits set to 1 cleared
+    function logic [2:0] error_bits();
+      return {age_range, flush_committed, commit_back};
+    endfunction
+
+    function void clear_errors(logic [2:0] bits);
+      if (bits[0])
+        commit_back = 0;
+      if (bits[1])
+        flush_committed = 0;
+      if (bits[2])
+        age_range = 0;
     endfunction
 
     // ------------------------------------------------------------------------

@@ -248,6 +248,13 @@ module vsq_tb;
   longint address_offered;
   longint data_offered;
 
+  // Commit and flush pointers sent with a drain handshake
+  bit     handshake_armed;
+  longint handshake_commit;
+  longint handshake_flush;
+  longint handshake_edge;
+  longint handshake_store;
+
   // ==========================================================================
   // Scoreboard state
   // ==========================================================================
@@ -543,6 +550,16 @@ module vsq_tb;
       count_address++;
     end
 
+    // Retire, before the commit and flush of this edge
+    if (cycle == handshake_edge) begin
+      if (drain_fire)
+        handshake_store = reference.head;
+      else
+        fail("pointers sent for a drain edge saw no drain handshake");
+    end
+    if (drain_fire)
+      reference.retire(cycle);
+
     // Commit, then flush
     if (cm_valid) begin
       reference.commit(cm_ptr);
@@ -556,10 +573,6 @@ module vsq_tb;
         plan_next = limit;
       count_flushes++;
     end
-
-    // Retire
-    if (drain_fire)
-      reference.retire(cycle);
 
     // L1 answer of the lookup accepted two edges ago
     if (expectations.exists(cycle + 2)) begin
@@ -754,12 +767,21 @@ module vsq_tb;
     longint          high;
     longint          flush_cap;
     bit              committing;
+    bit              at_handshake;
     lookup_request_t request;
     l1_answer_t      answer;
 
     flush_cap = NEVER;
     if (!core_reset_acted)
       return;
+
+    // A line presented and held with ready low stays on the port, so raising
+    // dr_ready now puts its handshake at the next edge.
+    at_handshake = handshake_armed && rst_history[0] && dr_valid === 1'b1 && !drain_fired;
+    if (at_handshake) begin
+      handshake_armed = 0;
+      handshake_edge  = cycle + 1;
+    end
 
     // L1 answer, on the port for the second edge after the lookup
     if (lookup_fired) begin
@@ -783,7 +805,13 @@ module vsq_tb;
     // Commit
     committing = 0;
     cm_valid  <= 1'b0;
-    if (rst_history[0] && commit_request >= 0) begin
+    if (at_handshake) begin
+      if (handshake_commit >= 0) begin
+        cm_valid  <= 1'b1;
+        cm_ptr    <= vsq_ref::pointer(handshake_commit);
+        committing = 1;
+      end
+    end else if (rst_history[0] && commit_request >= 0) begin
       cm_valid      <= 1'b1;
       cm_ptr        <= vsq_ref::pointer(commit_request);
       commit_request = -1;
@@ -809,7 +837,13 @@ module vsq_tb;
 
     // Flush, never beyond a lookup that may still read the flushed entries
     fl_valid <= 1'b0;
-    if (rst_history[0] && flush_request >= 0) begin
+    if (at_handshake) begin
+      if (handshake_flush >= 0) begin
+        fl_valid <= 1'b1;
+        fl_ptr   <= vsq_ref::pointer(handshake_flush);
+        flush_cap = handshake_flush;
+      end
+    end else if (rst_history[0] && flush_request >= 0) begin
       fl_valid     <= 1'b1;
       fl_ptr       <= vsq_ref::pointer(flush_request);
       flush_cap     = flush_request;
@@ -893,7 +927,9 @@ module vsq_tb;
     age_recent[0] = lookup_offered ? lookup_current_age : -1;
 
     // Drain ready
-    case (drain_mode)
+    if (at_handshake)
+      dr_ready <= 1'b1;
+    else case (drain_mode)
       DRAIN_ALWAYS: dr_ready <= 1'b1;
       DRAIN_NEVER:  dr_ready <= 1'b0;
       DRAIN_RANDOM: dr_ready <= stimulus.percent(drain_rate);
@@ -1000,6 +1036,8 @@ module vsq_tb;
     apb_transfer(1'b1, address, value, ignored, error);
     if (error !== 1'b0)
       fail($sformatf("APB write to %h answered with pslverr %b", address, error));
+    if (address == REG_ERROR)
+      reference.clear_errors(value[2:0]);
     if (address == REG_STARVE) begin
       starve_setting = value[7:0];
       if (value[7:0] > starve_limit)
@@ -1268,6 +1306,68 @@ module vsq_tb;
       $display("INFO case reached: %s", name);
   endfunction
 
+  // ERROR against the model, then cleared in both
+  task automatic check_errors(string name, logic [1:0] intended);
+    if (reference.error_bits() !== {1'b0, intended})
+      fail($sformatf("%s: the model sets ERROR %b against the case's %b", name, reference.error_bits(), intended));
+    apb_expect(REG_ERROR, 32'h7, 32'(reference.error_bits()));
+    apb_write(REG_ERROR, 32'h7);
+  endtask
+
+  // Waits for the head store on the drain port with dr_ready low, then
+  // sends the pointers (a sequence number, or -1 for none) at the edge of
+  // its handshake. Returns the store drained at that edge.
+  task automatic pointers_at_drain(longint commit_number, longint flush_number, output longint drained);
+    int waited;
+    waited = 0;
+    while (dr_valid !== 1'b1 && waited < 100) begin
+      step(1);
+      waited++;
+    end
+    if (dr_valid !== 1'b1)
+      fail("no line presented for the pointers at a drain edge");
+    handshake_commit = commit_number;
+    handshake_flush  = flush_number;
+    handshake_edge   = NEVER;
+    handshake_store  = -1;
+    handshake_armed  = 1;
+    step(6);
+    handshake_armed = 0;
+    drained         = handshake_store;
+  endtask
+
+  // Committed stores drain and the rest wait, then a new commit drains
+  // exactly its own stores.
+  task automatic queue_goes_on(string name);
+    longint settled;
+    longint base;
+    int     waited;
+    settled = reference.commit_next;
+    if (reference.address_next < settled)
+      settled = reference.address_next;
+    if (reference.data_next < settled)
+      settled = reference.data_next;
+    drain_mode = DRAIN_ALWAYS;
+    waited = 0;
+    while (reference.head < settled && waited < 200) begin
+      step(1);
+      waited++;
+    end
+    step(20);
+    if (reference.head != settled)
+      fail($sformatf("%s: retire head at %0d after the case, expected %0d", name, reference.head, settled));
+    drain_all();
+    base = plan_next;
+    for (int index = 0; index < 4; index++)
+      void'(add_store(stimulus.store_line(), stimulus.mask(), stimulus.line()));
+    wait_stores_in();
+    commit_request = base + 2;
+    step(30);
+    if (reference.head != base + 2)
+      fail($sformatf("%s: retire head at %0d after a later commit to %0d", name, reference.head, base + 2));
+    drain_all();
+  endtask
+
   // ==========================================================================
   // Directed forwarding
   // ==========================================================================
@@ -1494,6 +1594,137 @@ module vsq_tb;
     reached("replay for a column needing two stores", count_two_stores > 0);
     reached("replay for a winner without data", count_no_data > 0);
     reached("replay for an L1 miss", count_l1_replays > 0);
+
+    pointer_cases();
+  endtask
+
+  // ==========================================================================
+  // Commit and flush pointers at and behind the retire head
+  // ==========================================================================
+
+  task automatic pointer_cases();
+    longint base;
+    longint drained;
+    longint filled;
+    longint committed;
+    longint behind;
+    string  name;
+    string  request;
+
+    // Commit and flush naming the store drained at their edge
+    name = "commit and flush naming the store drained at their edge";
+    fill_to_index(30);
+    drain_mode = DRAIN_NEVER;
+    base = plan_next;
+    for (int index = 0; index < 6; index++)
+      void'(add_store(LINE_BASE ^ 46'h21, stimulus.mask(), stimulus.line()));
+    commit_request = base + 4;
+    wait_stores_in();
+    pointers_at_drain(base, base, drained);
+    reached(name, drained == base && reference.commit_next == base + 4 && reference.allocated() == base + 4);
+    check_errors(name, 2'b11);
+    queue_goes_on(name);
+
+    // Commit alone
+    name = "commit naming the store drained at its edge";
+    drain_mode = DRAIN_NEVER;
+    base = plan_next;
+    for (int index = 0; index < 8; index++)
+      void'(add_store(LINE_BASE ^ 46'h22, stimulus.mask(), stimulus.line()));
+    commit_request = base + 4;
+    wait_stores_in();
+    pointers_at_drain(base, -1, drained);
+    reached(name, drained == base && reference.commit_next == base + 4 && reference.allocated() == base + 8);
+    check_errors(name, 2'b01);
+    queue_goes_on(name);
+
+    // Flush alone, commit pointer ahead of allocation
+    name = "flush naming the store drained at its edge";
+    drain_mode = DRAIN_NEVER;
+    base = plan_next;
+    for (int index = 0; index < 6; index++)
+      void'(add_store(LINE_BASE ^ 46'h23, stimulus.mask(), stimulus.line()));
+    commit_request = base + 10;
+    wait_stores_in();
+    pointers_at_drain(-1, base, drained);
+    reached(name, drained == base && reference.commit_next == base + 10 && reference.allocated() == base + 6);
+    check_errors(name, 2'b10);
+    queue_goes_on(name);
+
+    // Generation change at the drained store
+    // The store at index ENTRIES-1 drains while the commit pointer lies
+    // ENTRIES places after it, at the same index in the other generation.
+    // The third kind commits to ENTRIES places after the head that follows
+    // the handshake, which is ENTRIES+1 places after the head before it, and
+    // flushes behind that commit.
+    for (int lap = 0; lap < 2; lap++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        fill_to_index(lap * ENTRIES + ENTRIES - 1);
+        drain_mode = DRAIN_NEVER;
+        base      = plan_next;
+        filled    = (kind == 2) ? 21 : ENTRIES;
+        committed = (kind == 2) ? base + ENTRIES + 1 : base + ENTRIES;
+        for (int index = 0; index < filled; index++)
+          void'(add_store(LINE_BASE ^ 46'h24, stimulus.mask(), stimulus.line()));
+        commit_request = (kind == 2) ? base + 10 : base + ENTRIES;
+        wait_stores_in();
+        case (kind)
+          0: begin
+            name = $sformatf("commit naming the store drained at index %0d of generation %0d", ENTRIES - 1, lap);
+            pointers_at_drain(base, -1, drained);
+          end
+          1: begin
+            name = $sformatf("flush naming the store drained at index %0d of generation %0d", ENTRIES - 1, lap);
+            pointers_at_drain(-1, base, drained);
+          end
+          default: begin
+            name = $sformatf("commit to %0d places after the store drained at index %0d of generation %0d",
+                             ENTRIES + 1, ENTRIES - 1, lap);
+            pointers_at_drain(base + ENTRIES + 1, base + 5, drained);
+          end
+        endcase
+        reached(name, drained == base && vsq_ref::pointer(base) == {lap[0], 6'(ENTRIES - 1)} &&
+                      reference.commit_next == committed && reference.allocated() == base + filled);
+        check_errors(name, (kind == 0) ? 2'b01 : 2'b10);
+        queue_goes_on(name);
+      end
+    end
+
+    // Pointers several places behind the head, at an edge without a drain
+    // In the first layout the pointer and the head lie at indexes 5 and 20
+    // of generation 0, and the commit pointer at index 10 of generation 1.
+    // In the second the head lies at index 3 of generation 1, the pointer at
+    // index 45 of generation 0 and the commit pointer at index 46 of
+    // generation 1. Allocation ends before the commit pointer.
+    for (int layout = 0; layout < 2; layout++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        request = "commit";
+        if (kind == 1)
+          request = "flush";
+        name = $sformatf("%s %0d places behind the head in layout %0d", request, (layout == 0) ? 15 : 6, layout);
+        fill_to_index((layout == 0) ? 20 : ENTRIES + 3);
+        drain_mode = DRAIN_NEVER;
+        base      = plan_next;
+        filled    = (layout == 0) ? 31 : 40;
+        committed = base + ((layout == 0) ? 38 : 43);
+        behind    = base - ((layout == 0) ? 15 : 6);
+        for (int index = 0; index < filled; index++)
+          void'(add_store(LINE_BASE ^ 46'h25, stimulus.mask(), stimulus.line()));
+        commit_request = committed;
+        wait_stores_in();
+        if (kind == 0)
+          commit_request = behind;
+        else
+          flush_request = behind;
+        step(6);
+        reached(name, reference.head == base && reference.commit_next == committed &&
+                      reference.allocated() == base + filled &&
+                      vsq_ref::pointer(behind) == ((layout == 0) ? 7'h05 : 7'h2d) &&
+                      vsq_ref::pointer(committed) == ((layout == 0) ? 7'h4a : 7'h6e));
+        check_errors(name, (kind == 0) ? 2'b01 : 2'b10);
+        queue_goes_on(name);
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -2015,10 +2246,15 @@ module vsq_tb;
   endtask
 
   task automatic test_virus();
+    int     gate_open;
+    bit     gate_check;
+    longint window_start;
+
+    gate_open  = 1;
+    gate_check = $test$plusargs("gate_check");
+    void'($value$plusargs("virus_gate_open=%d", gate_open));
     power_on();
     wait_core_ready();
-    apb_write(REG_CTRL, 1);
-    apb_expect(REG_CTRL, 32'h1, 1);
 
     traffic      = TRAFFIC_VIRUS;
     traffic_line = LINE_BASE ^ 46'h99;
@@ -2030,10 +2266,25 @@ module vsq_tb;
     l1_rate      = 100;
     commit_mode  = COMMIT_ALL;
     drain_mode   = DRAIN_ALWAYS;
-    step(20);
+    apb_write(REG_CTRL, gate_open);
+
+    // The core domain takes a CTRL write within 16 APB cycles of apb_pready,
+    // so the power window opens at the first core edge after that bound.
+    repeat (16) @(posedge apb_clk);
+    step(1);
+    window_start      = cycle;
+    vsq_gates::window = 1;
     $display("FIGURE virus_from_ns %0d", $time);
-    step(3000);
+    apb_expect(REG_CTRL, 32'h1, gate_open);
+    while (cycle < window_start + 3000)
+      step(1);
+    vsq_gates::window = 0;
     $display("FIGURE virus_to_ns %0d", $time);
+
+    // Gate check, in the builds that hold its checker
+    $display("INFO entry clock gates judged %0d", vsq_gates::seen);
+    if (gate_check && vsq_gates::seen < ENTRIES)
+      fail($sformatf("%0d entry clock gates judged in the power window, expected %0d", vsq_gates::seen, ENTRIES));
   endtask
 
   // ==========================================================================
@@ -2100,6 +2351,11 @@ module vsq_tb;
     tag_next           = '0;
     commit_request     = -1;
     flush_request      = -1;
+    handshake_armed    = 0;
+    handshake_commit   = -1;
+    handshake_flush    = -1;
+    handshake_edge     = NEVER;
+    handshake_store    = -1;
     latency_max        = 0;
     last_data_edge     = -1;
     virus_data         = stimulus.line();

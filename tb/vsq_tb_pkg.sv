@@ -18,17 +18,34 @@ package vsq_tb_pkg;
 
   class vsq_report;
 
-    static int     errors = 0;
-    static longint cycle  = 0;
+    static int     errors  = 0;
+    static longint cycle   = 0;
+    static bit     stopped = 0;
 
+    // Other processes of the time step that stops the run may still report,
+    // so the verdict is printed once.
     static function void error(string message);
       errors++;
       $display("ERROR %0t cycle %0d: %s", $time, cycle, message);
-      if (errors >= 25) begin
+      if (errors >= 25 && !stopped) begin
+        stopped = 1;
         $display("BENCH FAIL (%0d errors, stopped)", errors);
         $finish;
       end
     endfunction
+
+  endclass
+
+  // ==========================================================================
+  // Entry clock gate window
+  // ==========================================================================
+
+  // Set by the bench over the power window, and counted by each gate checker
+  // at the first clock edge it judges
+  class vsq_gates;
+
+    static bit window = 0;
+    static int seen   = 0;
 
   endclass
 
