@@ -33,6 +33,10 @@ step() {
 # Function: lock, design, bench, coverage and mutants
 step function signoff run $CONF --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-function
 
+# Bench from random start values, and the entry clock gate check on its bad case
+step bench-random-start make --no-print-directory -f tb/bench.mk bench-random-start BENCH_THREADS="$THREADS"
+step bench-bad make --no-print-directory -f tb/bench.mk bench-bad BENCH_THREADS="$THREADS"
+
 # Flow through scan stitching, its checks and the layout check's bad case
 step flow make --no-print-directory ci-flow THREADS="$THREADS"
 step layout-bad make --no-print-directory check-layout-bad CHECK_STAGE=scan_stitch
