@@ -44,7 +44,26 @@ set m7_offset  [expr {$free_mid - $m7_width - $m7_spacing / 2}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
+
+# M9 straps
+# The east column of bumps overhangs the block, and only its last 3.6 um lie
+# over it. Both nets have bumps in that column, so a narrower pair of straps,
+# one of each net, is centred there, and the regular pairs stop short of it.
+# Below 1 um of width the M9 spacing rule asks 0.5 um instead of 1 um, which
+# lets the pair fit.
+set m9_offset  [expr {$m9_pitch / 4}]
+set east_bump  [expr {$bump_origin + $bump_pitch * floor(($die_width - $bump_origin + $bump_size / 2) / $bump_pitch)}]
+set east_strip [expr {$die_width - ($east_bump - $bump_size / 2)}]
+set east_pair  [expr {2 * $m9_east_width + $m9_east_spacing}]
+set east_left  [expr {$die_width - $east_strip + ($east_strip - $east_pair) / 2}]
+set last_right [expr {$east_left - $m9_east_spacing - $m9_width / 2 - ($m9_width + $m9_spacing) - $m9_offset}]
+set m9_pairs   [expr {int(floor($last_right / $m9_pitch)) + 1}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset \
+  -number_of_straps $m9_pairs
+add_pdn_stripe -grid core -layer M9 -width $m9_east_width -spacing $m9_east_spacing -pitch $m9_pitch \
+  -offset [expr {$east_left + $m9_east_width / 2}] -number_of_straps 1 -starts_with GROUND
+puts [format "M9: %d pairs at %.1f um, east pair from %.3f um under the bump column at %.0f um" \
+  $m9_pairs $m9_pitch $east_left $east_bump]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

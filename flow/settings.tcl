@@ -71,11 +71,19 @@ set m8_pitch            6.0
 set m9_width            1.92
 set m9_spacing          1.08
 set m9_pitch            6.0
+set m9_east_width       0.98
+set m9_east_spacing     0.5
 set bank_strap_width    0.312
 set bank_strap_spacing  0.188
 set bank_strap_pitch    1.0
 set m6_m7_cut_pitch     0.078
 set m8_m9_cut_pitch     0.114
+
+# Bumps of 16 um on a 50 um grid from (25 um, 25 um), VDD where the sum of
+# the grid indexes is even. scripts/bumps.py takes the same values.
+set bump_origin         25.0
+set bump_pitch          50.0
+set bump_size           16.0
 
 # ============================================================================
 # Scan

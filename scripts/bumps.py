@@ -55,26 +55,21 @@ while arguments.origin + row * arguments.pitch - half < die[3]:
             if x2 <= left or x1 >= right or y2 <= bottom or y1 >= top:
                 continue
             if y2 - y1 >= x2 - x1:
-                x = (x1 + x2) / 2
+                x = (max(x1, left) + min(x2, right)) / 2
                 y = max(y1, bottom)
                 while y <= min(y2, top):
                     points.append((x, y))
                     y += arguments.step
             else:
-                y = (y1 + y2) / 2
+                y = (max(y1, bottom) + min(y2, top)) / 2
                 x = max(x1, left)
                 while x <= min(x2, right):
                     points.append((x, y))
                     x += arguments.step
-        # A bump that overhangs the edge feeds only the straps under its part
-        # over the block, and one with no such strap feeds nothing.
-        overhangs = centre_x + half > die[2] or centre_y + half > die[3]
-        if not points and not overhangs:
-            raise SystemExit(f"bumps: no {net} strap under the bump at ({centre_x:.1f}, {centre_y:.1f})")
+        # A bump that overhangs the edge feeds the straps under its part over
+        # the block, and every bump over the block must feed one.
         if not points:
-            print(f"bumps: the {net} bump at ({centre_x:.1f}, {centre_y:.1f}) has no strap under its part over the block")
-            column += 1
-            continue
+            raise SystemExit(f"bumps: no {net} strap under the bump at ({centre_x:.1f}, {centre_y:.1f})")
         sources[net].extend(points)
         bumps[net] += 1
         column += 1
