@@ -7,10 +7,15 @@ include = ["signoff/vsq.limits.toml", "signoff/vsq.bumps.toml"]
 design  = "design.json"
 patience = 3
 
+# The build folder of the block; another layout is judged with
+# -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/vsq/synth/vsq.v"
-def   = "build/flow/vsq/final.def"
-gds   = "build/flow/vsq/final.gds"
+synth = "$flow/vsq/synth/vsq.v"
+def   = "$flow/vsq/final.def"
+gds   = "$flow/vsq/final.gds"
 
 # ============================================================================
 # Modes
