@@ -44,6 +44,24 @@ from_ns = "virus_from_ns"
 to_ns   = "virus_to_ns"
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The abstract and both timing models are kept in views/ for integration,
+# and must equal the ones that make views writes from this layout.
+[[rebuilt]]
+committed = "views/vsq.lef"
+built     = "$flow/vsq/views/vsq.lef"
+
+[[rebuilt]]
+committed = "views/vsq_slow.lib"
+built     = "$flow/vsq/views/vsq_slow.lib"
+
+[[rebuilt]]
+committed = "views/vsq_fast.lib"
+built     = "$flow/vsq/views/vsq_fast.lib"
+
+# ============================================================================
 # Macros
 # ============================================================================
 
