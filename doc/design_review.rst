@@ -12,7 +12,8 @@ following table, with its severity, the fix or the reason for none, and the
 test or run that covers it. Rows DR-1 to DR-10 come from the review of the
 architecture, and rows R2-1 to R2-4 from the review of the amended
 architecture. Row R3-1 records a later refinement of the reset edges of
-DR-7.
+DR-7. Rows R4-1 to R4-9 come from a review of the first full sign-off
+results, of the bench and of the hand-off views.
 
 Bench runs are named by their plusargs and run in both simulators with
 ``make bench``. Bench checks are named by the message that they print on a
@@ -212,3 +213,102 @@ in the models that ``make model`` runs.
      - ``+test=reset_core +seed=5`` and ``+test=reset_apb +seed=6``, with
        no handshake allowed from edge r+2 to two edges after the release,
        in both domains. The sign-off crossing check of the reset pins.
+   * - R4-1
+     - A ``cm_ptr`` or ``fl_ptr`` behind the retire head names a retired
+       store, but the interface left its effect undefined, and the position
+       compare took some such pointers as ahead. Example: the store at index
+       47 drains at the sampling edge, and the commit pointer lies 48 places
+       after it. A commit naming the drained store moved the commit pointer
+       behind the head.
+     - high
+     - Interface Specification, section 5.4: a pointer 1 to ``ENTRIES`` - 1
+       places behind the head after the sampling edge's drain sets
+       ``ERROR.COMMIT_BACK`` or ``ERROR.FLUSH_COMMITTED`` and has no other
+       effect. The queue control compares against that head.
+     - ``+test=directed``, pointer cases: commit and flush naming the store
+       drained at their edge, the generation wrap at index 47 in both
+       generations, and pointers several places behind the head. Each fails
+       on the RTL before the fix with "register 00c reads 00000000, expected
+       00000001".
+   * - R4-2
+     - The reference model applied commit and flush before the same edge's
+       drain, so it ordered them against another head than the interface.
+     - medium
+     - The model retires the edge's drain first.
+     - ``+test=directed``, case "commit 49 places after the store drained at
+       that edge, flush behind it", whose flags differ between the two
+       orders.
+   * - R4-3
+     - From a random two-state start the RTL assertions fired before the
+       reset pin had acted.
+     - low
+     - Every assertion waits until a reset applied at ``rst_n`` has been
+       released. The enable feeds only assertions and adds no cell.
+     - ``make bench-random-start`` (four runs from four start values each,
+       in CI). Without the enable, 12 of the 16 runs failed at the first
+       clock edge.
+   * - R4-4
+     - The four-state bench runs passed on "BENCH PASS" alone, so an RTL
+       assertion that fired did not fail them.
+     - medium
+     - Both simulators' runs now also need a zero exit status.
+     - ``make bench``. With the drain depth assertion narrowed to 0, the
+       ``+test=drain +seed=3`` run fails with exit status 1.
+   * - R4-5
+     - Sign-off added the macro power of the locked limits to the bank's own
+       Liberty power, so each bank was analysed at 8.2 mW against the 3.5 mW
+       of the requirements, and the drop peaked at the bank supply pins.
+     - high
+     - The locked limits no longer add macro power. Each bank is counted at
+       its Liberty power under the virus, which must stay at or above
+       3.5 mW.
+     - ``make check-bank-power`` on the sign-off power of each run, and its
+       bad case ``make check-bank-power-bad`` in CI.
+   * - R4-6
+     - The power window opened before ``CTRL.GATE_OPEN`` had reached the
+       core domain, so the virus power was diluted, and nothing checked that
+       the entry clock gates pass every edge.
+     - medium
+     - The virus run prints ``virus_from_ns`` at the first core edge 16
+       ``apb_clk`` cycles after the ``CTRL`` write completes (Interface
+       Specification, section 10.2), and sign-off opens the window there.
+       A checker bound to the clock gate cell fails the run when a gate
+       misses an edge of the window.
+     - ``+test=virus +gate_check`` in ``make bench``, on the RTL in both
+       simulators. ``make bench-bad`` runs it with ``CTRL.GATE_OPEN`` left
+       clear and needs the checker's failure. The sign-off bench rejects a
+       bound checker, so its own runs of the virus count the gates but do not
+       judge them.
+   * - R4-7
+     - The east column of bumps overhangs the block, and no VSS strap lay
+       under the VSS bump at (125 um, 75 um), so VSS was fed from three of
+       its four bumps.
+     - medium
+     - A narrower VSS and VDD pair of M9 straps stands under the east
+       column. The feed point generator fails when a bump over the block has
+       no strap of its net.
+     - The sign-off drop analysis of each run, and ``make bumps``, which
+       failed on the layout before the fix.
+   * - R4-8
+     - The abstract had no M8 and M9 straps as pins, so the level above could
+       not see where to connect the supply, and it left gaps on M1 to M7
+       where the top could route.
+     - medium
+     - The abstract blocks every used layer over the whole die, opens the
+       kept M7 tracks, and carries the M8 and M9 straps as the supply pins.
+     - ``make views``, whose abstract script fails on a missing pin, a band
+       that stops short, a signal wire on M8 or M9 and too few kept tracks.
+       The sign-off check of the committed views against the rebuilt ones.
+   * - R4-9
+     - Mutant 3 of the sign-off draw (pointer order in the queue control, in
+       the compare of the commit pointer with the address allocation
+       pointer) survives.
+     - low
+     - None. Both pointers stay within the window for every legal input, and
+       there the mutant gives the same answer: an enumeration of all 460,992
+       pairs of positions 0 to ``ENTRIES`` found no difference. Only a
+       pointer index of ``ENTRIES`` or more, which the interface leaves
+       undefined, shows it.
+     - Listed as a known weakness in the README. The sign-off mutants check
+       passes with 29 of 30.
+
