@@ -46,7 +46,7 @@ Data storage                   8 macros ``fakeregfile_64x64``, one per column
 Lookup to merged line          3 cycles, the specification's limit is 7
 Store and lookup throughput    one each per cycle, 54.4 GB/s each way
 Drain                          one line per cycle on free macro read slots
-Size                           46,371 cells at synthesis, about 50,000 planned
+Size                           46,408 cells at synthesis (run 15), about 50,000 planned
 Outline                        120.582 um by 144.720 um, frozen (section 6.1)
 =============================  ==================================================
 
@@ -574,14 +574,18 @@ straps across its M4 supply pins, which run the full width of the macro every
 Bumps stand on a 50 um grid whose origin is at (25 um, 25 um) from the
 block's lower-left corner. The bump at grid index (i, j) is VDD when i + j is
 even and VSS when it is odd. Each bump is taken as a 16 um square landing on
-the M9 straps under it, and a bump is used only when its square lies wholly
-inside the outline. VDD and VSS straps alternate on M9 with at least two
-straps of each net under every bump square, so that every bump lands on its
-own net whatever its parity.
+the M9 straps under it. Every bump whose square overlaps the outline feeds
+the straps of its own net under that overlap. VDD and VSS straps alternate on
+M9, 1.92 um wide at a 6 um pitch, with at least two straps of each net under
+every bump square that lies wholly inside the outline, so that every such
+bump lands on its own net whatever its parity.
 
-On the estimated outline the grid gives two bump columns (x = 25 um and
-75 um) and three rows (y = 25 um, 75 um and 125 um), which is 3 VDD and 3 VSS
-bumps.
+On the frozen outline the grid gives three bump columns (x = 25 um, 75 um and
+125 um) and three rows (y = 25 um, 75 um and 125 um), which is 5 VDD and 4 VSS
+bumps. The east column overhangs the east edge, and only its westmost 3.6 um
+lie over the block. The regular straps stop short of it, and a pair of
+narrower straps, one VSS and one VDD, 0.98 um wide and 0.5 um apart, stands
+under it, so each of its three bumps lands on a strap of its own net.
 
 8.3 IR drop budget
 ------------------
@@ -605,6 +609,12 @@ At 0.63 V that is about 63 mA per rail, or about 21 mA per bump of each net,
 so the path from each bump to the cells it feeds must stay below about
 0.7 ohm on average. These figures rest on the typical-only macro power and
 are estimates.
+
+The sign-off analysis counts each macro at the power of its typical Liberty
+view under the virus activity, which must not lie below the 3.5 mW of the
+budget (``make check-bank-power``). In run 15 the virus power was 58.5 mW, of
+which 37.9 mW was in the macros at 4.73 mW each. The drop was 1.64% on VDD
+and 1.30% on VSS, and the worst 10 um window 1.64%, all estimates.
 
 The CAM and its clock buffers switch every cycle under the virus and sit
 between the west strip and the macros, so they form the hot spot. Straps

@@ -28,6 +28,8 @@ Run    Commit    Stage reached   WNS ps       TNS    Hold WNS ps     Overflow  D
 11     a186b03   sign-off        +159.7 (s)   0      +9.8 (s)        223       0      8,808.6 (s)
 12     e79d33d    power, IR       +159.0       0      +10.8           24        0      not read
 13     62c3e75   sign-off        +169.1 (s)   0      +10.7 (s)       not read  0      8,763.4 (s)
+14     1a0a255   power, IR       +159.0       0      +10.8           not read  0      8,763.4
+15     7c8363f   sign-off        +174.5 (s)   0      +10.6 (s)       18 (3)    0      8,708.7 (s)
 =====  ========  ==============  ===========  =====  ==============  ========  =====  ==========
 
 Notes to the table:
@@ -36,6 +38,10 @@ Notes to the table:
 
 (2) The miss is in the scan shift mode. Functional and BIST hold met at both
 corners (+10.6 ps and +9.2 ps at FF).
+
+(3) Gcell edges over the capacity reduced for detailed routing, one track
+each. None is short of tracks against the full capacity. The earlier
+figures in this column are the overflow before the router's last passes.
 
 2 Records
 =========
@@ -57,17 +63,26 @@ Run    Record                          Decision
 11     ``r11_signoff.rst``             27 checks pass, IR drop at the banks open
 12     ``r12_bank_grid.rst``           denser M5 straps over the banks
 13     ``r13_signoff.rst``             27 checks pass, IR drop open, figures recorded
+14     ``r14_bank_power.rst``          banks at their own power, drop 1.62%, east VSS bump
+15     ``r15_release.rst``             SIGNOFF PASS, release 1.0
 =====  ==============================  ============================================
 
-3 Pictures
-==========
+3 Pictures and reports
+======================
 
-Two pictures are drawn by ``flow/picture.tcl`` (``make picture``) and kept
-here. ``vsq_placed.png`` shows the placed block at commit 62c3e75 (49,872
-cells, 54.6% utilization, setup slack +68.1 ps at SS in func and mbist, total
-negative slack 0), and ``vsq_final.png`` the finished block of run 11. Both
-show cells, banks and pins only, because the supply straps would hide them.
+``vsq_units.png`` and its small copy ``vsq_units_small.png`` show the routed
+block of run 15 with its cells coloured by unit and the banks outlined
+(``flow/picture_units.py``, ``make picture-units``). ``vsq_drop.png`` is the
+static drop map of each rail at the virus load of run 15, with the feed
+points and the worst point marked (``scripts/drop_map.py``, ``make
+drop-map``). ``vsq_placed.png`` shows the placed block at commit 62c3e75 and
+``vsq_final.png`` the finished block of run 11, with cells, banks and pins
+only (``flow/picture.tcl``, ``make picture``).
 
-``signoff.csv`` holds the main figures of run 13. It is written by the sign-off
-command with ``--record`` (``make signoff``) and is not edited by hand.
+``r15_paths.txt`` holds the worst setup paths of each mode at SS and the worst
+hold paths at FF of run 15, cut out of the sign-off reports by
+``scripts/timing_excerpt.py``.
 
+``signoff.csv`` holds the main figures of run 15. It is written by the
+sign-off command with ``--record`` (``make signoff``) and is not edited by
+hand.
