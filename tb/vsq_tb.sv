@@ -1060,7 +1060,7 @@ module vsq_tb;
   endtask
 
   // ==========================================================================
-  // Test helpers
+  // Test tasks
   // ==========================================================================
 
   task automatic step(int cycles);
@@ -1254,7 +1254,7 @@ module vsq_tb;
   endtask
 
   // ==========================================================================
-  // Test helpers for directed cases
+  // Tasks for directed cases
   // ==========================================================================
 
   task automatic wait_address(longint number, int limit = 500);
