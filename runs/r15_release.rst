@@ -156,4 +156,15 @@ Router and deck markers                0, 0             0, 0
 7 Release run
 =============
 
-@RELEASE@
+``signoff run signoff/vsq.toml --release -j 8`` ran on the build of run 15
+in the same clone, with the locked limits beside it and the figures of run 15
+in ``runs/signoff.csv``. It took 39 minutes.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 7 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS vsq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Nothing was open, so this is release 1.0 at commit 7c8363f.

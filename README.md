@@ -7,95 +7,105 @@ each 8-byte column. It is a flat hard block in ASAP7 at 850 MHz with 48
 entries, an address and byte-mask CAM in flops and eight 64x64 register-file
 macros, one per column. The block is placed 96 times on the server part.
 
-![Final layout of VSQ: cells and the eight banks, west to east](runs/vsq_final.png)
+![VSQ routed, cells coloured by unit, banks outlined](runs/vsq_units_small.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), integration
-notes in [doc/integration.rst](doc/integration.rst) and the plan review in
-[doc/design_review.rst](doc/design_review.rst).
+notes with the pin order in [doc/integration.rst](doc/integration.rst) and the
+review table in [doc/design_review.rst](doc/design_review.rst).
 
-## Status
+## Release 1.0
 
-**Not signed off.** The figures below come from run 13 of
-[runs/runs.rst](runs/runs.rst), `make signoff` on commit 62c3e75, which
-rebuilt the block from a clean build folder to GDS and views, ran the sign-off
-command and then the project's own checks. Every miss stands in
-[signoff/pending](signoff/pending) with its figure. RTL freeze was declared at
-commit 92838af, with the outline given below.
-
-The sign-off command ended with `SIGNOFF FAIL vsq (not signed off): 27 passed; failed: record; open: ir`. The record check failed only because the pending list still held a row for it; the row is removed, so the same run now reads OPEN, with the IR drop as its one open item. Of the own checks, every one passed but `check-ir-windows`.
-
-The table below says what is closed and what is open.
-
-| Item | State |
-|---|---|
-| Specification, interface, integration notes, review table | closed |
-| Protocol models (`make model`, both under 70 s) | closed |
-| RTL at 48 entries, frozen at 92838af | closed |
-| Testbench: 12 runs pass in Verilator and the four-state simulator. Coverage is 100% of lines and branches, and mutants 29 of 30 and 20 of 20 | closed |
-| Equivalence, crossings, structure, gate-level simulation | closed |
-| Timing in func, shift and mbist at SS and FF, port budgets, skew, electrical | closed |
-| Placement, routing, DRC, LVS, grid | closed |
-| Scan shift, BIST and four-state reset simulations on the final netlist | closed |
-| Static IR drop at the virus load: 2.57% against 2.4% | **open** |
-| 10 um IR windows: 2.57% against 2.0% | **open** |
-| Locked planned size of 100,000 cells against the requirements' 50,000 | **open**, for the owner of the locked limits |
-
-The three attempts at the IR limit are in runs 10 to 12. The load analysed at
-each bank is 8.2 mW, which is the specification's 3.5 mW added by the sign-off
-command to 4.7 mW from the bank's typical Liberty view. The banks therefore
-carry about 2.3 times the specification's SRAM power in the IR analysis, and
-the drop peaks at their supply pins.
+Release 1.0 is commit 7c8363f, and **the block is signed off**. Run 15 of
+[runs/runs.rst](runs/runs.rst) ran `make signoff` at that commit in a fresh
+clone with an empty build folder. It rebuilt the block from the RTL to GDS and
+views, and the sign-off command ended with
+`SIGNOFF PASS vsq: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`.
+Every own check passed. `signoff run signoff/vsq.toml --release` then ran on
+the same build, beside the locked limits, and ended with
+`SIGNOFF PASS vsq: 30 passed; not applicable: frozen, antenna, levels, faults`.
+The pending list [signoff/pending](signoff/pending) is empty. Commits after
+7c8363f change documents, runs/, a report script and comments only. The
+record of the run is [runs/r15_release.rst](runs/r15_release.rst), with the
+worst paths in [runs/r15_paths.txt](runs/r15_paths.txt) and the drop map in
+[runs/vsq_drop.png](runs/vsq_drop.png).
 
 ## Targets and results
 
 The targets of the requirements are compared below with the measured results
-of run 13 at commit 62c3e75.
+of run 15 at commit 7c8363f. The banks have only a typical Liberty view, so
+the timing, power and drop figures that include them are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS (FF) in func and mbist | 850 MHz, 5% OCV, 35 ps uncertainty | +169.1 ps (+333.9 ps) | sign-off slack |
-| Scan shift, setup at SS | 100 MHz on `test_clk` | +1,607 ps | sign-off slack |
-| Hold at FF (SS), every mode | 8 ps uncertainty | +10.7 ps (+31.0 ps) | sign-off slack |
-| Port budgets | 530, 590 and 470 ps outside, APB 40% | met, port registers within 12.4 ps of the mean | sign-off sdc, slack, clocks |
-| Core clock skew, bank pins included | at most 80 ps | 31.9 ps at SS, 24.6 ps at FF (sign-off: 56.8 ps) | `make check-skew` |
+| Core clock, setup at SS (FF) in func and mbist | 850 MHz, 5% OCV, 35 ps uncertainty | +174.5 ps (+361.0 ps) | sign-off slack |
+| Scan shift, setup at SS | 100 MHz on `test_clk` | +1,609 ps | sign-off slack |
+| Hold at FF (SS), every mode | 8 ps uncertainty | +10.6 ps (+28.2 ps) | sign-off slack |
+| Port budgets | 530, 590 and 470 ps outside, APB 40% | met against the mean clock arrival | sign-off sdc, slack, clocks |
+| Core clock skew, bank pins included | at most 80 ps | 26.8 ps at SS, 22.2 ps at FF (sign-off, over all clock pins: 51.6 ps) | `make check-skew`, sign-off clocks |
 | Lookup to merged line | at most 7 cycles | 3 cycles | bench `+test=stream` |
 | Store visible to a lookup | in the next cycle | checked against the reference model in every run | bench |
 | Store and lookup throughput | 54.4 GB/s each | 54.42 and 54.42 GB/s | bench `+test=stream` |
 | Modes | func, shift, mbist | all three timed at SS and FF | sign-off |
 | Scan | full scan, 8 chains within 5% | 8 chains of 1,280 flops, 10,312 bits shifted on the final netlist with no mismatch | `make check-scan` |
-| Clock gating | per entry | 48 entry clock gates, forced open by `CTRL.GATE_OPEN` | RTL |
-| Vt mix | SLVT at most 32% of cells | 0.4% | `make check-vt` |
-| Outline | 1.2:1 at 48% starting utilization, frozen | 120.582 x 144.720 um, 17,451 um2, 61.6% after routing | sign-off placement |
+| Clock gating | per entry | 48 entry clock gates, each passing every edge of the virus window | RTL, `make bench` |
+| Vt mix | SLVT at most 32% of cells | 0.3% | `make check-vt` |
+| Outline | 1.2:1 at 48% starting utilization, frozen | 120.582 x 144.720 um, 17,451 um2 | sign-off placement, goals |
 | Edges and layers | pins by interface, signals M1 to M7 | signals on M2 to M7, M8 and M9 power only | `make check-layout`, sign-off routing |
 | Kept M7 tracks | one third free at full height | 640 of 1,884 tracks (34.0%), no wire on them | `make check-m7` |
-| Static IR drop at the virus load | 3% at 1.25 times, held as 2.4% | VDD 2.57%, VSS 2.48% | sign-off ir, **open** |
-| 10 um windows | 2.5% at 1.25 times, held as 2.0% | 2.57% | `make check-ir-windows`, **open** |
-| Power at the virus load | measured | 86.8 mW, 65.9 mW of it in the banks | sign-off power |
-| BIST on the final netlist | passes | passes in 773 cycles, and a stuck bit is reported | `make check-bist-netlist`, gate-level runs |
+| Static IR drop at the virus load | 3% at 1.25 times, held as 2.4% | VDD 1.64%, VSS 1.30% | sign-off ir |
+| 10 um windows | 2.5% at 1.25 times, held as 2.0% | 1.64% | `make check-ir-windows` |
+| SRAM power for IR analysis | 3.5 mW per macro | each bank at its own Liberty power under the virus, at least 4.73 mW | `make check-bank-power` |
+| Power at the virus load | measured | 58.5 mW, 37.9 mW of it in the banks | sign-off power |
+| BIST on the final netlist | passes | passes in 773 cycles, and a stuck bit is reported | `make check-bist-netlist` |
 | Control outputs after reset | never unknown | 0 of 417 cycles | `make check-reset-x` |
-| Size | about 50,000 cells | 46,350 synthesized, 62,833 placed with clock tree and hold cells | sign-off size, placement |
+| Size | about 50,000 cells | 46,408 synthesized, 62,558 placed with clock tree and hold cells | sign-off size, placement |
 | DRC and LVS | no marker beyond a stock block's | 0 router markers, drc and lvs pass | sign-off |
+
+## Closed and open
+
+| Item | State |
+|---|---|
+| Specification, interface, integration notes with the pin order, review table | closed |
+| Protocol models (`make model`) | closed |
+| RTL at 48 entries, frozen at 92838af and changed at 2219f9b for the pointer errors of the review | closed |
+| Testbench: 12 runs pass in Verilator and the four-state simulator, coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20 | closed |
+| Equivalence, crossings, structure, gate-level simulation | closed |
+| Timing in func, shift and mbist at SS, TT and FF, port budgets, skew, electrical | closed |
+| Placement, routing, DRC, LVS, grid | closed |
+| Static IR drop and 10 um windows at the virus load | closed |
+| Scan shift, BIST and four-state reset simulations on the final netlist | closed |
+| Hand-off views, kept and rebuilt equal | closed |
+| Release run (`signoff run signoff/vsq.toml --release`) | closed, `SIGNOFF PASS`, nothing open |
 
 ## Known weaknesses
 
-The points below were found by review of the results and are not yet
-covered by a check.
+- Mutant 3 of the sign-off draw survives. It changes the compare of the
+  commit pointer with the address allocation pointer, and both stay within
+  the window for every legal input, where the mutant gives the same answer
+  (an enumeration of all 460,992 pairs found no difference). Only a pointer
+  index of 48 or more, which the interface leaves undefined, shows it.
+- The clock gate check of the virus run works only in the project's bench
+  builds (`make bench`, on the RTL). The sign-off command rejects a checker
+  bound to a cell, and flattens the netlist's cells, so its own virus runs
+  count no gate.
+- The lock check of the sign-off command has nothing to compare in a clone
+  that has no locked limits beside it, and then reads N/A. The release run
+  was made beside the locked limits.
+- Global routing ends with a few gcell edges over the reduced capacity that
+  the flow sets for detailed routing, and none over the full capacity.
+  Detailed routing finishes with no marker.
 
-- Mutant 3 of the sign-off draw (pointer order in the queue control)
-  survives. It changes an output only for a commit or flush pointer that
-  names a store retired at that edge, which the interface leaves undefined.
-- The reference model orders commit and flush pointers against the head after
-  the drains of the same edge, not the head as the core saw it. The bench
-  never sends pointers where the two differ.
-- The RTL assertions can fire from a random two-state start before the reset
-  has acted. The bench runs start from a defined state, so they pass.
-- Global routing ends with about 220 tracks of overflow against the reduced
-  capacity over the banks. Detailed routing still finishes with no marker.
-- The power window spans the whole virus run, including the cycles before
-  `CTRL.GATE_OPEN` is set. The entry clock gates pass 97.5% of the clock
-  edges over that window, and no check asserts that every gated clock
-  toggles.
+## Hand-off views
+
+`make views` writes every view from the routed layout into
+`build/flow/vsq/views/`: the GDS, the LEF abstract, Liberty at SS and FF,
+the netlist, SPEF at both corners and the constraints of each mode.
+`make views-commit` copies the abstract and both timing models into
+[views/](views), which the sign-off command compares with the ones just built,
+and writes the pin table [doc/pin_order.rst](doc/pin_order.rst). The clock
+pin's insertion delay stands in each timing model's header: 234.1 ps at SS and
+141.3 ps at FF (mean over 10,176 sinks, run 15).
 
 ## Use
 
@@ -107,11 +117,14 @@ C compiler for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | **The test command.** Function checks (lock, design, bench, coverage, mutants), the flow through scan stitching with its checks, equivalence of that netlist with the RTL, the early sign-off run on its DEF and the own checks' bad cases. It closes with a line `N passed, N failed`. |
+| `make ci` | **The test command.** Function checks (lock, design, bench, coverage, mutants), the bench from random start values, the clock gate check's bad case, the flow through scan stitching with its checks, equivalence of that netlist with the RTL, the early sign-off run on its DEF and the own checks' bad cases. It closes with a line `N passed, N failed`. |
 | `make` | Synthesis to the finished layout and GDS under `build/flow/vsq/`. |
-| `make views` | Hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC in `build/flow/vsq/views/`. |
-| `make signoff` | Rebuilds everything from a clean checkout and runs `signoff run signoff/vsq.toml` and every own check (`check-*`). |
+| `make views` | Hand-off views in `build/flow/vsq/views/`, each written in a session of its own. |
+| `make views-commit` | Copies the kept views into `views/` and writes the pin table. |
+| `make signoff` | Rebuilds everything from a clean build folder and runs `signoff run signoff/vsq.toml --record` and every own check (`check-*`). |
 | `make bench` | All twelve testbench runs in Verilator and in the four-state simulator. |
+| `make bench-random-start` | Bench runs from random start values, in which no assertion may fire. |
+| `make picture-units`, `make drop-map` | The unit picture and the drop map of a sign-off run. |
 | `make model` | The two protocol models (outside CI). |
 
 `build/` may be a link to a folder elsewhere, such as under `/var/cache`.
@@ -126,9 +139,10 @@ C compiler for the protocol models.
 | `model/` | Protocol models of the ordering and replay rules |
 | `constraints/` | SDC by mode (`func`, `shift`, `mbist`) |
 | `flow/` | Layout scripts, one per stage, with their settings |
-| `scripts/` | Own checks, bump feed points, CI steps |
+| `scripts/` | Own checks, bump feed points, pin table, report excerpts, CI steps |
 | `signoff/` | Sign-off configuration, locked limits, pending list |
 | `tools/` | All that names the synthesis, layout, simulation and equivalence tools |
-| `doc/` | Specification, interface, integration notes, review table |
-| `runs/` | Table of runs and a record of each run that decided something |
+| `doc/` | Specification, interface, integration notes, pin order, review table |
+| `views/` | Abstract and timing models kept for integration |
+| `runs/` | Table of runs, a record of each run that decided something, report excerpts and pictures |
 | `tests/cases/` | Bad inputs that the own checks must fail |
