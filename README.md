@@ -60,7 +60,7 @@ the timing, power and drop figures that include them are estimates.
 | BIST on the final netlist | passes | passes in 773 cycles, and a stuck bit is reported | `make check-bist-netlist` |
 | Control outputs after reset | never unknown | 0 of 417 cycles | `make check-reset-x` |
 | Size | about 50,000 cells | 46,408 synthesized, 62,558 placed with clock tree and hold cells | sign-off size, placement |
-| DRC and LVS | no marker beyond a stock block's | 0 router markers, drc and lvs pass | sign-off |
+| DRC and LVS | no marker beyond a stock block's | 0 router markers, sign-off drc (39 sampled windows) and lvs (metal traced to the cells) pass | sign-off |
 
 ## Closed and open
 
@@ -83,8 +83,9 @@ the timing, power and drop figures that include them are estimates.
 - Mutant 3 of the sign-off draw survives. It changes the compare of the
   commit pointer with the address allocation pointer, and both stay within
   the window for every legal input, where the mutant gives the same answer
-  (an enumeration of all 460,992 pairs found no difference). Only a pointer
-  index of 48 or more, which the interface leaves undefined, shows it.
+  (a one-off enumeration of all 460,992 pairs, not kept as a test, found no
+  difference). Only a pointer index of 48 or more, which the interface leaves
+  undefined, shows it.
 - The clock gate check of the virus run works only in the project's bench
   builds (`make bench`, on the RTL). The sign-off command rejects a checker
   bound to a cell, and flattens the netlist's cells, so its own virus runs
@@ -92,6 +93,10 @@ the timing, power and drop figures that include them are estimates.
 - The lock check of the sign-off command has nothing to compare in a clone
   that has no locked limits beside it, and then reads N/A. The release run
   was made beside the locked limits.
+- The sign-off DRC deck ran on 39 of the die's 195 windows, drawn at random,
+  and leaves out the markers of 15 rules that stock blocks break too. LVS
+  traced the GDS's metal to the cells' pins, since the kit has no LVS deck,
+  and the banks are black boxes without layout.
 - Global routing ends with a few gcell edges over the reduced capacity that
   the flow sets for detailed routing, and none over the full capacity.
   Detailed routing finishes with no marker.
