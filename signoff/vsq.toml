@@ -3,9 +3,8 @@
 # Sign-off configuration of the VSQ block
 # ============================================================================
 
-include = ["signoff/vsq.limits.toml", "signoff/vsq.bumps.toml"]
+include = ["signoff/vsq.limits.toml", "signoff/vsq.bumps.toml", "signoff/vsq_common.toml"]
 design  = "design.json"
-patience = 3
 
 # The build folder of the block; another layout is judged with
 # -D flow=FOLDER.
@@ -16,32 +15,6 @@ flow = "build/flow"
 synth = "$flow/vsq/synth/vsq.v"
 def   = "$flow/vsq/final.def"
 gds   = "$flow/vsq/final.gds"
-
-# ============================================================================
-# Modes
-# ============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/vsq_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/vsq_shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/vsq_mbist.sdc"]
-
-# ============================================================================
-# Power window
-# ============================================================================
-
-# The virus run prints both figures: the window opens once CTRL.GATE_OPEN has
-# reached the core domain and closes at the end of the traffic.
-[power]
-from_ns = "virus_from_ns"
-to_ns   = "virus_to_ns"
 
 # ============================================================================
 # Hand-off views
@@ -61,72 +34,3 @@ built     = "$flow/vsq/views/vsq_slow.lib"
 committed = "views/vsq_fast.lib"
 built     = "$flow/vsq/views/vsq_fast.lib"
 
-# ============================================================================
-# Macros
-# ============================================================================
-
-# The kit's behavioural model of this register file has other pins than its
-# LEF and Liberty, so the project's own model stands in for it.
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.sv"]
-
-# ============================================================================
-# Scan
-# ============================================================================
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains are stitched by location after global placement"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain passes from the APB clock tree to the core clock tree"
-
-[[allow]]
-what   = "unread_input"
-names  = ["apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
-          "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]",
-          "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
-          "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
-          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no writable register field lies above bit 7, so these write data bits are ignored"
-
-# ============================================================================
-# Clock domain crossings
-# ============================================================================
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "apb_rst_n"]
-modes  = ["func", "mbist"]
-reason = "each asynchronous reset pin enters its own two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb_regs.config_request", "u_apb_regs.config_acknowledge",
-          "u_apb_regs.core_request", "u_apb_regs.core_acknowledge",
-          "u_apb_regs.cfg_loaded", "u_mbist.done", "u_mbist.fail",
-          "u_reset_sync.reset_register"]
-reason = "handshake levels and status bits, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb_regs.config_value"]
-to     = ["u_apb_regs.cfg_gate_open", "u_apb_regs.cfg_starve"]
-reason = "control values held stable while the synchronized configuration request loads them"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb_regs.request_word", "u_apb_regs.request_clear", "u_apb_regs.request_write"]
-to     = ["u_apb_regs.core_data", "u_apb_regs.error_flags"]
-reason = "register index and clear mask held stable under the synchronized core request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb_regs.core_data", "u_apb_regs.core_error"]
-to     = ["u_apb_regs.apb_prdata", "u_apb_regs.apb_pslverr"]
-reason = "read data held stable until the synchronized core acknowledge completes the access"
