@@ -8,7 +8,29 @@ THREADS       ?= 8
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 
 FLOW_DIR      := build/flow
-RESULTS_DIR   := $(FLOW_DIR)/$(DESIGN_NAME)
+BASE_RESULTS  := $(FLOW_DIR)/$(DESIGN_NAME)
+
+# An ECO is built on the released layout, from a patched copy of the RTL and
+# bench, into a folder of its own: make ... ECO=eco1.
+ECO_NAMES     := eco1
+ECO           ?=
+ifeq ($(ECO),)
+RESULTS_DIR   := $(BASE_RESULTS)
+SIGNOFF_NAME  := $(DESIGN_NAME)
+else
+ECO_DIR       := build/$(ECO)
+ECO_SOURCE    := $(ECO_DIR)/src
+RESULTS_DIR   := $(ECO_DIR)/$(DESIGN_NAME)
+SIGNOFF_NAME  := $(DESIGN_NAME)_$(ECO)
+CHECKS_DIR    := $(ECO_DIR)/checks
+TB_DIR        := $(ECO_SOURCE)/tb
+CHECK_STAGE   := finish
+CHECK_LAYOUT_DEF := $(RESULTS_DIR)/final.def
+CHECK_REPORTS := $(BASE_RESULTS)/reports
+SCAN_REPORT   := $(BASE_RESULTS)/reports/scan_chains.rpt
+endif
+IR_DIR        ?= build/signoff/$(SIGNOFF_NAME)/ir
+POWER_TSV     ?= build/signoff/$(SIGNOFF_NAME)/power/instances.tsv
 REPORTS_DIR   := $(RESULTS_DIR)/reports
 LOGS_DIR      := $(RESULTS_DIR)/logs
 
@@ -16,7 +38,8 @@ LOGS_DIR      := $(RESULTS_DIR)/logs
 # Sources
 # ============================================================================
 
-RTL_FILES     ?= rtl/vsq_pkg.sv $(filter-out rtl/vsq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES     ?= $(ECO_SOURCE:%=%/)rtl/vsq_pkg.sv \
+                 $(addprefix $(ECO_SOURCE:%=%/),$(filter-out rtl/vsq_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_FUNC      := constraints/vsq_func.sdc
 SDC_MBIST     := constraints/vsq_mbist.sdc
 SDC_SHIFT     := constraints/vsq_shift.sdc
@@ -86,10 +109,14 @@ endef
 
 $(eval $(call hash_rule,synth,$(RTL_FILES) $(SDC_SOURCES) tools/synth.tcl tools/flow.mk))
 
+ifeq ($(ECO),)
 previous = $(if $(filter 1,$(1)),synth,$(word $(shell expr $(1) - 1),$(LAYOUT_STAGES)))
 previous_output = $(if $(filter 1,$(1)),$(SYNTH_NETLIST),$(RESULTS_DIR)/$(call previous,$(1)).odb)
 $(foreach index,$(shell seq $(words $(LAYOUT_STAGES))), \
   $(eval $(call stage_rule,$(word $(index),$(LAYOUT_STAGES)),$(call previous,$(index)),$(call previous_output,$(index)))))
+else
+include eco/eco.mk
+endif
 
 synth: $(SYNTH_NETLIST)
 
@@ -133,7 +160,7 @@ VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v _slow.lib 
                  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 
 # Views kept in the repository, and the pin table drawn from the abstract
-VIEWS_KEPT    := views
+VIEWS_KEPT    := views$(ECO:%=/%)
 KEPT_FILES    := $(addprefix $(DESIGN_NAME),.lef _slow.lib _fast.lib)
 PIN_TABLE     := doc/pin_order.rst
 
@@ -181,7 +208,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/$(DESIGN_NAME).raw.lef flow/abstra
 views-commit: $(addprefix $(VIEWS_DIR)/,$(KEPT_FILES))
 	@mkdir -p $(VIEWS_KEPT)
 	cp $^ $(VIEWS_KEPT)/
-	$(PYTHON) scripts/pin_table.py --lef $(VIEWS_KEPT)/$(DESIGN_NAME).lef --out $(PIN_TABLE)
+	$(if $(ECO),,$(PYTHON) scripts/pin_table.py --lef $(VIEWS_KEPT)/$(DESIGN_NAME).lef --out $(PIN_TABLE))
 
 pin-table:
 	$(PYTHON) scripts/pin_table.py --lef $(VIEWS_KEPT)/$(DESIGN_NAME).lef --out $(PIN_TABLE)
@@ -222,10 +249,12 @@ bumps: $(FINAL_DEF)
 # ============================================================================
 
 CHECK_STAGE   ?= detail_place
+CHECK_LAYOUT_DEF ?= $(RESULTS_DIR)/$(CHECK_STAGE).def
+CHECK_REPORTS ?= $(REPORTS_DIR)
 OPENROAD      ?= openroad
 
 check-layout: $(RESULTS_DIR)/$(CHECK_STAGE).odb
-	CHECK_DEF=$(RESULTS_DIR)/$(CHECK_STAGE).def CHECK_SETTINGS=$(CHECK_SETTINGS) \
+	CHECK_DEF=$(CHECK_LAYOUT_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) REPORTS_DIR=$(CHECK_REPORTS) \
 	$(OPENROAD) -no_init -exit scripts/check_layout.tcl
 
 # The same check with settings that break the targets must fail.
@@ -244,7 +273,7 @@ picture: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 
 PICTURE_DIR   ?= build/pictures
 UNITS_DEF     ?= $(FINAL_DEF)
-DROP_DIR      ?= build/signoff/$(DESIGN_NAME)/ir
+DROP_DIR      ?= build/signoff/$(SIGNOFF_NAME)/ir
 DROP_DEF      ?= $(FINAL_DEF)
 DROP_LIBERTY  ?= $(firstword $(LVT_LIBS))
 FEED_POINTS   ?= signoff/$(DESIGN_NAME).bumps.toml
@@ -269,7 +298,7 @@ drop-map:
 # ============================================================================
 
 SIGNOFF       ?= signoff
-SIGNOFF_CONF  ?= signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONF  ?= signoff/$(SIGNOFF_NAME).toml
 
 # Function checks with mutants and coverage, the flow through scan stitching
 # with its checks, equivalence, the early sign-off run and the own checks'
@@ -285,15 +314,32 @@ ci:
 # the bad cases and the groups.
 OWN_CHECKS    ?= $(filter-out %-bad check-all,$(shell sed -n 's/^\(check-[a-z0-9-]*\):.*/\1/p' $(MAKEFILE_LIST)))
 
-# The whole block is built again from nothing, ECO included, before the
-# sign-off command and the project's checks run on it.
+# ECOs on the released layout
+.PHONY: ecos
+ecos: all
+	for eco in $(ECO_NAMES); do $(MAKE) --no-print-directory ECO=$$eco all views || exit 1; done
+
+# The whole block is built again from nothing, ECOs included, before the
+# sign-off command, the equivalence proof of the final netlist and the
+# project's checks run on the release and on each ECO. The sign-off runs go side by side, a minute apart, each with its own
+# log.
+SIGNOFF_THREADS ?= 7
+SIGNOFF_CONFS   := signoff/$(DESIGN_NAME).toml $(foreach eco,$(ECO_NAMES),signoff/$(DESIGN_NAME)_$(eco).toml)
+
 signoff:
-	rm -rf $(RESULTS_DIR)
+	rm -rf $(BASE_RESULTS) $(addprefix build/,$(ECO_NAMES))
 	$(MAKE) --no-print-directory all views
 	$(MAKE) --no-print-directory bumps
-	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONF) -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	for eco in $(ECO_NAMES); do $(MAKE) --no-print-directory ECO=$$eco all views || exit 1; done
+	@status=0; pids=""; \
+	for conf in $(SIGNOFF_CONFS); do \
+	  $(SIGNOFF) run $$conf -j $(SIGNOFF_THREADS) --record > build/$$(basename $$conf .toml).signoff.log 2>&1 & \
+	  pids="$$pids $$!"; sleep 60; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for conf in $(SIGNOFF_CONFS); do cat build/$$(basename $$conf .toml).signoff.log; done; \
+	$(MAKE) --no-print-directory -k equivalence $(OWN_CHECKS) || status=1; \
+	for eco in $(ECO_NAMES); do $(MAKE) --no-print-directory -k ECO=$$eco equivalence $(OWN_CHECKS) || status=1; done; \
 	exit $$status
 
 clean:

@@ -5,7 +5,8 @@
 
 include tools/checks.mk
 
-CHECKS_DIR    := build/checks
+CHECKS_DIR    ?= build/checks
+TB_DIR        ?= tb
 DESIGN_NAME   ?= vsq
 RESULTS_DIR   ?= build/flow/$(DESIGN_NAME)
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
@@ -36,8 +37,8 @@ case_args      = $(if $(CHECK_CASE),$$(cat $(CHECK_CASE)))
 
 CELL_MODELS   := $(CHECKS_DIR)/sim/cells.v
 NETLIST_TB    := vsq_netlist_tb
-NETLIST_FILES  = rtl/vsq_pkg.sv $(CELL_MODELS) sim/cells/ICGx1_ASAP7_75t_L.sv macros/fakeregfile_64x64.sv \
-                 $(CHECK_NETLIST) tb/$(NETLIST_TB).sv
+NETLIST_FILES  = $(firstword $(RTL_FILES)) $(CELL_MODELS) sim/cells/ICGx1_ASAP7_75t_L.sv macros/fakeregfile_64x64.sv \
+                 $(CHECK_NETLIST) $(TB_DIR)/$(NETLIST_TB).sv
 
 .PHONY: check-all check-all-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
         check-bist-netlist check-bist-netlist-bad check-vt check-vt-bad check-m7 check-m7-bad \
