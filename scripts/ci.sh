@@ -33,6 +33,12 @@ step() {
 # Function: lock, design, bench, coverage and mutants
 step function signoff run $CONF --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-function
 
+# Function of ECO 1's patched copy: lock, design and bench in sign-off,
+# and the copy's own bench builds with the core copy checker
+step eco1-function bash -c "make --no-print-directory ECO=eco1 eco-source && \
+    signoff run signoff/vsq_eco1.toml --only lock,design,bench -j $THREADS --out build/signoff/ci-eco1-function"
+step eco1-bench make --no-print-directory ECO=eco1 eco-bench THREADS="$THREADS"
+
 # Bench from random start values, and the entry clock gate check on its bad case
 step bench-random-start make --no-print-directory -f tb/bench.mk bench-random-start BENCH_THREADS="$THREADS"
 step bench-bad make --no-print-directory -f tb/bench.mk bench-bad BENCH_THREADS="$THREADS"
