@@ -43,3 +43,8 @@ $(eval $(call hash_rule,$(ECO),$(BASE_RESULTS)/hash/finish.hash $(ECO_SCRIPT) $(
 finish: $(RESULTS_DIR)/finish.odb
 $(RESULTS_DIR)/finish.odb: $(RESULTS_DIR)/hash/$(ECO).hash | $(BASE_RESULTS)/finish.odb $(REPORTS_DIR) $(LOGS_DIR)
 	$(call run_layout,$(ECO),$(BASE_RESULTS)/finish.odb)
+
+# Nets that the ECO routed again, added or removed, against the release
+.PHONY: eco-nets
+eco-nets: $(RESULTS_DIR)/finish.odb
+	$(PYTHON) scripts/net_changes.py $(BASE_RESULTS)/final.def $(RESULTS_DIR)/final.def
