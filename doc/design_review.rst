@@ -13,7 +13,9 @@ test or run that covers it. Rows DR-1 to DR-10 come from the review of the
 architecture, and rows R2-1 to R2-4 from the review of the amended
 architecture. Row R3-1 records a later refinement of the reset edges of
 DR-7. Rows R4-1 to R4-9 come from a review of the first full sign-off
-results, of the bench and of the hand-off views.
+results, of the bench and of the hand-off views. Rows E1-1 to E1-5 come from
+the review of ECO 1, which changes the reset value of ``STARVE`` on the
+routed layout of release 1.0.
 
 Bench runs are named by their plusargs and run in both simulators with
 ``make bench``. Bench checks are named by the message that they print on a
@@ -311,4 +313,62 @@ in the models that ``make model`` runs.
        undefined, shows it.
      - Listed as a known weakness in the README. The sign-off mutants check
        passes with 29 of 30.
-
+   * - E1-1
+     - The core domain keeps its own copy of ``STARVE``, which the guard uses
+       after a core reset until the control values arrive again. An ECO of
+       the APB register alone leaves the copy at 16, and no port shows it,
+       because the store and lookup readies stay low until the values have
+       arrived.
+     - medium
+     - Both registers take the new value from one constant, and the ECO
+       patches the D pins of both.
+     - The core copy checker of the bench builds
+       (``vsq_starve_check.sv``), which reads the copy in every window
+       between a core reset and the arrival of the values. It failed on the
+       1.0 RTL and on a copy where only the APB register changed. The
+       equivalence proofs of the ECO's netlist against the patched RTL.
+   * - E1-2
+     - Scan chains pass through the changed registers. A gate placed on the
+       chain side instead of the D side, or a chain order changed by the
+       new cells, breaks the shift test of the released chains.
+     - medium
+     - The new gates drive the D pins only. The scan input, scan enable and
+       output of every register stay as released.
+     - ``make check-scan`` on the ECO's netlist against the chain report of
+       release 1.0 (8 chains of 1,280 flops, 10,312 bits), and the
+       sign-off frozen check of the clock tree and placement.
+   * - E1-3
+     - In scan capture the domain reset is the reset register or, with
+       ``test_mode`` high, the reset pin itself. A gate fed from the reset
+       register alone would give the old reset value in test mode.
+     - medium
+     - The ECO script follows each domain's reset register, reset pin and
+       test port through every combination of values, and takes a reset
+       net only where it is asserted exactly when the D pin is decided. A
+       first version that held ``test_mode`` low chose the reset
+       register's output for bit 4.
+     - The script's own check that every bit is decided exactly where it was
+       before, now to its new value. It failed on a patch that left bit 5
+       unchanged.
+       The equivalence proofs, which leave ``test_mode`` free.
+   * - E1-4
+     - The new gates join existing reset nets, whose wires are drawn again.
+       The router may also move neighbouring wires, and a reset net of high
+       fanout could lose timing.
+     - low
+     - The script picks the reset net of the wanted polarity with the
+       lowest fanout, and takes out only the wires of the nets that it
+       touched.
+     - The sign-off goals on cells added, removed and moved and on nets
+       rerouted, and timing in every mode at SS and FF with extracted
+       parasitics.
+   * - E1-5
+     - The power virus keeps ``STARVE`` at its reset value. At 32 the guard
+       empties a read slot every 33 edges instead of 17, so the virus drains
+       and accepts fewer stores than in release 1.0, and its power falls.
+     - low
+     - None. The locked workload is the virus run as the specification
+       gives it. The release 1.0 figures at ``STARVE`` 16 on the same grid
+       bound the heavier load.
+     - The sign-off power and drop of the ECO run, set against run 15 in
+       its record.

@@ -527,7 +527,8 @@ Item                                        After an APB reset alone
 ==========================================  =========================================================
 ``apb_pready``                              low from the cycle after r+1, and an access in progress
                                             is abandoned
-``CTRL``, ``STARVE``                        0 and 16, and the core then receives these defaults
+``CTRL``, ``STARVE``                        their reset values (section 10.1), which the core then
+                                            receives
 Core traffic                                continues with the control values last received
 ``ERROR``, counters                         kept, as they live in the core domain
 ``STATUS``                                  read again through its synchronizers after the reset
@@ -602,7 +603,7 @@ read 0 and ignore writes.
 Address  Name          Access  Reset value    Fields
 =======  ============  ======  =============  =========================================================
 0x000    ``CTRL``      RW      0x0000_0000    [0] ``GATE_OPEN``, every functional clock gate open
-0x004    ``STARVE``    RW      0x0000_0010    [7:0] starvation guard threshold, 0 turns it off
+0x004    ``STARVE``    RW      0x0000_0020    [7:0] starvation guard threshold, 0 turns it off
 0x008    ``STATUS``    RO      see below      [0] ``MBIST_DONE`` [1] ``MBIST_FAIL``
                                               [2] ``CORE_IN_RESET`` [3] ``CONFIG_LOADED``
 0x00C    ``ERROR``     RW1C    0x0000_0000    [0] ``COMMIT_BACK`` [1] ``FLUSH_COMMITTED``
@@ -622,7 +623,19 @@ reset register, which is set from edge r+2 to edge s+2 of a core reset
 (section 8.1). ``CONFIG_LOADED`` is 1 while the core domain holds the control
 values from the APB side, and 0 from a core reset until they have arrived
 again. The counters wrap at 2^32. ``CTRL``, ``STARVE`` and
-``STATUS`` live in the APB domain. ``ERROR`` and the counters live in the core
+``STATUS`` live in the APB domain.
+
+The reset value of ``STARVE`` depends on the release, as given below. It
+applies to the APB register and to the core domain's copy, which the guard
+uses after a core reset until the control values arrive again.
+
+=======  ===================  ==========================================
+Release  ``STARVE`` reset     Change
+=======  ===================  ==========================================
+1.0      0x0000_0010 (16)     first release
+1.1      0x0000_0020 (32)     ECO 1 on the routed layout of release 1.0
+=======  ===================  ==========================================
+ ``ERROR`` and the counters live in the core
 domain and are reset by the core reset only.
 
 10.2 Accesses

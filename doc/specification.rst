@@ -764,10 +764,11 @@ two-state start values to show that none fires before the reset has acted.
 The power-virus run (``+test=virus``) sets ``CTRL.GATE_OPEN`` and offers, at
 every edge, a full-mask store with inverted data and a full-mask lookup that
 hits every entry, with ``dr_ready`` always high. It keeps ``STARVE`` at its
-default of 16. Every lookup then forwards and takes the macro read slot, so
-the drain reads only in the slots that the starvation guard empties, the
-queue stays full, and a store is accepted about once in 17 cycles. The
-activity of this run gives the power and IR drop figures.
+reset value, 16 in release 1.0 and 32 from release 1.1. Every lookup then
+forwards and takes the macro read slot, so the drain reads only in the slots
+that the starvation guard empties, the queue stays full, and a store is
+accepted about once in ``STARVE`` + 1 cycles (17 in release 1.0, 33 from
+release 1.1). The activity of this run gives the power and IR drop figures.
 
 Sign-off judges the testbench, equivalence,
 clock-domain crossings, timing in every mode at both corners, the layout, the
