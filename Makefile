@@ -164,8 +164,15 @@ VIEWS_KEPT    := views$(ECO:%=/%)
 KEPT_FILES    := $(addprefix $(DESIGN_NAME),.lef _slow.lib _fast.lib)
 PIN_TABLE     := doc/pin_order.rst
 
-.PHONY: views views-commit pin-table
+.PHONY: views views-commit pin-table eco-views
 views: $(VIEW_FILES)
+
+# The release's views come with those of each ECO built on it.
+ifeq ($(ECO),)
+views: eco-views
+eco-views: $(VIEW_FILES)
+	for eco in $(ECO_NAMES); do $(MAKE) --no-print-directory ECO=$$eco views || exit 1; done
+endif
 
 # The mode constraints without their driving cells, which a timing model
 # would count into every arc
