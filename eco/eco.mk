@@ -39,8 +39,10 @@ eco-bench eco-bench-random-start eco-bench-bad: $(ECO_SOURCE)/design.json
 # under the name that the views and checks expect.
 $(eval $(call hash_rule,$(ECO),$(BASE_RESULTS)/hash/finish.hash $(ECO_SCRIPT) $(FLOW_COMMON)))
 
+# The synthesized copy is the reference of the equivalence checks, so it
+# is built with the layout.
 .PHONY: finish
-finish: $(RESULTS_DIR)/finish.odb
+finish: $(RESULTS_DIR)/finish.odb $(SYNTH_NETLIST)
 $(RESULTS_DIR)/finish.odb: $(RESULTS_DIR)/hash/$(ECO).hash | $(BASE_RESULTS)/finish.odb $(REPORTS_DIR) $(LOGS_DIR)
 	$(call run_layout,$(ECO),$(BASE_RESULTS)/finish.odb)
 
