@@ -17,3 +17,21 @@ vsq,setup_slack_ns,0.174496
 vsq,synth_cells,46408
 vsq,timed_endpoints,67039
 vsq,wire_length_um,542673
+vsq_eco1,bench_lookup_cycles,3
+vsq_eco1,bench_lookup_gbps,54.42
+vsq_eco1,bench_store_gbps,54.42
+vsq_eco1,bench_virus_from_ns,269
+vsq_eco1,bench_virus_to_ns,3797
+vsq_eco1,cell_area_um2,8709.06
+vsq_eco1,core_area_um2,17450.6
+vsq_eco1,die_area_um2,17450.6
+vsq_eco1,excepted_endpoints,364
+vsq_eco1,exceptions,15
+vsq_eco1,hold_slack_ns,0.010606
+vsq_eco1,max_delays_ns,1.176
+vsq_eco1,period_ns,1.176
+vsq_eco1,power_mw,57.9662
+vsq_eco1,setup_slack_ns,0.174312
+vsq_eco1,synth_cells,46323
+vsq_eco1,timed_endpoints,67039
+vsq_eco1,wire_length_um,542691
