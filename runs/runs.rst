@@ -30,6 +30,10 @@ Run    Commit    Stage reached   WNS ps       TNS    Hold WNS ps     Overflow  D
 13     62c3e75   sign-off        +169.1 (s)   0      +10.7 (s)       not read  0      8,763.4 (s)
 14     1a0a255   power, IR       +159.0       0      +10.8           not read  0      8,763.4
 15     7c8363f   sign-off        +174.5 (s)   0      +10.6 (s)       18 (3)    0      8,708.7 (s)
+16     a10c53a   ECO sign-off    +174.3 (s)   0      +10.6 (s)       (4)       0      8,709.1 (s)
+17     c8e9e90   ECO sign-off    +174.3 (s)   0      +10.6 (s)       (4)       0      8,709.1 (s)
+18     00868b4   ECO sign-off    failed (5)   none   none            none      none   none
+19     027c58c   sign-off (6)    +174.3 (s)   0      +10.6 (s)       (4)       0      8,709.1 (s)
 =====  ========  ==============  ===========  =====  ==============  ========  =====  ==========
 
 Notes to the table:
@@ -42,6 +46,18 @@ corners (+10.6 ps and +9.2 ps at FF).
 (3) Gcell edges over the capacity reduced for detailed routing, one track
 each. None is short of tracks against the full capacity. The earlier
 figures in this column are the overflow before the router's last passes.
+
+(4) The ECO routes 12 nets globally in the released database. Its global
+router stored no new congestion markers.
+
+(5) The ECO's configuration had no design description in a clean build.
+
+(6) Release 1.0 and ECO 1 from one clean build. The row gives ECO 1's
+figures. Release 1.0's equal those of run 15.
+
+Runs 16 and 17 judge ECO 1 (``signoff/vsq_eco1.toml``) on the layout of
+release 1.0. Run 16 ran on the working folder just before commit a10c53a,
+run 17 on the build of commits a10c53a and c8e9e90.
 
 2 Records
 =========
@@ -65,6 +81,10 @@ Run    Record                          Decision
 13     ``r13_signoff.rst``             27 checks pass, IR drop open, figures recorded
 14     ``r14_bank_power.rst``          banks at their own power, drop 1.62%, east VSS bump
 15     ``r15_release.rst``             SIGNOFF PASS, release 1.0
+16     ``r16_eco1_first.rst``          ECO 1 bench from the copy, 12 sign-off runs
+17     ``r17_eco1.rst``                ECO 1: 4 gates, 14 nets, 30 checks pass
+18     ``r18_missing_copy.rst``        clean ECO build makes the patched copy
+19     ``r19_release.rst``             SIGNOFF PASS for 1.0 and ECO 1, release 1.1
 =====  ==============================  ============================================
 
 3 Pictures and reports
