@@ -50,7 +50,7 @@ module vsq_apb_regs (
   localparam logic [3:0] WORD_GUARD    = 4'd8;
 
   localparam logic       GATE_OPEN_DEFAULT = 1'b0;
-  localparam logic [7:0] STARVE_DEFAULT    = 8'd16;
+  localparam logic [7:0] STARVE_DEFAULT    = 8'd32;
 
   // ==========================================================================
   // APB domain

@@ -18,8 +18,11 @@ RTL_FILES     ?= rtl/vsq_pkg.sv $(filter-out rtl/vsq_pkg.sv,$(sort $(wildcard rt
 MODEL_FILES   := macros/fakeregfile_64x64.sv $(sort $(wildcard sim/cells/*.sv))
 # The entry clock gate check binds to the gate cell, which the sign-off bench
 # must not do, so design.json leaves it out and only these builds hold it.
-# The virus run asks for it with +gate_check.
-BENCH_FILES   := tb/vsq_ref.sv tb/vsq_tb_pkg.sv tb/vsq_gate_check.sv tb/vsq_tb.sv
+# The virus run asks for it with +gate_check. The core copy check of STARVE
+# binds to the register block, which no netlist keeps, so design.json leaves
+# it out as well. It judges every run here, and with +starve_check the
+# starve_reset run fails unless it judged the window of each core reset.
+BENCH_FILES   := tb/vsq_ref.sv tb/vsq_tb_pkg.sv tb/vsq_gate_check.sv tb/vsq_starve_check.sv tb/vsq_tb.sv
 ALL_FILES     := $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 
 # Run names, with commas between plusargs
@@ -30,6 +33,7 @@ BENCH_RUNS    := test=directed \
                  test=flush,seed=4 \
                  test=reset_core,seed=5 \
                  test=reset_apb,seed=6 \
+                 test=starve_reset,seed=8,starve_check \
                  test=apb,seed=7 \
                  test=mbist \
                  test=mbist,mbist_stuck=5:45:33:1 \

@@ -12,6 +12,9 @@ package vsq_tb_pkg;
   // that only a full compare tells them apart.
   localparam line_addr_t LINE_BASE = 46'h1234_5678_9ab;
 
+  // Reset value of STARVE, in the APB register and in its core copy
+  localparam int STARVE_DEFAULT = 32;
+
   // ==========================================================================
   // Error report
   // ==========================================================================
@@ -46,6 +49,19 @@ package vsq_tb_pkg;
 
     static bit window = 0;
     static int seen   = 0;
+
+  endclass
+
+  // ==========================================================================
+  // Core copy of STARVE
+  // ==========================================================================
+
+  // Counted by the core copy checker once per window that it judges. A reload
+  // is a window after a core reset that came once the values had arrived.
+  class vsq_starve;
+
+    static int seen    = 0;
+    static int reloads = 0;
 
   endclass
 
