@@ -43,7 +43,7 @@ TIMING_MODES ?= func mbist shift
 
 timing: $(RESULTS_DIR)/$(TIMING_STAGE).odb
 	@for mode in $(TIMING_MODES); do \
-	  STAGE_IN=$< MODE=$$mode MODE_SDC=constraints/vsq_$$mode.sdc \
+	  STAGE_IN=$< MODE=$$mode MODE_SDC=$(SDC_PREFIX)$$mode.sdc \
 	  $(LAYOUT_TOOL) -exit flow/report_timing.tcl > $(LOGS_DIR)/timing_$$mode.log 2>&1 || { tail -20 $(LOGS_DIR)/timing_$$mode.log; exit 1; }; \
 	  grep -E "^(mode|wns|tns|worst)" $(LOGS_DIR)/timing_$$mode.log; \
 	done
@@ -108,13 +108,16 @@ equivalence: $(RESULTS_DIR)/$(EQ_STAGE).odb $(SYNTH_NETLIST)
 # Hand-off views
 # ============================================================================
 
-# run_views CORNER, KIND: one session at one corner that writes the timing
-# model and parasitics (model), the abstract and netlist (abstract) or the
-# constraints of one mode (func, shift or mbist)
+# run_views CORNER, KIND, GRADE: one session at one corner that writes the
+# parasitics (parasitics), a grade's timing model (model), the abstract and
+# netlist (abstract) or a grade's constraints of one mode (func, shift or
+# mbist)
 define run_views
-	@start=$$(date +%s); echo "views $(1) $(2): $(LAYOUT_TOOL) -exit flow/views.tcl"; \
-	CORNERS=$(1) VIEW_KIND=$(2) STAGE_IN=$(RESULTS_DIR)/finish.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) \
-	$(LAYOUT_TOOL) -exit flow/views.tcl > $(LOGS_DIR)/views_$(1)_$(2).log 2>&1 || { tail -30 $(LOGS_DIR)/views_$(1)_$(2).log; exit 1; }; \
-	echo "views $(1) $(2): $$(( $$(date +%s) - start )) s"
-	@grep -E "^(wns|hold|insertion|sdc)" $(LOGS_DIR)/views_$(1)_$(2).log || true
+	@start=$$(date +%s); echo "views $(3) $(1) $(2): $(LAYOUT_TOOL) -exit flow/views.tcl"; \
+	CORNERS=$(1) VIEW_KIND=$(2) STAGE_IN=$(RESULTS_DIR)/finish.odb VIEWS_DIR=$(VIEWS_DIR) \
+	VIEW_NAME=$(call grade_name,$(3)) SDC_PREFIX=$(call grade_prefix,$(3)) GRADE_LABEL="$(GRADE_LABEL_$(3))" \
+	VIEW_SDC=$(VIEWS_DIR)/sdc/$(notdir $(call grade_prefix,$(3)))func.sdc \
+	$(LAYOUT_TOOL) -exit flow/views.tcl > $(LOGS_DIR)/views_$(3)_$(1)_$(2).log 2>&1 || { tail -30 $(LOGS_DIR)/views_$(3)_$(1)_$(2).log; exit 1; }; \
+	echo "views $(3) $(1) $(2): $$(( $$(date +%s) - start )) s"
+	@grep -E "^(wns|hold|insertion|sdc)" $(LOGS_DIR)/views_$(3)_$(1)_$(2).log || true
 endef
