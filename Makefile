@@ -8,27 +8,20 @@ THREADS       ?= 8
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 
 FLOW_DIR      := build/flow
-BASE_RESULTS  := $(FLOW_DIR)/$(DESIGN_NAME)
+RESULTS_DIR   := $(FLOW_DIR)/$(DESIGN_NAME)
 
-# An ECO is built on the released layout, from a patched copy of the RTL and
-# bench, into a folder of its own: make ... ECO=eco1.
-ECO_NAMES     := eco1
-ECO           ?=
-ifeq ($(ECO),)
-RESULTS_DIR   := $(BASE_RESULTS)
-SIGNOFF_NAME  := $(DESIGN_NAME)
-else
-ECO_DIR       := build/$(ECO)
-ECO_SOURCE    := $(ECO_DIR)/src
-RESULTS_DIR   := $(ECO_DIR)/$(DESIGN_NAME)
-SIGNOFF_NAME  := $(DESIGN_NAME)_$(ECO)
-CHECKS_DIR    := $(ECO_DIR)/checks
-TB_DIR        := $(ECO_SOURCE)/tb
-CHECK_STAGE   := finish
-CHECK_LAYOUT_DEF := $(RESULTS_DIR)/final.def
-CHECK_REPORTS := $(BASE_RESULTS)/reports
-SCAN_REPORT   := $(BASE_RESULTS)/reports/scan_chains.rpt
-endif
+# One layout serves both speed grades. It is implemented at the faster one,
+# and GRADE selects the constraints, views and sign-off run that timing
+# reports and the grade's own checks read.
+GRADES        := 850mhz 1ghz
+FLOW_GRADE    := 1ghz
+GRADE         ?= $(FLOW_GRADE)
+grade_prefix   = constraints/vsq_$(if $(filter 1ghz,$(1)),1ghz_)
+grade_name     = $(DESIGN_NAME)$(if $(filter 1ghz,$(1)),_1ghz)
+SDC_PREFIX    := $(call grade_prefix,$(GRADE))
+SIGNOFF_NAME  := $(call grade_name,$(GRADE))
+GRADE_LABEL_850mhz := 850 MHz
+GRADE_LABEL_1ghz   := 1 GHz
 IR_DIR        ?= build/signoff/$(SIGNOFF_NAME)/ir
 POWER_TSV     ?= build/signoff/$(SIGNOFF_NAME)/power/instances.tsv
 REPORTS_DIR   := $(RESULTS_DIR)/reports
@@ -38,12 +31,8 @@ LOGS_DIR      := $(RESULTS_DIR)/logs
 # Sources
 # ============================================================================
 
-RTL_FILES     ?= $(ECO_SOURCE:%=%/)rtl/vsq_pkg.sv \
-                 $(addprefix $(ECO_SOURCE:%=%/),$(filter-out rtl/vsq_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-SDC_FUNC      := constraints/vsq_func.sdc
-SDC_MBIST     := constraints/vsq_mbist.sdc
-SDC_SHIFT     := constraints/vsq_shift.sdc
-SDC_FILE      := constraints/vsq_layout.sdc
+RTL_FILES     ?= rtl/vsq_pkg.sv $(filter-out rtl/vsq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILE      := $(call grade_prefix,$(FLOW_GRADE))layout.sdc
 SDC_SOURCES   := $(wildcard constraints/*.sdc)
 
 LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
@@ -65,7 +54,7 @@ FAST_LIB_FILES := $(subst _SS_,_FF_,$(LVT_LIBS) $(SLVT_LIBS)) $(MACRO_LIBS)
 # DFFHQx4 has no scan twin, and SDF and ICG cells come only from the RTL and the scan swap.
 DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASR* DHL* DLL*
 
-export DESIGN_NAME THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR LIB_FILES SDC_FILE DONT_USE
+export DESIGN_NAME THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR LIB_FILES SDC_FILE SDC_PREFIX DONT_USE
 export CORNERS SLOW_LIB_FILES FAST_LIB_FILES
 
 # ============================================================================
@@ -109,14 +98,10 @@ endef
 
 $(eval $(call hash_rule,synth,$(RTL_FILES) $(SDC_SOURCES) tools/synth.tcl tools/flow.mk))
 
-ifeq ($(ECO),)
 previous = $(if $(filter 1,$(1)),synth,$(word $(shell expr $(1) - 1),$(LAYOUT_STAGES)))
 previous_output = $(if $(filter 1,$(1)),$(SYNTH_NETLIST),$(RESULTS_DIR)/$(call previous,$(1)).odb)
 $(foreach index,$(shell seq $(words $(LAYOUT_STAGES))), \
   $(eval $(call stage_rule,$(word $(index),$(LAYOUT_STAGES)),$(call previous,$(index)),$(call previous_output,$(index)))))
-else
-include eco/eco.mk
-endif
 
 synth: $(SYNTH_NETLIST)
 
@@ -154,55 +139,53 @@ $(FINAL_GDS): $(RESULTS_DIR)/finish.odb flow/merge_gds.py
 # ============================================================================
 
 VIEWS_DIR     := $(RESULTS_DIR)/views
-VIEW_SDC      := $(VIEWS_DIR)/sdc/vsq_func.sdc
 VIEW_MODES    := func shift mbist
-VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef) \
-                 $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v _slow.spef _fast.spef) \
+                 $(foreach grade,$(GRADES),$(addprefix $(VIEWS_DIR)/$(call grade_name,$(grade)),_slow.lib _fast.lib $(VIEW_MODES:%=_%.sdc)))
 
 # Views kept in the repository, and the pin table drawn from the abstract
-VIEWS_KEPT    := views$(ECO:%=/%)
-KEPT_FILES    := $(addprefix $(DESIGN_NAME),.lef _slow.lib _fast.lib)
+VIEWS_KEPT    := views
+KEPT_FILES    := $(DESIGN_NAME).lef $(foreach grade,$(GRADES),$(addprefix $(call grade_name,$(grade)),_slow.lib _fast.lib))
 PIN_TABLE     := doc/pin_order.rst
 
-.PHONY: views views-commit pin-table eco-views
+.PHONY: views views-commit pin-table
 views: $(VIEW_FILES)
 
-# The release's views come with those of each ECO built on it.
-ifeq ($(ECO),)
-views: eco-views
-eco-views: $(VIEW_FILES)
-	for eco in $(ECO_NAMES); do $(MAKE) --no-print-directory ECO=$$eco views || exit 1; done
-endif
-
-# The mode constraints without their driving cells, which a timing model
-# would count into every arc
-$(VIEW_SDC): $(SDC_SOURCES)
+# The constraints without their driving cells, which a timing model would
+# count into every arc
+$(VIEWS_DIR)/sdc/copied: $(SDC_SOURCES)
 	@mkdir -p $(dir $@)
 	for file in $(SDC_SOURCES); do \
 	  sed -e '/set_driving_cell/d' -e 's#constraints/#$(VIEWS_DIR)/sdc/#' $$file > $(VIEWS_DIR)/sdc/$$(basename $$file); \
 	done
+	touch $@
 
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# One session for each corner, so that each view has only its own corner's
-# libraries loaded
-$(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib: $(RESULTS_DIR)/finish.odb $(VIEW_SDC) flow/views.tcl
-	$(call run_views,slow,model)
+# Parasitics of one corner, which the views of both grades read
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(RESULTS_DIR)/finish.odb flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_views,$*,parasitics,$(FLOW_GRADE))
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib: $(RESULTS_DIR)/finish.odb $(VIEW_SDC) flow/views.tcl
-	$(call run_views,fast,model)
+# grade_views GRADE: the timing model of each corner, each in a session with
+# only its own corner's libraries loaded, and the constraints of each mode
+define grade_views
+$(VIEWS_DIR)/$(call grade_name,$(1))_slow.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEWS_DIR)/sdc/copied flow/views.tcl
+	$$(call run_views,slow,model,$(1))
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib
-$(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef: $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
+$(VIEWS_DIR)/$(call grade_name,$(1))_fast.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef $(VIEWS_DIR)/sdc/copied flow/views.tcl
+	$$(call run_views,fast,model,$(1))
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(SDC_SOURCES) flow/views.tcl
-	$(call run_views,slow,$*)
+$(VIEWS_DIR)/$(call grade_name,$(1))_%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(SDC_SOURCES) flow/views.tcl
+	$$(call run_views,slow,$$*,$(1))
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_views,$(grade))))
 
 $(VIEWS_DIR)/$(DESIGN_NAME).raw.lef: $(RESULTS_DIR)/finish.odb flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)
-	$(call run_views,slow,abstract)
+	$(call run_views,slow,abstract,$(FLOW_GRADE))
 
 $(VIEWS_DIR)/$(DESIGN_NAME).v: $(VIEWS_DIR)/$(DESIGN_NAME).raw.lef
 
@@ -215,7 +198,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/$(DESIGN_NAME).raw.lef flow/abstra
 views-commit: $(addprefix $(VIEWS_DIR)/,$(KEPT_FILES))
 	@mkdir -p $(VIEWS_KEPT)
 	cp $^ $(VIEWS_KEPT)/
-	$(if $(ECO),,$(PYTHON) scripts/pin_table.py --lef $(VIEWS_KEPT)/$(DESIGN_NAME).lef --out $(PIN_TABLE))
+	$(PYTHON) scripts/pin_table.py --lef $(VIEWS_KEPT)/$(DESIGN_NAME).lef --out $(PIN_TABLE)
 
 pin-table:
 	$(PYTHON) scripts/pin_table.py --lef $(VIEWS_KEPT)/$(DESIGN_NAME).lef --out $(PIN_TABLE)
@@ -321,23 +304,28 @@ ci:
 # the bad cases and the groups.
 OWN_CHECKS    ?= $(filter-out %-bad check-all,$(shell sed -n 's/^\(check-[a-z0-9-]*\):.*/\1/p' $(MAKEFILE_LIST)))
 
-# ECOs on the released layout
-.PHONY: ecos
-ecos: all
-	for eco in $(ECO_NAMES); do $(MAKE) --no-print-directory ECO=$$eco all views || exit 1; done
+# The design description of the 1 GHz grade: every bench run at its period
+GRADE_DESIGN  := build/grade/design_1ghz.json
 
-# The whole block is built again from nothing, ECOs included, before the
-# sign-off command, the equivalence proof of the final netlist and the
-# project's checks run on the release and on each ECO. The sign-off runs go side by side, a minute apart, each with its own
-# log.
+.PHONY: grade-design
+grade-design: $(GRADE_DESIGN)
+$(GRADE_DESIGN): design.json scripts/grade_design.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/grade_design.py --design design.json --period-ns 1.0 \
+	  --sdc $(call grade_prefix,1ghz)func.sdc --out $@
+
+# The block is built once from nothing and signed off at both grades. The
+# sign-off runs go side by side, a minute apart, each with its own log. The
+# equivalence proof and the checks whose figures do not depend on the grade
+# run once on the final netlist, the power and drop checks at each grade.
 SIGNOFF_THREADS ?= 7
-SIGNOFF_CONFS   := signoff/$(DESIGN_NAME).toml $(foreach eco,$(ECO_NAMES),signoff/$(DESIGN_NAME)_$(eco).toml)
+SIGNOFF_CONFS   := $(foreach grade,$(GRADES),signoff/$(call grade_name,$(grade)).toml)
+GRADE_CHECKS    := check-ir-windows check-bank-power
 
 signoff:
-	rm -rf $(BASE_RESULTS) $(addprefix build/,$(ECO_NAMES))
+	rm -rf $(RESULTS_DIR) build/grade
 	$(MAKE) --no-print-directory all views
-	$(MAKE) --no-print-directory bumps
-	for eco in $(ECO_NAMES); do $(MAKE) --no-print-directory ECO=$$eco all views || exit 1; done
+	$(MAKE) --no-print-directory bumps grade-design
 	@status=0; pids=""; \
 	for conf in $(SIGNOFF_CONFS); do \
 	  $(SIGNOFF) run $$conf -j $(SIGNOFF_THREADS) --record > build/$$(basename $$conf .toml).signoff.log 2>&1 & \
@@ -345,8 +333,8 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for conf in $(SIGNOFF_CONFS); do cat build/$$(basename $$conf .toml).signoff.log; done; \
-	$(MAKE) --no-print-directory -k equivalence $(OWN_CHECKS) || status=1; \
-	for eco in $(ECO_NAMES); do $(MAKE) --no-print-directory -k ECO=$$eco equivalence $(OWN_CHECKS) || status=1; done; \
+	$(MAKE) --no-print-directory -k equivalence $(filter-out $(GRADE_CHECKS),$(OWN_CHECKS)) || status=1; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory -k GRADE=$$grade $(GRADE_CHECKS) || status=1; done; \
 	exit $$status
 
 clean:

@@ -1,6 +1,6 @@
 # ============================================================================
-# vsq_func.sdc
-# Functional mode constraints
+# mode_func.sdc
+# Functional mode pins and constraints
 # ============================================================================
 
 # Mode pins

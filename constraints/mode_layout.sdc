@@ -1,6 +1,6 @@
 # ============================================================================
-# vsq_layout.sdc
-# Functional constraints with the scan and BIST enables free
+# mode_layout.sdc
+# Layout constraints with scan and BIST enables free
 # ============================================================================
 
 # Mode pins

@@ -1,6 +1,6 @@
 # ============================================================================
-# vsq_mbist.sdc
-# Memory BIST mode constraints
+# mode_mbist.sdc
+# Memory BIST mode pins and constraints
 # ============================================================================
 
 # Mode pins

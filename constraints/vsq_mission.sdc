@@ -9,8 +9,8 @@ source /opt/signoff/sdc.tcl
 # Core clock
 # ============================================================================
 
-set core_period 1176.0
-
+# The grade file read before this one sets the period and the outside
+# delays of the core ports.
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 35.0 [get_clocks clk]
 set_clock_uncertainty -hold  8.0  [get_clocks clk]
@@ -50,28 +50,28 @@ set_load 5.0 [all_outputs]
 set core_clock [at_mean_arrival clk]
 
 set west_inputs [get_ports {st_addr_valid st_line_addr* st_byte_mask* st_data_valid st_data[*] ld_valid ld_line_addr* ld_byte_mask* ld_age_ptr* ld_tag* cm_* fl_*}]
-set_input_delay {*}$core_clock -max 530.0 $west_inputs
-set_input_delay {*}$core_clock -min 0.0   $west_inputs
+set_input_delay {*}$core_clock -max $west_input_delay $west_inputs
+set_input_delay {*}$core_clock -min 0.0               $west_inputs
 
 set west_outputs [get_ports {st_addr_ready st_data_ready st_head_ptr* ld_ready}]
-set_output_delay {*}$core_clock -max 590.0 $west_outputs
-set_output_delay {*}$core_clock -min 0.0   $west_outputs
+set_output_delay {*}$core_clock -max $west_output_delay $west_outputs
+set_output_delay {*}$core_clock -min 0.0                $west_outputs
 
 # ============================================================================
 # L1 data, lookup result and drain (east)
 # ============================================================================
 
 set l1_inputs [get_ports {l1_* dr_ready}]
-set_input_delay {*}$core_clock -max 590.0 $l1_inputs
-set_input_delay {*}$core_clock -min 0.0   $l1_inputs
+set_input_delay {*}$core_clock -max $l1_input_delay $l1_inputs
+set_input_delay {*}$core_clock -min 0.0             $l1_inputs
 
 set result_outputs [get_ports lkr_*]
-set_output_delay {*}$core_clock -max 590.0 $result_outputs
-set_output_delay {*}$core_clock -min 0.0   $result_outputs
+set_output_delay {*}$core_clock -max $result_output_delay $result_outputs
+set_output_delay {*}$core_clock -min 0.0                  $result_outputs
 
 set drain_outputs [get_ports {dr_valid dr_line_addr* dr_byte_mask* dr_data*}]
-set_output_delay {*}$core_clock -max 470.0 $drain_outputs
-set_output_delay {*}$core_clock -min 0.0   $drain_outputs
+set_output_delay {*}$core_clock -max $drain_output_delay $drain_outputs
+set_output_delay {*}$core_clock -min 0.0                 $drain_outputs
 
 # ============================================================================
 # Test and BIST (north)

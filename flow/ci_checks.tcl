@@ -15,7 +15,7 @@ set failures 0
 # ============================================================================
 
 set mode $::env(MODE)
-read_sdc constraints/vsq_$mode.sdc
+read_sdc $::env(SDC_PREFIX)$mode.sdc
 
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
 set open_ends [regexp -all -line {^  \S} $text]

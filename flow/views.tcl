@@ -10,6 +10,7 @@ set corner    $::env(CORNERS)
 set kind      $::env(VIEW_KIND)
 set views     $::env(VIEWS_DIR)
 set name      $::env(DESIGN_NAME)
+set grade     $::env(VIEW_NAME)
 
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
@@ -32,10 +33,10 @@ if {$kind eq "abstract"} {
 
 # Each mode's constraints as signed off, driving cells included, with the
 # port reference pins found on the routed layout at this corner
-if {$kind ne "model"} {
+if {$kind ni {model parasitics}} {
   read_spef -corner $corner $views/${name}_$corner.spef
-  read_sdc constraints/${name}_$kind.sdc
-  write_sdc $views/${name}_$kind.sdc
+  read_sdc $::env(SDC_PREFIX)$kind.sdc
+  write_sdc $views/${grade}_$kind.sdc
   puts "sdc $kind: [llength [all_clocks]] clocks"
   exit
 }
@@ -44,9 +45,13 @@ if {$kind ne "model"} {
 # Parasitics
 # ============================================================================
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${name}_$corner.spef
+# One extraction a corner serves the models of both grades.
+if {$kind eq "parasitics"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/${name}_$corner.spef
+  exit
+}
 read_spef -corner $corner $views/${name}_$corner.spef
 
 # The model is written from constraints without driving cells, because the
@@ -94,8 +99,8 @@ puts "insertion $insertion $counted"
 # Timing model
 # ============================================================================
 
-set liberty $views/${name}_$corner.lib
-write_timing_model -corner $corner -library_name ${name}_$corner $liberty
+set liberty $views/${grade}_$corner.lib
+write_timing_model -corner $corner -library_name ${grade}_$corner $liberty
 
 # The writer's own first line names its version, so it gives way to a fixed
 # banner and the insertion delay.
@@ -107,7 +112,7 @@ set rule [string repeat = 76]
 set file [open $liberty w]
 puts $file "/* $rule"
 puts $file "   [file tail $liberty]"
-puts $file "   Timing model of VSQ at $label"
+puts $file "   Timing model of VSQ at $label, $::env(GRADE_LABEL) grade"
 puts $file "   $rule */"
 puts $file "/* Written by make views (flow/views.tcl) from the routed block, with only"
 puts $file "   this corner's libraries loaded. */"

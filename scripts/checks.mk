@@ -153,6 +153,7 @@ check-bist-netlist-bad:
 # ============================================================================
 
 LAYOUT_CHECK_DIR := $(CHECKS_DIR)/layout
+GRADE_CHECK_DIR  := $(CHECKS_DIR)/$(or $(SIGNOFF_NAME),$(DESIGN_NAME))
 
 check-vt:
 	@mkdir -p $(LAYOUT_CHECK_DIR)
@@ -179,10 +180,10 @@ check-m7-bad:
 # ============================================================================
 
 check-ir-windows:
-	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@mkdir -p $(GRADE_CHECK_DIR)
 	@IR_DIR=$(IR_DIR) IR_LIBERTY=$(IR_LIBERTY) \
-	  timeout $(CHECK_SECONDS) $(TCLSH) scripts/check_ir_windows.tcl > $(LAYOUT_CHECK_DIR)/ir_windows.log 2>&1; \
-	  status=$$?; $(call verdict,check-ir-windows,$(LAYOUT_CHECK_DIR)/ir_windows.log,$$status,$(IR_DIR))
+	  timeout $(CHECK_SECONDS) $(TCLSH) scripts/check_ir_windows.tcl > $(GRADE_CHECK_DIR)/ir_windows.log 2>&1; \
+	  status=$$?; $(call verdict,check-ir-windows,$(GRADE_CHECK_DIR)/ir_windows.log,$$status,$(IR_DIR))
 
 # Three pins near one point of VDD drop 17 to 19 mV.
 check-ir-windows-bad:
@@ -193,10 +194,10 @@ check-ir-windows-bad:
 # ============================================================================
 
 check-bank-power:
-	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@mkdir -p $(GRADE_CHECK_DIR)
 	@POWER_TSV=$(POWER_TSV) \
-	  timeout $(CHECK_SECONDS) $(TCLSH) scripts/check_bank_power.tcl > $(LAYOUT_CHECK_DIR)/bank_power.log 2>&1; \
-	  status=$$?; $(call verdict,check-bank-power,$(LAYOUT_CHECK_DIR)/bank_power.log,$$status,$(POWER_TSV))
+	  timeout $(CHECK_SECONDS) $(TCLSH) scripts/check_bank_power.tcl > $(GRADE_CHECK_DIR)/bank_power.log 2>&1; \
+	  status=$$?; $(call verdict,check-bank-power,$(GRADE_CHECK_DIR)/bank_power.log,$$status,$(POWER_TSV))
 
 # Bank 5 draws 3.2 mW.
 check-bank-power-bad:

@@ -5,7 +5,8 @@
 # ============================================================================
 set -uo pipefail
 
-CONF=signoff/vsq.toml
+CONF=signoff/vsq_1ghz.toml
+CONF_850=signoff/vsq.toml
 THREADS=${THREADS:-8}
 LOG_DIR=build/ci
 mkdir -p "$LOG_DIR"
@@ -30,14 +31,11 @@ step() {
     fi
 }
 
-# Function: lock, design, bench, coverage and mutants
-step function signoff run $CONF --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-function
-
-# Function of ECO 1's patched copy: lock, design and bench in sign-off,
-# and the copy's own bench builds with the core copy checker
-step eco1-function bash -c "make --no-print-directory ECO=eco1 eco-source && \
-    signoff run signoff/vsq_eco1.toml --only lock,design,bench -j $THREADS --out build/signoff/ci-eco1-function"
-step eco1-bench make --no-print-directory ECO=eco1 eco-bench THREADS="$THREADS"
+# Function at the 1 GHz grade: lock, design, bench, coverage and mutants,
+# and the lock check of the 850 MHz configuration
+step function bash -c "make --no-print-directory grade-design && \
+    signoff run $CONF --only lock,design,bench,coverage,mutants -j $THREADS --out build/signoff/ci-function"
+step lock-850mhz signoff run $CONF_850 --only lock --out build/signoff/ci-lock-850mhz
 
 # Bench from random start values, and the entry clock gate check on its bad case
 step bench-random-start make --no-print-directory -f tb/bench.mk bench-random-start BENCH_THREADS="$THREADS"

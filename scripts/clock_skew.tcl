@@ -24,7 +24,7 @@ foreach corner {slow fast} {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/vsq_func.sdc
+read_sdc $::env(SDC_PREFIX)func.sdc
 set_propagated_clock [all_clocks]
 
 # ============================================================================

@@ -1,6 +1,6 @@
 # ============================================================================
 # vsq.toml
-# Sign-off configuration of the VSQ block
+# Sign-off configuration of the VSQ block at 850 MHz
 # ============================================================================
 
 include = ["signoff/vsq.limits.toml", "signoff/vsq.bumps.toml", "signoff/vsq_common.toml"]
@@ -15,6 +15,22 @@ flow = "build/flow"
 synth = "$flow/vsq/synth/vsq.v"
 def   = "$flow/vsq/final.def"
 gds   = "$flow/vsq/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vsq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vsq_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/vsq_mbist.sdc"]
 
 # ============================================================================
 # Hand-off views

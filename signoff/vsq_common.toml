@@ -1,25 +1,9 @@
 # ============================================================================
 # vsq_common.toml
-# Sign-off settings shared by the release and its ECOs
+# Sign-off settings shared by both speed grades
 # ============================================================================
 
 patience = 3
-
-# ============================================================================
-# Modes
-# ============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/vsq_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/vsq_shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/vsq_mbist.sdc"]
 
 # ============================================================================
 # Power window
