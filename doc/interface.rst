@@ -444,7 +444,9 @@ port in one cycle is given in the following table.
      - The event wins, and the bit stays set.
    * - Counter event and counter read
      - The read returns the count at one ``clk`` edge between the start of
-       the access and ``apb_pready``.
+       the access and ``apb_pready``, with all 32 bits as they stood at that
+       edge. An event is in the count from the second ``clk`` edge after it
+       (section 10.1).
    * - APB write of ``CTRL`` or ``STARVE`` and a core reset
      - The write completes. The core receives the new value after its reset
        ends.
@@ -625,6 +627,14 @@ values from the APB side, and 0 from a core reset until they have arrived
 again. The counters wrap at 2^32. ``CTRL``, ``STARVE`` and
 ``STATUS`` live in the APB domain.
 
+Each counter registers its event before it counts it. An event at ``clk``
+edge e, which is the edge of a drain or lookup handshake, of a result or of a
+guard cycle, is in the count from edge e+2 on. In releases 1.0 and 1.1 it was
+in the count from edge e+1. Both halves of a count change at the same edge,
+so every value that a read returns was held whole at one edge. The APB read
+takes several ``clk`` cycles through its crossing, so software sees no
+difference between the two.
+
 The reset value of ``STARVE`` depends on the release, as given below. It
 applies to the APB register and to the core domain's copy, which the guard
 uses after a core reset until the control values arrive again.
@@ -634,6 +644,7 @@ Release  ``STARVE`` reset     Change
 =======  ===================  ==========================================
 1.0      0x0000_0010 (16)     first release
 1.1      0x0000_0020 (32)     ECO 1 on the routed layout of release 1.0
+2.0      0x0000_0020 (32)     ECO 1 held in the RTL
 =======  ===================  ==========================================
  ``ERROR`` and the counters live in the core
 domain and are reset by the core reset only.
