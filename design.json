@@ -7,6 +7,7 @@
     "rtl/vsq_clock_gate.sv",
     "rtl/vsq_data_bank.sv",
     "rtl/vsq_mbist.sv",
+    "rtl/vsq_event_counter.sv",
     "rtl/vsq_apb_regs.sv",
     "rtl/vsq_store_port.sv",
     "rtl/vsq_queue_ctrl.sv",

@@ -129,7 +129,8 @@ module vsq #(
   logic                          merge_valid;
   logic [TAG_W-1:0]              merge_tag;
   logic [LINE_BYTES-1:0]         merge_select;
-  logic                          merge_replay;
+  logic [COLUMNS-1:0]            merge_column_replay;
+  logic                          merge_age_beyond;
   logic                          merge_uncovered;
   logic                          merge_forward;
 
@@ -282,56 +283,58 @@ module vsq #(
   vsq_lookup #(
     .ENTRIES (ENTRIES)
   ) u_lookup (
-    .clk             (clk),
-    .reset           (reset),
-    .reset_any       (reset_any),
-    .check_enable    (check_enable),
-    .accept_enable   (accept_enable),
-    .guard_hold      (guard_hold),
-    .ld_valid        (ld_valid),
-    .ld_ready        (ld_ready),
-    .ld_line_addr    (ld_line_addr),
-    .ld_byte_mask    (ld_byte_mask),
-    .ld_age_ptr      (ld_age_ptr),
-    .ld_tag          (ld_tag),
-    .entry_line_addr (entry_line_addr),
-    .entry_byte_mask (entry_byte_mask),
-    .head_ptr        (head_ptr),
-    .addr_alloc_ptr  (addr_alloc_ptr),
-    .data_alloc_ptr  (data_alloc_ptr),
-    .data_write      (data_write),
-    .drain_ptr       (drain_ptr),
-    .read_slot       (read_slot),
-    .read_enable     (lookup_read),
-    .read_index      (lookup_index),
-    .merge_valid     (merge_valid),
-    .merge_tag       (merge_tag),
-    .merge_select    (merge_select),
-    .merge_replay    (merge_replay),
-    .merge_uncovered (merge_uncovered),
-    .merge_forward   (merge_forward),
-    .ev_lookup       (ev_lookup),
-    .err_age_range   (err_age_range)
+    .clk                 (clk),
+    .reset               (reset),
+    .reset_any           (reset_any),
+    .check_enable        (check_enable),
+    .accept_enable       (accept_enable),
+    .guard_hold          (guard_hold),
+    .ld_valid            (ld_valid),
+    .ld_ready            (ld_ready),
+    .ld_line_addr        (ld_line_addr),
+    .ld_byte_mask        (ld_byte_mask),
+    .ld_age_ptr          (ld_age_ptr),
+    .ld_tag              (ld_tag),
+    .entry_line_addr     (entry_line_addr),
+    .entry_byte_mask     (entry_byte_mask),
+    .head_ptr            (head_ptr),
+    .addr_alloc_ptr      (addr_alloc_ptr),
+    .data_alloc_ptr      (data_alloc_ptr),
+    .data_write          (data_write),
+    .drain_ptr           (drain_ptr),
+    .read_slot           (read_slot),
+    .read_enable         (lookup_read),
+    .read_index          (lookup_index),
+    .merge_valid         (merge_valid),
+    .merge_tag           (merge_tag),
+    .merge_select        (merge_select),
+    .merge_column_replay (merge_column_replay),
+    .merge_age_beyond    (merge_age_beyond),
+    .merge_uncovered     (merge_uncovered),
+    .merge_forward       (merge_forward),
+    .ev_lookup           (ev_lookup),
+    .err_age_range       (err_age_range)
   );
 
   vsq_merge u_merge (
-    .clk             (clk),
-    .reset           (reset),
-    .l1_valid        (l1_valid),
-    .l1_data         (l1_data),
-    .merge_valid     (merge_valid),
-    .merge_tag       (merge_tag),
-    .merge_select    (merge_select),
-    .merge_replay    (merge_replay),
-    .merge_uncovered (merge_uncovered),
-    .merge_forward   (merge_forward),
-    .bank_data       (bank_data),
-    .lkr_valid       (lkr_valid),
-    .lkr_tag         (lkr_tag),
-    .lkr_line        (lkr_line),
-    .lkr_replay      (lkr_replay),
-    .ev_forward      (ev_forward),
-    .ev_replay       (ev_replay)
+    .clk                 (clk),
+    .reset               (reset),
+    .l1_valid            (l1_valid),
+    .l1_data             (l1_data),
+    .merge_valid         (merge_valid),
+    .merge_tag           (merge_tag),
+    .merge_select        (merge_select),
+    .merge_column_replay (merge_column_replay),
+    .merge_age_beyond    (merge_age_beyond),
+    .merge_uncovered     (merge_uncovered),
+    .merge_forward       (merge_forward),
+    .bank_data           (bank_data),
+    .lkr_valid           (lkr_valid),
+    .lkr_tag             (lkr_tag),
+    .lkr_line            (lkr_line),
+    .lkr_replay          (lkr_replay),
+    .ev_forward          (ev_forward),
+    .ev_replay           (ev_replay)
   );
 
   // ==========================================================================

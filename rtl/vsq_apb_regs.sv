@@ -266,21 +266,42 @@ module vsq_apb_regs (
   end
 
   // Event counters
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stores   <= '0;
-      lookups  <= '0;
-      forwards <= '0;
-      replays  <= '0;
-      guards   <= '0;
-    end else begin
-      stores   <= stores   + 32'(ev_drain);
-      lookups  <= lookups  + 32'(ev_lookup);
-      forwards <= forwards + 32'(ev_forward);
-      replays  <= replays  + 32'(ev_replay);
-      guards   <= guards   + 32'(ev_guard);
-    end
-  end
+  // Each event is registered before it counts, so a read shows it one edge
+  // later. This keeps the 32-bit increment off the event sources' paths.
+  vsq_event_counter u_stores (
+    .clk      (clk),
+    .reset    (reset),
+    .event_in (ev_drain),
+    .count    (stores)
+  );
+
+  vsq_event_counter u_lookups (
+    .clk      (clk),
+    .reset    (reset),
+    .event_in (ev_lookup),
+    .count    (lookups)
+  );
+
+  vsq_event_counter u_forwards (
+    .clk      (clk),
+    .reset    (reset),
+    .event_in (ev_forward),
+    .count    (forwards)
+  );
+
+  vsq_event_counter u_replays (
+    .clk      (clk),
+    .reset    (reset),
+    .event_in (ev_replay),
+    .count    (replays)
+  );
+
+  vsq_event_counter u_guards (
+    .clk      (clk),
+    .reset    (reset),
+    .event_in (ev_guard),
+    .count    (guards)
+  );
 
   // Error flags, a new error winning over its clear
   assign error_clear = (core_take && request_write) ? request_clear : '0;

@@ -39,7 +39,8 @@ module vsq_lookup #(
   output logic                                           merge_valid,
   output logic [vsq_pkg::TAG_W-1:0]                      merge_tag,
   output logic [vsq_pkg::LINE_BYTES-1:0]                 merge_select,
-  output logic                                           merge_replay,
+  output logic [vsq_pkg::COLUMNS-1:0]                    merge_column_replay,
+  output logic                                           merge_age_beyond,
   output logic                                           merge_uncovered,
   output logic                                           merge_forward,
 
@@ -95,7 +96,7 @@ module vsq_lookup #(
   logic [COLUMNS-1:0]                   winner_serves;
   logic [ENTRIES-1:0]                   data_written;
   logic [COLUMNS-1:0]                   write_conflict;
-  logic                                 replay;
+  logic [COLUMNS-1:0]                   column_replay;
 
   // Window order of two pointers, both at most ENTRIES places after the head
   function automatic logic precedes(input logic [PTR_W-1:0] first,
@@ -266,8 +267,8 @@ module vsq_lookup #(
 
   // Replay terms known by LK2
   // A winner that lacks a covered byte, or whose data half has not been
-  // written, cannot serve its column.
-  assign replay = (|(found & ~winner_serves)) | stage_age_beyond;
+  // written, cannot serve its column. The columns are joined in LK3.
+  assign column_replay = found & ~winner_serves;
 
   // Macro read request
   // The entry written at this edge covers a column only when that column's
@@ -288,11 +289,12 @@ module vsq_lookup #(
 
   // LK3 stage registers
   always_ff @(posedge clk) begin
-    merge_tag       <= stage_tag;
-    merge_select    <= covered;
-    merge_replay    <= replay;
-    merge_uncovered <= |(stage_request & ~covered);
-    merge_forward   <= |covered;
+    merge_tag           <= stage_tag;
+    merge_select        <= covered;
+    merge_column_replay <= column_replay;
+    merge_age_beyond    <= stage_age_beyond;
+    merge_uncovered     <= |(stage_request & ~covered);
+    merge_forward       <= |covered;
   end
 
   always_ff @(posedge clk) begin

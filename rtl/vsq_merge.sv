@@ -15,7 +15,8 @@ module vsq_merge (
   input  logic                                             merge_valid,
   input  logic [vsq_pkg::TAG_W-1:0]                        merge_tag,
   input  logic [vsq_pkg::LINE_BYTES-1:0]                   merge_select,
-  input  logic                                             merge_replay,
+  input  logic [vsq_pkg::COLUMNS-1:0]                      merge_column_replay,
+  input  logic                                             merge_age_beyond,
   input  logic                                             merge_uncovered,
   input  logic                                             merge_forward,
   input  logic [vsq_pkg::COLUMNS-1:0][vsq_pkg::COLUMN_W-1:0] bank_data,
@@ -53,8 +54,8 @@ module vsq_merge (
     end
   end
 
-  // Replay with this lookup's own L1 valid
-  assign replay = merge_replay | (merge_uncovered & ~l1_valid_q);
+  // Replay from the LK2 terms and this lookup's own L1 valid
+  assign replay = (|merge_column_replay) | merge_age_beyond | (merge_uncovered & ~l1_valid_q);
 
   // Result registers
   always_ff @(posedge clk) begin
