@@ -108,6 +108,7 @@ synth: $(SYNTH_NETLIST)
 include tools/flow.mk
 -include model/model.mk
 -include tb/bench.mk
+-include tb/unit.mk
 -include scripts/checks.mk
 
 # ============================================================================

@@ -41,6 +41,9 @@ step lock-850mhz signoff run $CONF_850 --only lock --out build/signoff/ci-lock-8
 step bench-random-start make --no-print-directory -f tb/bench.mk bench-random-start BENCH_THREADS="$THREADS"
 step bench-bad make --no-print-directory -f tb/bench.mk bench-bad BENCH_THREADS="$THREADS"
 
+# Event counter across its low-half wraps, and the testbench on a late carry
+step unit-counter make --no-print-directory -f tb/unit.mk unit-counter unit-counter-bad BENCH_THREADS="$THREADS"
+
 # Flow through scan stitching, its checks and the layout check's bad case
 step flow make --no-print-directory ci-flow THREADS="$THREADS"
 step layout-bad make --no-print-directory check-layout-bad CHECK_STAGE=scan_stitch
