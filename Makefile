@@ -7,7 +7,7 @@ DESIGN_NAME   := vsq
 THREADS       ?= 8
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 
-FLOW_DIR      := build/flow
+FLOW_DIR      ?= build/flow
 RESULTS_DIR   := $(FLOW_DIR)/$(DESIGN_NAME)
 
 # One layout serves both speed grades. It is implemented at the faster one,
@@ -144,7 +144,9 @@ VIEW_MODES    := func shift mbist
 VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v _slow.spef _fast.spef) \
                  $(foreach grade,$(GRADES),$(addprefix $(VIEWS_DIR)/$(call grade_name,$(grade)),_slow.lib _fast.lib $(VIEW_MODES:%=_%.sdc)))
 
-# Views kept in the repository, and the pin table drawn from the abstract
+# Views kept in the repository. The pin table is that of release 1.1's
+# abstract, which check-pins holds every new abstract to, so only pin-table
+# rewrites it.
 VIEWS_KEPT    := views
 KEPT_FILES    := $(DESIGN_NAME).lef $(foreach grade,$(GRADES),$(addprefix $(call grade_name,$(grade)),_slow.lib _fast.lib))
 PIN_TABLE     := doc/pin_order.rst
@@ -199,7 +201,6 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/$(DESIGN_NAME).raw.lef flow/abstra
 views-commit: $(addprefix $(VIEWS_DIR)/,$(KEPT_FILES))
 	@mkdir -p $(VIEWS_KEPT)
 	cp $^ $(VIEWS_KEPT)/
-	$(PYTHON) scripts/pin_table.py --lef $(VIEWS_KEPT)/$(DESIGN_NAME).lef --out $(PIN_TABLE)
 
 pin-table:
 	$(PYTHON) scripts/pin_table.py --lef $(VIEWS_KEPT)/$(DESIGN_NAME).lef --out $(PIN_TABLE)

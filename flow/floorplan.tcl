@@ -121,74 +121,37 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Pins
 # ============================================================================
 
-proc ports_like {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
+# Every signal pin stands where release 1.1 placed it, so the abstract's
+# pins and their order do not change for integration. The places were chosen
+# in release 1.0 by the data flow (specification section 6.3): store, lookup,
+# commit and flush on the west edge, each column's line buses beside its bank
+# on the east edge, APB and test on the west half of the north edge, clk and
+# rst_n at its middle, and no pin under a supply strap.
+set pin_file   flow/pin_places.tsv
+set stream     [open $pin_file]
+set placed     0
+while {[gets $stream line] >= 0} {
+  if {$line eq "" || [string match "#*" $line]} continue
+  lassign [split $line \t] name layer x1 y1 x2 y2
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "floorplan: $pin_file names $name, which is no port"
   }
-  return $names
+  set centre [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+  set size   [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
+  incr placed
 }
+close $stream
 
-# Store, lookup, commit and flush
-set_io_pin_constraint -region left:* -pin_names [ports_like {st_* ld_* cm_* fl_*}]
-
-# East slices
-# Column c of the line buses stands beside bank c: the lower half of band k
-# for column 2k and the upper half for column 2k+1.
-set slice_height [expr {$band_height / 2}]
-for {set column 0} {$column < 2 * $bank_rows} {incr column} {
-  set slice {}
-  for {set bit [expr {64 * $column}]} {$bit < 64 * ($column + 1)} {incr bit} {
-    lappend slice "l1_data\[$bit\]" "lkr_line\[$bit\]" "dr_data\[$bit\]"
-  }
-  for {set bit [expr {8 * $column}]} {$bit < 8 * ($column + 1)} {incr bit} {
-    lappend slice "dr_byte_mask\[$bit\]"
-  }
-  set row    [expr {$column / 2}]
-  set bottom [expr {$row * $band_height + ($column % 2) * $slice_height}]
-  set_io_pin_constraint -region [format "right:%.3f-%.3f" $bottom [expr {$bottom + $slice_height}]] -pin_names $slice
+set ports [llength [$block getBTerms]]
+set supplies 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} { incr supplies }
 }
-set_io_pin_constraint -region right:* -pin_names [ports_like {l1_valid lkr_valid lkr_tag* lkr_replay dr_valid dr_ready dr_line_addr*}]
-
-# APB and test
-set_io_pin_constraint -region [format "top:0-%.3f" [expr {$pin_north_share * $width}]] \
-  -pin_names [ports_like {apb_* test_* scan_* mbist_*}]
-
-# Clock and reset
-# Both stand at the middle of the north edge, on M5 tracks.
-set m5_layer  [$tech findLayer M5]
-set m5_grid   [$block findTrackGrid $m5_layer]
-set m5_x0     [expr {double([lindex [$m5_grid getGridX] 0]) / $dbu}]
-set m5_step   [expr {double([lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]) / $dbu}]
-set middle    [expr {$m5_x0 + round(($width / 2 - $m5_x0) / $m5_step) * $m5_step}]
-place_pin -pin_name clk   -layer M5 -location [list $middle $height] -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle + $pin_clock_spacing}] $height] -force_to_die_boundary
-
-# Supply straps
-# The grid is built after the pins, so pins keep clear of where its M5
-# straps will cross the north edge and its M6 straps the side edges. A
-# strap offset is the centre line of the first strap of a pair.
-set excluded {}
-for {set x $m5_offset} {$x < $width} {set x [expr {$x + $m5_pitch}]} {
-  set x1 [expr {$x - $m5_width / 2 - $pin_strap_clearance}]
-  set x2 [expr {$x + 1.5 * $m5_width + $m5_spacing + $pin_strap_clearance}]
-  lappend excluded -exclude [format "top:%.3f-%.3f" [expr {max(0.0, $x1)}] [expr {min($width, $x2)}]]
+if {$placed != $ports - $supplies} {
+  error "floorplan: $placed pins placed from $pin_file, [expr {$ports - $supplies}] signal ports"
 }
-for {set y $m6_offset} {$y < $height} {set y [expr {$y + $m6_pitch}]} {
-  set y1 [expr {max(0.0, $y - $m6_width / 2 - $pin_strap_clearance)}]
-  set y2 [expr {min($height, $y + 1.5 * $m6_width + $m6_spacing + $pin_strap_clearance)}]
-  foreach edge {left right} {
-    lappend excluded -exclude [format "%s:%.3f-%.3f" $edge $y1 $y2]
-  }
-}
-
-place_pins -hor_layers $pin_side_layers -ver_layers $pin_north_layers {*}$excluded
+puts "pins $placed placed as in release 1.1"
 
 # ============================================================================
 # Kept M7 tracks

@@ -34,9 +34,6 @@ set tap_distance        25
 
 set pin_side_layers     {M4 M6}
 set pin_north_layers    {M5}
-set pin_north_share     0.5
-set pin_clock_spacing   0.96
-set pin_strap_clearance 0.12
 
 # ============================================================================
 # Routing layers

@@ -7,14 +7,18 @@
 # of the sign-off drop analysis, which runs at the power-virus power. The
 # specification's window limit of 2.5% at 1.25 times that power is held as
 # 2.0% at the power itself, because the drop scales with the current.
+# The banks draw most of the current, so the worst window over a bank and the
+# worst elsewhere are given apart. A window is over a bank when it overlaps
+# the macro's outline.
 
-set window_um  10.0
-set step_um    1.0
-set limit_pct  2.0
-set scale      1.25
-set nets       {VDD VSS}
-set check      check-ir-windows
-set header     "Instance,Terminal,Layer,X location,Y location,Voltage"
+set window_um    10.0
+set step_um      1.0
+set limit_pct    2.0
+set scale        1.25
+set nets         {VDD VSS}
+set bank_master  fakeregfile_64x64
+set check        check-ir-windows
+set header       "Instance,Terminal,Layer,X location,Y location,Voltage"
 
 proc cannot_run {reason} {
   puts "$::check FAIL cannot run: $reason"
@@ -37,13 +41,72 @@ close $stream
 if {$supply eq ""} { cannot_run "no nom_voltage in $liberty" }
 
 # ============================================================================
+# Bank outlines
+# ============================================================================
+
+set macro_lef [lindex [array get ::env PLATFORM_DIR] 1]/lef/$bank_master.lef
+if {![file exists $macro_lef]} { cannot_run "no abstract of $bank_master at $macro_lef" }
+set stream [open $macro_lef]
+set size [regexp -inline {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read $stream]]
+close $stream
+if {$size eq ""} { cannot_run "no SIZE in $macro_lef" }
+lassign $size -> bank_width bank_height
+
+# Placement of each bank in microns, read up to the end of the components
+set def [lindex [array get ::env IR_DEF] 1]
+if {$def eq ""} { cannot_run "no DEF given in IR_DEF" }
+if {![file exists $def]} { cannot_run "no DEF at $def" }
+set stream [open $def]
+if {[string match *.gz $def]} { zlib push gunzip $stream }
+set units          ""
+set in_components  0
+set statement      ""
+set banks          {}
+while {[gets $stream line] >= 0} {
+  if {!$in_components} {
+    regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+([0-9]+)} $line -> units
+    set in_components [regexp {^\s*COMPONENTS\s} $line]
+    continue
+  }
+  if {[regexp {^\s*END\s+COMPONENTS} $line]} break
+  append statement " " $line
+  if {[string first ";" $line] < 0} continue
+  if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $statement -> instance master] && $master eq $bank_master} {
+    if {![regexp {\+\s*(?:PLACED|FIXED)\s*\(\s*(-?[0-9]+)\s+(-?[0-9]+)\s*\)\s*(\S+)} $statement -> x y orient]} {
+      cannot_run "bank $instance is not placed in $def"
+    }
+    lappend banks $x $y $orient
+  }
+  set statement ""
+}
+close $stream
+if {$units eq ""} { cannot_run "no UNITS DISTANCE MICRONS in $def" }
+if {[llength $banks] == 0} { cannot_run "no $bank_master in $def" }
+
+# Turned macros swap their sides.
+set outlines {}
+foreach {x y orient} $banks {
+  set width  $bank_width
+  set height $bank_height
+  if {$orient in {E W FE FW}} {
+    set width  $bank_height
+    set height $bank_width
+  }
+  set left   [expr {double($x) / $units}]
+  set bottom [expr {double($y) / $units}]
+  lappend outlines [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
+}
+puts [format "%d %s of %.3f x %.3f um placed in %s" [llength $outlines] $bank_master $bank_width $bank_height $def]
+
+# ============================================================================
 # Windows of each net
 # ============================================================================
 
 # worst_window NET FILE: the highest window average of the drop in volts,
-# with the window's lower-left corner and its number of pins
+# with the window's lower-left corner and its number of pins, over a bank and
+# elsewhere, then the number of pins of the net
 proc worst_window {net file} {
-  global supply window_um step_um
+  global supply window_um step_um outlines
 
   set stream [open $file]
   set first  [gets $stream]
@@ -118,7 +181,8 @@ proc worst_window {net file} {
 
   # Every window of the size, stepped across the pins' extent
   set span  [expr {int(round($window_um / $step_um))}]
-  set worst [list -Inf 0 0 0]
+  set worst(bank)  [list -Inf 0 0 0]
+  set worst(other) [list -Inf 0 0 0]
   for {set row0 0} {$row0 == 0 || $row0 + $span <= $lines} {incr row0} {
     set row1 [expr {min($row0 + $span, $lines) - 1}]
     for {set column0 0} {$column0 == 0 || $column0 + $span <= $columns} {incr column0} {
@@ -128,12 +192,22 @@ proc worst_window {net file} {
       set inside [expr {$pins_in($row1,$column1) - $pins_in($below,$column1) - $pins_in($row1,$left) + $pins_in($below,$left)}]
       if {$inside == 0} continue
       set drop [expr {($total($row1,$column1) - $total($below,$column1) - $total($row1,$left) + $total($below,$left)) / $inside}]
-      if {$drop > [lindex $worst 0]} {
-        set worst [list $drop [expr {$xmin + $column0 * $step_um}] [expr {$ymin + $row0 * $step_um}] $inside]
+      set x0 [expr {$xmin + $column0 * $step_um}]
+      set y0 [expr {$ymin + $row0 * $step_um}]
+      set place other
+      foreach outline $outlines {
+        lassign $outline left bottom right top
+        if {$x0 < $right && $x0 + $window_um > $left && $y0 < $top && $y0 + $window_um > $bottom} {
+          set place bank
+          break
+        }
+      }
+      if {$drop > [lindex $worst($place) 0]} {
+        set worst($place) [list $drop $x0 $y0 $inside]
       }
     }
   }
-  return [linsert $worst end $pins]
+  return [list $worst(bank) $worst(other) $pins]
 }
 
 # ============================================================================
@@ -146,7 +220,20 @@ set parts  {}
 foreach net $nets {
   set file $folder/$net.voltage.csv
   if {![file exists $file]} { cannot_run "no voltage file $file" }
-  lassign [worst_window $net $file] drop x y inside pins
+  lassign [worst_window $net $file] bank other pins
+
+  # Over a bank and elsewhere
+  foreach {label result} [list "over a bank" $bank elsewhere $other] {
+    lassign $result drop x y inside
+    if {$inside == 0} {
+      puts [format "%s worst window %-11s none" $net $label]
+      continue
+    }
+    puts [format "%s worst window %-11s %5.2f%% (%5.1f mV) at (%.1f, %.1f) um, %d %s" $net $label \
+      [expr {100.0 * $drop / $supply}] [expr {1000 * $drop}] $x $y $inside [expr {$inside == 1 ? "pin" : "pins"}]]
+  }
+
+  lassign [expr {[lindex $bank 0] >= [lindex $other 0] ? $bank : $other}] drop x y inside
   set percent [expr {100.0 * $drop / $supply}]
   set worst   [expr {max($worst, $percent)}]
   lappend parts [format "%s %.2f%% (%.1f mV over %d of %d pins, window at %.0f, %.0f um)" \

@@ -13,6 +13,7 @@ PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD      ?= openroad
 YOSYS         ?= yosys
 TCLSH         ?= tclsh
+PYTHON        ?= python3
 CHECK_SECONDS ?= 120
 
 # ============================================================================
@@ -24,8 +25,11 @@ final_or      = $(firstword $(wildcard $(RESULTS_DIR)/final.$(1)) $(RESULTS_DIR)
 CHECK_NETLIST ?= $(call final_or,v,detail_place)
 CHECK_PLACED  ?= $(call final_or,def,detail_place)
 CHECK_ROUTED  ?= $(RESULTS_DIR)/final.def
+CHECK_LEF     ?= $(RESULTS_DIR)/views/$(DESIGN_NAME).lef
+PIN_TABLE     ?= doc/pin_order.rst
 SCAN_REPORT   ?= $(RESULTS_DIR)/reports/scan_chains.rpt
 IR_DIR        ?= build/signoff/$(DESIGN_NAME)/ir
+IR_DEF        ?= $(RESULTS_DIR)/final.def
 POWER_TSV     ?= build/signoff/$(DESIGN_NAME)/power/instances.tsv
 IR_LIBERTY    ?= $(firstword $(LVT_LIBS))
 MODEL_LIBS    ?= $(LVT_LIBS) $(SLVT_LIBS)
@@ -42,11 +46,11 @@ NETLIST_FILES  = $(firstword $(RTL_FILES)) $(CELL_MODELS) sim/cells/ICGx1_ASAP7_
 
 .PHONY: check-all check-all-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
         check-bist-netlist check-bist-netlist-bad check-vt check-vt-bad check-m7 check-m7-bad \
-        check-ir-windows check-ir-windows-bad check-bank-power check-bank-power-bad
+        check-pins check-pins-bad check-ir-windows check-ir-windows-bad check-bank-power check-bank-power-bad
 
-check-all: check-scan check-reset-x check-bist-netlist check-vt check-m7 check-ir-windows check-bank-power
-check-all-bad: check-scan-bad check-reset-x-bad check-bist-netlist-bad check-vt-bad check-m7-bad check-ir-windows-bad \
-               check-bank-power-bad
+check-all: check-scan check-reset-x check-bist-netlist check-vt check-m7 check-pins check-ir-windows check-bank-power
+check-all-bad: check-scan-bad check-reset-x-bad check-bist-netlist-bad check-vt-bad check-m7-bad check-pins-bad \
+               check-ir-windows-bad check-bank-power-bad
 
 # verdict CHECK, LOG, STATUS, SUBJECT: the verdict line of the log, which
 # must be a pass with a zero exit status; a log without one fails
@@ -176,18 +180,44 @@ check-m7-bad:
 	$(call expect_failure,check-m7,CHECK_ROUTED=tests/cases/layout_bad.def)
 
 # ============================================================================
+# Signal pins of the abstract
+# ============================================================================
+
+# The pin table in doc/ is that of release 1.1 and is no longer rewritten, so
+# the abstract just built is held to it.
+PINS_DIR := $(CHECKS_DIR)/pins
+PINS_LOG  = $(PINS_DIR)/$(notdir $(basename $(CHECK_LEF))).log
+
+check-pins:
+	@mkdir -p $(PINS_DIR)
+	@timeout $(CHECK_SECONDS) $(PYTHON) scripts/pin_table.py --lef $(CHECK_LEF) --compare $(PIN_TABLE) \
+	  > $(PINS_LOG) 2>&1; \
+	  status=$$?; rows=$$(grep -vc '^check-pins ' $(PINS_LOG)); \
+	  grep -v '^check-pins ' $(PINS_LOG) | head -9; \
+	  [ $$rows -le 9 ] || echo "... $$((rows - 9)) more rows in $(PINS_LOG)"; \
+	  $(call verdict,check-pins,$(PINS_LOG),$$status,$(CHECK_LEF))
+
+# The clock pin goes one track along the north edge.
+check-pins-bad:
+	@mkdir -p $(PINS_DIR)
+	@awk -f tests/cases/pin_moved.awk $(CHECK_LEF) > $(PINS_DIR)/moved.lef && ! cmp -s $(CHECK_LEF) $(PINS_DIR)/moved.lef \
+	  || { echo "check-pins-bad FAIL no pin moved in $(CHECK_LEF)"; exit 1; }
+	$(call expect_failure,check-pins,CHECK_LEF=$(PINS_DIR)/moved.lef)
+
+# ============================================================================
 # Drop in 10 um windows
 # ============================================================================
 
 check-ir-windows:
 	@mkdir -p $(GRADE_CHECK_DIR)
-	@IR_DIR=$(IR_DIR) IR_LIBERTY=$(IR_LIBERTY) \
+	@IR_DIR=$(IR_DIR) IR_DEF=$(IR_DEF) IR_LIBERTY=$(IR_LIBERTY) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  timeout $(CHECK_SECONDS) $(TCLSH) scripts/check_ir_windows.tcl > $(GRADE_CHECK_DIR)/ir_windows.log 2>&1; \
-	  status=$$?; $(call verdict,check-ir-windows,$(GRADE_CHECK_DIR)/ir_windows.log,$$status,$(IR_DIR))
+	  status=$$?; grep -E '^(VDD|VSS) worst window' $(GRADE_CHECK_DIR)/ir_windows.log; \
+	  $(call verdict,check-ir-windows,$(GRADE_CHECK_DIR)/ir_windows.log,$$status,$(IR_DIR))
 
-# Three pins near one point of VDD drop 17 to 19 mV.
+# Three pins near one point of VDD drop 17 to 19 mV, beside a bank.
 check-ir-windows-bad:
-	$(call expect_failure,check-ir-windows,IR_DIR=tests/cases/ir_windows_bad)
+	$(call expect_failure,check-ir-windows,IR_DIR=tests/cases/ir_windows_bad IR_DEF=tests/cases/ir_windows_bad/banks.def)
 
 # ============================================================================
 # Bank power

@@ -11,7 +11,9 @@ import textwrap
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--lef", required=True)
-parser.add_argument("--out", required=True)
+mode = parser.add_mutually_exclusive_group(required=True)
+mode.add_argument("--out")
+mode.add_argument("--compare", metavar="TABLE")
 arguments = parser.parse_args()
 
 # Port groups of the Interface Specification, section 2
@@ -29,7 +31,11 @@ INTERFACES = [
 EXACT = {"clk", "rst_n", "test_mode"}
 
 
+# A compare run reports as an own check, which cannot run on a bad input.
 def fail(message):
+    if arguments.compare:
+        print(f"check-pins FAIL cannot run: {message}")
+        sys.exit(1)
     sys.exit(f"pin_table: {message}")
 
 
@@ -46,7 +52,10 @@ def interface(name):
 # Abstract
 # ============================================================================
 
-lef = open(arguments.lef).read()
+try:
+    lef = open(arguments.lef).read()
+except OSError as error:
+    fail(f"cannot read {arguments.lef}: {error.strerror}")
 size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", lef, re.M)
 if not size:
     fail(f"no SIZE in {arguments.lef}")
@@ -75,10 +84,86 @@ for name, block in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\n", lef, re.M | re.
                                         ("south", y1 <= 0.0), ("north", y2 >= height)) if touches]
     if len(edges) != 1:
         fail(f"pin {name} at ({x1}, {y1}) touches {len(edges)} edges, one expected")
-    direction = re.search(r"DIRECTION (\w+) ;", block).group(1).lower()
-    pins.append((name, interface(name), direction, edges[0], layer, (x1 + x2) / 2, (y1 + y2) / 2))
+    direction = re.search(r"DIRECTION (\w+) ;", block)
+    if not direction:
+        fail(f"pin {name} has no direction")
+    pins.append((name, interface(name), direction.group(1).lower(), edges[0], layer, (x1 + x2) / 2, (y1 + y2) / 2))
 if not pins:
     fail(f"no signal pins in {arguments.lef}")
+
+# ============================================================================
+# Comparison with a reference table
+# ============================================================================
+
+# Every signal pin's row of the port order table must be the same, in the same
+# place. Supply pins are left out, because their straps may change.
+PIN_HEADINGS = ["Pin", "Interface", "Direction", "Edge", "Layer", "X um", "Y um"]
+
+if arguments.compare:
+    try:
+        reference = open(arguments.compare).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {arguments.compare}: {error.strerror}")
+
+    # Columns are cut at the rule, because names of interfaces hold spaces.
+    old = []
+    for number, rule in enumerate(reference[:-2]):
+        if not rule.startswith("=") or reference[number + 2] != rule:
+            continue
+        columns = [(found.start(), found.end()) for found in re.finditer(r"=+", rule)]
+        columns[-1] = (columns[-1][0], None)
+        if [reference[number + 1][start:end].strip() for start, end in columns] != PIN_HEADINGS:
+            continue
+        for line in reference[number + 3:]:
+            if line.startswith("="):
+                break
+            old.append(tuple(line[start:end].strip() for start, end in columns))
+        break
+    if not old:
+        fail(f"no pin table with the headings {', '.join(PIN_HEADINGS)} in {arguments.compare}")
+
+    old_place = {row[0]: (place, *row[1:]) for place, row in enumerate(old, 1)}
+    new_place = {name: (place, group, direction, side, layer, f"{x:.3f}", f"{y:.3f}")
+                 for place, (name, group, direction, side, layer, x, y) in enumerate(pins, 1)}
+    if len(old_place) != len(old):
+        fail(f"pin names repeat in {arguments.compare}")
+
+    # Differences by pin, old above new
+    fields = ("order", "interface", "direction", "edge", "layer", "x", "y")
+    counts = dict.fromkeys(("missing", "added", *fields), 0)
+    names = [row[0] for row in old] + [name for name in new_place if name not in old_place]
+    width = max(map(len, names))
+    differing = 0
+    for name in names:
+        before, after = old_place.get(name), new_place.get(name)
+        if before == after:
+            continue
+        if before is None:
+            counts["added"] += 1
+        elif after is None:
+            counts["missing"] += 1
+        else:
+            for field, was, now in zip(fields, before, after):
+                counts[field] += was != now
+        if differing == 0:
+            print(f"{'Pin':{width}}  {'Row':3}  {'Order':>5}  {'Interface':16}  {'Direction':9}  "
+                  f"{'Edge':5}  {'Layer':5}  {'X um':>8}  {'Y um':>8}")
+        differing += 1
+        for label, row in (("old", before), ("new", after)):
+            shown = "absent" if row is None else \
+                "{:>5}  {:16}  {:9}  {:5}  {:5}  {:>8}  {:>8}".format(*row)
+            print(f"{name if label == 'old' else '':{width}}  {label:3}  {shown}")
+
+    supply_names = " and ".join(name for name, _, _ in supplies) or "none"
+    skipped = f"supply pins ({supply_names}) not compared, because their straps may change"
+    if differing:
+        found = ", ".join(f"{field} {count:,}" for field, count in counts.items() if count)
+        print(f"check-pins FAIL {differing:,} of {len(old):,} signal pins differ from {arguments.compare} "
+              f"({found}), each listed with its old and new row; {skipped}")
+        sys.exit(1)
+    print(f"check-pins PASS {len(pins):,} signal pins equal {arguments.compare} in order, interface, "
+          f"direction, edge, layer and shape centre; {skipped}")
+    sys.exit(0)
 
 
 # table HEADINGS, ROWS, ALIGN: a simple reStructuredText table, numbers to the right
