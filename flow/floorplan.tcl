@@ -133,12 +133,16 @@ set placed     0
 while {[gets $stream line] >= 0} {
   if {$line eq "" || [string match "#*" $line]} continue
   lassign [split $line \t] name layer x1 y1 x2 y2
-  if {[$block findBTerm $name] eq "NULL"} {
-    error "floorplan: $pin_file names $name, which is no port"
+  if {[$block findBTerm $name] eq "NULL" || [llength [[$block findBTerm $name] getBPins]] > 0} {
+    error "floorplan: $pin_file names $name, which is no port or is placed twice"
   }
-  set centre [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
-  set size   [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
-  place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
+  # The rectangle is copied exactly. Placing a pin by its centre rounds a
+  # rectangle of an odd width outwards, past the die edge.
+  set bterm  [$block findBTerm $name]
+  set bpin   [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  $bpin setPlacementStatus FIRM
   incr placed
 }
 close $stream
