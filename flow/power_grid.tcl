@@ -79,12 +79,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # Bank macro grids
 # ============================================================================
 
-# M5 straps cross the horizontal M4 supply pins of each bank.
+# M5 straps cross the horizontal M4 supply pins of each bank. The core
+# grid's M6 straps stop at every bank's halo, so the bank grid has M6 straps
+# of its own, which join its M5 straps to the M7 straps over the bank. The
+# merge buses cross the banks on M6, and with these straps every 2.16 um
+# global routing failed with congestion at the bank edges.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master -halo $bank_halo
 add_pdn_stripe -grid banks -layer M5 -width $bank_strap_width -spacing $bank_strap_spacing -pitch $bank_strap_pitch \
   -offset [expr {$bank_strap_pitch / 4}]
+add_pdn_stripe -grid banks -layer M6 -width $bank_m6_width -spacing $bank_m6_spacing -pitch $bank_m6_pitch \
+  -offset [expr {$bank_m6_pitch / 4}]
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 

@@ -73,6 +73,9 @@ set m9_east_spacing     0.5
 set bank_strap_width    0.312
 set bank_strap_spacing  0.188
 set bank_strap_pitch    1.0
+set bank_m6_width       0.288
+set bank_m6_spacing     0.096
+set bank_m6_pitch       3.24
 set m6_m7_cut_pitch     0.078
 set m8_m9_cut_pitch     0.114
 
