@@ -40,6 +40,21 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Delay buffers
+# A stage may name register data pins (eco_delay_pins) whose hold this
+# session reads better than sign-off does. Each gets one buffer of its own
+# ahead of the hold repair.
+if {[info exists eco_delay_pins]} {
+  foreach pattern $eco_delay_pins {
+    set pins [get_pins $pattern]
+    if {[llength $pins] != 1} {
+      error "eco: $pattern names [llength $pins] pins, one expected"
+    }
+    insert_buffer -load_pins $pins -buffer_cell $port_buffer
+    puts "eco: delay buffer before [get_full_name $pins]"
+  }
+}
+
 if {$eco_sdc eq $::env(SDC_FILE)} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
