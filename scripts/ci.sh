@@ -44,6 +44,9 @@ step bench-bad make --no-print-directory -f tb/bench.mk bench-bad BENCH_THREADS=
 # Event counter across its low-half wraps, and the testbench on a late carry
 step unit-counter make --no-print-directory -f tb/unit.mk unit-counter unit-counter-bad BENCH_THREADS="$THREADS"
 
+# Counter and ERROR reads across a core reset, and the bench on an inverted error flag
+step counter-read make --no-print-directory -f tb/unit.mk unit-counter-read unit-counter-read-bad BENCH_THREADS="$THREADS"
+
 # Flow through scan stitching, its checks and the layout check's bad case
 step flow make --no-print-directory ci-flow THREADS="$THREADS"
 step layout-bad make --no-print-directory check-layout-bad CHECK_STAGE=scan_stitch

@@ -84,3 +84,16 @@ scheme = "qualified"
 from   = ["u_apb_regs.core_data", "u_apb_regs.core_error"]
 to     = ["u_apb_regs.apb_prdata", "u_apb_regs.apb_pslverr"]
 reason = "read data held stable until the synchronized core acknowledge completes the access"
+
+# ============================================================================
+# Extra bench
+# ============================================================================
+
+# Reads of a counter and of ERROR across a core reset, with the APB clock at
+# 10.3 ns so that its edges drift across the core clock's. At 1.0 ns the main
+# bench's 10 ns APB clock keeps one phase, and an inverted core error flag
+# then reads right at every access.
+[[extra_bench]]
+top      = "vsq_counter_read_tb"
+files    = ["tb/vsq_counter_read_tb.sv"]
+plusargs = ["+seed=1"]

@@ -108,3 +108,110 @@ unit-counter-bad:
 	if [ $$failed -eq 0 ]; then echo "unit-counter-bad PASS the testbench failed the late carry counter, as it must"; \
 	else echo "unit-counter-bad FAIL"; fi; \
 	exit $$failed
+
+# ============================================================================
+# Core register reads across a core reset
+# ============================================================================
+
+READ_TOP      := vsq_counter_read_tb
+READ_TB       := tb/vsq_counter_read_tb.sv
+READ_RTL      ?= rtl/vsq_pkg.sv $(filter-out rtl/vsq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+READ_MODELS   := macros/fakeregfile_64x64.sv $(sort $(wildcard sim/cells/*.sv))
+READ_PERIODS  ?= 1.0 1.176
+READ_BAD      := tests/cases/core_error_inverted.sed
+READ_BAD_DIR  := $(UNIT_DIR)/counter_read_bad
+READ_BAD_RTL   = $(READ_BAD_DIR)/rtl/vsq_pkg.sv $(filter-out $(READ_BAD_DIR)/rtl/vsq_pkg.sv,$(patsubst rtl/%,$(READ_BAD_DIR)/rtl/%,$(sort $(wildcard rtl/*.sv))))
+
+# read_build RTL, FOLDER
+read_build = mkdir -p $(2) && \
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+    --top-module $(READ_TOP) -Mdir $(2) $(1) $(READ_MODELS) $(READ_TB) \
+    > $(2)/build.log 2>&1
+
+# read_verdict SIMULATOR, RUN, STATUS, LOG
+read_verdict = if [ $(3) -eq 0 ] && grep -q '^BENCH PASS' $(4) && ! grep -q 'BENCH FAIL' $(4); then \
+                 echo "pass  $(1)  $(2)  ($$(grep '^FIGURE reads_checked' $(4) | cut -d' ' -f3) reads)"; \
+               else \
+                 echo "FAIL  $(1)  $(2)  (exit $(3): $$(grep -v '^- ' $(4) | grep -i -m1 'error\|fail' || tail -1 $(4)))"; failed=1; \
+               fi
+
+.PHONY: unit-counter-read unit-counter-read-verilator unit-counter-read-simulator unit-counter-read-bad
+
+# Both simulators run even when the first reports a failure
+unit-counter-read:
+	@status=0; \
+	$(MAKE) --no-print-directory -f tb/unit.mk unit-counter-read-verilator || status=1; \
+	$(MAKE) --no-print-directory -f tb/unit.mk unit-counter-read-simulator || status=1; \
+	if [ $$status -eq 0 ]; then echo "unit-counter-read PASS"; else echo "unit-counter-read FAIL"; fi; \
+	exit $$status
+
+unit-counter-read-verilator:
+	@$(call read_build,$(READ_RTL),$(UNIT_DIR)/counter_read/verilator) || \
+	  { tail -30 $(UNIT_DIR)/counter_read/verilator/build.log; echo "FAIL  verilator  build of $(READ_TB)"; exit 1; }
+	@failed=0; \
+	for period in $(READ_PERIODS); do \
+	  log=$(UNIT_DIR)/counter_read/verilator/period_$$period.log; \
+	  timeout 120 $(UNIT_DIR)/counter_read/verilator/V$(READ_TOP) +period_ns=$$period > $$log 2>&1; \
+	  status=$$?; \
+	  $(call read_verdict,verilator,period_ns=$$period,$$status,$$log); \
+	done; \
+	exit $$failed
+
+unit-counter-read-simulator:
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not set (tools/sim.mk)"; exit 1; }
+	@mkdir -p $(UNIT_DIR)/counter_read/simulator
+	@failed=0; \
+	for period in $(READ_PERIODS); do \
+	  log=$(UNIT_DIR)/counter_read/simulator/period_$$period.log; \
+	  $(call SIM_RUN,$(READ_TOP),$(READ_RTL) $(READ_MODELS) $(READ_TB),+period_ns=$$period) > $$log 2>&1; \
+	  status=$$?; \
+	  $(call read_verdict,simulator,period_ns=$$period,$$status,$$log); \
+	done; \
+	exit $$failed
+
+# ============================================================================
+# Bad case of the core register reads
+# ============================================================================
+
+# The RTL with the core error register inverted must fail the testbench in
+# both simulators at every period, on the pslverr of a read and on nothing
+# else.
+PSLVERR_MESSAGE := with pslverr [01], expected [0-9a-f]* with pslverr [01]
+
+# read_bad_verdict SIMULATOR, RUN, STATUS, LOG
+read_bad_verdict = if grep -q '^BENCH PASS' $(4); then \
+                     echo "FAIL  $(1)  $(2)  testbench passed the inverted core error, see $(4)"; failed=1; \
+                   elif ! grep -q '^BENCH FAIL' $(4) || [ $(3) -eq 0 ]; then \
+                     echo "FAIL  $(1)  $(2)  no BENCH FAIL verdict (exit $(3)), see $(4)"; failed=1; \
+                   elif ! grep -q '^ERROR .*$(PSLVERR_MESSAGE)' $(4); then \
+                     echo "FAIL  $(1)  $(2)  failed without a wrong pslverr, see $(4)"; failed=1; \
+                   elif grep '^ERROR' $(4) | grep -qv '$(PSLVERR_MESSAGE)'; then \
+                     echo "FAIL  $(1)  $(2)  failed for another reason: $$(grep '^ERROR' $(4) | grep -v '$(PSLVERR_MESSAGE)' | head -1)"; failed=1; \
+                   else \
+                     echo "pass  $(1)  $(2)  $$(grep -c '^ERROR' $(4)) wrong reads, first: $$(grep -m1 '^ERROR' $(4))"; \
+                   fi
+
+unit-counter-read-bad:
+	@test -f $(READ_BAD) || { echo "FAIL  bad case $(READ_BAD) is missing"; exit 1; }
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not set (tools/sim.mk)"; exit 1; }
+	@rm -rf $(READ_BAD_DIR)/rtl && mkdir -p $(READ_BAD_DIR)/rtl && cp rtl/*.sv $(READ_BAD_DIR)/rtl/
+	@sed -i -f $(READ_BAD) $(READ_BAD_DIR)/rtl/vsq_apb_regs.sv
+	@test $$(grep -c '!core_error' $(READ_BAD_DIR)/rtl/vsq_apb_regs.sv) -eq 2 || \
+	  { echo "FAIL  $(READ_BAD) did not make both edits in vsq_apb_regs.sv"; exit 1; }
+	@$(call read_build,$(READ_BAD_RTL),$(READ_BAD_DIR)/verilator) || \
+	  { tail -30 $(READ_BAD_DIR)/verilator/build.log; echo "FAIL  verilator  build of the bad RTL"; exit 1; }
+	@mkdir -p $(READ_BAD_DIR)/simulator
+	@failed=0; \
+	for period in $(READ_PERIODS); do \
+	  log=$(READ_BAD_DIR)/verilator/period_$$period.log; \
+	  timeout 120 $(READ_BAD_DIR)/verilator/V$(READ_TOP) +period_ns=$$period > $$log 2>&1; \
+	  status=$$?; \
+	  $(call read_bad_verdict,verilator,period_ns=$$period,$$status,$$log); \
+	  log=$(READ_BAD_DIR)/simulator/period_$$period.log; \
+	  $(call SIM_RUN,$(READ_TOP),$(READ_BAD_RTL) $(READ_MODELS) $(READ_TB),+period_ns=$$period) > $$log 2>&1; \
+	  status=$$?; \
+	  $(call read_bad_verdict,simulator,period_ns=$$period,$$status,$$log); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "unit-counter-read-bad PASS the testbench failed the inverted core error, as it must"; \
+	else echo "unit-counter-read-bad FAIL"; fi; \
+	exit $$failed
