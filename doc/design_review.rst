@@ -15,7 +15,8 @@ architecture. Row R3-1 records a later refinement of the reset edges of
 DR-7. Rows R4-1 to R4-9 come from a review of the first full sign-off
 results, of the bench and of the hand-off views. Rows E1-1 to E1-5 come from
 the review of ECO 1, which changes the reset value of ``STARVE`` on the
-routed layout of release 1.0.
+routed layout of release 1.0. Rows DR2-1 to DR2-3 come from the review of
+the 1 GHz speed grade of release 2.0 (specification section 13).
 
 Bench runs are named by their plusargs and run in both simulators with
 ``make bench``. Bench checks are named by the message that they print on a
@@ -372,3 +373,57 @@ in the models that ``make model`` runs.
        bound the heavier load.
      - The sign-off power and drop of the ECO run, set against run 15 in
        its record.
+   * - DR2-1
+     - A 32-bit event counter split into halves with a carry registered for
+       the next edge shows a value 65,536 low for one cycle after every
+       low-half wrap. ``LOOKUPS`` at 0x0001_FFFF counting at edge n reads
+       0x0001_0000 at n+1. The bench never reaches 65,536 events, so a
+       mutant that drops the carry survives it.
+     - medium
+     - Every counter is one ``vsq_event_counter``, whose halves change at
+       the same edge. The high half's carry is the low half's all-ones term
+       at that edge. The event is registered before it counts, which the
+       Interface Specification states (section 10.1).
+     - The unit bench of the counter (``make unit-counter``,
+       ``tb/vsq_counter_tb.sv``), which preloads the count below the
+       low-half and full wraps and checks it at every edge in both
+       simulators, 21 low-half wraps a seed. Its bad case
+       (``make unit-counter-bad``), a counter with the carry one edge late,
+       fails on a count 65,536 low. The sign-off bench still never reaches
+       the carry, so a sign-off mutant drawn there would survive.
+   * - DR2-2
+     - A lookup stage added before the macro read moves the read from e2 to
+       e3. With a full queue, a lookup and the head's drain accepted at one
+       edge d, and the freed entry written at d+3, the lookup reads the new
+       store's bytes. Nothing at the ports shows it.
+     - high
+     - No stage was added. The read stays at e2, and the replay change only
+       moves the join of the column terms into LK3, after the read. The
+       reuse guard, the rule that no word is read at the edge at which it
+       is written and the guard's two-cycle delay therefore stand as
+       model-checked.
+     - The bank wrapper's assertion that no word is read and written at one
+       edge (``vsq_data_bank.sv``, "Read and write of one word") in every
+       bench run, and ``+test=stream``, whose lookup latency stays 3
+       cycles. The pipeline model was not run again, because the read edge
+       did not move. No bench case of the full-queue reuse at the earliest
+       edge was written, for the same reason.
+   * - DR2-3
+     - The drop map of release 1.0 puts the worst drop of both rails over
+       the bank columns and the channel between them, and the worst window
+       equals the worst pin there. At 1 GHz each bank draws about 5.5 mW,
+       and the windows at the banks reach about 1.92% against 2.0% before
+       any upsizing. Straps over the CAM do not move them.
+     - medium
+     - Each bank grid gets M6 straps every 3.24 um, joined to its M5 straps
+       and to the M7 straps over the bank, because the core grid's M6
+       straps stop at every bank's halo. M7 to M9 are unchanged. Straps
+       every 2.16 um gave less drop but failed global routing. The aim of
+       a window below 1.8% was not reached: the south-row bank that sets
+       the worst window lies 45 um and more from the nearest VDD bumps.
+     - Run 20, the first 1 GHz layout, with its drop map
+       (``runs/vsq_drop_r20.png``): VDD 1.92% over a bank and 1.29%
+       elsewhere. Runs 22 to 26, which compare the strap pitches against
+       run 22 on the old grid (1.93% over a bank). The sign-off runs of
+       run 27 at both grades, whose windows over a bank and elsewhere are
+       listed apart by ``make check-ir-windows``.

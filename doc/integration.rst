@@ -20,12 +20,13 @@ repository, and every view is rebuilt from the routed layout by
 View                                   File
 =====================================  ============================================
 Abstract, pins in port order           ``views/vsq.lef``
-Timing model at SS (0.63 V, 100 C)     ``views/vsq_slow.lib``
-Timing model at FF (0.77 V)            ``views/vsq_fast.lib``
+Timing model at SS (0.63 V, 100 C)     ``views/vsq_slow.lib``, 1 GHz grade ``views/vsq_1ghz_slow.lib``
+Timing model at FF (0.77 V)            ``views/vsq_fast.lib``, 1 GHz grade ``views/vsq_1ghz_fast.lib``
 GDS, with the banks as black boxes     ``build/flow/vsq/views/vsq.gds``
 Gate-level netlist                     ``build/flow/vsq/views/vsq.v``
 Parasitics at SS and FF                ``build/flow/vsq/views/vsq_slow.spef``, ``vsq_fast.spef``
-Constraints of each mode               ``build/flow/vsq/views/vsq_func.sdc``, ``vsq_shift.sdc``, ``vsq_mbist.sdc``
+Constraints of each mode               ``build/flow/vsq/views/vsq_func.sdc``, ``vsq_shift.sdc``, ``vsq_mbist.sdc``,
+                                       and ``vsq_1ghz_func.sdc``, ``vsq_1ghz_shift.sdc``, ``vsq_1ghz_mbist.sdc``
 Routed database                        ``build/flow/vsq/finish.odb``, ``final.def``
 =====================================  ============================================
 
@@ -228,25 +229,27 @@ views and constraints are delivered for each.
 =======  ====================================================================
 Mode     Constraint set
 =======  ====================================================================
-func     ``clk`` at 1176 ps, ``apb_clk`` at 10 ns, every port budget
+func     ``clk`` at 1176 ps (850 MHz grade) or 1000 ps (1 GHz grade),
+         ``apb_clk`` at 10 ns, every port budget
 shift    ``test_clk`` at 10 ns on both clock ports, 40% port budgets
 mbist    as func, with the BIST paths to the macros active
 =======  ====================================================================
 
 The port budgets count from the mean clock arrival at the port registers, so
 the top must time the block's ports against that reference and not against
-the clock pin. The outside delays are given in the following table.
+the clock pin. The outside delays of each grade are given in the following
+table.
 
-====================================  ===========  ============
-Ports                                 Inputs       Outputs
-====================================  ===========  ============
-``st_``, ``ld_``, ``cm_``, ``fl_``    530 ps       590 ps
-``l1_``, ``dr_ready``                 590 ps
-``lkr_``                                           590 ps
-``dr_`` outputs                                    470 ps
-``apb_``                              4 ns         4 ns
-test and BIST pins (func, mbist)      470 ps       470 ps
-====================================  ===========  ============
+====================================  ==================  ==================
+Ports                                 850 MHz, in / out   1 GHz, in / out
+====================================  ==================  ==================
+``st_``, ``ld_``, ``cm_``, ``fl_``    530 / 590 ps        451 / 502 ps
+``l1_``, ``dr_ready``                 590 ps              502 ps
+``lkr_``                              590 ps              502 ps
+``dr_`` outputs                       470 ps              400 ps
+``apb_``                              4 ns / 4 ns         4 ns / 4 ns
+test and BIST pins (func, mbist)      470 / 470 ps        400 / 400 ps
+====================================  ==================  ==================
 
 Every input is assumed driven by ``BUFx2_ASAP7_75t_L`` and every output
 loaded with 5 fF. The crossings between ``clk`` and ``apb_clk`` are inside the
@@ -272,20 +275,21 @@ core domain's copy, and nothing else. Four gates were added before the D pins
 of the changed bits, in free sites beside their registers, and only the nets
 that they touch were routed again. No other cell moved.
 
-The abstract ``views/eco1/vsq.lef`` equals ``views/vsq.lef`` byte for byte,
-so the outline, the pins, their order and layers, the kept M7 tracks and the
+The abstract of release 1.1 equals that of release 1.0 byte for byte, so
+the outline, the pins, their order and layers, the kept M7 tracks and the
 supply straps are those of release 1.0, and so is the pin table. The timing
-models ``views/eco1/vsq_slow.lib`` and ``vsq_fast.lib`` differ from those of
-release 1.0 only in the fourth digit of a few table indexes. The clock
+models of release 1.1 differ from those of release 1.0 only in the fourth
+digit of a few table indexes. The clock
 insertion delay is unchanged at 234.1 ps at SS and 141.3 ps at FF. A chip
 built with release 1.0 takes release 1.1 by exchanging the GDS, netlist,
 parasitics and timing models. Its software sees the new reset value of
 ``STARVE`` (VSQ Interface Specification, section 10.1).
 
-``make views`` writes the views of release 1.1 after those of release 1.0,
-into ``build/eco1/vsq/views/`` under the same names (``make ECO=eco1 views``
-writes them alone). The
-power and drop at the virus load are given below. The virus run keeps
+The views of release 1.1 are rebuilt from its tag: at ``v1.1``,
+``make all views`` builds release 1.0 and ``make ECO=eco1 all views`` then
+builds ECO 1 on it. Those of release 1.0 come from ``make all views`` at tag
+v1.0. The power and drop at the virus load are given
+below. The virus run keeps
 ``STARVE`` at its reset value, so its guard interval grows from 17 to 33
 edges and its power falls slightly.
 
@@ -298,3 +302,67 @@ Static drop, VDD                        1.64%, 10.3 mV      1.63%, 10.3 mV
 Static drop, VSS                        1.30%, 8.2 mV       1.29%, 8.1 mV
 Worst 10 um window                      1.64%               1.63%
 ======================================  ==================  ==================
+
+10 Release 2.0 and its speed grades
+===================================
+
+Release 2.0 is one layout signed off at two grades of the same die. Parts
+that close at 1 GHz are the fast bin, and the others run at 850 MHz. The
+grades share the outline, the GDS, the netlist, the abstract and the
+parasitics, and differ in their constraints and timing models, which the
+following table lists.
+
+=====================================  ==================================  ==================================
+View                                   850 MHz grade                       1 GHz grade
+=====================================  ==================================  ==================================
+Abstract                               ``views/vsq.lef``                   ``views/vsq.lef``
+Timing model at SS                     ``views/vsq_slow.lib``              ``views/vsq_1ghz_slow.lib``
+Timing model at FF                     ``views/vsq_fast.lib``              ``views/vsq_1ghz_fast.lib``
+Constraints of each mode               ``vsq_MODE.sdc``                    ``vsq_1ghz_MODE.sdc``
+=====================================  ==================================  ==================================
+
+MODE is ``func``, ``shift`` or ``mbist``. The constraints of both grades are
+written by ``make views`` into ``build/flow/vsq/views/``, next to the GDS, netlist and parasitics that both
+share. The timing models of the two grades come from the same layout and
+parasitics and differ only in the constraints they were written from. The
+clock insertion delay stands in each model's header.
+
+Nothing that the chip floorplan uses has changed from release 1.1. The
+abstract of release 2.0 equals that of release 1.1 byte for byte, so the
+outline, the pins, their order and layers, the kept M7 tracks and the M8 and
+M9 supply straps are unchanged, and ``make check-pins`` holds the pins to the
+table of section 2.1. The bump grid and the placement rules of section 4 are
+unchanged. The block was implemented again from a new netlist, so the GDS,
+netlist, parasitics and timing models are new, and the integration must take
+them together.
+
+At the ports the block behaves as in release 1.1 at both grades, with the
+same lookup latency of 3 cycles. The event counters now show an event one
+``clk`` edge later (VSQ Interface Specification, section 10.1), which the APB
+read does not show. ``STARVE`` resets to 0x20, as in release 1.1.
+
+The clock insertion delay of ``clk``, which the top balances its own tree
+to, has grown with the new tree, as the following table shows. It is the
+mean over all sinks, bank clock pins included, and stands in each timing
+model's header.
+
+========  ==================  ==================
+Corner    Release 1.1         Release 2.0
+========  ==================  ==================
+SS        234.1 ps            244.2 ps
+FF        141.3 ps            150.8 ps
+========  ==================  ==================
+
+The power and drop at the virus load of each grade, from run 27, are given
+below. The virus runs at the grade's own period, so the 1 GHz figures are
+the higher ones, and the limits of section 4 hold at both grades.
+
+======================================  ==================  ==================  ==================
+Figure                                  1.1, run 19         2.0, 850 MHz        2.0, 1 GHz
+======================================  ==================  ==================  ==================
+Power at the virus load                 58.0 mW             59.5 mW             69.6 mW
+Of it in the eight banks                37.8 mW             37.8 mW             44.2 mW
+Static drop, VDD                        1.63%, 10.3 mV      1.61%, 10.1 mV      1.88%, 11.9 mV
+Static drop, VSS                        1.29%, 8.1 mV       1.45%, 9.1 mV       1.70%, 10.7 mV
+Worst 10 um window                      1.63%               1.54%               1.80%
+======================================  ==================  ==================  ==================

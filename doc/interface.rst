@@ -646,8 +646,9 @@ Release  ``STARVE`` reset     Change
 1.1      0x0000_0020 (32)     ECO 1 on the routed layout of release 1.0
 2.0      0x0000_0020 (32)     ECO 1 held in the RTL
 =======  ===================  ==========================================
- ``ERROR`` and the counters live in the core
-domain and are reset by the core reset only.
+
+``ERROR`` and the counters live in the core domain and are reset by the core
+reset only.
 
 10.2 Accesses
 -------------

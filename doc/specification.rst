@@ -11,8 +11,9 @@ forwards their bytes to younger loads. Wide, unit-stride and strided vector
 stores reach it already cut into element-masked line segments, so every entry
 holds one 64-byte line segment with its byte mask.
 
-The block is a hard macro in ASAP7 at 850 MHz and is placed 96 times on the
-server part. It is implemented flat as one level, with top module ``vsq``, and
+The block is a hard macro in ASAP7 and is placed 96 times on the server
+part. From release 2.0 one layout is signed off at two speed grades, 850 MHz
+and 1 GHz (section 13). It is implemented flat as one level, with top module ``vsq``, and
 contains no hardened partitions. Flat timing across a hierarchy therefore does
 not arise, and the whole IR drop budget of section 8.3 belongs to this one
 level.
@@ -36,7 +37,7 @@ The main figures are given in the following table.
 =============================  ==================================================
 Item                           Value
 =============================  ==================================================
-Core clock                     850 MHz (period 1176 ps)
+Core clock                     850 MHz (1176 ps) and 1 GHz (1000 ps) grades
 APB clock                      100 MHz, asynchronous to the core clock
 Entries                        ``ENTRIES`` = 48, legal 32 to 48
 Line                           64 bytes in 8 columns of 8 bytes
@@ -44,9 +45,10 @@ Line address                   46 bits (52-bit physical address)
 Queue pointer                  7 bits, generation bit and 6-bit index
 Data storage                   8 macros ``fakeregfile_64x64``, one per column
 Lookup to merged line          3 cycles, the specification's limit is 7
-Store and lookup throughput    one each per cycle, 54.4 GB/s each way
+Store and lookup throughput    one each per cycle, 54.4 GB/s each way at
+                               850 MHz and 64.0 GB/s at 1 GHz
 Drain                          one line per cycle on free macro read slots
-Size                           46,408 cells at synthesis (run 15), about 50,000 planned
+Size                           47,007 cells at synthesis (run 27), about 50,000 planned
 Outline                        120.582 um by 144.720 um, frozen (section 6.1)
 =============================  ==================================================
 
@@ -566,7 +568,9 @@ between them only through lockup latches (section 9.1).
 The grid has M1 and M2 rails along the rows, M5 and M6 straps, M7 straps only
 outside the kept M7 tracks, and wide M8 and M9 straps. Each macro gets M5
 straps across its M4 supply pins, which run the full width of the macro every
-1.536 um. M8 and M9 carry nothing but VDD and VSS.
+1.536 um. From release 2.0 each macro also gets M6 straps that join those M5
+straps to the M7 straps over it (section 13.5). M8 and M9 carry nothing but
+VDD and VSS.
 
 8.2 Bumps
 ---------
@@ -614,7 +618,8 @@ The sign-off analysis counts each macro at the power of its typical Liberty
 view under the virus activity, which must not lie below the 3.5 mW of the
 budget (``make check-bank-power``). In run 15 the virus power was 58.5 mW, of
 which 37.9 mW was in the macros at 4.73 mW each. The drop was 1.64% on VDD
-and 1.30% on VSS, and the worst 10 um window 1.64%, all estimates.
+and 1.30% on VSS, and the worst 10 um window 1.64%, all estimates. The figures of release 2.0
+at both grades are given in section 13.6.
 
 The CAM and its clock buffers switch every cycle under the virus and sit
 between the west strip and the macros, so they form the hot spot. Straps
@@ -756,7 +761,8 @@ Vt mix                             SLVT at most 32% of cells, LVT unrestricted
 The self-checking testbench is written from the Interface Specification
 against a SystemVerilog reference model, and every run passes in both
 simulators. Its sustained workload (``+test=stream``) measures 54.42 GB/s of
-store segments and of lookups and a lookup latency of 3 cycles. The RTL
+store segments and of lookups at 1176 ps, 64.00 GB/s at 1000 ps, and a
+lookup latency of 3 cycles at both. The RTL
 assertions are enabled once a core reset applied at ``rst_n`` has been
 released, and ``make bench-random-start`` runs the bench from random
 two-state start values to show that none fires before the reset has acted.
@@ -777,3 +783,136 @@ simulation through all eight chains, a four-state reset simulation, skew,
 utilization, the Vt mix, chain balance, the kept M7 tracks and the 10 um IR
 windows. The design review and the test or run that covers each finding are
 kept in the VSQ Design Review.
+
+13 Speed grades
+===============
+
+13.1 Grades
+-----------
+
+From release 2.0 one layout is signed off at two grades of the same die. Parts
+that close at 1 GHz are the fast bin, so the outline, the signal pins, the
+bump grid and the chip floorplan are those of release 1.1 at both grades. The
+grades differ only in the core period and in the outside delays of the core
+ports, which scale with the period because the blocks around VSQ run at the
+same clock. APB and scan shift stay at 100 MHz in both.
+
+=======================  ==========================  ==========================
+Item                     850 MHz grade               1 GHz grade
+=======================  ==========================  ==========================
+``clk`` period           1176 ps                     1000 ps
+Inside after 35 ps       1141 ps                     965 ps
+Constraints              ``constraints/vsq_*.sdc``   ``constraints/vsq_1ghz_*.sdc``
+Sign-off configuration   ``signoff/vsq.toml``        ``signoff/vsq_1ghz.toml``
+Throughput each way      54.4 GB/s                   64.0 GB/s
+=======================  ==========================  ==========================
+
+Both sets of constraints come from one source. A grade file sets the period
+and the five outside delays, a mode file sets the case analysis of its mode,
+and ``vsq_mission.sdc`` holds everything else. The layout is implemented with
+the 1 GHz constraints, which bind synthesis, placement, the clock tree and
+routing, and the 850 MHz grade judges the same layout with the constraints of
+release 1.1.
+
+13.2 Budgets at 1 GHz
+---------------------
+
+The outside delays of the 1 GHz grade are those of section 10.2 times 0.85,
+rounded up. The time inside the block and the margin against the estimates
+of section 10.2 are given in the following table.
+
+==============================================  =======  =======  ========  ======
+Ports                                           Outside  Inside   Estimate  Margin
+==============================================  =======  =======  ========  ======
+``st_``, ``ld_``, ``cm_``, ``fl_`` inputs       451 ps   514 ps   60 ps     454 ps
+``st_``, ``ld_`` outputs                        502 ps   463 ps   90 ps     373 ps
+``l1_`` inputs                                  502 ps   463 ps   60 ps     403 ps
+``dr_ready`` to about 1,900 register enables    502 ps   463 ps   200 ps    263 ps
+``lkr_`` outputs                                502 ps   463 ps   80 ps     383 ps
+``dr_`` outputs                                 400 ps   565 ps   80 ps     485 ps
+==============================================  =======  =======  ========  ======
+
+The internal stages of section 10.1 keep their estimates and have 965 ps, so
+LK2 keeps the least margin, 405 ps. The crossings are bounded by one core
+period, 1000 ps. Release 1.1 closed with 174.3 ps of setup slack at 1176 ps
+(run 19), so every endpoint with less than 176 ps of slack there had to gain
+time at 1000 ps.
+
+13.3 RTL changes
+----------------
+
+The first layout at 1 GHz (run 20) placed with +59.3 ps of setup slack at SS,
+and its two worst classes were logic depth in one stage. Both were fixed in
+the RTL, and the port behaviour of release 1.1 is kept.
+
+1. Each of the five event counters registers its event before it counts it,
+   so the 32-bit increment no longer follows the event's own logic. The count
+   is held in two 16-bit halves that change at the same edge, and the high
+   half's carry is the low half's all-ones term at that edge. A carry
+   registered for the next edge would show a count 65,536 low for one cycle
+   after every low-half wrap. A count therefore includes an event from the
+   second ``clk`` edge after it (Interface Specification, section 10.1).
+2. LK2 registers one replay term per column, the winner that cannot serve
+   its column, and the term of a lookup beyond the address allocation
+   pointer. LK3 joins these nine terms with its L1 term, so no stage reduces
+   the hit bits of all eight columns.
+
+No stage was added, so the macro read stays at e2 and the reuse guard, the
+rule that no word is read at the edge at which it is written and the
+starvation guard's timing stand as section 4.2 derives them. The lookup
+latency stays 3 cycles. After the changes the worst class at placement was
+the LK1 compare into the forward bit, at +121.9 ps (run 21).
+
+13.4 Pins
+---------
+
+The pin placer places pins from the netlist, and with the new netlist it
+moved 2,453 of the 2,541 signal pins of release 1.1. The floorplan therefore
+places every signal pin from ``flow/pin_places.tsv``, which holds the layer
+and rectangle of each pin of the release 1.1 abstract, and
+``make check-pins`` holds every new abstract to the pin table of release 1.1
+(Integration Notes, section 2.1).
+
+13.5 Power grid
+---------------
+
+The first 1 GHz virus run (run 20) put the worst drop of both rails at the
+bank supply pins and in the channel between the bank columns, as in
+release 1.0. The core grid's M6 straps stop at every bank's halo, so a
+bank's M5 straps had no M6 strap over the bank. Each bank grid now has M6
+straps of its own, 0.288 um wide every 3.24 um, joined to its M5 straps and
+to the M7 straps over the bank. The M6 straps compete with the merge buses,
+which cross the banks on M6, and straps every 2.16 um failed global routing
+(runs 23 to 26). M7 to M9 are unchanged, so the abstract's supply pins and
+the kept M7 tracks are those of release 1.1. The worst window over a bank
+fell from 1.93% to 1.80% at 1 GHz. The bank of the south row that sets it
+lies 45 um and more from the nearest VDD bumps, so wider M8 and M9 straps
+toward that row would be the next step. It was not taken, because it changes
+the abstract's supply pins.
+
+13.6 Power and drop at both grades
+----------------------------------
+
+The power and drop of both grades on the layout of release 2.0 are given in
+the following table. Each grade runs the virus at its own period, and the
+banks have only a typical Liberty view, so every figure is an estimate.
+
+==========================================  ================  ================
+Figure (run 27)                             850 MHz           1 GHz
+==========================================  ================  ================
+Power at the virus load                     59.5 mW           69.6 mW
+Of it in the eight banks                    37.8 mW           44.2 mW
+Least bank power (at least 3.5 mW)          4.72 mW           5.53 mW
+Static drop, VDD (limit 2.4%)               1.61%             1.88%
+Static drop, VSS (limit 2.4%)               1.45%             1.70%
+Worst 10 um window over a bank, VDD / VSS   1.54% / 1.20%     1.80% / 1.41%
+Worst 10 um window elsewhere, VDD / VSS     1.05% / 1.01%     1.23% / 1.18%
+Setup slack at SS, func and mbist           +219.7 ps         +100.7 ps
+Hold slack, every mode, SS / FF             +24.3 / +10.3 ps  +24.3 / +10.3 ps
+==========================================  ================  ================
+
+The worst window of each grade is a single bank supply pin of the south row,
+and the worst pin of each rail a clock leaf buffer in the channel between
+the bank columns. The 1 GHz power lies 2% above the 68 mW that run 19's
+power scaled with the clock gives, and the windows over the banks fell from
+the 1.92% of the first 1 GHz layout (run 20).
