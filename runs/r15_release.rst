@@ -91,7 +91,7 @@ Of it in the eight banks               37.89
 =====================================  ===========
 
 The drop per rail and the worst 10 um window are given in the following
-table. The map is ``vsq_drop.png`` (``make drop-map``).
+table. The map is ``vsq_drop_r15.png`` (``make drop-map``).
 
 =====================================  ==========================================
 Figure                                 Run 15
