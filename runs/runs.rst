@@ -34,6 +34,14 @@ Run    Commit    Stage reached   WNS ps       TNS    Hold WNS ps     Overflow  D
 17     c8e9e90   ECO sign-off    +174.3 (s)   0      +10.6 (s)       (4)       0      8,709.1 (s)
 18     00868b4   ECO sign-off    failed (5)   none   none            none      none   none
 19     027c58c   sign-off (6)    +174.3 (s)   0      +10.6 (s)       (4)       0      8,709.1 (s)
+20     5004b68   power, IR (7)   +104.3 (s)   0      +12.0 (s)       not read  0      8,863.8
+21     fa69570   finish (7)      +79.3        0      +10.5           16        0      8,927.1
+22     e61515e   power, IR (7)   +61.6        0      +10.3           46        0      8,884.6
+23     0ac1fa9   power, IR (8)   +36.3        0      +10.2           208       0      8,898.1
+24     0ac1fa9   global_route    failed       none   none            666       none   none
+25     27315cb   power, IR (8)   +87.9        0      +10.6           94        0      9,019.3
+26     0ac1fa9   power, IR (8)   +97.9        0      +10.3           55        0      8,952.1
+27     27ae546   sign-off (9)    +100.7 (s)   0      +10.3 (s)       94        0      9,019.4 (s)
 =====  ========  ==============  ===========  =====  ==============  ========  =====  ==========
 
 Notes to the table:
@@ -54,6 +62,21 @@ router stored no new congestion markers.
 
 (6) Release 1.0 and ECO 1 from one clean build. The row gives ECO 1's
 figures. Release 1.0's equal those of run 15.
+
+(7) The 1 GHz grade. From run 20 on, WNS and hold are those of the 1 GHz
+constraints, and power and IR come from ``signoff/vsq_1ghz.toml --only
+power,ir`` on the run's own output folder.
+
+(8) Trials of the M6 straps over the banks, in working copies of the commit
+named with only the strap pitch changed: 2.16 um (runs 23 and 24, at 6 and 8
+threads), 3.24 um (run 25, at 8 threads, which commit 27315cb holds) and
+2.70 um (run 26). Run 25 also built 4.32 um at 6 threads (overflow 40, WNS
++93.9 ps). Their records are in ``r23_bank_grid.rst``.
+
+(9) Both grades from one clean build. The row gives the 1 GHz figures. At
+850 MHz setup at SS is +219.7 ps and hold +10.3 ps. The overflow is that of
+global routing over the reduced capacity, with no edge short of the full
+capacity.
 
 Runs 16 and 17 judge ECO 1 (``signoff/vsq_eco1.toml``) on the layout of
 release 1.0. Run 16 ran on the working folder just before commit a10c53a,
@@ -85,17 +108,25 @@ Run    Record                          Decision
 17     ``r17_eco1.rst``                ECO 1: 4 gates, 14 nets, 30 checks pass
 18     ``r18_missing_copy.rst``        clean ECO build makes the patched copy
 19     ``r19_release.rst``             SIGNOFF PASS for 1.0 and ECO 1, release 1.1
+20     ``r20_first_1ghz.rst``          1 GHz places at +59 ps, counters and replay
+21     ``r21_rtl_fixes.rst``           counters and replay fixed in the RTL
+22     ``r22_pins.rst``                pins frozen at release 1.1
+23     ``r23_bank_grid.rst``           M6 straps over the banks every 3.24 um
+27     ``r27_release.rst``             SIGNOFF PASS at both grades, release 2.0
 =====  ==============================  ============================================
 
 3 Pictures and reports
 ======================
 
 ``vsq_units.png`` and its small copy ``vsq_units_small.png`` show the routed
-block of run 15 with its cells coloured by unit and the banks outlined
-(``flow/picture_units.py``, ``make picture-units``). ``vsq_drop.png`` is the
-static drop map of each rail at the virus load of run 15, with the feed
-points and the worst point marked (``scripts/drop_map.py``, ``make
-drop-map``). ``vsq_placed.png`` shows the placed block at commit 62c3e75 and
+block of run 27 (release 2.0) with its cells coloured by unit and the banks
+outlined (``flow/picture_units.py``, ``make picture-units``). ``vsq_drop.png``
+is the static drop map of each rail at the 1 GHz virus load of run 27, and
+``vsq_drop_850mhz.png`` that at the 850 MHz virus load of the same layout,
+with the feed points and the worst point marked (``scripts/drop_map.py``,
+``make drop-map``). ``vsq_drop_r20.png`` is the map of the first 1 GHz layout
+before the bank straps, and ``vsq_drop_r15.png`` that of release 1.0.
+``vsq_placed.png`` shows the placed block at commit 62c3e75 and
 ``vsq_final.png`` the finished block of run 11, with cells, banks and pins
 only (``flow/picture.tcl``, ``make picture``).
 
@@ -103,6 +134,8 @@ only (``flow/picture.tcl``, ``make picture``).
 hold paths at FF of run 15, cut out of the sign-off reports by
 ``scripts/timing_excerpt.py``.
 
-``signoff.csv`` holds the main figures of run 15. It is written by the
-sign-off command with ``--record`` (``make signoff``) and is not edited by
-hand.
+``r27_paths.txt`` holds the same excerpt for both grades of run 27.
+
+``signoff.csv`` holds the main figures of the last ``make signoff`` of each
+configuration. It is written by the sign-off command with ``--record`` and is
+not edited by hand.
