@@ -16,7 +16,7 @@ $(SYNTH_NETLIST): $(RESULTS_DIR)/hash/synth.hash | $(LOGS_DIR)
 	rm -rf $(dir $@)stages
 	@start=$$(date +%s); echo "synth: $(SYNTH_TOOL) tools/synth.tcl"; \
 	SYNTH_DIR=$(dir $@) TOP=$(DESIGN_NAME) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) \
-	CELL_LIBS="$(LVT_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE="$(DONT_USE)" \
+	CELL_LIBS="$(LVT_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE="$(SYNTH_DONT_USE)" \
 	$(SYNTH_TOOL) tools/synth.tcl > $(LOGS_DIR)/synth.log 2>&1 || { tail -40 $(LOGS_DIR)/synth.log; exit 1; }; \
 	echo "synth: $$(( $$(date +%s) - start )) s"
 	@grep -E "^ +[0-9]+ +[0-9.]+ cells|worst slack|total negative slack" $(LOGS_DIR)/synth.log
@@ -46,6 +46,21 @@ timing: $(RESULTS_DIR)/$(TIMING_STAGE).odb
 	  STAGE_IN=$< MODE=$$mode MODE_SDC=$(SDC_PREFIX)$$mode.sdc \
 	  $(LAYOUT_TOOL) -exit flow/report_timing.tcl > $(LOGS_DIR)/timing_$$mode.log 2>&1 || { tail -20 $(LOGS_DIR)/timing_$$mode.log; exit 1; }; \
 	  grep -E "^(mode|wns|tns|worst)" $(LOGS_DIR)/timing_$$mode.log; \
+	done
+
+# Endpoint tables of the final stage as the flow times it, both corners in
+# one session, for the comparison with sign-off (slack-compare)
+ENDPOINTS_DIR    ?= build/checks/slack_compare/$(SIGNOFF_NAME)
+ENDPOINTS_WINDOW ?= 60
+
+# It reads the stage as it stands and never builds it.
+flow-endpoints:
+	@test -f $(RESULTS_DIR)/$(TIMING_STAGE).odb || { echo "flow-endpoints: no $(RESULTS_DIR)/$(TIMING_STAGE).odb"; exit 1; }
+	@rm -rf $(ENDPOINTS_DIR)/flow
+	@for mode in $(TIMING_MODES); do \
+	  STAGE_IN=$(RESULTS_DIR)/$(TIMING_STAGE).odb MODE=$$mode MODE_SDC=$(SDC_PREFIX)$$mode.sdc ENDPOINTS_DIR=$(ENDPOINTS_DIR)/flow ENDPOINTS_WINDOW=$(ENDPOINTS_WINDOW) \
+	  $(LAYOUT_TOOL) -exit flow/report_timing.tcl > $(LOGS_DIR)/endpoints_$$mode.log 2>&1 || { tail -20 $(LOGS_DIR)/endpoints_$$mode.log; exit 1; }; \
+	  grep -E "^(mode|wns|worst)" $(LOGS_DIR)/endpoints_$$mode.log; \
 	done
 
 # ============================================================================
