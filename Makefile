@@ -51,8 +51,11 @@ CORNERS       ?= slow fast
 SLOW_LIB_FILES := $(LIB_FILES)
 FAST_LIB_FILES := $(subst _SS_,_FF_,$(LVT_LIBS) $(SLVT_LIBS)) $(MACRO_LIBS)
 
-# DFFHQx4 has no scan twin, and SDF and ICG cells come only from the RTL and the scan swap.
-DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASR* DHL* DLL*
+# Cells kept out, each with its reason in the list. The delay cells are
+# left to layout repair, which uses them for hold.
+DONT_USE_LIST := flow/dont_use.tsv
+SYNTH_DONT_USE := $(shell awk -F'\t' '!/^\#/ && NF == 3 { print $$1 }' $(DONT_USE_LIST))
+DONT_USE      := $(shell awk -F'\t' '!/^\#/ && NF == 3 && $$2 == "all" { print $$1 }' $(DONT_USE_LIST))
 
 export DESIGN_NAME THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR LIB_FILES SDC_FILE SDC_PREFIX DONT_USE
 export CORNERS SLOW_LIB_FILES FAST_LIB_FILES
@@ -67,7 +70,7 @@ export CORNERS SLOW_LIB_FILES FAST_LIB_FILES
 # stage before.
 LAYOUT_STAGES := floorplan power_grid scan_swap global_place scan_stitch detail_place cts global_route \
                  detail_route eco eco_shift finish
-FLOW_COMMON   := flow/settings.tcl flow/read_kit.tcl $(SDC_SOURCES)
+FLOW_COMMON   := flow/settings.tcl flow/read_kit.tcl flow/scan_procs.tcl tools/cts_options.tcl $(DONT_USE_LIST) $(SDC_SOURCES)
 
 SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(DESIGN_NAME).v
 LAST_STAGE    := $(lastword $(LAYOUT_STAGES))
@@ -96,7 +99,7 @@ $(RESULTS_DIR)/$(1).odb: $(RESULTS_DIR)/hash/$(1).hash | $(3) $(REPORTS_DIR) $(L
 	$$(call run_layout,$(1),$(3))
 endef
 
-$(eval $(call hash_rule,synth,$(RTL_FILES) $(SDC_SOURCES) tools/synth.tcl tools/flow.mk))
+$(eval $(call hash_rule,synth,$(RTL_FILES) $(SDC_SOURCES) $(DONT_USE_LIST) tools/synth.tcl tools/flow.mk))
 
 previous = $(if $(filter 1,$(1)),synth,$(word $(shell expr $(1) - 1),$(LAYOUT_STAGES)))
 previous_output = $(if $(filter 1,$(1)),$(SYNTH_NETLIST),$(RESULTS_DIR)/$(call previous,$(1)).odb)
@@ -322,7 +325,7 @@ $(GRADE_DESIGN): design.json scripts/grade_design.py
 # run once on the final netlist, the power and drop checks at each grade.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_CONFS   := $(foreach grade,$(GRADES),signoff/$(call grade_name,$(grade)).toml)
-GRADE_CHECKS    := check-ir-windows check-bank-power
+GRADE_CHECKS    := check-ir-windows check-bank-power power-split
 
 signoff:
 	rm -rf $(RESULTS_DIR) build/grade

@@ -5,6 +5,7 @@
 
 source flow/settings.tcl
 source flow/read_kit.tcl
+source flow/scan_procs.tcl
 
 read_db $::env(STAGE_IN)
 read_sdc $::env(SDC_FILE)
@@ -20,9 +21,11 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # The bank clock pins stay on the clk net, so the tree builder balances them
-# with their Liberty load like any register.
+# with their Liberty load like any register. Options that only the router's
+# tree builder takes stand in the tool folder.
+source tools/cts_options.tcl
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -apply_ndr none
+  -apply_ndr none {*}$clock_tree_options
 
 # Trunk rule
 # Nets between tree cells get double spacing. Nets that reach registers,
@@ -49,16 +52,6 @@ puts "clock trunk nets with $clock_ndr: $trunks"
 report_cts -out_file $::env(REPORTS_DIR)/cts.rpt
 
 # ============================================================================
-# Port budgets on the tree
-# ============================================================================
-
-# Port delays count from the mean arrival at the registers, which only now
-# exists, so the constraints are read again.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# ============================================================================
 # APB tree latency
 # ============================================================================
 
@@ -66,6 +59,8 @@ set_propagated_clock [all_clocks]
 # core registers are timed on one edge. Buffers at the APB root bring the
 # APB registers' mean latency up to the core's, and the shift mode then
 # sees one balanced tree. Repair must keep them, hence dont_touch.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set apb_port  [$block findBTerm apb_clk]
 set apb_place [$apb_port getBBox]
@@ -82,12 +77,116 @@ puts [format "apb clock delay: %d buffers, mean latency %.1f ps against %.1f ps 
   $delays [mean_clock_arrival apb_clk slow] $core_mean]
 
 # ============================================================================
+# Scan order on the tree
+# ============================================================================
+
+# A hop between two flops on one leaf of the tree sees no skew, and needs
+# no hold cell, so each chain is ordered again leaf by leaf. Chains keep
+# their flops, their scan ports and the lockup latch.
+set domain_of    [scan_domains $block]
+set first_stages [first_stages $domain_of]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend chains [chain_elements $block $chain]
+}
+
+set ordered {}
+foreach elements $chains {
+  set segments {}
+  set segment {}
+  set order {}
+  set here [center [lindex $elements 0]]
+  foreach inst $elements {
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      lappend order {*}[leaf_order $segment $here] $inst
+      set here [center $inst]
+      set segment {}
+    } else {
+      lappend segment $inst
+    }
+  }
+  lappend order {*}[leaf_order $segment $here]
+
+  # A chain must not end on a first synchronizer stage.
+  set last [expr {[llength $order] - 1}]
+  while {[lindex $order $last] in $first_stages} { incr last -1 }
+  if {$last != [llength $order] - 1} {
+    set order [concat [lrange $order 0 $last-1] [lrange $order $last+1 end] [list [lindex $order $last]]]
+  }
+  lappend ordered $order
+}
+
+# Stitch again
+set unloaded {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set old   [lindex $chains $chain]
+  set order [lindex $ordered $chain]
+  set first [lindex $old 0]
+  set previous [[$first findITerm [expr {[string match DLL* [[$first getMaster] getName]] ? "D" : "SI"}]] getNet]
+  foreach inst $order {
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      set input  [$inst findITerm D]
+      set output [$inst findITerm Q]
+    } else {
+      set input  [$inst findITerm SI]
+      set output [$inst findITerm QN]
+    }
+    lappend unloaded [$input getNet]
+    $input disconnect
+    $input connect $previous
+    set previous [expr {[$output getNet] eq "NULL" ? [output_net $inst] : [$output getNet]}]
+  }
+  set gate [[$block findInst scan_out_gate_$chain] findITerm A]
+  lappend unloaded [$gate getNet]
+  $gate disconnect
+  $gate connect $previous
+  lassign [center [lindex $order end]] x y
+  [$block findInst scan_out_gate_$chain] setLocation $x $y
+}
+
+# Buffers and inverters that fed the old order and now drive nothing go.
+set removed 0
+while {[llength $unloaded]} {
+  set unloaded [lassign $unloaded net]
+  if {[llength [$net getBTerms]]} continue
+  set loads  0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads } elseif {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$loads || $driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} continue
+  lappend unloaded [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+}
+
+set report [open $::env(REPORTS_DIR)/scan_order.rpt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set order [lindex $ordered $chain]
+  puts $report [format "chain %d  length %5d  leaf hops %5d  first %s  last %s" $chain \
+    [llength [lsearch -all -inline -not -glob [lmap inst $order { [$inst getMaster] getName }] DLL*]] \
+    [hops_on_leaf [list $order]] [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+close $report
+puts "scan order: [hops_on_leaf $chains] hops on one leaf before, [hops_on_leaf $ordered] after, $removed buffers removed"
+
+# ============================================================================
+# Port budgets on the tree
+# ============================================================================
+
+# Port delays count from the mean clock arrival at the registers, which
+# needs the tree and its wires, so the constraints are read again once
+# both stand, and again after each later estimate or extraction.
+detailed_placement
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# ============================================================================
 # Repair
 # ============================================================================
 
-estimate_parasitics -placement
-
-detailed_placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
@@ -124,6 +223,8 @@ check_placement -verbose
 # ============================================================================
 
 estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 set scan_tree 0
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]

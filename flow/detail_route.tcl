@@ -8,8 +8,6 @@ source flow/read_kit.tcl
 
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_guides [file rootname $::env(STAGE_IN)].guide
@@ -36,6 +34,8 @@ set markers [regexp -all -line {^violation type} [read $check]]
 close $check
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 puts "stage detail_route"
 puts "drc markers $markers"

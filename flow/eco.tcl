@@ -11,8 +11,6 @@ if {![info exists eco_sdc]} { set eco_sdc $::env(SDC_FILE) }
 
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
-read_sdc $eco_sdc
-set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -20,6 +18,8 @@ set block [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_sdc $eco_sdc
+set_propagated_clock [all_clocks]
 
 # ============================================================================
 # Cells before the repair
@@ -39,21 +39,6 @@ foreach inst [$block getInsts] {
 # ============================================================================
 
 global_route -start_incremental
-
-# Delay buffers
-# A stage may name register data pins (eco_delay_pins) whose hold this
-# session reads better than sign-off does. Each gets one buffer of its own
-# ahead of the hold repair.
-if {[info exists eco_delay_pins]} {
-  foreach pattern $eco_delay_pins {
-    set pins [get_pins $pattern]
-    if {[llength $pins] != 1} {
-      error "eco: $pattern names [llength $pins] pins, one expected"
-    }
-    insert_buffer -load_pins $pins -buffer_cell $port_buffer
-    puts "eco: delay buffer before [get_full_name $pins]"
-  }
-}
 
 if {$eco_sdc eq $::env(SDC_FILE)} {
   repair_design
@@ -121,6 +106,8 @@ set check   [open $::env(REPORTS_DIR)/[file rootname [file tail $::env(STAGE_OUT
 set markers [regexp -all -line {^violation type} [read $check]]
 close $check
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_sdc $eco_sdc
+set_propagated_clock [all_clocks]
 
 puts "stage eco [file rootname [file tail $eco_sdc]]"
 puts "drc markers $markers"

@@ -8,8 +8,6 @@ source flow/read_kit.tcl
 
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
@@ -44,6 +42,8 @@ set core [$block getCoreArea]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 puts "stage finish"
 puts [format "cells %d (SLVT %.1f%%), %.1f um2" $cells [expr {100.0 * $slvt / $cells}] $area]

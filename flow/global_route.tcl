@@ -8,8 +8,6 @@ source flow/read_kit.tcl
 
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment {*}$route_adjust_lower
@@ -26,7 +24,11 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 # Repair
 # ============================================================================
 
+# The constraints are read once the routes give wire delays, so that the
+# port budgets count from the mean arrival that sign-off finds.
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 global_route -start_incremental
 repair_design
@@ -42,6 +44,8 @@ check_placement -verbose
 # ============================================================================
 
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 puts "stage global_route"
 foreach corner $::env(CORNERS) {

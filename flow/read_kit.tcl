@@ -19,7 +19,8 @@ foreach corner $::env(CORNERS) {
   }
 }
 
-# Cells that synthesis may not use stay out of repair too.
+# Cells on the dont-use list stay out of repair too. The delay cells are
+# not on it here, so that hold repair can use them.
 set_dont_use $::env(DONT_USE)
 
 # Parasitics

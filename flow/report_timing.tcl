@@ -13,15 +13,23 @@ set ::clock_tree_built [expr {$stage in {cts global_route detail_route eco eco_s
 set routed [expr {$stage in {detail_route eco eco_shift finish}}]
 
 read_db $::env(STAGE_IN)
-read_sdc $::env(MODE_SDC)
-if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
+# Parasitics come first, because the port budgets count from the mean
+# clock arrival with wires. SDC_FIRST reads the constraints ahead of them,
+# as the flow of release 2.0 did, for the comparison with sign-off.
+if {[info exists ::env(SDC_FIRST)]} {
+  read_sdc $::env(MODE_SDC)
+}
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 } else {
   estimate_parasitics -placement
 }
+if {![info exists ::env(SDC_FIRST)]} {
+  read_sdc $::env(MODE_SDC)
+}
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
 set mode $::env(MODE)
 set report $::env(REPORTS_DIR)/timing_$mode.rpt
@@ -36,3 +44,19 @@ puts [format "tns %.1f" [sta::total_negative_slack -max]]
 report_checks -path_delay max -group_path_count 10 -format end  > $report
 report_checks -path_delay max -group_path_count 3 -digits 1    >> $report
 report_checks -path_delay min -group_path_count 5 -format end  >> $report
+
+# ============================================================================
+# Endpoint tables
+# ============================================================================
+
+# Every endpoint within the window of its bound, per corner, for the
+# comparison with sign-off's slack
+if {[info exists ::env(ENDPOINTS_DIR)]} {
+  file mkdir $::env(ENDPOINTS_DIR)
+  foreach corner $::env(CORNERS) {
+    foreach {side check} {max setup min hold} {
+      report_checks -path_delay $side -corner $corner -group_path_count 1000000 -endpoint_path_count 1 \
+        -format end -slack_max $::env(ENDPOINTS_WINDOW) > $::env(ENDPOINTS_DIR)/${mode}_${corner}_$check.txt
+    }
+  }
+}

@@ -5,6 +5,7 @@
 
 source flow/settings.tcl
 source flow/read_kit.tcl
+source flow/scan_procs.tcl
 
 read_db $::env(STAGE_IN)
 
@@ -12,59 +13,13 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ============================================================================
-# Tracing through buffers and clock gates
-# ============================================================================
-
-# source_of NET: the port or register output that drives the net, seen
-# through buffers, inverters and the clock pin of clock gates
-proc source_of {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} { return {none ""} }
-    set inst   [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } elseif {[[$inst getMaster] isSequential]} {
-      return [list register $inst]
-    } else {
-      return {logic ""}
-    }
-  }
-  return {none ""}
-}
-
-# ============================================================================
 # Scan flops by clock domain
 # ============================================================================
 
+set domain_of    [scan_domains $block]
+set first_stages [first_stages $domain_of]
 set domains {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  lassign [source_of [[$inst findITerm CLK] getNet]] kind clock
-  if {$kind ne "port"} { error "scan_stitch: no clock port found for [$inst getName]" }
-  dict set domain_of $inst $clock
-  dict lappend domains $clock $inst
-}
-
-# A first synchronizer stage samples a foreign register or a reset port.
-set first_stages {}
-dict for {inst clock} $domain_of {
-  lassign [source_of [[$inst findITerm D] getNet]] kind source
-  if {$kind eq "port" && $source in {rst_n apb_rst_n}} {
-    lappend first_stages $inst
-  } elseif {$kind eq "register" && [dict exists $domain_of $source] && [dict get $domain_of $source] ne $clock} {
-    lappend first_stages $inst
-  }
-}
+dict for {inst clock} $domain_of { dict lappend domains $clock $inst }
 
 set apb_flops  [expr {[dict exists $domains apb_clk] ? [dict get $domains apb_clk] : {}}]
 set core_flops [dict get $domains clk]
@@ -74,30 +29,6 @@ puts "scan flops: [llength $core_flops] on clk, [llength $apb_flops] on apb_clk,
 # ============================================================================
 # Order by location
 # ============================================================================
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# serpentine INSTS STRIP: rows of the given height, alternately west to east
-# and east to west, from north to south
-proc serpentine {insts strip} {
-  set rows {}
-  foreach inst $insts {
-    lassign [center $inst] x y
-    dict lappend rows [expr {-int($y / $strip)}] [list $x $inst]
-  }
-  set order {}
-  set reverse 0
-  foreach row [lsort -integer [dict keys $rows]] {
-    set line [lsort -real -index 0 [dict get $rows $row]]
-    if {$reverse} { set line [lreverse $line] }
-    foreach item $line { lappend order [lindex $item 1] }
-    set reverse [expr {!$reverse}]
-  }
-  return $order
-}
 
 # The APB flops head chain 0, which starts next to the north test pins.
 # Core flops are cut into bands of equal count from north to south.
@@ -134,17 +65,6 @@ proc port_net {name} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $bterm connect $net
-  }
-  return $net
-}
-
-# output_net INST: the net on QN, made if the flop drives nothing yet
-proc output_net {inst} {
-  set pin [$inst findITerm QN]
-  set net [$pin getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
-    $pin connect $net
   }
   return $net
 }

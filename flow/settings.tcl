@@ -110,7 +110,12 @@ set setup_margin        0.0
 
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer   BUFx16f_ASAP7_75t_L
+# Leaves aim at 55 ps at the slow corner, below sign-off's 60 ps at
+# typical. The tree then needs fewer and smaller leaf buffers: in a trial
+# on one placement its estimated power fell from 8.50 to 7.08 mW at 1 GHz,
+# with 0.1 mW more in the registers.
 set clock_max_skew      40
+set clock_max_slew      55
 set clock_ndr           clock_trunk
 set clock_ndr_spacing   *2
 set hold_margin         10.0
