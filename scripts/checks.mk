@@ -46,7 +46,8 @@ NETLIST_FILES  = $(firstword $(RTL_FILES)) $(CELL_MODELS) sim/cells/ICGx1_ASAP7_
 
 .PHONY: check-all check-all-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
         check-bist-netlist check-bist-netlist-bad check-vt check-vt-bad check-m7 check-m7-bad \
-        check-pins check-pins-bad check-ir-windows check-ir-windows-bad check-bank-power check-bank-power-bad
+        check-pins check-pins-bad check-ir-windows check-ir-windows-bad check-bank-power check-bank-power-bad \
+        power-split power-split-bad signoff-endpoints slack-compare slack-compare-bad
 
 check-all: check-scan check-reset-x check-bist-netlist check-vt check-m7 check-pins check-ir-windows check-bank-power
 check-all-bad: check-scan-bad check-reset-x-bad check-bist-netlist-bad check-vt-bad check-m7-bad check-pins-bad \
@@ -71,6 +72,20 @@ define expect_failure
 	  grep -m1 -E '^$(1) FAIL' $$log; echo "$(1)-bad PASS the bad case failed, as it must"; \
 	else \
 	  tail -5 $$log; echo "$(1)-bad FAIL the check did not reach a verdict on the bad case"; false; \
+	fi
+endef
+
+# expect_reason CHECK, SETTINGS, LOG SUFFIX, REASON: the check must fail on
+# the bad case with REASON in its verdict, which may be a cannot-run one
+define expect_reason
+	@mkdir -p $(CHECKS_DIR)
+	@log=$(CHECKS_DIR)/$(1)-bad$(3).log; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) $(2) > $$log 2>&1; then \
+	  tail -3 $$log; echo "$(1)-bad FAIL the bad case passed"; false; \
+	elif grep -m1 -E '^$(1) FAIL' $$log | grep -qF '$(4)'; then \
+	  grep -m1 -E '^$(1) FAIL' $$log; echo "$(1)-bad PASS the bad case failed for its reason: $(4)"; \
+	else \
+	  tail -5 $$log; echo "$(1)-bad FAIL the check did not fail for its reason: $(4)"; false; \
 	fi
 endef
 
@@ -232,3 +247,74 @@ check-bank-power:
 # Bank 5 draws 3.2 mW.
 check-bank-power-bad:
 	$(call expect_failure,check-bank-power,POWER_TSV=tests/cases/bank_power_bad.tsv)
+
+# ============================================================================
+# Power by class
+# ============================================================================
+
+# A measurement, not a limit: it passes when every instance of the table is
+# classified and every hold cell traced.
+POWER_SPLIT_DIR  := $(CHECKS_DIR)/power_split
+POWER_SPLIT_NAME ?= $(notdir $(patsubst %/power,%,$(patsubst %/,%,$(dir $(POWER_TSV)))))
+POWER_SPLIT_OUT   = $(POWER_SPLIT_DIR)/$(POWER_SPLIT_NAME)
+POWER_SPLIT_LEFS  = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+                    fakeregfile_64x64.lef)
+
+power-split:
+	@mkdir -p $(POWER_SPLIT_DIR)
+	@rm -f $(POWER_SPLIT_OUT).txt $(POWER_SPLIT_OUT).tsv
+	@timeout $(CHECK_SECONDS) $(PYTHON) scripts/power_split.py --table $(POWER_TSV) --netlist $(CHECK_NETLIST) \
+	  $(if $(CHECK_ROUTED),--def $(CHECK_ROUTED)) --lef $(POWER_SPLIT_LEFS) \
+	  --out $(POWER_SPLIT_OUT).txt --tsv $(POWER_SPLIT_OUT).tsv > $(POWER_SPLIT_OUT).log 2>&1; \
+	  status=$$?; grep -v '^power-split ' $(POWER_SPLIT_OUT).log; \
+	  $(call verdict,power-split,$(POWER_SPLIT_OUT).log,$$status,$(POWER_TSV))
+
+# A cell of unknown master in a small netlist, then the same table with its
+# header alone and with no bytes at all.
+power-split-bad:
+	@mkdir -p $(POWER_SPLIT_DIR)
+	@head -1 tests/cases/power_split_bad.tsv > $(POWER_SPLIT_DIR)/header_only.tsv
+	@: > $(POWER_SPLIT_DIR)/no_bytes.tsv
+	$(call expect_reason,power-split,POWER_TSV=tests/cases/power_split_bad.tsv CHECK_NETLIST=tests/cases/power_split_bad.v \
+	  CHECK_ROUTED= POWER_SPLIT_NAME=bad_unknown,_unknown,unclassified instance spare_0)
+	$(call expect_reason,power-split,POWER_TSV=$(POWER_SPLIT_DIR)/header_only.tsv CHECK_NETLIST=tests/cases/power_split_bad.v \
+	  CHECK_ROUTED= POWER_SPLIT_NAME=bad_header,_header,no instances in)
+	$(call expect_reason,power-split,POWER_TSV=$(POWER_SPLIT_DIR)/no_bytes.tsv CHECK_NETLIST=tests/cases/power_split_bad.v \
+	  CHECK_ROUTED= POWER_SPLIT_NAME=bad_empty,_empty,no instances in)
+
+# ============================================================================
+# Flow against sign-off slack
+# ============================================================================
+
+# Endpoint slack of the final layout in one session per mode and corner,
+# with sign-off's parasitics, beside the flow's own tables (flow-endpoints).
+SIGNOFF_RUN      ?= build/signoff/$(SIGNOFF_NAME)
+ENDPOINTS_DIR    ?= $(CHECKS_DIR)/slack_compare/$(SIGNOFF_NAME)
+ENDPOINTS_WINDOW ?= 60
+ENDPOINT_MODES   ?= func mbist shift
+SLACK_COMPARE_OUT ?= $(ENDPOINTS_DIR)/slack_compare.txt
+corner_libs       = $(if $(filter FF,$(1)),$(subst _SS_,_FF_,$(MODEL_LIBS)),$(MODEL_LIBS)) $(MACRO_LIBS)
+
+signoff-endpoints:
+	@rm -rf $(ENDPOINTS_DIR)/signoff && mkdir -p $(ENDPOINTS_DIR)/signoff
+	@status=0; pids=""; \
+	for mode in $(ENDPOINT_MODES); do for corner in SS FF; do \
+	  libs="$(call corner_libs,SS)"; [ $$corner = FF ] && libs="$(call corner_libs,FF)"; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(CHECK_ROUTED) CORNER_LIBS="$$libs" \
+	  CORNER_SPEF=$(SIGNOFF_RUN)/parasitics/$$corner.spef MODE_SDC=$(SDC_PREFIX)$$mode.sdc \
+	  ENDPOINTS_WINDOW=$(ENDPOINTS_WINDOW) ENDPOINTS_OUT=$(ENDPOINTS_DIR)/signoff/$${mode}_$$corner \
+	  timeout 1200 $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/endpoint_slack.tcl \
+	    > $(ENDPOINTS_DIR)/signoff/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^endpoint_slack' $(ENDPOINTS_DIR)/signoff/*.log; exit $$status
+
+slack-compare:
+	@$(PYTHON) scripts/slack_compare.py --flow $(ENDPOINTS_DIR)/flow --signoff $(ENDPOINTS_DIR)/signoff \
+	  --modes $(ENDPOINT_MODES) --window $(ENDPOINTS_WINDOW) --report $(SIGNOFF_RUN)/report.json \
+	  --out $(SLACK_COMPARE_OUT)
+
+# A table with a line that is no endpoint
+slack-compare-bad:
+	$(call expect_reason,slack-compare,ENDPOINTS_DIR=tests/cases/slack_compare_bad ENDPOINT_MODES=func \
+	  SIGNOFF_RUN=tests/cases/slack_compare_bad SLACK_COMPARE_OUT=$(CHECKS_DIR)/slack_compare_bad.txt,,is not an endpoint line)

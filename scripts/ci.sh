@@ -58,7 +58,7 @@ step equivalence make --no-print-directory equivalence EQ_STAGE=scan_stitch
 step early signoff run $CONF --early build/flow/vsq/scan_stitch.def -j "$THREADS"
 
 # Own checks on their bad inputs
-step own-checks-bad make --no-print-directory check-vt-bad check-m7-bad check-ir-windows-bad check-bank-power-bad
+step own-checks-bad make --no-print-directory check-vt-bad check-m7-bad check-ir-windows-bad check-bank-power-bad power-split-bad slack-compare-bad
 
 echo
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
