@@ -50,3 +50,17 @@ built     = "$flow/vsq/views/vsq_slow.lib"
 committed = "views/vsq_fast.lib"
 built     = "$flow/vsq/views/vsq_fast.lib"
 
+
+# ============================================================================
+# Goals of release 2.1
+# ============================================================================
+
+# Virus power and cell area recovered from release 2.0 (59.49 mW and
+# 9,019.4 um2 of cells without macros, taps and fill)
+[[goal]]
+figure = "power_mw"
+max    = 57.5
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 8400

@@ -50,3 +50,22 @@ built     = "$flow/vsq/views/vsq_1ghz_slow.lib"
 committed = "views/vsq_1ghz_fast.lib"
 built     = "$flow/vsq/views/vsq_1ghz_fast.lib"
 
+
+# ============================================================================
+# Goals of release 2.1
+# ============================================================================
+
+# Virus power and cell area recovered from release 2.0 (69.63 mW and
+# 9,019.4 um2 of cells without macros, taps and fill), with setup at SS
+# kept at 50 ps or more
+[[goal]]
+figure = "power_mw"
+max    = 67.3
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 8400
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.050
