@@ -28,7 +28,7 @@ $(SYNTH_NETLIST): $(RESULTS_DIR)/hash/synth.hash | $(LOGS_DIR)
 # run_layout STAGE, INPUT: one stage script in a fresh session
 define run_layout
 	@start=$$(date +%s); echo "$(1): $(LAYOUT_TOOL) -exit flow/$(1).tcl"; \
-	SYNTH_NETLIST=$(SYNTH_NETLIST) STAGE_IN=$(2) STAGE_OUT=$@ \
+	SYNTH_NETLIST=$(SYNTH_NETLIST) STAGE_IN=$(2) STAGE_OUT=$@ CORNERS="$(or $(STAGE_CORNERS_$(1)),$(CORNERS))" \
 	$(LAYOUT_TOOL) -exit flow/$(1).tcl > $(LOGS_DIR)/$(1).log 2>&1 || { tail -40 $(LOGS_DIR)/$(1).log; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s"
 	@grep -E "^(stage|wns|tns|hold|util|cells|scan|drc|antenna|overflow)" $(LOGS_DIR)/$(1).log || true
@@ -48,20 +48,24 @@ timing: $(RESULTS_DIR)/$(TIMING_STAGE).odb
 	  grep -E "^(mode|wns|tns|worst)" $(LOGS_DIR)/timing_$$mode.log; \
 	done
 
-# Endpoint tables of the final stage as the flow times it, both corners in
-# one session, for the comparison with sign-off (slack-compare)
+# Endpoint tables of the final stage as the flow times it, one corner a
+# session as its last hold repairs do, for the comparison with sign-off
+# (slack-compare)
 ENDPOINTS_DIR    ?= build/checks/slack_compare/$(SIGNOFF_NAME)
 ENDPOINTS_WINDOW ?= 60
+ENDPOINTS_SETUP_WINDOW ?= 150
 
 # It reads the stage as it stands and never builds it.
 flow-endpoints:
 	@test -f $(RESULTS_DIR)/$(TIMING_STAGE).odb || { echo "flow-endpoints: no $(RESULTS_DIR)/$(TIMING_STAGE).odb"; exit 1; }
 	@rm -rf $(ENDPOINTS_DIR)/flow
-	@for mode in $(TIMING_MODES); do \
-	  STAGE_IN=$(RESULTS_DIR)/$(TIMING_STAGE).odb MODE=$$mode MODE_SDC=$(SDC_PREFIX)$$mode.sdc ENDPOINTS_DIR=$(ENDPOINTS_DIR)/flow ENDPOINTS_WINDOW=$(ENDPOINTS_WINDOW) \
-	  $(LAYOUT_TOOL) -exit flow/report_timing.tcl > $(LOGS_DIR)/endpoints_$$mode.log 2>&1 || { tail -20 $(LOGS_DIR)/endpoints_$$mode.log; exit 1; }; \
-	  grep -E "^(mode|wns|worst)" $(LOGS_DIR)/endpoints_$$mode.log; \
-	done
+	@for mode in $(TIMING_MODES); do for corner in $(CORNERS); do \
+	  STAGE_IN=$(RESULTS_DIR)/$(TIMING_STAGE).odb MODE=$$mode MODE_SDC=$(SDC_PREFIX)$$mode.sdc CORNERS=$$corner \
+	  ENDPOINTS_DIR=$(ENDPOINTS_DIR)/flow ENDPOINTS_WINDOW=$(ENDPOINTS_WINDOW) ENDPOINTS_SETUP_WINDOW=$(ENDPOINTS_SETUP_WINDOW) \
+	  $(LAYOUT_TOOL) -exit flow/report_timing.tcl > $(LOGS_DIR)/endpoints_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS_DIR)/endpoints_$${mode}_$$corner.log; exit 1; }; \
+	  grep -E "^(mode|wns|worst)" $(LOGS_DIR)/endpoints_$${mode}_$$corner.log; \
+	done; done
 
 # ============================================================================
 # Checks in CI
