@@ -69,7 +69,16 @@ export CORNERS SLOW_LIB_FILES FAST_LIB_FILES
 # holds a digest of its script, the common settings and the hash of the
 # stage before.
 LAYOUT_STAGES := floorplan power_grid scan_swap global_place scan_stitch detail_place cts global_route \
-                 detail_route eco eco_shift finish
+                 detail_route eco eco_fast eco_shift eco_shift_fast finish
+
+# The ECO stages on the routed database time one corner a session, as
+# sign-off does, so that the port budgets count from the register that
+# sign-off takes for the mean arrival at that corner. Setup is repaired at
+# the slow corner.
+STAGE_CORNERS_eco            := slow
+STAGE_CORNERS_eco_fast       := fast
+STAGE_CORNERS_eco_shift      := slow
+STAGE_CORNERS_eco_shift_fast := fast
 FLOW_COMMON   := flow/settings.tcl flow/read_kit.tcl flow/scan_procs.tcl tools/cts_options.tcl $(DONT_USE_LIST) $(SDC_SOURCES)
 
 SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(DESIGN_NAME).v
@@ -275,17 +284,21 @@ FEED_POINTS   ?= signoff/$(DESIGN_NAME).bumps.toml
 
 .PHONY: picture-units drop-map
 
+# The pictures name the run that made them, for example PICTURE_RUN="run 31,
+# 1 GHz".
+PICTURE_RUN   ?=
+
 # The inputs are not prerequisites, so that a missing one stops the target
 # with the script's message instead of starting the flow.
 picture-units:
-	$(PYTHON) flow/picture_units.py --def $(UNITS_DEF) --lef $(LEF_FILES) \
+	$(PYTHON) flow/picture_units.py --def $(UNITS_DEF) --lef $(LEF_FILES) --run "$(PICTURE_RUN)" \
 	  --picture $(PICTURE_DIR)/$(DESIGN_NAME)_units.png 800 --picture $(PICTURE_DIR)/$(DESIGN_NAME)_units_small.png 400
 
 # Feed points are drawn when FEED_POINTS names a file, which must match the
 # bumps of the analysed run.
 drop-map:
 	$(PYTHON) scripts/drop_map.py --ir-dir $(DROP_DIR) --liberty $(DROP_LIBERTY) --def $(DROP_DEF) --lef $(LEF_FILES) \
-	  $(if $(FEED_POINTS),--feed-points $(FEED_POINTS)) --title "VSQ static IR drop at the virus load" \
+	  $(if $(FEED_POINTS),--feed-points $(FEED_POINTS)) --title "VSQ static IR drop at the virus load" --run "$(PICTURE_RUN)" \
 	  --out $(PICTURE_DIR)/$(DESIGN_NAME)_drop.png
 
 # ============================================================================

@@ -184,35 +184,38 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every port that switches meets a buffer at its pin, placed ahead of the
+# repair so that hold cells come behind it. A hold cell that drove the
+# port's wire across the die was timed up to 10 ps better in this session
+# than in sign-off, whose delay calculation of the driving cell on that
+# wire differs. dont_touch keeps the buffers through later repair.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk apb_clk}} continue
+  if {![llength [$net getITerms]]} continue
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_$name \
+    -net_name port_$name -location [list $x $y]]
+  incr port_buffers
+}
+puts "port buffers: $port_buffers"
+
+# ============================================================================
 # Repair
 # ============================================================================
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
-
-# ============================================================================
-# Port buffers
-# ============================================================================
-
-# Every port that switches meets a buffer first. Repair and hold cells
-# buffered most of them, and the rest get one here, kept by dont_touch so
-# that later repair does not take it out again.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk apb_clk}} continue
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
-  }
-  if {$bare} {
-    set name [string map {[ _ ] _} [$bterm getName]]
-    set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_$name -net_name port_$name]
-    incr port_buffers
-  }
-}
-puts "port buffers: $port_buffers"
 
 detailed_placement
 optimize_mirroring

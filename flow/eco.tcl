@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-if {$eco_sdc eq $::env(SDC_FILE)} {
+if {$eco_sdc eq $::env(SDC_FILE) && "slow" in $::env(CORNERS)} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
 }
@@ -109,7 +109,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_sdc $eco_sdc
 set_propagated_clock [all_clocks]
 
-puts "stage eco [file rootname [file tail $eco_sdc]]"
+puts "stage eco [file rootname [file tail $eco_sdc]] $::env(CORNERS)"
 puts "drc markers $markers"
 puts "antenna violations $antennas"
 foreach corner $::env(CORNERS) {

@@ -18,7 +18,10 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--picture", nargs=2, action="append", required=True, metavar=("PNG", "WIDTH"))
 parser.add_argument("--fanout-limit", type=int, default=40)
+parser.add_argument("--run", required=True, help="the run that made the layout, as the picture names it")
 arguments = parser.parse_args()
+if not arguments.run.strip():
+    parser.error("--run must name the run that made the picture")
 
 NAME = "flow/picture_units.py"
 
@@ -237,7 +240,7 @@ def draw(path, width):
     line = height + LINE_GAP
     shown = [kind for kind in range(len(GROUPS)) if counts[kind] or kind != NONE]
     entries = [(kind, f"{counts[kind]:>8,}  {GROUPS[kind][0]}" if detailed else GROUPS[kind][0]) for kind in shown]
-    notes = [f"cells of {os.path.basename(arguments.def_file)} by unit", f"drawn by {NAME}"]
+    notes = [f"cells by unit, {arguments.run}", f"drawn by {NAME}"]
     column_width = height + GAP + advance * max(len(entry) for _, entry in entries) + MARGIN
 
     # Legend beside the die when the die keeps most of the width, else below

@@ -9,8 +9,8 @@ source flow/read_kit.tcl
 # Stages from the clock tree on are timed on the built tree, and routed
 # stages on extracted parasitics.
 set stage  [file rootname [file tail $::env(STAGE_IN)]]
-set ::clock_tree_built [expr {$stage in {cts global_route detail_route eco eco_shift finish}}]
-set routed [expr {$stage in {detail_route eco eco_shift finish}}]
+set ::clock_tree_built [expr {$stage in {cts global_route detail_route eco eco_fast eco_shift eco_shift_fast finish}}]
+set routed [expr {$stage in {detail_route eco eco_fast eco_shift eco_shift_fast finish}}]
 
 read_db $::env(STAGE_IN)
 
@@ -54,9 +54,9 @@ report_checks -path_delay min -group_path_count 5 -format end  >> $report
 if {[info exists ::env(ENDPOINTS_DIR)]} {
   file mkdir $::env(ENDPOINTS_DIR)
   foreach corner $::env(CORNERS) {
-    foreach {side check} {max setup min hold} {
+    foreach {side check window} [list max setup $::env(ENDPOINTS_SETUP_WINDOW) min hold $::env(ENDPOINTS_WINDOW)] {
       report_checks -path_delay $side -corner $corner -group_path_count 1000000 -endpoint_path_count 1 \
-        -format end -slack_max $::env(ENDPOINTS_WINDOW) > $::env(ENDPOINTS_DIR)/${mode}_${corner}_$check.txt
+        -format end -slack_max $window > $::env(ENDPOINTS_DIR)/${mode}_${corner}_$check.txt
     }
   }
 }

@@ -101,8 +101,10 @@ set scan_enable_port    scan_en
 # Placement
 # ============================================================================
 
+# Setup is repaired to the 50 ps that release 2.1 keeps at 1 GHz, so that
+# the final slack does not follow where a repair happens to stop.
 set place_density       0.62
-set setup_margin        0.0
+set setup_margin        50.0
 
 # ============================================================================
 # Clock tree
