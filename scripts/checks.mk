@@ -291,6 +291,7 @@ power-split-bad:
 SIGNOFF_RUN      ?= build/signoff/$(SIGNOFF_NAME)
 ENDPOINTS_DIR    ?= $(CHECKS_DIR)/slack_compare/$(SIGNOFF_NAME)
 ENDPOINTS_WINDOW ?= 60
+ENDPOINTS_SETUP_WINDOW ?= 150
 ENDPOINT_MODES   ?= func mbist shift
 SLACK_COMPARE_OUT ?= $(ENDPOINTS_DIR)/slack_compare.txt
 corner_libs       = $(if $(filter FF,$(1)),$(subst _SS_,_FF_,$(MODEL_LIBS)),$(MODEL_LIBS)) $(MACRO_LIBS)
@@ -302,7 +303,7 @@ signoff-endpoints:
 	  libs="$(call corner_libs,SS)"; [ $$corner = FF ] && libs="$(call corner_libs,FF)"; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(CHECK_ROUTED) CORNER_LIBS="$$libs" \
 	  CORNER_SPEF=$(SIGNOFF_RUN)/parasitics/$$corner.spef MODE_SDC=$(SDC_PREFIX)$$mode.sdc \
-	  ENDPOINTS_WINDOW=$(ENDPOINTS_WINDOW) ENDPOINTS_OUT=$(ENDPOINTS_DIR)/signoff/$${mode}_$$corner \
+	  ENDPOINTS_WINDOW=$(ENDPOINTS_WINDOW) ENDPOINTS_SETUP_WINDOW=$(ENDPOINTS_SETUP_WINDOW) ENDPOINTS_OUT=$(ENDPOINTS_DIR)/signoff/$${mode}_$$corner \
 	  timeout 1200 $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/endpoint_slack.tcl \
 	    > $(ENDPOINTS_DIR)/signoff/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; done; \
@@ -311,7 +312,8 @@ signoff-endpoints:
 
 slack-compare:
 	@$(PYTHON) scripts/slack_compare.py --flow $(ENDPOINTS_DIR)/flow --signoff $(ENDPOINTS_DIR)/signoff \
-	  --modes $(ENDPOINT_MODES) --window $(ENDPOINTS_WINDOW) --report $(SIGNOFF_RUN)/report.json \
+	  --modes $(ENDPOINT_MODES) --window $(ENDPOINTS_WINDOW) \
+	  --setup-window $(ENDPOINTS_SETUP_WINDOW) --report $(SIGNOFF_RUN)/report.json \
 	  --out $(SLACK_COMPARE_OUT)
 
 # A table with a line that is no endpoint

@@ -27,8 +27,11 @@ parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
 parser.add_argument("--bin", type=float, default=1.0)
 parser.add_argument("--width", type=int, default=800)
 parser.add_argument("--title", default="Static IR drop")
+parser.add_argument("--run", required=True, help="the run that made the drop, as the picture names it")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
+if not arguments.run.strip():
+    parser.error("--run must name the run that made the picture")
 
 NAME = "scripts/drop_map.py"
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
@@ -205,7 +208,7 @@ panels = len(arguments.nets)
 scale = (arguments.width - (panels + 2) * MARGIN - scale_width) / (panels * die_width)
 panel_width = die_width * scale
 panel_height = die_height * scale
-notes = [f"static drop, worst pin per {arguments.bin:g} um bin, from {arguments.ir_dir}", f"drawn by {NAME}"]
+notes = [f"static drop, worst pin per {arguments.bin:g} um bin, {arguments.run}", f"drawn by {NAME}"]
 below = 2 * LINE
 picture_height = int(MARGIN + 3 * LINE + panel_height + below + len(notes) * LINE + MARGIN)
 panel_bottom = MARGIN + len(notes) * LINE + below

@@ -22,9 +22,9 @@ sta::set_path_divider /
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 
-foreach {side check} {max setup min hold} {
+foreach {side check window} [list max setup $::env(ENDPOINTS_SETUP_WINDOW) min hold $::env(ENDPOINTS_WINDOW)] {
   report_checks -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
-    -format end -slack_max $::env(ENDPOINTS_WINDOW) > $::env(ENDPOINTS_OUT)_$check.txt
+    -format end -slack_max $window > $::env(ENDPOINTS_OUT)_$check.txt
 }
 puts [format "endpoint_slack %s setup %.2f hold %.2f" [file tail $::env(ENDPOINTS_OUT)] \
   [sta::worst_slack -max] [sta::worst_slack -min]]

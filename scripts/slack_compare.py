@@ -48,8 +48,10 @@ def main():
     parser.add_argument("--flow", type=Path, required=True, help="folder of the flow's tables")
     parser.add_argument("--signoff", type=Path, required=True, help="folder of the sign-off session's tables")
     parser.add_argument("--modes", nargs="+", default=["func", "mbist", "shift"])
-    parser.add_argument("--near", type=float, default=30.0, help="ps from the bound that selects an endpoint")
-    parser.add_argument("--window", type=float, default=60.0, help="ps window of both tables")
+    parser.add_argument("--near", type=float, default=30.0, help="ps from the bound that selects a hold endpoint")
+    parser.add_argument("--window", type=float, default=60.0, help="ps window of both hold tables")
+    parser.add_argument("--near-setup", type=float, default=120.0, help="ps from the bound that selects a setup endpoint")
+    parser.add_argument("--setup-window", type=float, default=150.0, help="ps window of both setup tables")
     parser.add_argument("--report", type=Path, required=True, help="sign-off's report.json of the same layout")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
@@ -72,8 +74,9 @@ def main():
         for corner, name in CORNERS.items():
             for check in ("setup", "hold"):
                 flow, signoff = tables[mode, name, check]
-                near = {pin for pin, slack in flow.items() if slack < args.near}
-                near |= {pin for pin, slack in signoff.items() if slack < args.near}
+                limit = args.near_setup if check == "setup" else args.near
+                near = {pin for pin, slack in flow.items() if slack < limit}
+                near |= {pin for pin, slack in signoff.items() if slack < limit}
                 gaps = []
                 beyond = 0
                 for pin in sorted(near):
@@ -108,8 +111,10 @@ def main():
                 lines.append(f"{mode:6} {name:6} {check:5} {session:8.2f} {official:8.2f} {session - official:6.2f}")
 
     lines.append("")
-    lines.append(f"Ends: endpoints within {args.near:g} ps of the bound in either table and present in both.")
-    lines.append(f"Beyond: endpoints near the bound in one table and over {args.window:g} ps in the other.")
+    lines.append(f"Ends: endpoints within {args.near:g} ps (hold) or {args.near_setup:g} ps (setup) of the bound")
+    lines.append("in either table and present in both.")
+    lines.append(f"Beyond: endpoints near the bound in one table and over {args.window:g} ps (hold) or")
+    lines.append(f"{args.setup_window:g} ps (setup) in the other.")
     lines.append("Session: worst slack of the sign-off session's table; Sign-off: the figure of its report.")
     for check, item in worst.items():
         if item:
