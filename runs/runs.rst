@@ -10,39 +10,49 @@ file. Slack and hold figures come from the flow's own timing at the stage
 reached, unless marked (s), which is the sign-off command's. WNS is setup at
 SS, hold is the worst over SS and FF, overflow is in tracks over the cut
 capacity after repair, DRC is the router's marker count, and cell area leaves
-out macros, taps and fill.
+out macros, taps and fill. Hold cells are the cells that hold repair placed,
+counted after the clock tree stage and in the final netlist.
 
-=====  ========  ==============  ===========  =====  ==============  ========  =====  ==========
-Run    Commit    Stage reached   WNS ps       TNS    Hold WNS ps     Overflow  DRC    Area um2
-=====  ========  ==============  ===========  =====  ==============  ========  =====  ==========
-01     a2af1f7   detail_place    +85.0        0      not timed       none      none   8,340 (s1)
-02     f7c13ef   global_route    +128.8       0      +9.2            failed    none   none
-03     f7c13ef   detail_route    +170.1       0      +4.1            22        0      none
-04     f7c13ef   finish          +184.7 (s)   0      -119.3 (s) (2)  22        0      8,603.9
-05     dfb6cc5   finish          +116.7       0      +10.5           not read  255    8,684.3
-06     dfb6cc5   finish          +166.0 (s)   0      -9.0 (s) (2)    180       0      8,660.4
-07     38fb520   finish          +149.2       0      +10.3           2,485     0      8,724.4
-08     38fb520   sign-off        (s) passed   0      (s) passed      180       0      8,724.9
-09     996ff59   finish          +153.3       0      +9.9            not read  0      8,739.6
-10     92838af   sign-off        (s) passed   0      (s) passed      not read  0      not read
-11     a186b03   sign-off        +159.7 (s)   0      +9.8 (s)        223       0      8,808.6 (s)
-12     e79d33d    power, IR       +159.0       0      +10.8           24        0      not read
-13     62c3e75   sign-off        +169.1 (s)   0      +10.7 (s)       not read  0      8,763.4 (s)
-14     1a0a255   power, IR       +159.0       0      +10.8           not read  0      8,763.4
-15     7c8363f   sign-off        +174.5 (s)   0      +10.6 (s)       18 (3)    0      8,708.7 (s)
-16     a10c53a   ECO sign-off    +174.3 (s)   0      +10.6 (s)       (4)       0      8,709.1 (s)
-17     c8e9e90   ECO sign-off    +174.3 (s)   0      +10.6 (s)       (4)       0      8,709.1 (s)
-18     00868b4   ECO sign-off    failed (5)   none   none            none      none   none
-19     027c58c   sign-off (6)    +174.3 (s)   0      +10.6 (s)       (4)       0      8,709.1 (s)
-20     5004b68   power, IR (7)   +104.3 (s)   0      +12.0 (s)       not read  0      8,863.8
-21     fa69570   finish (7)      +79.3        0      +10.5           16        0      8,927.1
-22     e61515e   power, IR (7)   +61.6        0      +10.3           46        0      8,884.6
-23     0ac1fa9   power, IR (8)   +36.3        0      +10.2           208       0      8,898.1
-24     0ac1fa9   global_route    failed       none   none            666       none   none
-25     27315cb   power, IR (8)   +87.9        0      +10.6           94        0      9,019.3
-26     0ac1fa9   power, IR (8)   +97.9        0      +10.3           55        0      8,952.1
-27     27ae546   sign-off (9)    +100.7 (s)   0      +10.3 (s)       94        0      9,019.4 (s)
-=====  ========  ==============  ===========  =====  ==============  ========  =====  ==========
+===  =======  =================  ==========  ====  ==============  ====================  ========  ====  ===========
+Run  Commit   Stage reached      WNS ps      TNS   Hold WNS ps     Hold cells CTS / end  Overflow  DRC   Area um2
+===  =======  =================  ==========  ====  ==============  ====================  ========  ====  ===========
+01   a2af1f7  detail_place       +85.0       0     not timed       not read              none      none  8,340 (s1)
+02   f7c13ef  global_route       +128.8      0     +9.2            not read              failed    none  none
+03   f7c13ef  detail_route       +170.1      0     +4.1            not read              22        0     none
+04   f7c13ef  finish             +184.7 (s)  0     -119.3 (s) (2)  not read              22        0     8,603.9
+05   dfb6cc5  finish             +116.7      0     +10.5           not read              not read  255   8,684.3
+06   dfb6cc5  finish             +166.0 (s)  0     -9.0 (s) (2)    not read              180       0     8,660.4
+07   38fb520  finish             +149.2      0     +10.3           not read              2,485     0     8,724.4
+08   38fb520  sign-off           (s) passed  0     (s) passed      not read              180       0     8,724.9
+09   996ff59  finish             +153.3      0     +9.9            not read              not read  0     8,739.6
+10   92838af  sign-off           (s) passed  0     (s) passed      not read              not read  0     not read
+11   a186b03  sign-off           +159.7 (s)  0     +9.8 (s)        not read              223       0     8,808.6 (s)
+12   e79d33d  power, IR          +159.0      0     +10.8           not read              24        0     not read
+13   62c3e75  sign-off           +169.1 (s)  0     +10.7 (s)       not read              not read  0     8,763.4 (s)
+14   1a0a255  power, IR          +159.0      0     +10.8           not read              not read  0     8,763.4
+15   7c8363f  sign-off           +174.5 (s)  0     +10.6 (s)       not read              18 (3)    0     8,708.7 (s)
+16   a10c53a  ECO sign-off       +174.3 (s)  0     +10.6 (s)       not read              (4)       0     8,709.1 (s)
+17   c8e9e90  ECO sign-off       +174.3 (s)  0     +10.6 (s)       not read              (4)       0     8,709.1 (s)
+18   00868b4  ECO sign-off       failed (5)  none  none            not read              none      none  none
+19   027c58c  sign-off (6)       +174.3 (s)  0     +10.6 (s)       not read              (4)       0     8,709.1 (s)
+20   5004b68  power, IR (7)      +104.3 (s)  0     +12.0 (s)       not read              not read  0     8,863.8
+21   fa69570  finish (7)         +79.3       0     +10.5           9,263 / 12,005        16        0     8,927.1
+22   e61515e  power, IR (7)      +61.6       0     +10.3           8,804 / 11,335        46        0     8,884.6
+23   0ac1fa9  power, IR (8)      +36.3       0     +10.2           8,419 / 11,690        208       0     8,898.1
+24   0ac1fa9  global_route       failed      none  none            not read              666       none  none
+25   27315cb  power, IR (8)      +87.9       0     +10.6           not read              94        0     9,019.3
+26   0ac1fa9  power, IR (8)      +97.9       0     +10.3           not read              55        0     8,952.1
+27   27ae546  sign-off (9)       +100.7 (s)  0     +10.3 (s)       8,846 / 12,904        94        0     9,019.4 (s)
+28   27ae546  split (10)         +100.7 (s)  0     +10.3 (s)       8,846 / 12,904        94        0     9,019.4 (s)
+29   e10fee2  slack, power (11)  +67.3 (s)   0     +12.7 (s)       3,299 / 6,143         179       0     8,359.4
+30   e10fee2  slack, power       +104.5 (s)  0     +12.5 (s)       3,078 / 6,443         121       0     8,351.8
+31   e10fee2  finish (12)        +68.5       0     +13.6           2,942 / 5,971         123       0     8,474.7
+32   e10fee2  finish (13)        +20.1       0     +12.4           2,991 / 6,174         205       0     8,380.6
+33   e10fee2  slack (13)         +69.8 (s)   0     +12.8 (s)       2,726 / 6,204         292       0     8,387.7
+34   e10fee2  finish (14)        +50.9       0     +10.4           2,712 / 5,133         258       0     8,374.6
+35   e10fee2  finish (14)        +50.0       0     +11.9           2,750 / 5,778         311       0     8,387.5
+36   fcd273e  slack, power       +69.3 (s)   0     +13.1 (s)       2,726 / 6,178         292       0     8,386.0
+===  =======  =================  ==========  ====  ==============  ====================  ========  ====  ===========
 
 Notes to the table:
 
@@ -139,3 +149,23 @@ hold paths at FF of run 15, cut out of the sign-off reports by
 ``signoff.csv`` holds the main figures of the last ``make signoff`` of each
 configuration. It is written by the sign-off command with ``--record`` and is
 not edited by hand.
+
+(10) No layout: the split of run 27's layout by class, with hold cells
+traced by source and endpoint and the clock tree by branch
+(``r28_split_2_0.rst``).
+
+(11) Runs 29 to 36 are layouts of release 2.1 at 8 threads, signed off with
+``signoff/vsq_1ghz.toml --only slack`` or ``--only slack,power`` on their own
+output folders; the row gives the 1 GHz figures. Run 29 is commit e10fee2
+with the clock tree's slew aim left out. Records: ``r29_first_2_1.rst``,
+``r30_clock_tree.rst``, ``r32_ports_margins.rst``,
+``r36_corner_sessions.rst``.
+
+(12) A working copy with a clock gate for each column's mask bits, not taken
+(``r30_clock_tree.rst``).
+
+(13) Working copies of e10fee2 with the port buffers placed before the
+repair, run 33 also with the 50 ps setup margin; both are in commit fcd273e.
+
+(14) Run 33 with a hold margin of 4 ps (run 34) and 6 ps (run 35).
+
