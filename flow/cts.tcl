@@ -90,29 +90,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains [chain_elements $block $chain]
 }
 
+# Neither a chain nor the segment before a lockup latch may end on a first
+# synchronizer stage.
 set ordered {}
 foreach elements $chains {
-  set segments {}
   set segment {}
   set order {}
   set here [center [lindex $elements 0]]
   foreach inst $elements {
     if {[string match DLL* [[$inst getMaster] getName]]} {
-      lappend order {*}[leaf_order $segment $here] $inst
+      lappend order {*}[clear_end [leaf_order $segment $here] $first_stages] $inst
       set here [center $inst]
       set segment {}
     } else {
       lappend segment $inst
     }
   }
-  lappend order {*}[leaf_order $segment $here]
-
-  # A chain must not end on a first synchronizer stage.
-  set last [expr {[llength $order] - 1}]
-  while {[lindex $order $last] in $first_stages} { incr last -1 }
-  if {$last != [llength $order] - 1} {
-    set order [concat [lrange $order 0 $last-1] [lrange $order $last+1 end] [list [lindex $order $last]]]
-  }
+  lappend order {*}[clear_end [leaf_order $segment $here] $first_stages]
   lappend ordered $order
 }
 

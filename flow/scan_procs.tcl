@@ -57,6 +57,17 @@ proc first_stages {domain_of} {
   return $found
 }
 
+# clear_end FLOPS FIRST_STAGES: the flops with the last one that is no first
+# synchronizer stage moved to the end. A chain's last flop and the flop
+# before a lockup latch feed a flop or latch outside the scan mux, which a
+# first stage must not.
+proc clear_end {flops first_stages} {
+  set last [expr {[llength $flops] - 1}]
+  while {$last >= 0 && [lindex $flops $last] in $first_stages} { incr last -1 }
+  if {$last < 0 || $last == [llength $flops] - 1} { return $flops }
+  concat [lrange $flops 0 $last-1] [lrange $flops $last+1 end] [list [lindex $flops $last]]
+}
+
 # ============================================================================
 # Places
 # ============================================================================

@@ -48,7 +48,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   incr taken $length
   lappend chains [serpentine $band $strip]
 }
-lset chains 0 [concat [serpentine $apb_flops $strip] [lindex $chains 0]]
+lset chains 0 [concat [clear_end [serpentine $apb_flops $strip] $first_stages] [lindex $chains 0]]
 
 # ============================================================================
 # Stitch
@@ -72,14 +72,7 @@ proc port_net {name} {
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set cells [lindex $chains $chain]
-
-  # A chain must not end on a first synchronizer stage.
-  set last [expr {[llength $cells] - 1}]
-  while {[lindex $cells $last] in $first_stages} { incr last -1 }
-  if {$last != [llength $cells] - 1} {
-    set cells [concat [lrange $cells 0 $last-1] [lrange $cells $last+1 end] [list [lindex $cells $last]]]
-  }
+  set cells [clear_end [lindex $chains $chain] $first_stages]
 
   set previous [port_net "scan_in\[$chain\]"]
   set previous_clock ""
