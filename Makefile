@@ -69,12 +69,13 @@ export CORNERS SLOW_LIB_FILES FAST_LIB_FILES
 # holds a digest of its script, the common settings and the hash of the
 # stage before.
 LAYOUT_STAGES := floorplan power_grid scan_swap global_place scan_stitch detail_place cts global_route \
-                 detail_route eco eco_fast eco_shift eco_shift_fast finish
+                 detail_route eco eco_fast eco_shift eco_shift_fast eco_rules finish
 
 # The ECO stages on the routed database time one corner a session, as
 # sign-off does, so that the port budgets count from the register that
 # sign-off takes for the mean arrival at that corner. Setup is repaired at
-# the slow corner.
+# the slow corner. The last one repairs slew, capacitance and fanout with
+# both corners loaded.
 STAGE_CORNERS_eco            := slow
 STAGE_CORNERS_eco_fast       := fast
 STAGE_CORNERS_eco_shift      := slow

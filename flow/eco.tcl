@@ -40,11 +40,16 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-if {$eco_sdc eq $::env(SDC_FILE) && "slow" in $::env(CORNERS)} {
+# A stage may ask for the design rules alone (eco_rules_only).
+if {[info exists eco_rules_only]} {
   repair_design
-  repair_timing -setup -setup_margin $setup_margin
+} else {
+  if {$eco_sdc eq $::env(SDC_FILE) && "slow" in $::env(CORNERS)} {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 detailed_placement
 check_placement -verbose
 

@@ -9,8 +9,8 @@ source flow/read_kit.tcl
 # Stages from the clock tree on are timed on the built tree, and routed
 # stages on extracted parasitics.
 set stage  [file rootname [file tail $::env(STAGE_IN)]]
-set ::clock_tree_built [expr {$stage in {cts global_route detail_route eco eco_fast eco_shift eco_shift_fast finish}}]
-set routed [expr {$stage in {detail_route eco eco_fast eco_shift eco_shift_fast finish}}]
+set ::clock_tree_built [expr {$stage in {cts global_route detail_route eco eco_fast eco_shift eco_shift_fast eco_rules finish}}]
+set routed [expr {$stage in {detail_route eco eco_fast eco_shift eco_shift_fast eco_rules finish}}]
 
 read_db $::env(STAGE_IN)
 
