@@ -43,6 +43,29 @@ global_route -start_incremental
 # A stage may ask for the design rules alone (eco_rules_only).
 if {[info exists eco_rules_only]} {
   repair_design
+
+  # Clock pin slew
+  # The tree aims its leaves before routing, and a routed leaf can end over
+  # sign-off's clock pin limit at typical, mostly on its wire. The register
+  # pins of a leaf that exceed the slow corner's bound get a buffer of their
+  # own next to them.
+  set splits {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_pin_slew} continue
+    dict lappend splits [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
+  dict for {net pins} $splits {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / double([$block getDbUnitsPerMicron]) / [llength $pins]}]
+      set y [expr {$y + $pin_y / double([$block getDbUnitsPerMicron]) / [llength $pins]}]
+    }
+    insert_buffer -load_pins $pins -buffer_cell [lindex $clock_buffers 0] -buffer_name clock_split \
+      -net_name clock_split -location [list $x $y]
+    puts "eco: clock buffer for [llength $pins] pins of $net"
+  }
 } else {
   if {$eco_sdc eq $::env(SDC_FILE) && "slow" in $::env(CORNERS)} {
     repair_design

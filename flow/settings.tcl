@@ -118,6 +118,11 @@ set clock_root_buffer   BUFx16f_ASAP7_75t_L
 # with 0.1 mW more in the registers.
 set clock_max_skew      40
 set clock_max_slew      55
+
+# Sign-off holds clock pin slew to 60 ps at typical, which the slow corner
+# reads about 1.13 times higher on a routed leaf (run 40: 72.4 ps at SS for
+# 64.1 ps at TT). The last ECO stage sizes up leaves over this bound.
+set clock_pin_slew      65
 set clock_ndr           clock_trunk
 set clock_ndr_spacing   *2
 set hold_margin         10.0
