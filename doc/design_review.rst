@@ -16,7 +16,9 @@ DR-7. Rows R4-1 to R4-9 come from a review of the first full sign-off
 results, of the bench and of the hand-off views. Rows E1-1 to E1-5 come from
 the review of ECO 1, which changes the reset value of ``STARVE`` on the
 routed layout of release 1.0. Rows DR2-1 to DR2-3 come from the review of
-the 1 GHz speed grade of release 2.0 (specification section 13).
+the 1 GHz speed grade of release 2.0 (specification section 13), and rows
+DR3-1 to DR3-4 from the review of the power and area recovery of release 2.1
+(specification section 14).
 
 Bench runs are named by their plusargs and run in both simulators with
 ``make bench``. Bench checks are named by the message that they print on a
@@ -427,3 +429,58 @@ in the models that ``make model`` runs.
        run 22 on the old grid (1.93% over a bank). The sign-off runs of
        run 27 at both grades, whose windows over a bank and elsewhere are
        listed apart by ``make check-ir-windows``.
+   * - DR3-1
+     - Every stage after the clock tree read the constraints before it
+       estimated or extracted parasitics and timed both corners in one
+       session, so the register from whose mean arrival the port budgets
+       count was chosen without wire delay and over both corners, while
+       sign-off extracts first and chooses at each corner. In run 27
+       ``apb_rst_n`` in shift read +10.8 ps in the flow and -0.1 ps in
+       sign-off, a gap above the flow's 10 ps hold margin, which a delay
+       buffer placed by name closed. The margin rested on no measurement.
+     - high
+     - The stages read the constraints again after every estimate or
+       extraction, the ECO stages time one corner a session, every port
+       gets a buffer at its pin before any repair, and the buffer placed by
+       name is gone. The margin stays 10 ps, above the largest gap of run 36
+       (8.4 ps); run 40 shows 11.1 ps in shift at SS, so the margin should be
+       12 ps, which no built layout has yet.
+     - ``make slack-compare`` on release 2.0 (largest hold gap 11.2 ps) and
+       on runs 29, 33 and 40 (specification section 14.3), and the
+       sign-off hold items of every mode at SS and FF in run 40.
+   * - DR3-2
+     - Clocking port registers early moves their hold need. The 512 store
+       data registers drive the bank write pins, which need about 55 ps of
+       hold with the typical view's derate, and ``dr_ready`` to the drain
+       registers is the worst 850 MHz path, about +132 ps at 1 GHz. An
+       offset of 50 ps built at SS is about 31 ps at FF, where hold binds.
+     - medium
+     - No port register was clocked early. With delay cells the input paths
+       drew 0.53 mW at 1 GHz, against 2.61 mW in release 2.0, and
+       most of them end at the store data and ``dr_ready`` registers that
+       may not move.
+     - The split of run 40 (``make power-split``), hold cells by
+       source and endpoint.
+   * - DR3-3
+     - The power targets took 1.99 mW at 850 MHz and 2.33 mW at 1 GHz, 83%
+       of all hold cell power, while the levers named in the plan (scan
+       hops, the margin) sat mostly on registers that hold their values
+       under the virus.
+     - medium
+     - The hold cells were traced by source and endpoint, and the clock tree
+       was split by branch (run 28). The recovery came from the input path
+       chains, the leaf slew of the clock tree and the scan order, each
+       measured on its own run.
+     - Runs 28 to 40, each with its split, and the figures of
+       specification section 14.5.
+   * - DR3-4
+     - Ordering the chains against the tree changes the scan chain order,
+       and a new tree changes the ``clk`` insertion delay, to which the chip
+       balances all 96 instances. The netlist and parasitics change too.
+     - low
+     - The integration notes list each view that changes with its figure
+       against release 2.0: netlist, parasitics, timing models, GDS, power
+       per grade, chain order and insertion delay at SS and FF, and the
+       abstract unchanged.
+     - Integration notes section 11 against the views that run
+       40 built, and ``make check-pins``.

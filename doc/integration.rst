@@ -366,3 +366,37 @@ Static drop, VDD                        1.63%, 10.3 mV      1.61%, 10.1 mV      
 Static drop, VSS                        1.29%, 8.1 mV       1.45%, 9.1 mV       1.70%, 10.7 mV
 Worst 10 um window                      1.63%               1.54%               1.80%
 ======================================  ==================  ==================  ==================
+
+11 Release 2.1
+==============
+
+Release 2.1 is the same block with less power and area at both grades. The
+function, the ports and their timing, the outline, the pins, their order and
+layers, the kept M7 tracks, the supply straps and the bump grid are those of
+release 2.0, and the abstract of release 2.1 equals that of release 1.1 byte
+for byte. The block was implemented again, so every other view is new and
+must be taken together with the others. What changes is given in the
+following table.
+
+=======================================  ===========================  ===========================
+View or figure                           Release 2.0                  Release 2.1
+=======================================  ===========================  ===========================
+Abstract (``views/vsq.lef``)             that of release 1.1          unchanged, equal byte for byte
+Netlist, cells without fill and taps     65,334                       60,615
+Cell area without macros, taps and fill  9,019.4 um2                  8,448.5 um2
+GDS and parasitics                       run 27                       new (run 40)
+Timing models, both grades               run 27                       new (run 40)
+Power at the virus load, 850 MHz         59.5 mW                      56.5 mW
+Power at the virus load, 1 GHz           69.6 mW                      66.2 mW
+``clk`` insertion delay at SS            244.2 ps                     221.9 ps
+``clk`` insertion delay at FF            150.8 ps                     136.0 ps
+Scan chains                              8, 1,281 and 1,282 flops     same lengths, new order
+=======================================  ===========================  ===========================
+
+The scan chains keep their ports, their lengths of 1,281 and 1,282 flops and
+their one lockup latch, but the order of the flops in each chain is new,
+because the chains are ordered along the leaves of the clock tree. Test
+patterns built for release 2.0 must be built again from the new netlist.
+The ``clk`` insertion delay, which the chip tree balances to, is the mean
+over all sinks, bank clock pins included, and stands in each timing model's
+header.

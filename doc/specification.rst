@@ -916,3 +916,201 @@ and the worst pin of each rail a clock leaf buffer in the channel between
 the bank columns. The 1 GHz power lies 2% above the 68 mW that run 19's
 power scaled with the clock gives, and the windows over the banks fell from
 the 1.92% of the first 1 GHz layout (run 20).
+
+14 Release 2.1: power and area
+==============================
+
+14.1 Where the power went
+-------------------------
+
+Release 2.1 is release 2.0 implemented again without the cells that no
+function needs. The RTL, the bench, the outline, the pins and their order,
+the macro places, the kept M7 tracks and the bump grid are those of release
+2.0, and the abstract still equals that of release 1.1. Both grades are
+signed off on one layout, as in section 13.
+
+The layout of release 2.0 was split by instance from its sign-off power runs
+(run 28). The following table gives the classes at 1 GHz, with the 850 MHz
+power beside them. The banks have only a typical view, so their share is an
+estimate.
+
+=====================  ========  ==========  ==============  ============
+Class (run 28)         Cells     Area        850 MHz         1 GHz
+=====================  ========  ==========  ==============  ============
+Banks                  8         1,873 um2   37.77 mW        44.24 mW
+Registers              10,254    3,737 um2   10.00 mW        11.71 mW
+Clock tree             1,091     231 um2     8.50 mW         9.98 mW
+Hold cells             12,904    1,064 um2   2.39 mW         2.79 mW
+Timing repair          4,349     449 um2     0.24 mW         0.27 mW
+Other logic            36,736    3,538 um2   0.60 mW         0.65 mW
+=====================  ========  ==========  ==============  ============
+
+Port buffers, the gates that setup repair rebuilt and the slew buffers count
+as timing repair here. Of the hold cells, 6,143 sat on input port to
+register paths and drew 2.23 mW at 850 MHz, because the virus inverts the
+store and L1 data every cycle, and 5,656 sat on scan hops, where they cost
+area but little power. The 48 entry clock gates fed 84% of the clock wire,
+because each entry's 110 registers spread over most of the die.
+
+14.2 Fixes by cause
+-------------------
+
+Each class was fixed at its cause, as the following list gives. The runs
+named are recorded in ``runs/``.
+
+1. Every stage from the clock tree on reads the constraints again after it
+   has estimated or extracted parasitics, so the register nearest the mean
+   arrival, from which the port budgets count, is chosen with wire delay as
+   sign-off chooses it. The delay buffer that release 2.0 placed by name on
+   the APB reset synchronizer is gone (run 29).
+2. The kit's delay cells ``HB1xp67`` to ``HB4xp67`` are free for hold
+   repair. One or two of them replace a chain of four to six ``BUFx2`` or
+   ``BUFx4`` (run 29). Section 14.4 gives the dont-use list.
+3. The scan chains are ordered again once the tree stands, leaf by leaf and
+   nearest first within a leaf, so that neighbours in a chain share a leaf
+   and the hop sees no skew. The chains keep their flops, ports, lockup latch
+   and lengths (1,281 or 1,282 flops), and no chain ends on a first
+   synchronizer stage (run 29).
+4. The leaves of the clock tree aim at a slew of 55 ps at SS in place of the
+   libraries' 32.6 ps, below sign-off's 60 ps at typical. The tree needs
+   fewer and smaller leaf buffers and its insertion delay falls (run 30).
+5. Every switching port gets a ``BUFx2`` at its pin before any repair, so
+   that hold cells come behind it and never drive a port's wire (run 32).
+6. Setup is repaired to a margin of 50 ps at SS in every stage, the
+   release's own goal at 1 GHz, so that the final slack no longer follows
+   the chance of where the repair settles (run 33).
+7. The ECO stages on the routed database time one corner a session, as
+   sign-off does: setup and hold at SS, then hold at FF, for the functional
+   constraints and then for shift (run 36). A last stage repairs slew,
+   capacitance and fanout with both corners loaded, because the stage at FF
+   alone cannot see the slew of its delay cells at SS (run 37).
+
+Two more changes were tried or considered and not taken. A clock gate for
+each column's mask bits shortened the clock wire from 48 mm to 28 mm, but
+the tree builder put a buffer under each of the 432 gates, and the estimated
+clock power and the cell area rose (run 31). The input port registers were
+not clocked earlier than the mean: once delay cells served the input paths
+they drew 0.53 mW at 1 GHz, and the store data registers and the
+``dr_ready`` enable registers, which carry most inputs, may not move
+(design review row DR3-2).
+
+14.3 Hold margin
+----------------
+
+The flow repairs hold to a margin above the 8 ps uncertainty, and that
+margin must cover the difference between the flow's timing and sign-off's.
+``make slack-compare`` measures it on a routed layout: it joins the flow's
+slack of every endpoint, one corner a session as the ECO stages time it,
+with the slack of the same endpoint in a session that reads sign-off's
+parasitics and the committed constraints after them, in every mode at SS and
+FF. Endpoints within 30 ps of the hold bound or 120 ps of the setup bound in
+either are compared. The largest gaps with the flow on the optimistic side
+are given in the following table.
+
+==============================================  ==========  ==========
+Layout                                          Hold        Setup
+==============================================  ==========  ==========
+Release 2.0, constraints before extraction      11.2 ps     none near
+Run 29, constraints after the wires             9.8 ps      none near
+Run 33, port buffers at the pins                10.8 ps     -4.9 ps
+Run 36, ECO stages one corner a session         8.4 ps      -2.3 ps
+Run 40, the layout of release 2.1               11.1 ps     -4.7 ps
+==============================================  ==========  ==========
+
+The hold margin stays 10 ps, which was above the largest gap of run 36
+(8.4 ps, on a store data register in shift at FF). On the layout of run 40
+the largest gap is 11.1 ps, on a store data register in shift at SS, where
+sign-off reads 28 ps and more of hold slack; at FF, where hold binds, it is
+9.8 ps in shift and 5.1 ps in the functional mode. The margin is therefore
+below the largest gap that run 40 shows, and should be 12 ps; a layout with
+that margin was not built for this release. The margin hardly changes the
+count of hold cells at the clock tree, because a delay cell adds 10 to 30 ps
+at FF (runs 34 and 35).
+
+14.4 Dont-use list
+------------------
+
+``flow/dont_use.tsv`` names each cell that synthesis or repair may not use,
+with its reason, in place of the kit's stock patterns. The following table
+groups its rows.
+
+============================================  ===========  ==================================================
+Cells                                         Kept out of  Reason
+============================================  ===========  ==================================================
+59 logic cells of drive xp25 to xp75 and      both         Left out since release 1.0; pin access not checked
+x1p5 (``AOI21xp5``, ``NAND2x1p5`` and more)
+``HB1xp67`` to ``HB4xp67``                    synthesis    Delay cells, for hold repair only
+``SDFH*``, ``SDFL*``                          both         Scan flops come from the scan swap only
+``ICG*`` (10 cells)                           both         Clock gates come from the RTL's wrapper only
+``DFFHQx4``                                   both         No scan twin
+``DFFHQNx2``, ``DFFHQNx3``                    both         One flop size before the scan swap
+``DFFLQN*``, ``DFFLQx4``                      both         Falling-edge flops, none in the design
+``DFFASRHQNx1``                               both         Set and reset have no scan twin
+``DHLx1`` to ``DHLx3``, ``DLLx1`` to ``DLLx3``  both         Latches; the lockup latch comes from stitching
+============================================  ===========  ==================================================
+
+Every layout of release 2.1 routed with no marker and no pin without an
+access point, with about 6,400 delay cells placed.
+
+14.5 Power, drop and windows
+----------------------------
+
+The split of release 2.1 against release 2.0 at 1 GHz is given in the
+following table (runs 28 and 40).
+
+=====================  ==================  ==================  ==================  ==================
+Class                  2.0, 850 MHz        2.1, 850 MHz        2.0, 1 GHz          2.1, 1 GHz
+=====================  ==================  ==================  ==================  ==================
+Banks                  37.77 mW            37.77 mW            44.24 mW            44.23 mW
+Registers              10.00 mW            10.09 mW            11.71 mW            11.82 mW
+Clock tree             8.50 mW             6.98 mW             9.98 mW             8.20 mW
+Hold cells             2.39 mW             0.50 mW             2.79 mW             0.58 mW
+Timing repair          0.24 mW             0.63 mW             0.27 mW             0.71 mW
+Other logic            0.60 mW             0.58 mW             0.65 mW             0.63 mW
+Total                  59.49 mW            56.54 mW            69.63 mW            66.17 mW
+=====================  ==================  ==================  ==================  ==================
+
+The cells and area of each class, which both grades share, are given in
+the following table.
+
+=====================  ======================  ======================
+Class                  Release 2.0             Release 2.1
+=====================  ======================  ======================
+Registers              10,254, 3,737.4 um2     10,254, 3,737.4 um2
+Clock tree             1,091, 231.4 um2        706, 148.7 um2
+Hold cells             12,904, 1,064.0 um2     6,197, 435.0 um2
+Timing repair          4,349, 449.0 um2        6,741, 597.6 um2
+Other logic            36,736, 3,537.6 um2     36,717, 3,529.8 um2
+Cells, macros aside    65,334, 9,019.4 um2     60,615, 8,448.5 um2
+=====================  ======================  ======================
+
+The hold cells on input paths fell from 6,143 to 3,202 and from 2.61 mW to
+0.53 mW at 1 GHz, and those on scan hops from 5,656 to 1,393. The clock wire
+fell from 54.7 mm to 51.0 mm and the tree from 1,091 cells to 706. Timing
+repair grew by 2,392 cells: the buffers at every port pin (1,226 of them)
+and the setup repair to 50 ps. The cell area goal of 8,400 um2 is missed by
+48.5 um2 and stands in the pending list (run 38's record).
+
+The figures of both grades are given in the following table. The banks have
+only a typical view, so every power and drop figure is an estimate.
+
+==========================================  ==========  ==========  ==========  ==========
+Figure                                      2.0, 850    2.1, 850    2.0, 1 GHz  2.1, 1 GHz
+==========================================  ==========  ==========  ==========  ==========
+Power at the virus load (goal 57.5, 67.3)   59.5 mW     56.5 mW     69.6 mW     66.2 mW
+Least bank power (at least 3.5 mW)          4.72 mW     4.72 mW     5.53 mW     5.53 mW
+Static drop, worst pin (limit 2.4%)         1.61%       1.93%       1.88%       2.26%
+Worst 10 um window over a bank (2.0%)       1.54%       1.50%       1.80%       1.75%
+Worst 10 um window elsewhere                1.05%       0.99%       1.23%       1.16%
+Setup slack at SS, func and mbist           +219.7 ps   +152.6 ps   +100.7 ps   +64.6 ps
+Hold slack, every mode, worst at FF         +10.3 ps    +13.0 ps    +10.3 ps    +13.0 ps
+``clk`` skew, bank pins included (80 ps)    37.2 ps     57.6 ps     37.2 ps     57.6 ps
+==========================================  ==========  ==========  ==========  ==========
+
+The figures of release 2.1 are those of run 40. The worst pin of VDD lies at
+(80.4, 30.0) um, in the channel between the bank columns of the south row,
+and the worst windows at a supply pin of a south-row bank, where those of
+release 2.0 were;
+the window aim of below 1.8% at 1 GHz is met. Run 40 failed sign-off on the
+clock pin slew at typical of two registers (64.1 ps against 60 ps), which
+commit f084460 fixes in the last ECO stage (run 41).
