@@ -1034,20 +1034,19 @@ at FF (runs 34 and 35).
 with its reason, in place of the kit's stock patterns. The following table
 groups its rows.
 
-============================================  ===========  ==================================================
-Cells                                         Kept out of  Reason
-============================================  ===========  ==================================================
-59 logic cells of drive xp25 to xp75 and      both         Left out since release 1.0; pin access not checked
-x1p5 (``AOI21xp5``, ``NAND2x1p5`` and more)
-``HB1xp67`` to ``HB4xp67``                    synthesis    Delay cells, for hold repair only
-``SDFH*``, ``SDFL*``                          both         Scan flops come from the scan swap only
-``ICG*`` (10 cells)                           both         Clock gates come from the RTL's wrapper only
-``DFFHQx4``                                   both         No scan twin
-``DFFHQNx2``, ``DFFHQNx3``                    both         One flop size before the scan swap
-``DFFLQN*``, ``DFFLQx4``                      both         Falling-edge flops, none in the design
-``DFFASRHQNx1``                               both         Set and reset have no scan twin
-``DHLx1`` to ``DHLx3``, ``DLLx1`` to ``DLLx3``  both         Latches; the lockup latch comes from stitching
-============================================  ===========  ==================================================
+=============================================  ===========  ==================================================
+Cells                                          Kept out of  Reason
+=============================================  ===========  ==================================================
+59 logic cells of drive xp25 to xp75 and x1p5  both         Left out since release 1.0; pin access not checked
+``HB1xp67`` to ``HB4xp67``                     synthesis    Delay cells, for hold repair only
+``SDFH*``, ``SDFL*``                           both         Scan flops come from the scan swap only
+``ICG*`` (10 cells)                            both         Clock gates come from the RTL's wrapper only
+``DFFHQx4``                                    both         No scan twin
+``DFFHQNx2``, ``DFFHQNx3``                     both         One flop size before the scan swap
+``DFFLQN*``, ``DFFLQx4``                       both         Falling-edge flops, none in the design
+``DFFASRHQNx1``                                both         Set and reset have no scan twin
+``DHL*``, ``DLL*``                             both         Latches; the lockup latch comes from stitching
+=============================================  ===========  ==================================================
 
 Every layout of release 2.1 routed with no marker and no pin without an
 access point, with about 6,400 delay cells placed.

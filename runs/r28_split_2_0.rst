@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Run 28: power and area of release 2.0 by class
-=============================================
+==============================================
 
 Run 28 built no layout. ``make power-split`` ran on the layout of run 27
 (commit 27ae546) and on the instance tables of its two sign-off power runs at

@@ -1,6 +1,6 @@
-=====================================================
+==========================================================
 Run 29: first layout of release 2.1, flow against sign-off
-=====================================================
+==========================================================
 
 Run 29 built the layout at commit e10fee2 with the tree's slew aim left out,
 at 8 threads, and ran ``signoff/vsq_1ghz.toml --only slack,power`` on it. It

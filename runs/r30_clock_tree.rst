@@ -1,6 +1,6 @@
-=====================================
+==============================
 Runs 30 and 31: the clock tree
-=====================================
+==============================
 
 The branch table of run 28 shows where the clock power goes. The ungated
 tree serves 4,909 sinks with 290 cells and 8.3 mm of wire for 2.39 mW at

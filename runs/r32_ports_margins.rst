@@ -1,6 +1,6 @@
-==============================================
+===========================================
 Runs 32 to 35: port buffers and the margins
-==============================================
+===========================================
 
 Port buffers at the pins
 ------------------------

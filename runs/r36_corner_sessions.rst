@@ -1,6 +1,6 @@
-==================================================
+=======================================
 Run 36: ECO stages one corner a session
-==================================================
+=======================================
 
 Run 36 is commit fcd273e (flow), built from synthesis at 8 threads. The ECO
 stages on the routed database now load one corner each, as sign-off does:

@@ -1,6 +1,6 @@
-=========================================================
+======================================================
 Run 37: first release build, crossings and slew failed
-=========================================================
+======================================================
 
 ``make signoff`` ran at commit 2ba2b89 in a fresh clone with an empty build
 folder and the locked limits beside it. The layout equalled that of run 36.

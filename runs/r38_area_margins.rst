@@ -1,6 +1,6 @@
-====================================================
+=======================================================
 Runs 38 and 39: the cell area goal and the setup margin
-====================================================
+=======================================================
 
 The layout of commit 67e1561 (the release's, rebuilt equal in run 40) has
 8,448.5 um2 of cells, above the goal of 8,400 um2. Its detailed route closed
