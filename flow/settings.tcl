@@ -121,11 +121,15 @@ set clock_max_slew      55
 
 # Sign-off holds clock pin slew to 60 ps at typical, which the slow corner
 # reads about 1.13 times higher on a routed leaf (run 40: 72.4 ps at SS for
-# 64.1 ps at TT). The last ECO stage sizes up leaves over this bound.
+# 64.1 ps at TT). The last ECO stage gives each register clock pin over
+# this bound at SS a buffer of its own next to it.
 set clock_pin_slew      65
 set clock_ndr           clock_trunk
 set clock_ndr_spacing   *2
-set hold_margin         10.0
+# Hold is repaired to a margin above the largest gap by which the flow's
+# hold slack read higher than sign-off's on the same endpoint: 11.05 ps on
+# the layout of run 40 (specification section 14.3).
+set hold_margin         12.0
 set hold_buffer_share   30
 set apb_delay_buffer    BUFx4_ASAP7_75t_L
 set apb_delay_step      12.0
