@@ -984,15 +984,20 @@ named are recorded in ``runs/``.
    constraints and then for shift (run 36). A last stage repairs slew,
    capacitance and fanout with both corners loaded, because the stage at FF
    alone cannot see the slew of its delay cells at SS (run 37).
+8. The last ECO stage gives each register clock pin over 65 ps of slew at
+   SS a buffer of its own next to it, because sizing the leaf up does not
+   help where the slew sits on the wire (runs 40 and 41).
+9. Hold is repaired to a margin of 12 ps, above the largest gap between the
+   flow's hold slack and sign-off's (section 14.3, run 43).
 
 Two more changes were tried or considered and not taken. A clock gate for
 each column's mask bits shortened the clock wire from 48 mm to 28 mm, but
 the tree builder put a buffer under each of the 432 gates, and the estimated
 clock power and the cell area rose (run 31). The input port registers were
 not clocked earlier than the mean: once delay cells served the input paths
-they drew 0.53 mW at 1 GHz, and the store data registers and the
-``dr_ready`` enable registers, which carry most inputs, may not move
-(design review row DR3-2).
+they drew 0.53 mW at 1 GHz (run 40; 0.57 mW in run 43), and the store
+data registers and the ``dr_ready`` enable registers, which carry most
+inputs, may not move (design review row DR3-2).
 
 14.3 Hold margin
 ----------------
@@ -1014,18 +1019,21 @@ Release 2.0, constraints before extraction      11.2 ps     none near
 Run 29, constraints after the wires             9.8 ps      none near
 Run 33, port buffers at the pins                10.8 ps     -4.9 ps
 Run 36, ECO stages one corner a session         8.4 ps      -2.3 ps
-Run 40, the layout of release 2.1               11.1 ps     -4.7 ps
+Run 40, hold margin 10 ps                       11.1 ps     -4.7 ps
+Run 43, release 2.1, hold margin 12 ps          11.2 ps     -5.0 ps
 ==============================================  ==========  ==========
 
-The hold margin stays 10 ps, which was above the largest gap of run 36
+The hold margin was 10 ps up to run 42, above the largest gap of run 36
 (8.4 ps, on a store data register in shift at FF). On the layout of run 40
-the largest gap is 11.1 ps, on a store data register in shift at SS, where
-sign-off reads 28 ps and more of hold slack; at FF, where hold binds, it is
-9.8 ps in shift and 5.1 ps in the functional mode. The margin is therefore
-below the largest gap that run 40 shows, and should be 12 ps; a layout with
-that margin was not built for this release. The margin hardly changes the
-count of hold cells at the clock tree, because a delay cell adds 10 to 30 ps
-at FF (runs 34 and 35).
+the largest gap was 11.1 ps, on a store data register in shift at SS, where
+sign-off reads 28 ps and more of hold slack; at FF, where hold binds, it
+was 9.8 ps in shift and 5.1 ps in the functional mode. The margin is
+therefore 12 ps from commit 821b173 on: the largest gap rounded up to the
+next picosecond. On the layout so built (run 43, release 2.1) the largest
+gap is 11.2 ps, again in shift at SS, at an endpoint with 32.5 ps of
+sign-off hold slack, and 8.3 ps in shift at FF, so the margin stays above
+the largest gap that the comparison shows. The larger margin placed 289
+more delay cells and raised the cell area by 9.6 um2 (runs 41 and 43).
 
 14.4 Dont-use list
 ------------------
@@ -1049,24 +1057,24 @@ Cells                                          Kept out of  Reason
 =============================================  ===========  ==================================================
 
 Every layout of release 2.1 routed with no marker and no pin without an
-access point, with about 6,400 delay cells placed.
+access point, with 6,400 to 6,900 delay cells placed (6,924 in run 43).
 
 14.5 Power, drop and windows
 ----------------------------
 
-The split of release 2.1 against release 2.0 at 1 GHz is given in the
-following table (runs 28 and 40).
+The split of release 2.1 against release 2.0 is given in the following
+table (runs 28 and 43).
 
 =====================  ==================  ==================  ==================  ==================
 Class                  2.0, 850 MHz        2.1, 850 MHz        2.0, 1 GHz          2.1, 1 GHz
 =====================  ==================  ==================  ==================  ==================
 Banks                  37.77 mW            37.77 mW            44.24 mW            44.23 mW
 Registers              10.00 mW            10.09 mW            11.71 mW            11.82 mW
-Clock tree             8.50 mW             6.98 mW             9.98 mW             8.20 mW
-Hold cells             2.39 mW             0.50 mW             2.79 mW             0.58 mW
-Timing repair          0.24 mW             0.63 mW             0.27 mW             0.71 mW
-Other logic            0.60 mW             0.58 mW             0.65 mW             0.63 mW
-Total                  59.49 mW            56.54 mW            69.63 mW            66.17 mW
+Clock tree             8.50 mW             7.00 mW             9.98 mW             8.23 mW
+Hold cells             2.39 mW             0.54 mW             2.79 mW             0.64 mW
+Timing repair          0.24 mW             0.72 mW             0.27 mW             0.81 mW
+Other logic            0.60 mW             0.66 mW             0.65 mW             0.70 mW
+Total                  59.49 mW            56.79 mW            69.63 mW            66.43 mW
 =====================  ==================  ==================  ==================  ==================
 
 The cells and area of each class, which both grades share, are given in
@@ -1076,19 +1084,20 @@ the following table.
 Class                  Release 2.0             Release 2.1
 =====================  ======================  ======================
 Registers              10,254, 3,737.4 um2     10,254, 3,737.4 um2
-Clock tree             1,091, 231.4 um2        706, 148.7 um2
-Hold cells             12,904, 1,064.0 um2     6,197, 435.0 um2
-Timing repair          4,349, 449.0 um2        6,741, 597.6 um2
-Other logic            36,736, 3,537.6 um2     36,717, 3,529.8 um2
-Cells, macros aside    65,334, 9,019.4 um2     60,615, 8,448.5 um2
+Clock tree             1,091, 231.4 um2        707, 148.8 um2
+Hold cells             12,904, 1,064.0 um2     6,531, 452.4 um2
+Timing repair          4,349, 449.0 um2        6,662, 590.2 um2
+Other logic            36,736, 3,537.6 um2     36,703, 3,529.4 um2
+Cells, macros aside    65,334, 9,019.4 um2     60,857, 8,458.3 um2
 =====================  ======================  ======================
 
-The hold cells on input paths fell from 6,143 to 3,202 and from 2.61 mW to
-0.53 mW at 1 GHz, and those on scan hops from 5,656 to 1,393. The clock wire
-fell from 54.7 mm to 51.0 mm and the tree from 1,091 cells to 706. Timing
-repair grew by 2,392 cells: the buffers at every port pin (1,226 of them)
+The hold cells on input paths fell from 6,143 to 3,288 and from 2.61 mW to
+0.57 mW at 1 GHz, and those on scan hops from 5,656 to 1,574. The clock wire
+fell from 54.7 mm to 50.9 mm and the tree from 1,091 cells to 707. Timing
+repair grew by 2,313 cells: the buffers at every port pin (1,226 of them)
 and the setup repair to 50 ps. The cell area goal of 8,400 um2 is missed by
-48.5 um2 and stands in the pending list (run 38's record).
+58.3 um2 and stands in the pending list (run 38's record); at the hold
+margin of 10 ps it was missed by 48.5 um2 (run 40).
 
 The figures of both grades are given in the following table. The banks have
 only a typical view, so every power and drop figure is an estimate.
@@ -1096,20 +1105,21 @@ only a typical view, so every power and drop figure is an estimate.
 ==========================================  ==========  ==========  ==========  ==========
 Figure                                      2.0, 850    2.1, 850    2.0, 1 GHz  2.1, 1 GHz
 ==========================================  ==========  ==========  ==========  ==========
-Power at the virus load (goal 57.5, 67.3)   59.5 mW     56.5 mW     69.6 mW     66.2 mW
+Power at the virus load (goal 57.5, 67.3)   59.5 mW     56.8 mW     69.6 mW     66.4 mW
 Least bank power (at least 3.5 mW)          4.72 mW     4.72 mW     5.53 mW     5.53 mW
 Static drop, worst pin (limit 2.4%)         1.61%       1.93%       1.88%       2.26%
-Worst 10 um window over a bank (2.0%)       1.54%       1.50%       1.80%       1.75%
-Worst 10 um window elsewhere                1.05%       0.99%       1.23%       1.16%
-Setup slack at SS, func and mbist           +219.7 ps   +152.6 ps   +100.7 ps   +64.6 ps
-Hold slack, every mode, worst at FF         +10.3 ps    +13.0 ps    +10.3 ps    +13.0 ps
-``clk`` skew, bank pins included (80 ps)    37.2 ps     57.6 ps     37.2 ps     57.6 ps
+Worst 10 um window over a bank (2.0%)       1.54%       1.50%       1.80%       1.76%
+Worst 10 um window elsewhere                1.05%       1.00%       1.23%       1.17%
+Setup slack at SS, func and mbist           +219.7 ps   +172.7 ps   +100.7 ps   +84.7 ps
+Hold slack, every mode, worst at FF         +10.3 ps    +13.6 ps    +10.3 ps    +13.6 ps
+``clk`` skew, bank pins included (80 ps)    37.2 ps     67.6 ps     37.2 ps     67.6 ps
 ==========================================  ==========  ==========  ==========  ==========
 
-The figures of release 2.1 are those of run 40. The worst pin of VDD lies at
+The figures of release 2.1 are those of run 43. The worst pin of VDD lies at
 (80.4, 30.0) um, in the channel between the bank columns of the south row,
 and the worst windows at a supply pin of a south-row bank, where those of
-release 2.0 were;
-the window aim of below 1.8% at 1 GHz is met. Run 40 failed sign-off on the
-clock pin slew at typical of two registers (64.1 ps against 60 ps), which
-commit f084460 fixes in the last ECO stage (run 41).
+release 2.0 were; the window aim of below 1.8% at 1 GHz is met. The skew is
+that of ``make check-skew`` at SS (50.2 ps at FF); sign-off's over all clock
+pins is 69.8 ps. Run 40 failed sign-off on the clock pin slew at typical of
+two registers (64.1 ps against 60 ps), which commit f084460 fixes in the
+last ECO stage; in run 43 the worst clock pin reads 49.9 ps at typical.
