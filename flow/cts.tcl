@@ -181,11 +181,30 @@ set_propagated_clock [all_clocks]
 # Port buffers
 # ============================================================================
 
-# Every port that switches meets a buffer at its pin, placed ahead of the
+# Every input that switches meets a buffer at its pin, placed ahead of the
 # repair so that hold cells come behind it. A hold cell that drove the
 # port's wire across the die was timed up to 10 ps better in this session
 # than in sign-off, whose delay calculation of the driving cell on that
 # wire differs. dont_touch keeps the buffers through later repair.
+# An output gets one only where logic drives it. One that a register or an
+# inverter after a register drives has its hold slack in hand at FF (+42.8
+# ps in run 43), and its 1,189 buffers held 87 um2 of cell area.
+proc driven_by_register_or_inverter {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} { return 1 }
+    if {$depth > 0 || ![regexp {^INV} $master]} { return 0 }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        return [driven_by_register_or_inverter [$input getNet] 1]
+      }
+    }
+    return 0
+  }
+  return 0
+}
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set port_buffers 0
@@ -193,6 +212,7 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk apb_clk}} continue
   if {![llength [$net getITerms]]} continue
+  if {[$bterm getIoType] eq "OUTPUT" && [driven_by_register_or_inverter $net]} continue
   set pin [$bterm getBBox]
   set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
   set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
