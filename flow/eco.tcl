@@ -62,7 +62,7 @@ if {[info exists eco_rules_only]} {
       set x [expr {$x + $pin_x / double([$block getDbUnitsPerMicron]) / [llength $pins]}]
       set y [expr {$y + $pin_y / double([$block getDbUnitsPerMicron]) / [llength $pins]}]
     }
-    insert_buffer -load_pins $pins -buffer_cell [lindex $clock_buffers 0] -buffer_name clock_split \
+    insert_buffer -load_pins $pins -buffer_cell $clock_split_buffer -buffer_name clock_split \
       -net_name clock_split -location [list $x $y]
     puts "eco: clock buffer for [llength $pins] pins of $net"
   }

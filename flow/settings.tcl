@@ -124,6 +124,10 @@ set clock_max_slew      55
 # 64.1 ps at TT). The last ECO stage gives each register clock pin over
 # this bound at SS a buffer of its own next to it.
 set clock_pin_slew      65
+# The buffer of such pins is SLVT, whose delay adds less to their arrival:
+# with the LVT buffer the three pins of one leaf ended 82.3 ps after the
+# earliest sink at SS, over the 80 ps of skew (run 46).
+set clock_split_buffer  BUFx4_ASAP7_75t_SL
 set clock_ndr           clock_trunk
 set clock_ndr_spacing   *2
 # Hold is repaired to a margin above the largest gap by which the flow's
