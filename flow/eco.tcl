@@ -66,6 +66,59 @@ if {[info exists eco_rules_only]} {
       -net_name clock_split -location [list $x $y]
     puts "eco: clock buffer for [llength $pins] pins of $net"
   }
+
+  # Delay cells given back on the slow corner's worst paths
+  # The stage that repairs hold at FF alone sees no setup at SS, and in run
+  # 47 it put an HB4xp67 before u_drain.head_line[355]/D, whose hold at FF
+  # then read +71 ps in sign-off while setup at SS fell below the 50 ps
+  # margin. With both corners loaded here, each delay cell in the chain
+  # that drives alone an endpoint under the setup margin is made the
+  # smallest HB cell that keeps the endpoint's hold at least at the hold
+  # margin; otherwise it stays.
+  set short_ends {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin] {
+    set end [get_full_name [get_property $path_end endpoint]]
+    if {![llength [get_pins -quiet $end]]} continue
+    lappend short_ends $end
+  }
+  set traded 0
+  foreach end [lsort -unique $short_ends] {
+    set pin [get_pins $end]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && [get_property $pin slack_max] < $setup_margin} {
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$driver eq "" || $loads != 1 || [llength [$net getBTerms]]} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || ![regexp {^HB([1-4])xp67_ASAP7_75t_(\w+)$} $master -> size vt]} break
+      set setup_before [get_property $pin slack_max]
+      set hold_before [get_property $pin slack_min]
+      set kept $master
+      for {set smaller 1} {$smaller < $size} {incr smaller} {
+        replace_cell [$inst getName] HB${smaller}xp67_ASAP7_75t_$vt
+        if {[get_property $pin slack_min] >= $hold_margin} {
+          set kept HB${smaller}xp67_ASAP7_75t_$vt
+          break
+        }
+        replace_cell [$inst getName] $master
+      }
+      if {$kept ne $master} {
+        incr traded
+        puts [format "eco: %s %s to %s before %s: setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+          [$inst getName] $master $kept $end $setup_before [get_property $pin slack_max] \
+          $hold_before [get_property $pin slack_min]]
+      }
+      set net "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+      }
+    }
+  }
+  puts "eco: $traded delay cells made smaller on [llength [lsort -unique $short_ends]] endpoints under the setup margin"
 } else {
   if {$eco_sdc eq $::env(SDC_FILE) && "slow" in $::env(CORNERS)} {
     repair_design
