@@ -52,6 +52,18 @@ Run  Commit   Stage reached      WNS ps      TNS   Hold WNS ps     Hold cells CT
 34   e10fee2  finish (14)        +50.9       0     +10.4           2,712 / 5,133         258       0     8,374.6
 35   e10fee2  finish (14)        +50.0       0     +11.9           2,750 / 5,778         311       0     8,387.5
 36   fcd273e  slack, power       +69.3 (s)   0     +13.1 (s)       2,726 / 6,178         292       0     8,386.0
+37   2ba2b89  sign-off (15)      +69.3 (s)   0     +13.1 (s)       2,726 / 6,178         292       0     8,386.0 (s)
+38   67e1561  finish (16)        +26.2       0     +12.3           2,861 / 6,946         56        0     8,423.4
+39   67e1561  finish (16)        +43.4       0     +12.3           3,115 / 6,056         55        0     8,383.2
+40   7d6cf03  sign-off (19)      +64.6 (s)   0     +13.0 (s)       2,725 / 6,197         62        0     8,448.5 (s)
+41   238e7e5  sign-off (17)      +48.2       0     +10.9           2,725 / 6,197         62        0     8,448.7
+42   1ba60e0  finish (18)        +48.2       0     +10.9           2,725 / 6,197         62        0     8,448.7
+43   6258771  sign-off (19)      +84.7 (s)   0     +13.6 (s)       2,898 / 6,531         55        0     8,458.3 (s)
+44   13299b0  detail_route (20)  +27.2       0     -3.6 (20)       not read              not read  none  8,446.2
+45   13299b0  slack (20)         +79.0 (s)   0     +14.0 (s)       not read              not read  none  8,362.9
+46   3a301c2  sign-off (21)      +50.5 (s)   0     +13.7 (s)       not read              not read  0     8,331.2 (s)
+47   b42efbf  sign-off (21)      +49.5 (s)   0     +13.7 (s)       2,897 / 6,833         169       0     8,331.2 (s)
+48   2fda372  sign-off (21)      +64.9 (s)   0     +13.7 (s)       2,897 / 6,833         169       0     8,331.0 (s)
 ===  =======  =================  ==========  ====  ==============  ====================  ========  ====  ===========
 
 Notes to the table:
@@ -123,19 +135,35 @@ Run    Record                          Decision
 22     ``r22_pins.rst``                pins frozen at release 1.1
 23     ``r23_bank_grid.rst``           M6 straps over the banks every 3.24 um
 27     ``r27_release.rst``             SIGNOFF PASS at both grades, release 2.0
+28     ``r28_split_2_0.rst``           hold cells and gated clock branches carry the waste
+29     ``r29_first_2_1.rst``           delay cells, constraints after wires, scan order
+30     ``r30_clock_tree.rst``          leaf slew aim 55 ps; per-column gates rejected
+32     ``r32_ports_margins.rst``       port buffers at the pins, setup margin 50 ps
+36     ``r36_corner_sessions.rst``     ECO stages one corner a session, gap 8.4 ps
+37     ``r37_crossings.rst``           lockup latch not fed by a first stage, slew stage
+38     ``r38_area_margins.rst``        area goal missed at three setup margins
+40     ``r40_release.rst``             clock pin slew fixed by a buffer
+43     ``r40_release.rst``             hold margin 12 ps; release runs fail on the area goal
+44     ``r44_output_buffers.rst``      buffers only at outputs that logic drives
+46     ``r44_output_buffers.rst``      clock split buffer SLVT, for the skew
+47     ``r44_output_buffers.rst``      delay cells before short setup endpoints made smaller
+48     ``r44_output_buffers.rst``      SIGNOFF PASS at both grades, release 2.1
 =====  ==============================  ============================================
 
 3 Pictures and reports
 ======================
 
 ``vsq_units.png`` and its small copy ``vsq_units_small.png`` show the routed
-block of run 27 (release 2.0) with its cells coloured by unit and the banks
+block of run 48 (release 2.1) with its cells coloured by unit and the banks
 outlined (``flow/picture_units.py``, ``make picture-units``). ``vsq_drop.png``
-is the static drop map of each rail at the 1 GHz virus load of run 27, and
+is the static drop map of each rail at the 1 GHz virus load of run 48, and
 ``vsq_drop_850mhz.png`` that at the 850 MHz virus load of the same layout,
 with the feed points and the worst point marked (``scripts/drop_map.py``,
-``make drop-map``). ``vsq_drop_r20.png`` is the map of the first 1 GHz layout
-before the bank straps, and ``vsq_drop_r15.png`` that of release 1.0.
+``make drop-map``). ``vsq_drop_r27.png`` and ``vsq_drop_r27_850mhz.png`` are
+the maps of release 2.0, drawn again from run 27's drop so that they name
+their run. ``vsq_drop_r20.png`` is the map of the first 1 GHz layout before
+the bank straps, and ``vsq_drop_r15.png`` that of release 1.0; these two
+still print the folder that they were read from.
 ``vsq_placed.png`` shows the placed block at commit 62c3e75 and
 ``vsq_final.png`` the finished block of run 11, with cells, banks and pins
 only (``flow/picture.tcl``, ``make picture``).
@@ -145,6 +173,9 @@ hold paths at FF of run 15, cut out of the sign-off reports by
 ``scripts/timing_excerpt.py``.
 
 ``r27_paths.txt`` holds the same excerpt for both grades of run 27.
+
+``r43_paths.txt`` and ``r48_paths.txt`` hold the same excerpt for the 1 GHz
+grade of run 43 and of run 48 (release 2.1).
 
 ``signoff.csv`` holds the main figures of the last ``make signoff`` of each
 configuration. It is written by the sign-off command with ``--record`` and is
@@ -169,3 +200,32 @@ repair, run 33 also with the 50 ps setup margin; both are in commit fcd273e.
 
 (14) Run 33 with a hold margin of 4 ps (run 34) and 6 ps (run 35).
 
+(15) Stopped after crossings and electrical failed (``r37_crossings.rst``).
+
+(16) Working copies of 67e1561 with a setup margin of 35 ps (run 38) and of
+40 ps with a hold margin of 9 ps (run 39) (``r38_area_margins.rst``).
+
+(17) Cut off by the machine's shutdown before the last checks and the
+verdicts; every check that had ended had passed (``r40_release.rst``).
+The figures are the flow's.
+
+(18) The repeat of run 41 in a fresh clone, stopped early in sign-off once
+the layout with the 12 ps hold margin was chosen. Its flow gave the figures
+of run 41.
+
+(19) Both grades from one clean build, as in (9). The row gives the 1 GHz
+figures. At 850 MHz setup at SS is +152.6 ps in run 40 and +172.7 ps in run
+43, and hold is that of the row.
+
+(20) Working copies of 13299b0 (``r44_output_buffers.rst``): run 44 with
+``set_opt_config -spend_slack 1``, whose setup is the flow's after detailed
+routing and whose hold is the flow's at FF after the last ECO stage; run 45 with no buffer at any output, judged by sign-off's
+slack and electrical items alone, which failed on ten outputs behind gates.
+
+(21) Both grades from one clean build, as in (9). The row gives the 1 GHz
+figures. Run 46 signed off both grades, but its own clock skew check failed
+(82.3 ps at SS), and its later checks were cut off by the machine's
+shutdown. Run 47 passed every locked limit and own check and missed the
+1 GHz setup goal by 0.5 ps. Run 48 signed off both grades with every own
+check passing. At 850 MHz setup at SS is +138.5 ps in run 46, +137.5 ps in
+run 47 and +152.9 ps in run 48.
