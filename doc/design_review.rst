@@ -445,10 +445,10 @@ in the models that ``make model`` runs.
        name is gone. The margin was 10 ps, above the largest gap of run 36
        (8.4 ps); run 40 showed 11.1 ps in shift at SS, so the margin is 12
        ps from commit 821b173 on, and the layout so built (run 43) shows
-       11.2 ps.
+       11.2 ps; the released layout (run 48) shows 7.1 ps.
      - ``make slack-compare`` on release 2.0 (largest hold gap 11.2 ps) and
-       on runs 29, 33, 36, 40 and 43 (specification section 14.3), and the
-       sign-off hold items of every mode at SS and FF in run 43.
+       on runs 29, 33, 36, 40, 43 and 48 (specification section 14.3), and
+       the sign-off hold items of every mode at SS and FF in run 48.
    * - DR3-2
      - Clocking port registers early moves their hold need. The 512 store
        data registers drive the bank write pins, which need about 55 ps of
@@ -457,11 +457,11 @@ in the models that ``make model`` runs.
        offset of 50 ps built at SS is about 31 ps at FF, where hold binds.
      - medium
      - No port register was clocked early. With delay cells the input paths
-       drew 0.57 mW at 1 GHz in run 43 (0.53 mW in run 40), against
+       drew 0.59 mW at 1 GHz in run 48 (0.53 mW in run 40), against
        2.61 mW in release 2.0, and
        most of them end at the store data and ``dr_ready`` registers that
        may not move.
-     - The splits of runs 40 and 43 (``make power-split``), hold cells by
+     - The splits of runs 40, 43 and 48 (``make power-split``), hold cells by
        source and endpoint.
    * - DR3-3
      - The power targets took 1.99 mW at 850 MHz and 2.33 mW at 1 GHz, 83%
@@ -473,8 +473,8 @@ in the models that ``make model`` runs.
        was split by branch (run 28). The recovery came from the input path
        chains, the leaf slew of the clock tree and the scan order, each
        measured on its own run.
-     - Runs 28 to 43, each with its split, and the figures of
-       specification section 14.5.
+     - Runs 28 to 48, with the split of each that reached the power run,
+       and the figures of specification section 14.5.
    * - DR3-4
      - Ordering the chains against the tree changes the scan chain order,
        and a new tree changes the ``clk`` insertion delay, to which the chip
@@ -485,4 +485,4 @@ in the models that ``make model`` runs.
        per grade, chain order and insertion delay at SS and FF, and the
        abstract unchanged.
      - Integration notes section 11 against the views that run
-       43 built, and ``make check-pins``.
+       48 built, and ``make check-pins``.

@@ -382,14 +382,14 @@ following table.
 View or figure                           Release 2.0                  Release 2.1
 =======================================  ===========================  ===========================
 Abstract (``views/vsq.lef``)             that of release 1.1          unchanged, equal byte for byte
-Netlist, cells without fill and taps     65,334                       60,857
-Cell area without macros, taps and fill  9,019.4 um2                  8,458.3 um2
-GDS and parasitics                       run 27                       new (run 43)
-Timing models, both grades               run 27                       new (run 43)
-Power at the virus load, 850 MHz         59.5 mW                      56.8 mW
-Power at the virus load, 1 GHz           69.6 mW                      66.4 mW
-``clk`` insertion delay at SS            244.2 ps                     224.2 ps
-``clk`` insertion delay at FF            150.8 ps                     138.0 ps
+Netlist, cells without fill and taps     65,334                       59,243
+Cell area without macros, taps and fill  9,019.4 um2                  8,331.0 um2
+GDS and parasitics                       run 27                       new (run 48)
+Timing models, both grades               run 27                       new (run 48)
+Power at the virus load, 850 MHz         59.5 mW                      56.5 mW
+Power at the virus load, 1 GHz           69.6 mW                      66.2 mW
+``clk`` insertion delay at SS            244.2 ps                     220.6 ps
+``clk`` insertion delay at FF            150.8 ps                     135.2 ps
 Scan chains                              8, 1,281 and 1,282 flops     same lengths, new order
 =======================================  ===========================  ===========================
 

@@ -989,15 +989,34 @@ named are recorded in ``runs/``.
    help where the slew sits on the wire (runs 40 and 41).
 9. Hold is repaired to a margin of 12 ps, above the largest gap between the
    flow's hold slack and sign-off's (section 14.3, run 43).
+10. An output gets the buffer of item 5 only where logic drives it. An
+    output that a register, or an inverter after a register, drives has its
+    hold slack in hand (+42.8 ps at FF in run 43), and its 1,189 buffers
+    held 87 um2 of cell area. Without any output buffer, sign-off's port
+    buffer item failed on the ten outputs that gates drive (runs 45 and
+    46).
+11. The buffer of item 8 is an SLVT ``BUFx4``. With the LVT one, the three
+    register clock pins behind it ended 82.3 ps after the earliest sink at
+    SS, over the 80 ps skew limit (runs 46 and 47).
+12. The last ECO stage, which loads both corners, makes each delay cell
+    that alone drives an endpoint under the 50 ps setup margin the smallest
+    HB cell that keeps the endpoint's hold at the 12 ps margin. The stage
+    that repairs hold at FF alone cannot see setup at SS, and in run 47 its
+    ``HB4xp67`` cells before four of the drain's head line registers left
+    the 1 GHz setup at +49.5 ps; in run 48 they are ``HB1xp67`` (runs 47
+    and 48).
 
-Two more changes were tried or considered and not taken. A clock gate for
+Three more changes were tried or considered and not taken. A clock gate for
 each column's mask bits shortened the clock wire from 48 mm to 28 mm, but
 the tree builder put a buffer under each of the 432 gates, and the estimated
 clock power and the cell area rose (run 31). The input port registers were
 not clocked earlier than the mean: once delay cells served the input paths
-they drew 0.53 mW at 1 GHz (run 40; 0.57 mW in run 43), and the store
+they drew 0.53 mW at 1 GHz (run 40; 0.59 mW in run 48), and the store
 data registers and the ``dr_ready`` enable registers, which carry most
 inputs, may not move (design review row DR3-2).
+Repair that gives the setup slack beyond its margin back for area and
+power (``set_opt_config -spend_slack``) saved 12 um2 against run 43 but
+left the flow's hold at FF at -3.6 ps after the last ECO stage (run 44).
 
 14.3 Hold margin
 ----------------
@@ -1020,7 +1039,8 @@ Run 29, constraints after the wires             9.8 ps      none near
 Run 33, port buffers at the pins                10.8 ps     -4.9 ps
 Run 36, ECO stages one corner a session         8.4 ps      -2.3 ps
 Run 40, hold margin 10 ps                       11.1 ps     -4.7 ps
-Run 43, release 2.1, hold margin 12 ps          11.2 ps     -5.0 ps
+Run 43, hold margin 12 ps                       11.2 ps     -5.0 ps
+Run 48, release 2.1                             7.1 ps      -1.1 ps
 ==============================================  ==========  ==========
 
 The hold margin was 10 ps up to run 42, above the largest gap of run 36
@@ -1029,11 +1049,15 @@ the largest gap was 11.1 ps, on a store data register in shift at SS, where
 sign-off reads 28 ps and more of hold slack; at FF, where hold binds, it
 was 9.8 ps in shift and 5.1 ps in the functional mode. The margin is
 therefore 12 ps from commit 821b173 on: the largest gap rounded up to the
-next picosecond. On the layout so built (run 43, release 2.1) the largest
+next picosecond. On the layout so built (run 43) the largest
 gap is 11.2 ps, again in shift at SS, at an endpoint with 32.5 ps of
 sign-off hold slack, and 8.3 ps in shift at FF, so the margin stays above
 the largest gap that the comparison shows. The larger margin placed 289
-more delay cells and raised the cell area by 9.6 um2 (runs 41 and 43).
+more delay cells and raised the cell area by 9.6 um2 (runs 41 and 43). On
+the layout of release 2.1 (run 48) the largest hold gap is 7.1 ps, on a
+store data register in shift at FF, and the largest setup gap with the flow
+optimistic is -1.1 ps, so the flow reads setup lower than sign-off on every
+compared endpoint.
 
 14.4 Dont-use list
 ------------------
@@ -1057,24 +1081,24 @@ Cells                                          Kept out of  Reason
 =============================================  ===========  ==================================================
 
 Every layout of release 2.1 routed with no marker and no pin without an
-access point, with 6,400 to 6,900 delay cells placed (6,924 in run 43).
+access point, with 6,400 to 7,100 delay cells placed (7,033 in run 48).
 
 14.5 Power, drop and windows
 ----------------------------
 
 The split of release 2.1 against release 2.0 is given in the following
-table (runs 28 and 43).
+table (runs 28 and 48).
 
 =====================  ==================  ==================  ==================  ==================
 Class                  2.0, 850 MHz        2.1, 850 MHz        2.0, 1 GHz          2.1, 1 GHz
 =====================  ==================  ==================  ==================  ==================
 Banks                  37.77 mW            37.77 mW            44.24 mW            44.23 mW
 Registers              10.00 mW            10.09 mW            11.71 mW            11.82 mW
-Clock tree             8.50 mW             7.00 mW             9.98 mW             8.23 mW
-Hold cells             2.39 mW             0.54 mW             2.79 mW             0.64 mW
-Timing repair          0.24 mW             0.72 mW             0.27 mW             0.81 mW
-Other logic            0.60 mW             0.66 mW             0.65 mW             0.70 mW
-Total                  59.49 mW            56.79 mW            69.63 mW            66.43 mW
+Clock tree             8.50 mW             6.97 mW             9.98 mW             8.19 mW
+Hold cells             2.39 mW             0.60 mW             2.79 mW             0.70 mW
+Timing repair          0.24 mW             0.50 mW             0.27 mW             0.56 mW
+Other logic            0.60 mW             0.61 mW             0.65 mW             0.65 mW
+Total                  59.49 mW            56.52 mW            69.63 mW            66.15 mW
 =====================  ==================  ==================  ==================  ==================
 
 The cells and area of each class, which both grades share, are given in
@@ -1085,19 +1109,19 @@ Class                  Release 2.0             Release 2.1
 =====================  ======================  ======================
 Registers              10,254, 3,737.4 um2     10,254, 3,737.4 um2
 Clock tree             1,091, 231.4 um2        707, 148.8 um2
-Hold cells             12,904, 1,064.0 um2     6,531, 452.4 um2
-Timing repair          4,349, 449.0 um2        6,662, 590.2 um2
-Other logic            36,736, 3,537.6 um2     36,703, 3,529.4 um2
-Cells, macros aside    65,334, 9,019.4 um2     60,857, 8,458.3 um2
+Hold cells             12,904, 1,064.0 um2     6,833, 469.2 um2
+Timing repair          4,349, 449.0 um2        4,693, 442.2 um2
+Other logic            36,736, 3,537.6 um2     36,756, 3,533.4 um2
+Cells, macros aside    65,334, 9,019.4 um2     59,243, 8,331.0 um2
 =====================  ======================  ======================
 
-The hold cells on input paths fell from 6,143 to 3,288 and from 2.61 mW to
-0.57 mW at 1 GHz, and those on scan hops from 5,656 to 1,574. The clock wire
-fell from 54.7 mm to 50.9 mm and the tree from 1,091 cells to 707. Timing
-repair grew by 2,313 cells: the buffers at every port pin (1,226 of them)
-and the setup repair to 50 ps. The cell area goal of 8,400 um2 is missed by
-58.3 um2 and stands in the pending list (run 38's record); at the hold
-margin of 10 ps it was missed by 48.5 um2 (run 40).
+The hold cells on input paths fell from 6,143 to 3,463 and from 2.61 mW to
+0.59 mW at 1 GHz, and those on scan hops from 5,656 to 1,443. The clock wire
+fell from 54.7 mm to 51.0 mm and the tree from 1,091 cells to 707. Timing
+repair holds 1,339 buffers at port pins (1,316 inputs and the 23 outputs
+that logic drives) and the setup repair to 50 ps. The cell area goal of
+8,400 um2 is met with 69 um2 to spare; with a buffer at every switching
+output it had been missed by 58.3 um2 (run 43).
 
 The figures of both grades are given in the following table. The banks have
 only a typical view, so every power and drop figure is an estimate.
@@ -1105,21 +1129,23 @@ only a typical view, so every power and drop figure is an estimate.
 ==========================================  ==========  ==========  ==========  ==========
 Figure                                      2.0, 850    2.1, 850    2.0, 1 GHz  2.1, 1 GHz
 ==========================================  ==========  ==========  ==========  ==========
-Power at the virus load (goal 57.5, 67.3)   59.5 mW     56.8 mW     69.6 mW     66.4 mW
+Power at the virus load (goal 57.5, 67.3)   59.5 mW     56.5 mW     69.6 mW     66.2 mW
 Least bank power (at least 3.5 mW)          4.72 mW     4.72 mW     5.53 mW     5.53 mW
 Static drop, worst pin (limit 2.4%)         1.61%       1.93%       1.88%       2.26%
-Worst 10 um window over a bank (2.0%)       1.54%       1.50%       1.80%       1.76%
-Worst 10 um window elsewhere                1.05%       1.00%       1.23%       1.17%
-Setup slack at SS, func and mbist           +219.7 ps   +172.7 ps   +100.7 ps   +84.7 ps
-Hold slack, every mode, worst at FF         +10.3 ps    +13.6 ps    +10.3 ps    +13.6 ps
-``clk`` skew, bank pins included (80 ps)    37.2 ps     67.6 ps     37.2 ps     67.6 ps
+Worst 10 um window over a bank (2.0%)       1.54%       1.50%       1.80%       1.75%
+Worst 10 um window elsewhere                1.05%       0.99%       1.23%       1.16%
+Setup slack at SS, func and mbist           +219.7 ps   +152.9 ps   +100.7 ps   +64.9 ps
+Hold slack, every mode, worst at FF         +10.3 ps    +13.7 ps    +10.3 ps    +13.7 ps
+``clk`` skew, bank pins included (80 ps)    37.2 ps     73.4 ps     37.2 ps     73.4 ps
 ==========================================  ==========  ==========  ==========  ==========
 
-The figures of release 2.1 are those of run 43. The worst pin of VDD lies at
+The figures of release 2.1 are those of run 48. The worst pin of VDD lies at
 (80.4, 30.0) um, in the channel between the bank columns of the south row,
 and the worst windows at a supply pin of a south-row bank, where those of
 release 2.0 were; the window aim of below 1.8% at 1 GHz is met. The skew is
-that of ``make check-skew`` at SS (50.2 ps at FF); sign-off's over all clock
-pins is 69.8 ps. Run 40 failed sign-off on the clock pin slew at typical of
-two registers (64.1 ps against 60 ps), which commit f084460 fixes in the
-last ECO stage; in run 43 the worst clock pin reads 49.9 ps at typical.
+that of ``make check-skew`` at SS (54.5 ps at FF); sign-off's over all clock
+pins is 73.3 ps. Its latest sinks are the three registers behind the clock
+split buffer of section 14.2, item 8. Run 40 failed sign-off on the clock
+pin slew at typical of two registers (64.1 ps against 60 ps), which commit
+f084460 fixes in the last ECO stage; in run 48 the worst clock pin reads
+55.6 ps at typical.

@@ -4,37 +4,37 @@ vsq,bench_lookup_gbps,54.42
 vsq,bench_store_gbps,54.42
 vsq,bench_virus_from_ns,269
 vsq,bench_virus_to_ns,3797
-vsq,cell_area_um2,8458.28
+vsq,cell_area_um2,8330.98
 vsq,core_area_um2,17450.6
 vsq,die_area_um2,17450.6
 vsq,excepted_endpoints,364
 vsq,exceptions,15
-vsq,hold_slack_ns,0.013628
+vsq,hold_slack_ns,0.013745
 vsq,max_delays_ns,1.176
 vsq,period_ns,1.176
-vsq,power_mw,56.7885
-vsq,setup_slack_ns,0.172666
+vsq,power_mw,56.5228
+vsq,setup_slack_ns,0.152919
 vsq,synth_cells,47007
 vsq,timed_endpoints,67117
-vsq,wire_length_um,572146
+vsq,wire_length_um,570336
 vsq_1ghz,bench_lookup_cycles,3
 vsq_1ghz,bench_lookup_gbps,64
 vsq_1ghz,bench_store_gbps,64
 vsq_1ghz,bench_virus_from_ns,269
 vsq_1ghz,bench_virus_to_ns,3269
-vsq_1ghz,cell_area_um2,8458.28
+vsq_1ghz,cell_area_um2,8330.98
 vsq_1ghz,core_area_um2,17450.6
 vsq_1ghz,die_area_um2,17450.6
 vsq_1ghz,excepted_endpoints,364
 vsq_1ghz,exceptions,15
-vsq_1ghz,hold_slack_ns,0.013628
+vsq_1ghz,hold_slack_ns,0.013745
 vsq_1ghz,max_delays_ns,1
 vsq_1ghz,period_ns,1
-vsq_1ghz,power_mw,66.4313
-vsq_1ghz,setup_slack_ns,0.084666
+vsq_1ghz,power_mw,66.1534
+vsq_1ghz,setup_slack_ns,0.064919
 vsq_1ghz,synth_cells,47007
 vsq_1ghz,timed_endpoints,67117
-vsq_1ghz,wire_length_um,572146
+vsq_1ghz,wire_length_um,570336
 vsq_eco1,bench_lookup_cycles,3
 vsq_eco1,bench_lookup_gbps,54.42
 vsq_eco1,bench_store_gbps,54.42
