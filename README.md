@@ -6,7 +6,9 @@ their bytes to younger loads, byte by byte, from the youngest older store of
 each 8-byte column. It is a flat hard block in ASAP7 with 48 entries, an
 address and byte-mask CAM in flops and eight 64x64 register-file macros, one
 per column. The block is placed 96 times on the server part. From release 2.0
-one layout is signed off at two speed grades, 850 MHz and 1 GHz.
+one layout is signed off at two speed grades, 850 MHz and 1 GHz. Release 2.1
+is the same block with 3.0 mW (850 MHz) and 3.5 mW (1 GHz) less power at the
+virus load and 8% less cell area (run 48).
 
 ![VSQ routed, cells coloured by unit, banks outlined](runs/vsq_units_small.png)
 
@@ -19,14 +21,111 @@ review table in [doc/design_review.rst](doc/design_review.rst).
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
+| 2.1 | 2fda372 (tag v2.1) | power and area recovery at both grades, same die and abstract | run 48, `SIGNOFF PASS` at 850 MHz and at 1 GHz with the release's goals, and both release runs pass |
 | 2.0 | 27ae546 (tag v2.0) | the 1 GHz grade: one layout signed off at 850 MHz and 1 GHz | run 27, `SIGNOFF PASS` at 850 MHz and at 1 GHz, and both release runs pass |
 | 1.1 | 027c58c (tag v1.1) | ECO 1 on the routed layout of 1.0: `STARVE` resets to 0x20 | run 19, `SIGNOFF PASS` for 1.0 and for ECO 1, and both release runs pass |
 | 1.0 | 7c8363f (tag v1.0) | first release | run 15, `SIGNOFF PASS`, and the release run passes |
 
-Releases 1.0 and 1.1 are rebuilt from their tags. At `v1.0`, `make all views`
+Releases 1.0, 1.1 and 2.0 are rebuilt from their tags. At `v2.0`, `make all
+views` rebuilds release 2.0. At `v1.0`, `make all views`
 rebuilds release 1.0. At `v1.1`, `make all views` rebuilds release 1.0 and
 then `make ECO=eco1 all views` builds ECO 1 on its routed database. The ECO
 build is retired at the head, because the RTL of 2.0 holds ECO 1's change.
+
+## Release 2.1
+
+Release 2.1 is commit 2fda372 (tag v2.1), and **it is signed off at both
+grades** with all of its own goals. It is release 2.0 implemented again
+without the cells that no function needs, in the same RTL, bench, outline,
+pins, pin order, macro places, kept M7 tracks and bump grid; the abstract
+still equals that of release 1.1 byte for byte. What changed is in the flow
+(specification section 14):
+
+- The power and area of release 2.0 were split by class, with every hold
+  cell traced to its source and endpoint and the clock tree split by branch
+  (`make power-split`, run 28).
+- The stages after the clock tree read the constraints after their
+  parasitics, the ECO stages time one corner a session as sign-off does, and
+  every input, and every output that logic drives, gets a buffer at its pin
+  before repair. The by-name delay buffer of 2.0 is gone. `make
+  slack-compare` sets the flow's slack of every endpoint beside sign-off's
+  (runs 29, 33, 36, 40, 43 and 48).
+- The delay cells `HB1xp67` to `HB4xp67` serve hold repair, and an explicit
+  dont-use list with a reason for each row replaces the stock pattern.
+- The scan chains are ordered again after the tree, leaf by leaf, so that
+  most hops see no skew.
+- The clock tree's leaves aim at a slew of 55 ps at SS, and the last ECO
+  stage gives any register clock pin over 65 ps at SS an SLVT buffer of its
+  own and repairs the design rules at both corners.
+- Setup is repaired to a margin of 50 ps, and hold to a margin of 12 ps,
+  above the largest gap of 11.05 ps by which the flow's hold slack read
+  higher than sign-off's on run 40's layout. The last ECO stage makes a
+  delay cell smaller where the endpoint it drives is under the setup margin
+  at SS and its hold at FF allows it.
+
+Run 48 ran `make signoff` at 2fda372 in a fresh clone with an empty build
+folder and the locked limits beside it, at 8 threads. It built the layout
+once, ran the sign-off command with `--record` on `signoff/vsq.toml`
+(850 MHz) and `signoff/vsq_1ghz.toml` (1 GHz) side by side, then the
+equivalence step and every own check, and ended with exit status 0:
+
+```
+SIGNOFF PASS vsq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS vsq_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record
+```
+
+Every locked limit and every goal of the release passed at both grades, and
+the pending list [signoff/pending](signoff/pending) is empty. The
+equivalence step proved the final netlist equal to the RTL (EQUIVALENT,
+exit 0), and every own check passed: check-skew (73.4 ps at SS, 54.5 ps at
+FF), check-layout, check-scan (10,331 bits), check-reset-x (0 of 417),
+check-bist-netlist, check-vt (1.5%), check-m7, check-pins, and at each
+grade check-ir-windows (1.50% and 1.75%), check-bank-power (4.72 and
+5.53 mW) and power-split (56.52 and 66.15 mW). `make slack-compare` on
+this layout gives a largest hold gap of 7.09 ps, below the 12 ps margin.
+
+`signoff run --release` then ran on both configurations on the same build,
+beside the locked limits, each with its own output folder, side by side at
+7 threads, and both passed with nothing open:
+
+```
+SIGNOFF PASS vsq: 30 passed; not applicable: frozen, antenna, levels, faults
+SIGNOFF PASS vsq_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+```
+
+Before it, run 43 (hold margin 12 ps, at 6258771) passed every locked
+limit but missed the cell area goal (8,458.3 um2), and its release runs
+failed on that goal alone. Run 46 (a buffer only at outputs that logic
+drives, at 3a301c2) met every goal, but its own skew check failed at
+82.3 ps, because the clock split buffer was LVT. Run 47 (that buffer SLVT,
+at b42efbf) passed every own check and missed the 1 GHz setup goal by
+0.5 ps, because the stage that repairs hold at FF alone had put slow delay
+cells before four of the drain's registers. Earlier, run 40 had failed the
+clock pin slew at typical on two pins, which f084460 fixes, and run 41 was
+cut off by the machine's shutdown.
+
+The records are [runs/r28_split_2_0.rst](runs/r28_split_2_0.rst),
+[runs/r29_first_2_1.rst](runs/r29_first_2_1.rst),
+[runs/r30_clock_tree.rst](runs/r30_clock_tree.rst),
+[runs/r32_ports_margins.rst](runs/r32_ports_margins.rst),
+[runs/r36_corner_sessions.rst](runs/r36_corner_sessions.rst),
+[runs/r37_crossings.rst](runs/r37_crossings.rst),
+[runs/r38_area_margins.rst](runs/r38_area_margins.rst),
+[runs/r40_release.rst](runs/r40_release.rst) and
+[runs/r44_output_buffers.rst](runs/r44_output_buffers.rst), with the worst
+paths of run 48 in [runs/r48_paths.txt](runs/r48_paths.txt).
+
+### Goals of release 2.1
+
+The release's own goals stand in both sign-off configurations beside the
+locked limits. The figures below are those of run 48 at 2fda372.
+
+| Goal | Release 2.0 | Release 2.1 goal | Release 2.1 |
+|---|---|---|---|
+| Power at the virus load, 850 MHz | 59.49 mW | at most 57.5 mW | 56.52 mW, met |
+| Power at the virus load, 1 GHz | 69.63 mW | at most 67.3 mW | 66.15 mW, met |
+| Cell area without macros, taps and fill, both | 9,019.4 um2 | at most 8,400 um2 | 8,331.0 um2, met |
+| Setup slack at SS, 1 GHz | +100.7 ps | at least +50 ps | +64.9 ps, met |
 
 ## Release 2.0
 
@@ -72,7 +171,7 @@ SIGNOFF PASS vsq: 30 passed; not applicable: frozen, antenna, levels, faults
 SIGNOFF PASS vsq_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
 ```
 
-The pending list [signoff/pending](signoff/pending) is empty. Commits after
+At release 2.0 the pending list was empty. Commits after
 27ae546 add the bench of counter reads across a core reset (for a mutant
 that survived at 1 GHz, see the weaknesses below), documents, runs/ and the
 sign-off record `runs/signoff.csv`. `make ci` passed all 10 steps in a fresh
@@ -90,36 +189,37 @@ and its path classes), [runs/r21_rtl_fixes.rst](runs/r21_rtl_fixes.rst),
 ## Targets and results
 
 The targets of the requirements, and of the 1 GHz grade's locked limits, are
-compared below with the results of release 2.0 (run 27, commit 27ae546). One
-layout serves both grades. The banks have only a typical Liberty view, so
-the timing, power and drop figures that include them are estimates.
+compared below with the results of release 2.0 (run 27, commit 27ae546) and
+of release 2.1 (run 48, commit 2fda372). One layout serves both grades. The banks
+have only a typical Liberty view, so the timing, power and drop figures that
+include them are estimates.
 
-| Target | Specification | 850 MHz grade | 1 GHz grade | Source |
-|---|---|---|---|---|
-| Core clock, setup at SS (FF) in func and mbist | 850 MHz and 1 GHz, 5% OCV, 35 ps uncertainty | +219.7 ps (+365.0 ps) | +100.7 ps (+277.0 ps) | sign-off slack |
-| Scan shift, setup at SS | 100 MHz on `test_clk` | +1,632.6 ps | +1,632.6 ps | sign-off slack |
-| Hold at FF (SS), every mode | 8 ps uncertainty | +10.3 ps (+24.3 ps) | +10.3 ps (+24.3 ps) | sign-off slack |
-| Port budgets | 530, 590, 470 ps outside at 850 MHz; 451, 502, 400 ps at 1 GHz; APB 40% | met against the mean clock arrival | met | sign-off sdc, slack, clocks |
-| Core clock skew, bank pins included | at most 80 ps | 37.2 ps at SS, 28.5 ps at FF (sign-off, over all clock pins: 44.3 ps) | the same | `make check-skew`, sign-off clocks |
-| Lookup to merged line | at most 7 cycles | 3 cycles | 3 cycles | bench `+test=stream` |
-| Store visible to a lookup | in the next cycle | checked against the reference model in every run | the same | bench |
-| Store and lookup throughput | 54.4 GB/s at 850 MHz, 64.0 GB/s at 1 GHz | 54.42 and 54.42 GB/s | 64.00 and 64.00 GB/s | bench `+test=stream` |
-| Modes | func, shift, mbist | all three timed at SS, TT and FF | the same | sign-off |
-| Scan | full scan, 8 chains within 5% | 8 chains of 1,281 and 1,282 flops, 10,331 bits shifted on the final netlist with no mismatch | the same netlist | `make check-scan` |
-| Vt mix | SLVT at most 32% of cells | 0.5% | the same layout | `make check-vt` |
-| Outline | 120.582 x 144.720 um, frozen | 17,451 um2 | 17,451 um2 (goal at most 17,451) | sign-off placement, goals |
-| Pins, pin order, bump grid | those of release 1.1 | abstract equal to 1.1's byte for byte | the same | `make check-pins`, sign-off rebuilt |
-| Edges and layers | pins by interface, signals M1 to M7 | signals on M2 to M7, M8 and M9 power only | the same | `make check-layout`, sign-off routing |
-| Kept M7 tracks | one third free at full height | 640 of 1,884 tracks (34.0%), no wire on them | the same | `make check-m7` |
-| Static IR drop at the virus load | 3% at 1.25 times, held as 2.4% | VDD 1.61%, VSS 1.45% | VDD 1.88%, VSS 1.70% | sign-off ir |
-| 10 um windows | 2.5% at 1.25 times, held as 2.0% | 1.54% over a bank, 1.05% elsewhere | 1.80% over a bank, 1.23% elsewhere | `make check-ir-windows` |
-| SRAM power for IR analysis | 3.5 mW per macro | each bank at its own Liberty power, at least 4.72 mW | at least 5.53 mW | `make check-bank-power` |
-| Power at the virus load | measured | 59.5 mW, 37.8 mW of it in the banks | 69.6 mW, 44.2 mW in the banks | sign-off power |
-| BIST on the final netlist | passes | passes in 773 cycles, and a stuck bit is reported | the same netlist | `make check-bist-netlist` |
-| Control outputs after reset | never unknown | 0 of 417 cycles | the same netlist | `make check-reset-x` |
-| Size | about 50,000 cells | 47,007 synthesized, 65,334 placed with clock tree and hold cells | the same | sign-off size, placement |
-| DRC and LVS | no marker beyond a stock block's | 0 router markers, sign-off drc (39 sampled windows) and lvs (metal traced to the cells) pass | the same | sign-off |
-| Counters | never show a torn value | both halves change at one edge; unit bench across the wraps | the same | `make unit-counter` |
+| Target | Specification | 850 MHz, 2.0 | 850 MHz, 2.1 | 1 GHz, 2.0 | 1 GHz, 2.1 | Source |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS (FF) in func and mbist | 850 MHz and 1 GHz, 5% OCV, 35 ps uncertainty | +219.7 ps (+365.0 ps) | +152.9 ps (+332.4 ps) | +100.7 ps (+277.0 ps) | +64.9 ps (+244.4 ps) | sign-off slack |
+| Scan shift, setup at SS | 100 MHz on `test_clk` | +1,632.6 ps | +1,575.4 ps | +1,632.6 ps | +1,575.4 ps | sign-off slack |
+| Hold at FF (SS), every mode | 8 ps uncertainty | +10.3 ps (+24.3 ps) | +13.7 ps (+31.2 ps) | +10.3 ps (+24.3 ps) | +13.7 ps (+31.2 ps) | sign-off slack |
+| Port budgets | 530, 590, 470 ps outside at 850 MHz; 451, 502, 400 ps at 1 GHz; APB 40% | met against the mean clock arrival | met | met | met | sign-off sdc, slack, clocks |
+| Core clock skew, bank pins included | at most 80 ps | 37.2 ps at SS, 28.5 ps at FF (sign-off, over all clock pins: 44.3 ps) | 73.4 ps at SS, 54.5 ps at FF (sign-off, over all clock pins: 73.3 ps) | the same | the same | `make check-skew`, sign-off clocks |
+| Lookup to merged line | at most 7 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | bench `+test=stream` |
+| Store visible to a lookup | in the next cycle | checked against the reference model in every run | checked in every run | the same | the same | bench |
+| Store and lookup throughput | 54.4 GB/s at 850 MHz, 64.0 GB/s at 1 GHz | 54.42 and 54.42 GB/s | 54.42 and 54.42 GB/s | 64.00 and 64.00 GB/s | 64.00 and 64.00 GB/s | bench `+test=stream` |
+| Modes | func, shift, mbist | all three timed at SS, TT and FF | all three timed at SS, TT and FF | the same | the same | sign-off |
+| Scan | full scan, 8 chains within 5% | 8 chains of 1,281 and 1,282 flops, 10,331 bits shifted on the final netlist with no mismatch | 8 chains of 1,281 and 1,282 flops in a new order, 10,331 bits shifted on the final netlist with no mismatch | the same netlist | the same netlist | `make check-scan` |
+| Vt mix | SLVT at most 32% of cells | 0.5% | 1.5% | the same layout | the same layout | `make check-vt` |
+| Outline | 120.582 x 144.720 um, frozen | 17,451 um2 | 17,451 um2 | 17,451 um2 (goal at most 17,451) | 17,451 um2 | sign-off placement, goals |
+| Pins, pin order, bump grid | those of release 1.1 | abstract equal to 1.1's byte for byte | abstract equal to 1.1's byte for byte | the same | the same | `make check-pins`, sign-off rebuilt |
+| Edges and layers | pins by interface, signals M1 to M7 | signals on M2 to M7, M8 and M9 power only | unchanged | the same | the same | `make check-layout`, sign-off routing |
+| Kept M7 tracks | one third free at full height | 640 of 1,884 tracks (34.0%), no wire on them | 640 of 1,884 tracks (34.0%), no wire on them | the same | the same | `make check-m7` |
+| Static IR drop at the virus load | 3% at 1.25 times, held as 2.4% | VDD 1.61%, VSS 1.45% | VDD 1.93%, VSS 1.36% | VDD 1.88%, VSS 1.70% | VDD 2.26%, VSS 1.59% | sign-off ir |
+| 10 um windows | 2.5% at 1.25 times, held as 2.0% | 1.54% over a bank, 1.05% elsewhere | 1.50% over a bank, 0.99% elsewhere | 1.80% over a bank, 1.23% elsewhere | 1.75% over a bank, 1.16% elsewhere | `make check-ir-windows` |
+| SRAM power for IR analysis | 3.5 mW per macro | each bank at its own Liberty power, at least 4.72 mW | at least 4.72 mW | at least 5.53 mW | at least 5.53 mW | `make check-bank-power` |
+| Power at the virus load | measured | 59.5 mW, 37.8 mW of it in the banks | 56.5 mW, 37.8 mW of it in the banks | 69.6 mW, 44.2 mW in the banks | 66.2 mW, 44.2 mW in the banks | sign-off power |
+| BIST on the final netlist | passes | passes in 773 cycles, and a stuck bit is reported | passes in 773 cycles, stuck bit reported | the same netlist | the same netlist | `make check-bist-netlist` |
+| Control outputs after reset | never unknown | 0 of 417 cycles | 0 of 417 cycles | the same netlist | the same netlist | `make check-reset-x` |
+| Size | about 50,000 cells | 47,007 synthesized, 65,334 placed with clock tree and hold cells | 47,007 synthesized, 59,243 placed | the same | the same | sign-off size, placement |
+| DRC and LVS | no marker beyond a stock block's | 0 router markers, sign-off drc (39 sampled windows) and lvs (metal traced to the cells) pass | 0 router markers, sign-off drc and lvs pass | the same | the same | sign-off |
+| Counters | never show a torn value | both halves change at one edge; unit bench across the wraps | unchanged RTL | the same | the same | `make unit-counter` |
 
 ## Releases 1.1 and 1.0
 
@@ -176,21 +276,29 @@ of release 1.0 (run 15) and release 1.1 (run 19), both at 850 MHz.
 
 ## Closed and open
 
+The items of release 2.1 are listed below. Those of release 2.0 are closed,
+as its record states, but for the window aim, which 2.1 now meets.
+
 | Item | State |
 |---|---|
-| ECO 1 folded into the RTL and bench, the bench equal to the locked one, the ECO build retired at the head, 1.0 and 1.1 buildable from their tags | closed |
-| Constraints of both grades from one source, `signoff/vsq_1ghz.toml` on the same layout with every bench run at 1.0 ns, the flow implementing at 1 GHz | closed |
-| RTL at the cause: event counters (interface section 10.1 first), replay decision, judged at placement (+59.3 ps to +121.9 ps at SS, runs 20 and 21) | closed |
-| Counter test across the low-half wrap (`make unit-counter`), failing on a carry one edge late (`make unit-counter-bad`) | closed |
-| Bench, mutants and coverage on the new RTL, equivalence of the final netlist | closed |
-| Outline, pins and pin order, macro places, kept M7 tracks and bump grid of release 1.1, with `make check-pins` and its bad case | closed |
-| Drop map and windows of the first 1 GHz layout before the grid change, bank M6 straps, windows over a bank and elsewhere | closed |
-| Window below 1.8% at 1 GHz (an aim, not a limit) | open: 1.80% over a bank, limit 2.0% met (run 23 record) |
-| Hold at FF, skew, SLVT share, floorplan and scan targets at 1 GHz | closed |
-| `make signoff` at both grades from a clean checkout, own checks at each grade where their figure depends on it | closed, run 27, `SIGNOFF PASS` for both |
-| Release runs of both configurations beside the locked limits, tag v2.0 | closed, `SIGNOFF PASS` for each, nothing open, tag v2.0 at 27ae546 |
-| CI on the 1 GHz grade with the lock check of both configurations, under 20 minutes | closed (737 s at 27ae546, 926 s at 2ebca27) |
-| Specification section 13, interface, integration section 10, review rows DR2-1 to DR2-3, run records 20 to 27 | closed |
+| Split of release 2.0 by class with hold cells traced by source and endpoint, failing on an unknown instance and on empty tables (`make power-split`, `make power-split-bad` in CI) | closed, run 28 |
+| Hold cell counts after the tree and at the end in the runs table | closed |
+| Constraints read after parasitics in every stage after the tree, ECO stages one corner a session, the by-name delay buffer gone | closed, runs 29 and 36 |
+| Flow against sign-off slack per endpoint, mode and corner, before and after, in run records | closed, runs 29, 33, 36, 40, 43 and 48 |
+| Hold margin never below the largest gap of the comparison | closed: 12 ps from 821b173, above run 40's 11.1 ps, run 43's 11.2 ps and the released layout's 7.1 ps (run 48, shift at FF) |
+| Delay cells for hold repair, explicit dont-use list with reasons | closed, `flow/dont_use.tsv`; every layout routed with no marker |
+| Scan chains ordered along the tree after it is built, 8 chains within 5%, scan shift on the final netlist | closed, hops on one leaf 3,877 to 9,082, `make check-scan` passes |
+| Port registers clocked early (DR3-2, allowed, not required) | not done; the input chains draw 0.59 mW at 1 GHz (run 48) |
+| Clock tree by branch, sinks clustered, skew at most 80 ps | closed, leaf slew aim (run 30); per-column gates tried and rejected (run 31); skew 73.4 ps at SS (run 48); entry registers not moved toward their gates |
+| Goal: power at most 57.5 mW at 850 MHz and 67.3 mW at 1 GHz | met, 56.52 and 66.15 mW (run 48) |
+| Goal: setup at least 50 ps at 1 GHz | met, +64.9 ps (run 48); missed by 0.5 ps in run 47 before the delay cell fix |
+| Goal: cell area at most 8,400 um2 | met, 8,331.0 um2 (run 48), with a buffer only at outputs that logic drives; missed at 8,458.3 um2 in run 43 |
+| Every limit and own check of release 2.0 at both grades | closed: every locked limit and own check passes at both grades (run 48) |
+| `make signoff` from a clean checkout at the release commit | closed: run 48 at 2fda372, `SIGNOFF PASS` at both grades |
+| `signoff run --release` on both configurations beside the locked limits | closed: both pass on run 48's build (30 passed each) |
+| Tag v2.1 | set at 2fda372 |
+| CI with the new bad cases under 20 minutes | closed at 3fd6498 (11 of 11 in 1,067 s); not run again at the release commit |
+| Specification section 14, integration section 11, review rows DR3-1 to DR3-4, run records 28 to 48, pictures of 2.1 (run 48) | closed |
 
 ## Known weaknesses
 
@@ -210,15 +318,46 @@ of release 1.0 (run 15) and release 1.1 (run 19), both at 850 MHz.
   sign-off mutant drawn on the carry would survive there. The counter's own
   unit bench reads across the wrap and fails on a late carry, but the
   sign-off command counts only benches of the top module.
-- The worst 10 um window at 1 GHz is 1.80%, at the VDD supply pin of a bank
-  in the south row, which lies 45 um and more from the nearest VDD bumps. The
-  aim of below 1.8% was not reached. Straps every 2.16 um reached 1.73% in one
-  layout but failed global routing at the release's thread count.
-- The layout flow times both corners in one session, and its port reference
-  differs from the sign-off command's, which times one corner a session. In
-  run 27 the flow read the shift hold of `apb_rst_n` at +10.8 ps where
-  sign-off read -0.1 ps, and the shift ECO stage now puts a delay buffer on
-  that path by name. Other paths near zero could differ in the same way.
+- The worst 10 um window at 1 GHz lies at the VDD supply pin of a bank in
+  the south row, 45 um and more from the nearest VDD bumps: 1.80% in release
+  2.0, where the aim of below 1.8% was not reached, and 1.75% in release 2.1
+  (run 48), a margin of 0.05 points to the aim. Straps every 2.16 um reached
+  1.73% in one layout of 2.0 but failed global routing at the release's
+  thread count.
+- The flow's timing still differs from sign-off's on port paths by up to
+  7.1 ps of hold on the released layout (run 48, a store data register in
+  shift at FF) and 11.2 ps on run 43's, with the flow optimistic, which the
+  12 ps hold margin covers. The
+  comparison was run at 1 GHz, the grade that the flow implements, and not
+  at 850 MHz. The sign-off session that it uses reads the committed
+  constraints and may choose another reference register than the sign-off
+  command in shift, where two registers tie: its worst shift hold differed
+  from the command's by up to 4.2 ps (run 30).
+- Release 2.1 meets its goals with small margins: 69 um2 of cell area and
+  14.9 ps of setup at 1 GHz (run 48). Run 46 met the setup goal by 0.5 ps
+  and run 47 missed it by 0.5 ps, on layouts that differed in one clock
+  buffer. How much repair the last ECO stages need follows where the
+  detailed route lands, which moves with any change upstream (run 38's
+  record), so a later change to the flow may miss a goal again.
+- The `clk` skew is 73.4 ps at SS against the 80 ps limit, and its latest
+  sinks are the three registers behind the clock split buffer of the last
+  ECO stage; the worst clock pin slew at typical is 55.6 ps against 60 ps
+  (run 48).
+- No port register is clocked ahead of the mean arrival (review row DR3-2),
+  and no entry's registers were moved toward its clock gate: each entry's
+  mask bits sit by the select logic of their columns. A gate for each
+  column's mask bits shortened the clock wire but raised the estimated clock
+  power and the area (run 31).
+- The ECO stages that repair hold at the fast corner alone cannot see slew
+  or setup at the slow corner. A last stage repairs the design rules with
+  both corners loaded (run 37) and makes delay cells smaller before
+  endpoints under the setup margin (run 48); it only shrinks delay cells
+  that alone drive such an endpoint, and times hold there with both
+  corners in one session, which the ECO stages otherwise avoid for the
+  port budgets. Its repair can change a hold fix at FF without a later
+  check in the flow; sign-off's hold items cover it.
+- The drop maps of runs 15 and 20 still print the folder they were read
+  from; those of release 2.0 and 2.1 name their run.
 - `make check-pins-bad` needs a built abstract, so CI leaves it out; it was
   run on the abstracts of runs 20 and 27.
 - No stage was added before the macro read, so the pipeline model was not
@@ -236,8 +375,9 @@ of release 1.0 (run 15) and release 1.1 (run 19), both at 850 MHz.
   leaves out the markers of rules that stock blocks break too. LVS traces the
   GDS's metal to the cells' pins, since the kit has no LVS deck, and the banks
   are black boxes without layout.
-- Global routing ends with 94 tracks over the reduced capacity that the flow
-  sets for detailed routing, and none over the full capacity. Detailed
+- Global routing ends with 169 tracks on 163 gcell edges over the reduced
+  capacity that the flow sets for detailed routing, and none over the full
+  capacity (run 48). Detailed
   routing finishes with no marker.
 
 ## Hand-off views
@@ -249,9 +389,9 @@ constraints of each mode. `make views-commit` copies the abstract and the four
 timing models into [views/](views), which the sign-off command compares with
 the ones just built. The pin table [doc/pin_order.rst](doc/pin_order.rst) is
 that of release 1.1, and `make check-pins` holds every new abstract to it. The
-clock insertion delay stands in each timing model's header: 244.2 ps at SS
-and 150.8 ps at FF in release 2.0 (mean over 10,189 sinks), against 234.1 ps
-and 141.3 ps in release 1.1.
+clock insertion delay stands in each timing model's header: 220.6 ps at SS
+and 135.2 ps at FF in release 2.1 (mean over 10,189 sinks), against 244.2 ps
+and 150.8 ps in release 2.0 and 234.1 ps and 141.3 ps in release 1.1.
 
 ## Use
 
@@ -274,6 +414,8 @@ C compiler for the protocol models.
 | `make unit-counter`, `make unit-counter-bad` | The event counter's unit bench, and its failure on a late carry. |
 | `make unit-counter-read`, `make unit-counter-read-bad` | Counter and `ERROR` reads across a core reset with a drifting APB clock, and their failure on an inverted error flag. |
 | `make check-pins` | The abstract's signal pins against the pin table of release 1.1. |
+| `make power-split` | The sign-off power run's instances by class, hold cells by source and endpoint, the clock tree by branch (`GRADE` selects the run). |
+| `make flow-endpoints`, `make signoff-endpoints`, `make slack-compare` | Endpoint slack of the final layout as the flow times it and in sign-off's manner, and their comparison per mode and corner. |
 | `make picture-units`, `make drop-map` | The unit picture and the drop map of a sign-off run. |
 | `make model` | The two protocol models (outside CI). |
 
