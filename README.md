@@ -297,7 +297,7 @@ as its record states, but for the window aim, which 2.1 now meets.
 | `make signoff` from a clean checkout at the release commit | closed: run 48 at 2fda372, `SIGNOFF PASS` at both grades |
 | `signoff run --release` on both configurations beside the locked limits | closed: both pass on run 48's build (30 passed each) |
 | Tag v2.1 | set at 2fda372 |
-| CI with the new bad cases under 20 minutes | closed at 3fd6498 (11 of 11 in 1,067 s); not run again at the release commit |
+| CI with the new bad cases under 20 minutes | closed: `.ci/run` in a fresh clone of a18723d (the flow of 2fda372) with an empty HOME at 8 threads, 11 of 11 in 864 s |
 | Specification section 14, integration section 11, review rows DR3-1 to DR3-4, run records 28 to 48, pictures of 2.1 (run 48) | closed |
 
 ## Known weaknesses
