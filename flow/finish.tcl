@@ -67,3 +67,15 @@ write_db      $::env(STAGE_OUT)
 write_def     $results/final.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $results/final.v
 write_verilog -include_pwr_gnd -remove_cells {FILLER* DECAP* TAPCELL*} $results/final_pg.v
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Every spare cell keeps the master, place and tie nets that the spare
+# stage gave it.
+if {[catch {exec python3 scripts/check_spares.py --def $results/final.def --table $results/spare_cells.tsv} message]} {
+  puts $message
+  error "finish: spare cells differ from their table"
+}
+puts $message

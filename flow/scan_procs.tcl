@@ -35,6 +35,9 @@ proc scan_domains {block} {
   set domain_of {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+
+    # Spare flops stay out of the chains until a change of function uses one.
+    if {[string match ${::spare_prefix}* [$inst getName]]} continue
     lassign [source_of [[$inst findITerm CLK] getNet]] kind clock
     if {$kind ne "port"} { error "scan: no clock port found for [$inst getName]" }
     dict set domain_of $inst $clock

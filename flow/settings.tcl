@@ -98,6 +98,43 @@ set scan_out_master     AND2x2_ASAP7_75t_L
 set scan_enable_port    scan_en
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# One group of each kind a place, named by kind. Every master is one the
+# design already uses, LVT as most of its logic. The inputs of the NOR2 and
+# OAI21 go to the tie-high cell and all others to the tie-low cell, so that
+# both tie cells have loads and a later change finds both levels nearby.
+set spare_group {
+  inv1   INVx1_ASAP7_75t_L   low
+  inv2   INVx2_ASAP7_75t_L   low
+  buf2   BUFx2_ASAP7_75t_L   low
+  buf4   BUFx4_ASAP7_75t_L   low
+  nand2  NAND2x1_ASAP7_75t_L low
+  nor2   NOR2x1_ASAP7_75t_L  high
+  aoi21  AOI21x1_ASAP7_75t_L low
+  oai21  OAI21x1_ASAP7_75t_L high
+  xor2   XOR2x2_ASAP7_75t_L  low
+  delay  HB1xp67_ASAP7_75t_L low
+  flop   SDFHx1_ASAP7_75t_L  low
+}
+set spare_prefix        spare_
+set spare_tie_high      TIEHIx1_ASAP7_75t_L
+set spare_tie_low       TIELOx1_ASAP7_75t_L
+set spare_pitch         16.0
+set spare_search        8.0
+
+# Extra groups among the control logic, each unit's registers found by
+# name pattern and cut into as many clusters as it gets groups
+set spare_control {
+  drain   4 {u_drain.starve_count* u_drain.pending* u_drain.ev_guard* u_drain.arrival$* u_drain.dr_valid*
+             u_drain.spare_count* u_drain.spare_read* u_drain.spare_write* u_drain.drain_retire*}
+  queue   4 {u_queue_ctrl.*}
+  lookup  4 {u_lookup.merge_* u_lookup.stage_below_age* u_lookup.stage_age_beyond* u_lookup.port_age_ptr*}
+  apb     3 {u_apb_regs.*}
+}
+
+# ============================================================================
 # Placement
 # ============================================================================
 

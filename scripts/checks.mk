@@ -46,11 +46,11 @@ NETLIST_FILES  = $(firstword $(RTL_FILES)) $(CELL_MODELS) sim/cells/ICGx1_ASAP7_
 
 .PHONY: check-all check-all-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
         check-bist-netlist check-bist-netlist-bad check-vt check-vt-bad check-m7 check-m7-bad \
-        check-pins check-pins-bad check-ir-windows check-ir-windows-bad check-bank-power check-bank-power-bad \
+        check-spares check-spares-bad check-pins check-pins-bad check-ir-windows check-ir-windows-bad check-bank-power check-bank-power-bad \
         power-split power-split-bad signoff-endpoints slack-compare slack-compare-bad
 
-check-all: check-scan check-reset-x check-bist-netlist check-vt check-m7 check-pins check-ir-windows check-bank-power
-check-all-bad: check-scan-bad check-reset-x-bad check-bist-netlist-bad check-vt-bad check-m7-bad check-pins-bad \
+check-all: check-scan check-reset-x check-bist-netlist check-vt check-m7 check-spares check-pins check-ir-windows check-bank-power
+check-all-bad: check-scan-bad check-reset-x-bad check-bist-netlist-bad check-vt-bad check-m7-bad check-spares-bad check-pins-bad \
                check-ir-windows-bad check-bank-power-bad
 
 # verdict CHECK, LOG, STATUS, SUBJECT: the verdict line of the log, which
@@ -193,6 +193,26 @@ check-m7:
 # A signal wire, a via and a supply strap stand on kept tracks.
 check-m7-bad:
 	$(call expect_failure,check-m7,CHECK_ROUTED=tests/cases/layout_bad.def)
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+SPARE_DEF     ?= $(CHECK_ROUTED)
+SPARE_TABLE   ?= $(RESULTS_DIR)/spare_cells.tsv
+SPARE_USED    ?=
+
+check-spares:
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@timeout $(CHECK_SECONDS) $(PYTHON) scripts/check_spares.py --def $(SPARE_DEF) --table $(SPARE_TABLE) \
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) > $(LAYOUT_CHECK_DIR)/spares.log 2>&1; \
+	  status=$$?; $(call verdict,check-spares,$(LAYOUT_CHECK_DIR)/spares.log,$$status,$(SPARE_DEF))
+
+# One spare gate resized and one spare input taken off its tie net
+check-spares-bad:
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@sed -f tests/cases/spares_bad.sed $(SPARE_DEF) > $(LAYOUT_CHECK_DIR)/spares_bad.def
+	$(call expect_failure,check-spares,SPARE_DEF=$(LAYOUT_CHECK_DIR)/spares_bad.def)
 
 # ============================================================================
 # Signal pins of the abstract

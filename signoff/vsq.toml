@@ -52,15 +52,15 @@ built     = "$flow/vsq/views/vsq_fast.lib"
 
 
 # ============================================================================
-# Goals of release 2.1
+# Goals of release 2.2
 # ============================================================================
 
-# Virus power and cell area recovered from release 2.0 (59.49 mW and
-# 9,019.4 um2 of cells without macros, taps and fill)
+# Release 2.1's power and area goals, with the spare cells' budget of
+# 125 um2 added to the area
 [[goal]]
 figure = "power_mw"
 max    = 57.5
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 8400
+max    = 8525

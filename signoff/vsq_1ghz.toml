@@ -52,19 +52,18 @@ built     = "$flow/vsq/views/vsq_1ghz_fast.lib"
 
 
 # ============================================================================
-# Goals of release 2.1
+# Goals of release 2.2
 # ============================================================================
 
-# Virus power and cell area recovered from release 2.0 (69.63 mW and
-# 9,019.4 um2 of cells without macros, taps and fill), with setup at SS
-# kept at 50 ps or more
+# Release 2.1's power and area goals, with the spare cells' budget of
+# 125 um2 added to the area, and setup at SS kept at 50 ps or more
 [[goal]]
 figure = "power_mw"
 max    = 67.3
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 8400
+max    = 8525
 
 [[goal]]
 figure = "setup_slack_ns"
