@@ -8,7 +8,27 @@ THREADS       ?= 8
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 
 FLOW_DIR      ?= build/flow
-RESULTS_DIR   := $(FLOW_DIR)/$(DESIGN_NAME)
+BASE_RESULTS  := $(FLOW_DIR)/$(DESIGN_NAME)
+
+# An ECO is built on the routed base layout, from a patched copy of the RTL
+# and bench, into a folder of its own: make ... ECO=eco2.
+ECO_NAMES     := eco2
+ECO           ?=
+ifeq ($(ECO),)
+RESULTS_DIR   := $(BASE_RESULTS)
+else
+ECO_DIR       := build/$(ECO)
+ECO_SOURCE    := $(ECO_DIR)/src
+RESULTS_DIR   := $(ECO_DIR)/$(DESIGN_NAME)
+CHECKS_DIR    := $(ECO_DIR)/checks
+TB_DIR        := $(ECO_SOURCE)/tb
+CHECK_STAGE   := finish
+CHECK_LAYOUT_DEF := $(RESULTS_DIR)/final.def
+CHECK_REPORTS := $(BASE_RESULTS)/reports
+SCAN_REPORT   := $(BASE_RESULTS)/reports/scan_chains.rpt
+SPARE_TABLE   := $(BASE_RESULTS)/spare_cells.tsv
+SPARE_USED    := $(RESULTS_DIR)/spare_used.tsv
+endif
 
 # One layout serves both speed grades. It is implemented at the faster one,
 # and GRADE selects the constraints, views and sign-off run that timing
@@ -19,7 +39,8 @@ GRADE         ?= $(FLOW_GRADE)
 grade_prefix   = constraints/vsq_$(if $(filter 1ghz,$(1)),1ghz_)
 grade_name     = $(DESIGN_NAME)$(if $(filter 1ghz,$(1)),_1ghz)
 SDC_PREFIX    := $(call grade_prefix,$(GRADE))
-SIGNOFF_NAME  := $(call grade_name,$(GRADE))
+signoff_name   = $(DESIGN_NAME)$(if $(2),_$(2))$(if $(filter 1ghz,$(1)),_1ghz)
+SIGNOFF_NAME  := $(call signoff_name,$(GRADE),$(ECO))
 GRADE_LABEL_850mhz := 850 MHz
 GRADE_LABEL_1ghz   := 1 GHz
 IR_DIR        ?= build/signoff/$(SIGNOFF_NAME)/ir
@@ -31,7 +52,8 @@ LOGS_DIR      := $(RESULTS_DIR)/logs
 # Sources
 # ============================================================================
 
-RTL_FILES     ?= rtl/vsq_pkg.sv $(filter-out rtl/vsq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES     ?= $(ECO_SOURCE:%=%/)rtl/vsq_pkg.sv \
+                 $(addprefix $(ECO_SOURCE:%=%/),$(filter-out rtl/vsq_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_FILE      := $(call grade_prefix,$(FLOW_GRADE))layout.sdc
 SDC_SOURCES   := $(wildcard constraints/*.sdc)
 
@@ -68,7 +90,7 @@ export CORNERS SLOW_LIB_FILES FAST_LIB_FILES
 # stage runs again when the content of its inputs changes: its hash file
 # holds a digest of its script, the common settings and the hash of the
 # stage before.
-LAYOUT_STAGES := floorplan power_grid scan_swap global_place scan_stitch detail_place cts global_route \
+LAYOUT_STAGES := floorplan power_grid scan_swap global_place scan_stitch spare_cells detail_place cts global_route \
                  detail_route eco eco_fast eco_shift eco_shift_fast eco_rules finish
 
 # The ECO stages on the routed database time one corner a session, as
@@ -111,10 +133,14 @@ endef
 
 $(eval $(call hash_rule,synth,$(RTL_FILES) $(SDC_SOURCES) $(DONT_USE_LIST) tools/synth.tcl tools/flow.mk))
 
+ifeq ($(ECO),)
 previous = $(if $(filter 1,$(1)),synth,$(word $(shell expr $(1) - 1),$(LAYOUT_STAGES)))
 previous_output = $(if $(filter 1,$(1)),$(SYNTH_NETLIST),$(RESULTS_DIR)/$(call previous,$(1)).odb)
 $(foreach index,$(shell seq $(words $(LAYOUT_STAGES))), \
   $(eval $(call stage_rule,$(word $(index),$(LAYOUT_STAGES)),$(call previous,$(index)),$(call previous_output,$(index)))))
+else
+include eco/eco.mk
+endif
 
 synth: $(SYNTH_NETLIST)
 
@@ -160,7 +186,7 @@ VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v _slow.spef
 # Views kept in the repository. The pin table is that of release 1.1's
 # abstract, which check-pins holds every new abstract to, so only pin-table
 # rewrites it.
-VIEWS_KEPT    := views
+VIEWS_KEPT    := views$(ECO:%=/%)
 KEPT_FILES    := $(DESIGN_NAME).lef $(foreach grade,$(GRADES),$(addprefix $(call grade_name,$(grade)),_slow.lib _fast.lib))
 PIN_TABLE     := doc/pin_order.rst
 
@@ -324,36 +350,53 @@ ci:
 OWN_CHECKS    ?= $(filter-out %-bad check-all,$(shell sed -n 's/^\(check-[a-z0-9-]*\):.*/\1/p' $(MAKEFILE_LIST)))
 
 # The design description of the 1 GHz grade: every bench run at its period
-GRADE_DESIGN  := build/grade/design_1ghz.json
+GRADE_DESIGN  := $(or $(ECO_DIR),build)/grade/design_1ghz.json
+DESIGN_JSON   := $(or $(ECO_SOURCE:%=%/design.json),design.json)
 
 .PHONY: grade-design
 grade-design: $(GRADE_DESIGN)
-$(GRADE_DESIGN): design.json scripts/grade_design.py
+$(GRADE_DESIGN): $(DESIGN_JSON) scripts/grade_design.py
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/grade_design.py --design design.json --period-ns 1.0 \
+	$(PYTHON) scripts/grade_design.py --design $(DESIGN_JSON) --period-ns 1.0 \
 	  --sdc $(call grade_prefix,1ghz)func.sdc --out $@
 
-# The block is built once from nothing and signed off at both grades. The
-# sign-off runs go side by side, a minute apart, each with its own log. The
-# equivalence proof and the checks whose figures do not depend on the grade
-# run once on the final netlist, the power and drop checks at each grade.
+# The base layout and each ECO on it are built once from nothing and signed
+# off at both grades. The two grades of one layout run side by side, a
+# minute apart, each with its own log, and the ECOs' runs start when those
+# of the base have ended, beside the base's own checks. The equivalence
+# proof and the checks whose figures do not depend on the grade run once on
+# each final netlist, the power and drop checks at each grade.
 SIGNOFF_THREADS ?= 7
-SIGNOFF_CONFS   := $(foreach grade,$(GRADES),signoff/$(call grade_name,$(grade)).toml)
+layout_confs     = $(foreach grade,$(GRADES),signoff/$(call signoff_name,$(grade),$(1)).toml)
+SIGNOFF_CONFS   := $(call layout_confs,) $(foreach eco,$(ECO_NAMES),$(call layout_confs,$(eco)))
 GRADE_CHECKS    := check-ir-windows check-bank-power power-split
 
+# signoff_runs CONFIGURATIONS: side by side, failing if any run fails
+define signoff_runs
+pids=""; for conf in $(1); do \
+  $(SIGNOFF) run $$conf -j $(SIGNOFF_THREADS) --record > build/$$(basename $$conf .toml).signoff.log 2>&1 & \
+  pids="$$pids $$!"; sleep 60; \
+done; result=0; for pid in $$pids; do wait $$pid || result=1; done; exit $$result
+endef
+
+# own_checks ECO: the project's checks on one layout
+define own_checks
+$(MAKE) --no-print-directory -k ECO=$(1) equivalence $(filter-out $(GRADE_CHECKS),$(OWN_CHECKS)) || status=1; \
+for grade in $(GRADES); do $(MAKE) --no-print-directory -k ECO=$(1) GRADE=$$grade $(GRADE_CHECKS) || status=1; done
+endef
+
 signoff:
-	rm -rf $(RESULTS_DIR) build/grade
+	rm -rf $(BASE_RESULTS) $(addprefix build/,$(ECO_NAMES)) build/grade
 	$(MAKE) --no-print-directory all views
 	$(MAKE) --no-print-directory bumps grade-design
-	@status=0; pids=""; \
-	for conf in $(SIGNOFF_CONFS); do \
-	  $(SIGNOFF) run $$conf -j $(SIGNOFF_THREADS) --record > build/$$(basename $$conf .toml).signoff.log 2>&1 & \
-	  pids="$$pids $$!"; sleep 60; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	for eco in $(ECO_NAMES); do $(MAKE) --no-print-directory ECO=$$eco all views grade-design || exit 1; done
+	@status=0; \
+	( $(call signoff_runs,$(call layout_confs,)) ) || status=1; \
+	( $(call signoff_runs,$(foreach eco,$(ECO_NAMES),$(call layout_confs,$(eco)))) ) & ecos=$$!; \
+	$(call own_checks,); \
+	wait $$ecos || status=1; \
 	for conf in $(SIGNOFF_CONFS); do cat build/$$(basename $$conf .toml).signoff.log; done; \
-	$(MAKE) --no-print-directory -k equivalence $(filter-out $(GRADE_CHECKS),$(OWN_CHECKS)) || status=1; \
-	for grade in $(GRADES); do $(MAKE) --no-print-directory -k GRADE=$$grade $(GRADE_CHECKS) || status=1; done; \
+	for eco in $(ECO_NAMES); do $(call own_checks,$$eco); done; \
 	exit $$status
 
 clean:
