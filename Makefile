@@ -149,6 +149,7 @@ include tools/flow.mk
 -include tb/bench.mk
 -include tb/unit.mk
 -include scripts/checks.mk
+-include scripts/compare.mk
 
 # ============================================================================
 # GDS
