@@ -317,9 +317,15 @@ at every edge and no lookup reading the macros, one line drains at every edge.
 A lookup takes the macro read slot of its edge e+2 when at least one column
 has a winner whose data half was accepted by edge e (section 6).
 The starvation guard counts the edges at which an eligible store waits for a
-read slot. When the count reaches ``STARVE``, ``ld_ready`` is low at exactly
-one edge, ``GUARD`` counts one event and the count restarts. ``STARVE`` = 0
-turns the guard off.
+read slot. When the count reaches ``STARVE`` at a waiting edge g, ``ld_ready``
+is low at edge g+1, ``GUARD`` counts one event and the count restarts. The
+count is 0 after a core reset, and ``STARVE`` = 0 turns the guard off.
+
+Up to release 2.1, and in the base layout of release 2.2, the count restarts
+only when the guard fires. A read slot given to the drain leaves the count as
+it stands, so the edges that earlier stores waited are counted against the
+store that waits next, and the guard can fire after fewer than ``STARVE``
+edges of that store's own wait. ECO 2 of release 2.2 changes this rule.
 
 6 Lookups
 =========
