@@ -49,8 +49,9 @@ NEUTRAL = [
     ("banks",                  0xffffff, r"g_bank\\?\["),
     ("clock, reset, scan",     0x9a9a9a, r"(clkbuf|apb_clock_delay|u_reset_sync|u_apb_reset_sync|scan_|port_(scan|test|rst|apb_rst))"),
     ("fill, decap, taps",      0xe2e2e2, r"(FILLER_|TAP_|PHY_EDGE_)"),
+    ("spare cells",            0x000000, r"^spare_[a-z]+_\d+_"),
 ]
-GROUPS = UNITS + NEUTRAL + [("not assigned", 0x000000, "")]
+GROUPS = UNITS + NEUTRAL + [("not assigned", 0xff00ff, "")]
 BANK = len(UNITS)
 TEST = len(UNITS) + 1
 FILL = len(UNITS) + 2

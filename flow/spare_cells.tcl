@@ -186,9 +186,11 @@ foreach target $targets {
   set prefix [format "%s%s_%02d" $spare_prefix $region [dict get $numbers $region]]
   incr groups
 
-  # Tie cells first, then the group from west to east
-  set tie_net(high) [odb::dbNet_create $block ${prefix}_tie_high]
-  set tie_net(low)  [odb::dbNet_create $block ${prefix}_tie_low]
+  # Tie cells first, then the group from west to east. The tie nets are not
+  # named after their cells, since a netlist can't hold a net and a cell of
+  # one name.
+  set tie_net(high) [odb::dbNet_create $block ${prefix}_high]
+  set tie_net(low)  [odb::dbNet_create $block ${prefix}_low]
   set members [list tie_high [$db findMaster $spare_tie_high] tie tie_low [$db findMaster $spare_tie_low] tie {*}$group_masters]
   set x $left
   foreach {kind master level} $members {

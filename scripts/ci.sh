@@ -51,6 +51,10 @@ step counter-read make --no-print-directory -f tb/unit.mk unit-counter-read unit
 step flow make --no-print-directory ci-flow THREADS="$THREADS"
 step layout-bad make --no-print-directory check-layout-bad CHECK_STAGE=scan_stitch
 
+# Spare cells placed after scan stitching, their check and its bad case
+step spares bash -c "make --no-print-directory spare_cells THREADS=$THREADS && \
+    make --no-print-directory check-spares check-spares-bad SPARE_DEF=build/flow/vsq/spare_cells.def"
+
 # Equivalence of the stitched netlist with the RTL
 step equivalence make --no-print-directory equivalence EQ_STAGE=scan_stitch
 
@@ -58,7 +62,11 @@ step equivalence make --no-print-directory equivalence EQ_STAGE=scan_stitch
 step early signoff run $CONF --early build/flow/vsq/scan_stitch.def -j "$THREADS"
 
 # Own checks on their bad inputs
-step own-checks-bad make --no-print-directory check-vt-bad check-m7-bad check-ir-windows-bad check-bank-power-bad power-split-bad slack-compare-bad
+step own-checks-bad make --no-print-directory check-vt-bad check-m7-bad check-ir-windows-bad check-bank-power-bad power-split-bad \
+    slack-compare-bad gds-layers-bad net-changes-bad
+
+# ECO 2: the patched copy's bench
+step eco2-bench make --no-print-directory ECO=eco2 eco-bench THREADS="$THREADS"
 
 echo
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
