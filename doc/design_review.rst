@@ -16,9 +16,11 @@ DR-7. Rows R4-1 to R4-9 come from a review of the first full sign-off
 results, of the bench and of the hand-off views. Rows E1-1 to E1-5 come from
 the review of ECO 1, which changes the reset value of ``STARVE`` on the
 routed layout of release 1.0. Rows DR2-1 to DR2-3 come from the review of
-the 1 GHz speed grade of release 2.0 (specification section 13), and rows
+the 1 GHz speed grade of release 2.0 (specification section 13), rows
 DR3-1 to DR3-4 from the review of the power and area recovery of release 2.1
-(specification section 14).
+(specification section 14), and rows DR4-1 to DR4-5 from the review of the
+spare cells and the metal-only ECO 2 of release 2.2 (specification section
+15).
 
 Bench runs are named by their plusargs and run in both simulators with
 ``make bench``. Bench checks are named by the message that they print on a
@@ -486,3 +488,71 @@ in the models that ``make model`` runs.
        abstract unchanged.
      - Integration notes section 11 against the views that run
        48 built, and ``make check-pins``.
+   * - DR4-1
+     - With a forwarding lookup at every edge, ``dr_ready`` high and
+       ``STARVE`` = 32, the guard fires at edge g, the lookups accepted at
+       g-1 and g take the slots of g+1 and g+2, and the drain reads at g+3.
+       Release 2.1 keeps those two waits in the count, so the next event
+       comes 32 waiting edges later. ECO 2 restarts the count at g+3, so the
+       next event comes after 34 waiting edges (18 at ``STARVE`` = 16), and
+       the bench's guard measurement of 2.1 fails on the ECO.
+     - high
+     - The cycles of ``ld_ready`` and the ``GUARD`` count change with ECO 2.
+       The ECO patch gives the guard rule per release in interface section
+       5.5, expects ``STARVE`` + 2 waiting edges in that stream, and adds the
+       ``guard_restart`` case. The base keeps the bench of release 2.1.
+     - The bench of 2.1 fails on the ECO's RTL at the expected waits, and the
+       patched bench fails on the RTL of 2.1 at ``guard_restart``
+       (``r49_eco2_bench.rst``). The patched bench passes on the ECO's RTL,
+       and on its synthesized and final netlists in the bench, gate
+       simulation, coverage and mutant items of the ECO's sign-off runs
+       (run 50).
+   * - DR4-2
+     - The structure check judges constant outputs and unread inputs at the
+       block's ports only, so no spare cell is a finding, and an
+       ``[[allow]]`` name that matches no finding fails the check.
+     - medium
+     - No structure entry for the spare cells. Specification section 15.1
+       gives the reason.
+     - The sign-off structure item of the base layout at both grades (run
+       50).
+   * - DR4-3
+     - A dont-touch flop stops the clock tree builder, so a base with about
+       70 such flops would stop at its clock tree stage.
+     - medium
+     - Dont-touch on the spare gates and tie cells only. The spare flops
+       stay free, with clock, scan input, scan enable and data on the
+       group's tie-low net and the output open, and stay out of the scan
+       chains. The last stage checks the master, place and tie nets of
+       every spare cell.
+     - The base layout's clock tree stage with the 69 spare flops in it, and
+       ``check-spares`` in the last stage and as an own check on the routed
+       base (run 50), with its bad case in CI.
+   * - DR4-4
+     - The router, run incrementally on the whole database, redraws
+       neighbouring nets and clock trunks (ECO 1 redrew 14 nets in run 17),
+       and the frozen clock tree item compares cells, places and sinks but
+       not wires. ECO 2 has 6.6 ps of skew room on release 2.1 and can't add
+       or resize a cell to win it back.
+     - medium
+     - The changed nets are routed in a scratch layout read from a DEF in
+       which every other net, the clock nets included, is held as special
+       wiring with its own shapes, and their wiring is spliced into the
+       patched DEF. The ECO stage fails if any other net or any cell differs
+       from the base.
+     - The ECO stage's comparison with the base (5 nets changed, no other
+       net or cell), ``make check-skew`` on the ECO layout and the layer
+       comparison of the two GDS files (integration notes section 12),
+       run 50.
+   * - DR4-5
+     - A non-scan spare flop, once used, would be a working flop outside the
+       eight chains, and connecting its clock adds a sink that the frozen
+       clock tree item compares.
+     - low
+     - The spare flop is ``SDFHx1`` with clock, scan input and scan enable
+       tied low. Using one takes metal connections to a nearby leaf of the
+       tree and into a chain, an ``except`` entry for it in the ECO's frozen
+       clock tree, and the skew check after it (specification section
+       15.1). ECO 2 uses no flop.
+     - ``check-spares`` on the routed base, which holds every spare flop to
+       its master and tied pins (run 50).

@@ -60,9 +60,11 @@ REGISTERS   = "registers"
 CLOCK_TREE  = "clock tree"
 HOLD        = "hold cells"
 PHYSICAL    = "physical"
+SPARE       = "spare cells"
 RULES = [
     # class                   master                              instance name
     (BANKS,                   BANK,                               None),
+    (SPARE,                   KIT_CELL,                           r"spare_[a-z]+_\d+_\w+$"),
     (PHYSICAL,                r"(FILLER|DECAP|TAPCELL)",          None),
     (REGISTERS,               r"(SDF[HL]|DFF|ASYNC_DFF|DHL|DLL)", None),
     (CLOCK_TREE,              r"ICG",                             None),
@@ -74,7 +76,7 @@ RULES = [
     ("timing repair buffers", r"(BUF|HB)",                        r"buf\d+$"),
     ("other logic",           KIT_CELL,                           r"(_\d+_|.*[.$].*|scan_out_gate_\d+)$"),
 ]
-CLASSES     = [BANKS, REGISTERS, CLOCK_TREE, HOLD, "timing repair buffers", "other logic"]
+CLASSES     = [BANKS, REGISTERS, CLOCK_TREE, HOLD, "timing repair buffers", "other logic", SPARE]
 BUFFER      = r"(BUF|HB)"
 CLOCK_GATE  = r"ICG"
 CLOCK_PORTS = ["clk", "apb_clk"]
