@@ -23,14 +23,14 @@ $(ECO_SOURCE)/design.json: $(ECO_PATCH) $(ECO_INPUTS)
 	patch -s -d $(ECO_SOURCE) -p1 < $(ECO_PATCH)
 	sed -i -e 's#"rtl/#"$(ECO_SOURCE)/rtl/#g' -e 's#"tb/#"$(ECO_SOURCE)/tb/#g' $@
 
-.PHONY: eco-source eco-bench eco-bench-bad eco-nets eco-layers
+.PHONY: eco-source eco-bench eco-bench-verilator eco-bench-simulator eco-bench-bad eco-layers
 eco-source: $(ECO_SOURCE)/design.json
 
 $(RTL_FILES): $(ECO_SOURCE)/design.json
 $(RESULTS_DIR)/hash/synth.hash: $(ECO_SOURCE)/design.json
 
 # The copy's bench runs
-eco-bench eco-bench-bad: $(ECO_SOURCE)/design.json
+eco-bench eco-bench-verilator eco-bench-simulator eco-bench-bad: $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f tb/bench.mk $(patsubst eco-%,%,$@) BENCH_THREADS=$(THREADS)
 
 # ============================================================================
