@@ -23,7 +23,7 @@ $(ECO_SOURCE)/design.json: $(ECO_PATCH) $(ECO_INPUTS)
 	patch -s -d $(ECO_SOURCE) -p1 < $(ECO_PATCH)
 	sed -i -e 's#"rtl/#"$(ECO_SOURCE)/rtl/#g' -e 's#"tb/#"$(ECO_SOURCE)/tb/#g' $@
 
-.PHONY: eco-source eco-bench eco-bench-verilator eco-bench-simulator eco-bench-bad eco-layers
+.PHONY: eco-source eco-bench eco-bench-verilator eco-bench-simulator eco-bench-bad eco-layers eco-paths
 eco-source: $(ECO_SOURCE)/design.json
 
 $(RTL_FILES): $(ECO_SOURCE)/design.json
@@ -68,3 +68,15 @@ finish: $(RESULTS_DIR)/finish.odb $(SYNTH_NETLIST)
 eco-layers: $(FINAL_GDS)
 	$(PYTHON) scripts/gds_layers.py --base $(BASE_RESULTS)/final.gds --other $(FINAL_GDS) --top $(DESIGN_NAME) \
 	  --out $(REPORTS_DIR)/gds_layers.rst
+
+# Slack of the changed paths on the base and the ECO at each corner of the
+# grade, from the parasitics of the views
+ECO_PATH_NETS  = $(shell awk -F'\t' '{ n = split($$2, pins, ","); for (i = 1; i <= n; i++) { sub(/^[A-Z0-9]+=/, "", pins[i]); print pins[i] } }' $(SPARE_USED))
+eco-paths: $(RESULTS_DIR)/views/$(DESIGN_NAME)_slow.spef $(RESULTS_DIR)/views/$(DESIGN_NAME)_fast.spef
+	@for layout in base $(ECO); do for corner in slow fast; do \
+	  results=$$( [ $$layout = base ] && echo $(BASE_RESULTS) || echo $(RESULTS_DIR) ); \
+	  PATHS_LAYOUT=$$layout PATHS_CORNER=$$corner PATHS_DEF=$$results/final.def \
+	  PATHS_SPEF=$$results/views/$(DESIGN_NAME)_$$corner.spef PATHS_SDC=$(SDC_PREFIX)func.sdc \
+	  PATHS_NETS="$(ECO_PATH_NETS)" $(OPENROAD) -no_init -exit scripts/eco_paths.tcl 2>&1 | grep -E "^(base|$(ECO)) |Error" \
+	    || { echo "eco-paths: no figures for $$layout at $$corner"; exit 1; }; \
+	done; done
