@@ -64,6 +64,9 @@ Run  Commit   Stage reached      WNS ps      TNS   Hold WNS ps     Hold cells CT
 46   3a301c2  sign-off (21)      +50.5 (s)   0     +13.7 (s)       not read              not read  0     8,331.2 (s)
 47   b42efbf  sign-off (21)      +49.5 (s)   0     +13.7 (s)       2,897 / 6,833         169       0     8,331.2 (s)
 48   2fda372  sign-off (21)      +64.9 (s)   0     +13.7 (s)       2,897 / 6,833         169       0     8,331.0 (s)
+49   eb9714b  sign-off (22)      +53.0       0     +11.6           3,014 / 6,574         262       0     8,450.8
+50   9cf3dda  sign-off (23)      +53.0       0     +11.6           3,014 / 6,574         262       0     8,450.8
+51   5fd219d  sign-off (24)      +74.4 (s)   0     +10.9 (s)       3,014 / 6,574         262       0     8,450.8 (s)
 ===  =======  =================  ==========  ====  ==============  ====================  ========  ====  ===========
 
 Notes to the table:
@@ -148,6 +151,9 @@ Run    Record                          Decision
 46     ``r44_output_buffers.rst``      clock split buffer SLVT, for the skew
 47     ``r44_output_buffers.rst``      delay cells before short setup endpoints made smaller
 48     ``r44_output_buffers.rst``      SIGNOFF PASS at both grades, release 2.1
+49     ``r49_eco2_bench.rst``          spare tie nets named as their cells, ECO 2 bench both ways
+50     ``r49_eco2_bench.rst``          first clean build of base and ECO 2, views of 2.1
+51     ``r51_release.rst``             SIGNOFF PASS for the base and ECO 2 at both grades, release 2.2
 =====  ==============================  ============================================
 
 3 Pictures and reports
@@ -229,3 +235,18 @@ shutdown. Run 47 passed every locked limit and own check and missed the
 1 GHz setup goal by 0.5 ps. Run 48 signed off both grades with every own
 check passing. At 850 MHz setup at SS is +138.5 ps in run 46, +137.5 ps in
 run 47 and +152.9 ps in run 48.
+
+(22) A working build of eb9714b, the first base layout with spare cells, in
+the main tree. Sign-off of both grades was stopped after the mutants,
+with ``parasitics`` and ``gatesim`` failed on the tie nets' names and
+``rebuilt`` on the views of release 2.1 (``r49_eco2_bench.rst``). The
+figures are the flow's.
+
+(23) ``make signoff`` in a fresh clone, stopped in the base's sign-off once
+``rebuilt`` had failed on the views of release 2.1. The figures are the
+flow's; its views are commit 5fd219d.
+
+(24) The base and ECO 2 from one clean build, each at both grades. The row
+gives the base's 1 GHz figures. At 850 MHz setup at SS is +195.8 ps. ECO 2
+has the same cells and area, and the ECO's own figures are in
+``r51_release.rst``.
