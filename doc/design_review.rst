@@ -506,7 +506,7 @@ in the models that ``make model`` runs.
        (``r49_eco2_bench.rst``). The patched bench passes on the ECO's RTL,
        and on its synthesized and final netlists in the bench, gate
        simulation, coverage and mutant items of the ECO's sign-off runs
-       (run 50).
+       (run 51).
    * - DR4-2
      - The structure check judges constant outputs and unread inputs at the
        block's ports only, so no spare cell is a finding, and an
@@ -515,7 +515,7 @@ in the models that ``make model`` runs.
      - No structure entry for the spare cells. Specification section 15.1
        gives the reason.
      - The sign-off structure item of the base layout at both grades (run
-       50).
+       51).
    * - DR4-3
      - A dont-touch flop stops the clock tree builder, so a base with about
        70 such flops would stop at its clock tree stage.
@@ -527,7 +527,7 @@ in the models that ``make model`` runs.
        every spare cell.
      - The base layout's clock tree stage with the 69 spare flops in it, and
        ``check-spares`` in the last stage and as an own check on the routed
-       base (run 50), with its bad case in CI.
+       base (run 51), with its bad case in CI.
    * - DR4-4
      - The router, run incrementally on the whole database, redraws
        neighbouring nets and clock trunks (ECO 1 redrew 14 nets in run 17),
@@ -543,7 +543,7 @@ in the models that ``make model`` runs.
      - The ECO stage's comparison with the base (5 nets changed, no other
        net or cell), ``make check-skew`` on the ECO layout and the layer
        comparison of the two GDS files (integration notes section 12),
-       run 50.
+       run 51.
    * - DR4-5
      - A non-scan spare flop, once used, would be a working flop outside the
        eight chains, and connecting its clock adds a sink that the frozen
@@ -555,4 +555,4 @@ in the models that ``make model`` runs.
        clock tree, and the skew check after it (specification section
        15.1). ECO 2 uses no flop.
      - ``check-spares`` on the routed base, which holds every spare flop to
-       its master and tied pins (run 50).
+       its master and tied pins (run 51).

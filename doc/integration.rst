@@ -400,3 +400,106 @@ patterns built for release 2.0 must be built again from the new netlist.
 The ``clk`` insertion delay, which the chip tree balances to, is the mean
 over all sinks, bank clock pins included, and stands in each timing model's
 header.
+
+12 Release 2.2
+==============
+
+Release 2.2 has two layouts. The base layout is release 2.1 with spare
+cells in its base layers, and ECO 2 changes the starvation guard on the
+routed base by reconnecting spare cells in the metal and via layers alone.
+The part ships ECO 2. The ports, the outline, the pins, their order and
+layers, the kept M7 tracks, the supply straps and the bump grid are those of
+release 2.1, and the abstracts of both layouts equal that of release 1.1
+byte for byte. The base was implemented again, so every other view is new
+and must be taken together with the others. What changes is given in the
+following table (run 51).
+
+=======================================  ========================  =======================  ==============================
+View or figure                           Release 2.1               2.2 base                 2.2 ECO 2
+=======================================  ========================  =======================  ==============================
+Abstract (``views/vsq.lef``)             that of release 1.1       unchanged                unchanged
+Netlist, cells without fill and taps     59,243                    60,577                   60,577, 1 spare used
+Spare cells                              none                      897 in 69 groups         the same, 1 used
+Cell area without macros, taps and fill  8,331.0 um2               8,450.8 um2              8,450.8 um2
+GDS and parasitics                       run 48                    new (run 51)             12 layers differ from the base
+Timing models, both grades               run 48                    new (run 51)             new, in ``views/eco2/``
+Power at the virus load, 850 MHz         56.5 mW                   56.7 mW                  56.7 mW
+Power at the virus load, 1 GHz           66.2 mW                   66.4 mW                  66.4 mW
+``clk`` insertion delay at SS            220.6 ps                  229.8 ps                 229.8 ps
+``clk`` insertion delay at FF            135.2 ps                  142.1 ps                 142.2 ps
+Scan chains                              8, 1,281 and 1,282 flops  same lengths, new order  as the base
+Guard rule (interface section 5.5)       restart when it fires     as release 2.1           also at a read slot
+=======================================  ========================  =======================  ==============================
+
+The spare cells are placed after global placement, so the placement and the
+clock tree of the base are new, and the scan chains, which keep their ports,
+lengths and lockup latch, are ordered again along the new tree. Test
+patterns built for release 2.1 must be built again from the base netlist,
+and they serve ECO 2 unchanged, since ECO 2 touches no scan connection.
+
+The spare cells are counted by master in the following table. Each group
+holds one of each.
+
+=======================  =====  =========
+Master                   Cells  Area
+=======================  =====  =========
+``INVx1_ASAP7_75t_L``    69     3.02 um2
+``INVx2_ASAP7_75t_L``    69     4.02 um2
+``BUFx2_ASAP7_75t_L``    69     5.03 um2
+``BUFx4_ASAP7_75t_L``    69     7.04 um2
+``NAND2x1_ASAP7_75t_L``  69     6.04 um2
+``NOR2x1_ASAP7_75t_L``   69     6.04 um2
+``AOI21x1_ASAP7_75t_L``  69     8.05 um2
+``OAI21x1_ASAP7_75t_L``  69     8.05 um2
+``XOR2x2_ASAP7_75t_L``   69     11.07 um2
+``HB1xp67_ASAP7_75t_L``  69     4.02 um2
+``SDFHx1_ASAP7_75t_L``   69     25.15 um2
+``TIEHIx1_ASAP7_75t_L``  69     3.02 um2
+``TIELOx1_ASAP7_75t_L``  69     3.02 um2
+Total                    897    93.56 um2
+=======================  =====  =========
+
+The groups are counted by region in the following table. The grid groups
+stand about 16 um apart on both sides of the bank columns, and the others
+among the registers of the units named.
+
+=================================  ======  =====  =========
+Region                             Groups  Cells  Area
+=================================  ======  =====  =========
+Grid                               54      702    73.22 um2
+Drain and starvation guard         4       52     5.42 um2
+Queue control                      4       52     5.42 um2
+Lookup winner and replay           4       52     5.42 um2
+APB registers                      3       39     4.07 um2
+Total                              69      897    93.56 um2
+=================================  ======  =====  =========
+
+ECO 2 uses ``spare_drain_04_nor2``. A later ECO finds every other spare
+cell in ``build/flow/vsq/spare_cells.tsv`` and in the base DEF under the
+names ``spare_<region>_<group>_<cell>``. A spare flop, once used, needs
+metal to a leaf of the ``clk`` tree and into a scan chain, and the skew
+check after it.
+
+The GDS layers of ECO 2 are compared with those of the base in the
+following table (``make ECO=eco2 eco-layers``, run 51). Only the layers
+that differ are listed. Every other layer of the kit's layer table,
+``M1``, the base layers, ``V7`` to ``M9`` and the pin and label purposes
+included, is the same in both, so the masks of ECO 2 are those of these
+twelve layers.
+
+=====  ========  ====  ========================
+Layer  Datatype  Name  XOR area against base
+=====  ========  ====  ========================
+20     0         M2    0.4951 um2
+21     0         V1    0.0071 um2
+25     0         V2    0.0224 um2
+30     0         M3    0.5933 um2
+35     0         V3    0.0216 um2
+40     0         M4    0.7719 um2
+45     0         V4    0.0317 um2
+50     0         M5    0.9013 um2
+55     0         V5    0.0307 um2
+60     0         M6    3.3684 um2
+65     0         V6    0.0246 um2
+70     0         M7    2.5097 um2
+=====  ========  ====  ========================

@@ -1149,3 +1149,229 @@ split buffer of section 14.2, item 8. Run 40 failed sign-off on the clock
 pin slew at typical of two registers (64.1 ps against 60 ps), which commit
 f084460 fixes in the last ECO stage; in run 48 the worst clock pin reads
 55.6 ps at typical.
+
+15 Release 2.2: spare cells and ECO 2
+=====================================
+
+Release 2.2 has two layouts. The base layout is release 2.1 with spare cells
+in its base layers, and ECO 2 is a change of function made on the routed
+base by reconnecting spare cells in the metal and via layers alone. The part
+ships ECO 2, and the base stays buildable as its start. The RTL and the
+bench of release 2.1 are kept, and ECO 2's RTL, bench and interface text are
+a patch (``eco/eco2.patch``) that make applies to a copy. Both layouts are
+signed off at both grades (run 51).
+
+15.1 Spare cells
+----------------
+
+A spare group holds 13 cells that can build the usual small changes next to
+it. Every master is one that the design already uses, in LVT as most of its
+logic, at the drive that synthesis and repair chose most often. The group
+is given in the following table, with the count and area over all groups.
+
+=======================  ===========  =====  =========  =========================================
+Cell                     Tied to      Count  Area       Reason
+=======================  ===========  =====  =========  =========================================
+``INVx1``, ``INVx2``     low          69     7.0 um2    the design's two commonest inverters
+``BUFx2``, ``BUFx4``     low          69     12.1 um2   the commonest buffer and the next drive
+``NAND2x1``              low          69     6.0 um2    the xp33 to xp67 drives are dont-use
+``NOR2x1``               high         69     6.0 um2    as ``NAND2x1``
+``AOI21x1``              low          69     8.0 um2    as ``NAND2x1``
+``OAI21x1``              high         69     8.0 um2    as ``NAND2x1``
+``XOR2x2``               low          69     11.1 um2   the only XOR drive the design uses
+``HB1xp67``              low          69     4.0 um2    the commonest hold delay cell
+``SDFHx1``               low          69     25.2 um2   the design's own scan flop
+``TIEHIx1``, ``TIELOx1``              69     6.0 um2    one of each a group
+Total                                 897    93.6 um2
+=======================  ===========  =====  =========  =========================================
+
+Each group has its own tie-high and tie-low cell, and every spare input is
+on one of them: the inputs of ``NOR2x1`` and ``OAI21x1`` on the tie-high
+net, all others, the flop's clock, scan input and scan enable included, on
+the tie-low net. Both tie cells then have loads, and a change finds both
+levels in the group. Spare outputs are open. The spare gates and tie cells
+are dont-touch, so that repair, resizing and buffering leave them alone.
+The spare flops are left free, because a dont-touch flop stops the tree
+builder, and with their inputs tied and their output open repair finds
+nothing to change on them. They are not in the scan chains. Using one in a
+later ECO takes metal connections to a nearby leaf of the tree and into a
+chain, an ``except`` entry for that flop in the ECO's frozen clock tree,
+and the skew check after it.
+
+The groups are placed by ``flow/spare_cells.tcl`` after scan stitching and
+before detailed placement, so that the design's cells are legalized around
+them. They keep out of the bank columns with their halos, of the pin-side
+channel west of each column and of the channels between the banks
+(x 56.6 to 91.5 um, y 3.2 to 141.4 um). A regular grid covers the
+standard-cell area on each side of that keep-out, at the 16 um pitch
+rounded to fit each side: four columns at 14.2 um in the west, two at 14.6
+um in the east, and nine rows at 16.1 um. Extra groups stand among the
+control logic, where changes of function are most likely. Their places are
+found from the registers of each unit after global placement, cut into as
+many clusters of equal count from south to north as the unit gets groups,
+with a group at each cluster's centre. A group takes the free row span
+nearest to its target, and is placed ``FIRM``, so that no later stage moves
+it. The following table gives the groups by region.
+
+=======================================  ======  =====  ========
+Region (registers found by name)         Groups  Cells  Area
+=======================================  ======  =====  ========
+Grid                                     54      702    73.2 um2
+Drain and starvation guard (18)          4       52     5.4 um2
+Queue control (51)                       4       52     5.4 um2
+Lookup winner and replay (140)           4       52     5.4 um2
+APB registers (294)                      3       39     4.1 um2
+Total                                    69      897    93.6 um2
+=======================================  ======  =====  ========
+
+The spare cells take 93.6 um2, 1.1% of release 2.1's cell area (at most
+125 um2, 1.5%). At the virus load they draw no switching or internal power,
+and their leakage is 0.009 mW at SS (run 51, ``make power-split``). The last
+stage checks that every spare cell keeps the master, place, orientation and
+tie nets that the spare stage wrote into its table, and fails otherwise;
+``make check-spares`` makes the same check as an own check, and its bad
+case (one spare gate resized, one spare input off its tie net) runs in CI.
+
+The sign-off structure check judges constant outputs and unread inputs at
+the block's ports only, so no spare cell is a finding there, and the
+configurations carry no entry for them, since an entry that matches
+nothing fails. Equivalence compares the base netlist, spare cells
+included, with the RTL. The scan stitch and the scan order on the tree skip
+flops whose name starts with ``spare_``, and ``make check-scan`` traces the
+chains from their ports, so it needs no change. The power split counts the
+spare cells as a class of their own.
+
+15.2 Starvation guard: model and RTL
+------------------------------------
+
+The pipeline model restarts the guard's count whenever the drain gets a
+read slot, so the guard fires after ``STARVE`` edges that one store has
+waited. The RTL of releases 2.0 and 2.1, and of the base layout of release
+2.2, restarts the count only when the guard fires, so the edges that
+earlier stores waited are counted against the store that waits next, and
+the guard can fire after fewer than ``STARVE`` edges of one store's own
+wait. Both keep the interface's bound of ``STARVE`` + 16 edges. ECO 2 makes
+the RTL follow the model.
+
+15.3 ECO 2
+----------
+
+With ECO 2 the guard's count also restarts when the drain gets a read slot.
+No port, register or register field is added or removed, and the bound of
+``STARVE`` + 16 edges is unchanged. The cycles of ``ld_ready`` and the
+``GUARD`` count change. With a forwarding lookup at every edge the guard
+fires after ``STARVE`` + 2 waiting edges (34 at 32, 18 at 16), where release
+2.1 fired after ``STARVE``, because the two lookups accepted before the
+guard fires take the slots of the two edges after it and the count now
+restarts at the read that follows. The interface gives the rule per release
+in section 5.5 of the patched copy.
+
+Each of the eight count registers takes its next state from one gate
+(``AO32x1``) whose hold term, the inverse of the count enable, holds the
+value while no store waits. ECO 2 replaces the hold term by the NOR of the
+enable and the read slot. At a read slot the enable is low unless reset is
+asserted, and reset clears the count anyway, so the count is cleared at
+every read slot and nothing else changes. ``flow/eco2.tcl`` finds every
+element by query on the routed base, as given in the following table.
+
+=====================  ==========================  ==================================================
+Element                Base netlist                Found as
+=====================  ==========================  ==================================================
+Count registers        ``u_drain.starve_count[*]``  registers by name, eight of them
+Hold term              net ``_045703_``             the one net into all eight next-state gates that
+                                                    an inverter drives from another such net
+Count enable           net ``_045700_``             the inverter's input
+Read slot              net ``_018214_``             the one net that is an input of the arrival
+                                                    register's data gate and within five gates of
+                                                    every bank's ``ren_in``
+Spare gate             ``spare_drain_04_nor2``      the group's NOR2 nearest the next-state gates
+                                                    (2.2 um)
+=====================  ==========================  ==================================================
+
+The read slot has no buffered copy, so the spare gate takes it from its
+only driver, whose setup slack is the largest there is (+76.1 ps at SS in
+the flow at 1 GHz), and adds one gate input to that net of the macro read
+enable. The change moves the spare gate's inputs from the tie-high net to
+the enable and the read slot, and puts the hold pins of the eight gates on
+the spare gate's output (net ``eco2_guard_hold``). The inverter that drove
+the hold term keeps its place with its output open. Five nets change: the
+enable, the read slot, the old hold term, the group's tie-high net and the
+new net.
+
+15.4 Metal-only implementation
+------------------------------
+
+The router, run on the whole database, redraws neighbouring nets and clock
+trunks, so the changed nets are routed in a scratch layout. After the change
+the ECO stage writes the patched DEF, with the changed nets' wiring taken
+out, and a scratch DEF in which every other net, the clock nets included, is
+special wiring with its own shapes. ``flow/eco_route.tcl`` reads the scratch
+DEF and routes the only regular nets in it, which are the changed ones
+(193 um, 0 markers, 0 antenna violations). ``scripts/def_splice.py`` copies
+their wiring into the patched DEF, and ``flow/eco_finish.tcl`` reads the
+result into the ECO's database and writes its DEF and netlist. The stage
+then fails if any net other than the five, or any cell, differs from the
+base (``scripts/net_changes.py``), or if any spare cell other than the one
+used differs from its table. No cell is added, removed, moved or resized,
+and the fill, decap and tap cells stay.
+
+The layers that differ between the base and the ECO 2 GDS are M2 to M7 and
+V1 to V6 (``make ECO=eco2 eco-layers``, integration notes section 12). M1,
+the vias to the cells' pins aside, and every base layer are unchanged.
+
+15.5 Timing of the changed paths
+--------------------------------
+
+The following table gives the worst slack of the changed paths before
+(base) and after (ECO 2) at each grade and corner, from the parasitics of
+the views (``make ECO=eco2 eco-paths``, run 51).
+
+=========  ======  ===========================  ===========================  ===========================
+Grade      Corner  Guard count setup (hold)     Count enable setup           Read slot setup
+=========  ======  ===========================  ===========================  ===========================
+850 MHz    SS      +362.6 to +338.5 (+83.2)     +358.5 to +338.5             +265.2 to +252.1
+850 MHz    FF      +724.8 to +715.2 (+37.2)     +724.8 to +715.2             +659.0 to +654.2
+1 GHz      SS      +186.6 to +162.5 (+83.2)     +182.5 to +162.5             +89.2 to +76.1
+1 GHz      FF      +548.8 to +539.2 (+37.2)     +548.8 to +539.2             +483.0 to +478.2
+=========  ======  ===========================  ===========================  ===========================
+
+The figures are in ps, base to ECO 2. The guard count is the worst of the
+eight count registers' data pins, and the enable and read slot columns are
+the worst path through each net's driver. The read slot loses 13.1 ps at SS
+at 1 GHz, from the spare gate's input and the read slot's new wiring, and
+its worst path keeps +76.1 ps. Hold at the
+count registers is unchanged (+37.2 ps at FF), so their shortest paths do
+not pass the changed term.
+
+15.6 Figures of release 2.2
+---------------------------
+
+The figures of both layouts at both grades are given in the following table,
+beside those of release 2.1 (runs 48 and 51). The banks have only a typical
+view, so every power and drop figure is an estimate.
+
+==========================================  =========  =========  =========  =========  =========  =========
+Figure                                      2.1, 850   Base, 850  ECO, 850   2.1, 1 GHz Base, 1 GHz ECO, 1 GHz
+==========================================  =========  =========  =========  =========  =========  =========
+Power at the virus load (goal 57.5, 67.3)   56.52 mW   56.75 mW   56.72 mW   66.15 mW   66.41 mW   66.36 mW
+Least bank power (at least 3.5 mW)          4.72 mW    4.72 mW    4.72 mW    5.53 mW    5.53 mW    5.53 mW
+Static drop of VDD, worst pin (2.4%)        1.93%      1.96%      1.96%      2.26%      2.29%      2.29%
+Static drop of VSS, worst pin (2.4%)        1.36%      1.70%      1.70%      1.59%      1.99%      1.99%
+Worst 10 um window over a bank (2.0%)       1.50%      1.50%      1.50%      1.75%      1.76%      1.76%
+Worst 10 um window elsewhere                0.99%      1.00%      1.00%      1.16%      1.17%      1.17%
+Setup slack at SS, func and mbist           +152.9 ps  +195.8 ps  +195.9 ps  +64.9 ps   +74.4 ps   +74.4 ps
+Hold slack, every mode, worst at FF         +13.7 ps   +10.9 ps   +10.9 ps   +13.7 ps   +10.9 ps   +10.9 ps
+``clk`` skew at SS, bank pins included      73.4 ps    69.4 ps    69.4 ps    73.4 ps    69.4 ps    69.4 ps
+Cell area, macros, taps and fill aside      8,331.0    8,450.8    8,450.8    8,331.0    8,450.8    8,450.8
+==========================================  =========  =========  =========  =========  =========  =========
+
+The base's cell area is 119.8 um2 above release 2.1's: 93.6 um2 of spare
+cells and 26.2 um2 of repair, since the groups displace cells that
+legalization then moves. The goal of 8,525 um2 is met with 74.2 um2 to
+spare. The 1 GHz setup goal of +50 ps is met with +74.4 ps. The clock tree
+was built again around the groups, and its skew fell to 69.4 ps at SS (50.6
+ps at FF), with an entry register as the latest sink. Hold at FF fell from
++13.7 ps to +10.9 ps, where the flow's own timing read +11.6 ps. The worst
+VSS pin lies at a leaf clock buffer in the channel between the bank
+columns, and its drop rose by 0.34 and 0.40 points, within the limit. ECO 2
+changes the power by less than 0.05 mW and the setup slack by 0.1 ps.
