@@ -131,7 +131,7 @@ make run passed:
 
 .. code-block:: text
 
-   eqcheck verdict: EQUIVALENT (exit 0)
+   equivalence verdict: EQUIVALENT (exit 0)
    skew limit 80.0 ps: pass   (67.6 ps at SS, 50.2 ps at FF)
    check-scan PASS 8 chains of 1281 to 1282 flops, 10331 bits compared, 0 mismatches, 0 unknown
    check-reset-x PASS 0 of 417 cycles with an unknown control output

@@ -187,7 +187,7 @@ run passed:
 
 .. code-block:: text
 
-   eqcheck verdict: EQUIVALENT (exit 0)
+   equivalence verdict: EQUIVALENT (exit 0)
    skew limit 80.0 ps: pass   (73.4 ps at SS, 54.5 ps at FF)
    check-layout failures 0 (24 pass lines)
    check-scan PASS 8 chains of 1281 to 1282 flops, 10331 bits compared, 0 mismatches, 0 unknown

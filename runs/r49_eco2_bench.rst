@@ -9,11 +9,11 @@ ECO 2 restarts the guard's count at a read slot, so the guard waits of the
 stream with a forwarding lookup at every edge move from ``STARVE`` to
 ``STARVE`` + 2 edges (specification section 15.3). The bench of release 2.1
 (``tb/`` of the main tree) was run on the RTL of the ECO's copy, in the
-simulator and in Verilator, one run a command:
+four-state simulator and in Verilator, one run a command. The ``directed``
+run at the 850 MHz period printed:
 
 .. code-block:: text
 
-   poppy sim --threads 4 --timescale 1ns/1ps ECO_RTL MODELS TB_2_1 --top vsq_tb +test=directed +period_ns=1.176
    ERROR 7450000 cycle 6335: STARVE at its reset value: starvation guard fires after 34 waiting edges (interval 35), expected 32
    ERROR 9328000 cycle 7932: STARVE written to 16: starvation guard fires after 18 waiting edges (interval 19), expected 16
    BENCH FAIL (5 errors)
@@ -26,11 +26,11 @@ The patched bench on the RTL of release 2.1
 -------------------------------------------
 
 The bench of the ECO's copy (``eco/eco2.patch``, as run 50's build applied
-it) was run on the RTL of release 2.1:
+it) was run on the RTL of release 2.1 in the four-state simulator. The
+``guard_restart`` run printed:
 
 .. code-block:: text
 
-   poppy sim ... R2_1_RTL MODELS TB_ECO2 --top vsq_tb +test=guard_restart +period_ns=1.176
    ERROR 991000 cycle 843: STARVE 2, restart at a read slot: ld_ready low for the guard at edges 835 837, expected 836
    ERROR 1059000 cycle 900: register 020 reads 00000006, expected 00000005 under mask ffffffff
    ERROR 1644000 cycle 1398: STARVE 32, restart at a read slot: ld_ready low for the guard at edges 1356 1390, expected 1391
