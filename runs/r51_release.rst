@@ -90,9 +90,23 @@ The grade figures are given as 850 MHz and 1 GHz.
 Release runs
 ------------
 
-``signoff run --release`` on the four configurations, on this run's build
-beside the locked limits and with the figures that run 51 recorded in
-``runs/signoff.csv``, each with its own output folder: see below.
+``signoff run --release`` ran on the four configurations on this run's
+build, beside the locked limits and with the figures that run 51 recorded in
+``runs/signoff.csv``, each with its own output folder, the first three at 4
+threads and the last at 3, side by side with each other and with the ECO's
+sign-off runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS vsq_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS vsq_eco2: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS vsq_eco2_1ghz: 31 passed; not applicable: antenna, levels, faults
+
+The release run of `signoff/vsq.toml` (850 MHz base, 3 threads) had not ended when this record was written: its 23 checks that had ended passed (lock, rebuilt and record among them), and clocks, constrained, exceptions, sdc and goals were still running. Those checks passed on the same layout in run 51's sign-off run of that configuration, which is not a release run, so this item stays open.
+
+Lock, rebuilt (the committed views of both layouts equal the built ones) and
+record passed in each. The control mutant 108 of the 1 GHz draw survived the
+design's own bench, as in release 2.1, and the mutant items passed.
 
 Figures
 -------

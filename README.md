@@ -8,9 +8,11 @@ address and byte-mask CAM in flops and eight 64x64 register-file macros, one
 per column. The block is placed 96 times on the server part. From release 2.0
 one layout is signed off at two speed grades, 850 MHz and 1 GHz. Release 2.1
 is the same block with 3.0 mW (850 MHz) and 3.5 mW (1 GHz) less power at the
-virus load and 8% less cell area (run 48).
+virus load and 8% less cell area (run 48). Release 2.2 adds spare cells to
+the base layers and makes its first change of function with them, ECO 2, in
+the metal and via layers alone (run 51).
 
-![VSQ routed, cells coloured by unit, banks outlined](runs/vsq_units_small.png)
+![VSQ routed, cells coloured by unit, spare groups in black, banks outlined](runs/vsq_units_small.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), integration
@@ -21,21 +23,140 @@ review table in [doc/design_review.rst](doc/design_review.rst).
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
+| 2.2 | 5fd219d (tag v2.2) | spare cells in the base layers; ECO 2, the guard's count restarts at a read slot, as a metal-only change; the part ships ECO 2 | run 51, `SIGNOFF PASS` for the base and for ECO 2 at 850 MHz and at 1 GHz with the release's goals; release runs in [runs/r51_release.rst](runs/r51_release.rst) |
 | 2.1 | 2fda372 (tag v2.1) | power and area recovery at both grades, same die and abstract | run 48, `SIGNOFF PASS` at 850 MHz and at 1 GHz with the release's goals, and both release runs pass |
 | 2.0 | 27ae546 (tag v2.0) | the 1 GHz grade: one layout signed off at 850 MHz and 1 GHz | run 27, `SIGNOFF PASS` at 850 MHz and at 1 GHz, and both release runs pass |
 | 1.1 | 027c58c (tag v1.1) | ECO 1 on the routed layout of 1.0: `STARVE` resets to 0x20 | run 19, `SIGNOFF PASS` for 1.0 and for ECO 1, and both release runs pass |
 | 1.0 | 7c8363f (tag v1.0) | first release | run 15, `SIGNOFF PASS`, and the release run passes |
 
-Releases 1.0, 1.1 and 2.0 are rebuilt from their tags. At `v2.0`, `make all
-views` rebuilds release 2.0. At `v1.0`, `make all views`
-rebuilds release 1.0. At `v1.1`, `make all views` rebuilds release 1.0 and
-then `make ECO=eco1 all views` builds ECO 1 on its routed database. The ECO
-build is retired at the head, because the RTL of 2.0 holds ECO 1's change.
+Tags set in one checkout do not travel with every clone. These lines set
+them again:
+
+```
+git tag -a v1.0 7c8363f -m "Release 1.0"
+git tag -a v1.1 027c58c -m "Release 1.1"
+git tag -a v2.0 27ae546 -m "Release 2.0"
+git tag -a v2.1 2fda372 -m "Release 2.1"
+git tag -a v2.2 5fd219d -m "Release 2.2"
+```
+
+Each release is rebuilt from its commit. At 5fd219d, `make signoff` builds
+the base and ECO 2 (`make all views`, then `make ECO=eco2 all views`). At
+2fda372 and 27ae546, `make all views` rebuilds release 2.1 or 2.0. At
+7c8363f, `make all views` rebuilds release 1.0, and at 027c58c it rebuilds
+1.0 and then `make ECO=eco1 all views` builds ECO 1 on its routed database.
+Release 2.2 was rebuilt from its commit in run 51; releases 1.0, 1.1, 2.0
+and 2.1 were not rebuilt in the session that made 2.2, and their commits
+are unchanged. ECO 1's build was retired at release 2.0, whose RTL holds
+ECO 1's change; ECO 2's build is the same machinery again under `eco/`.
+
+## Release 2.2
+
+Release 2.2 is commit 5fd219d (tag v2.2), and **both of its layouts are
+signed off at both grades** with all of the release's goals. Both are built
+by `make signoff` from a clean checkout:
+
+- The **base layout** is release 2.1 with 69 groups of spare cells (897
+  cells, 93.6 um2) in its base layers, so that later changes of function
+  can be made in the metal and via masks alone. RTL, bench, outline, pins,
+  pin order, macro places, kept M7 tracks and bump grid are those of 2.1,
+  and the abstract still equals that of release 1.1.
+- **ECO 2** changes the starvation guard on the routed base by reconnecting
+  one spare NOR2: the guard's count also restarts when the drain gets a read
+  slot, so the guard fires after `STARVE` edges of one store's own wait, as
+  the pipeline model already assumed. No cell is added, removed, moved or
+  resized, five nets change, and only M2 to M7 and V1 to V6 differ from the
+  base GDS. The part ships ECO 2; the base stays buildable as its start.
+
+The RTL and bench of release 2.1 are locked. ECO 2's RTL, bench and
+interface text are the patch [eco/eco2.patch](eco/eco2.patch), which `make
+ECO=eco2` applies to a copy under `build/eco2/src`. What changed is in
+specification section 15, integration notes section 12 and review rows
+DR4-1 to DR4-5:
+
+- `flow/spare_cells.tcl` places the groups after scan stitching and before
+  detailed placement: a grid about 16 um apart on both sides of the bank
+  columns, and extra groups among the registers of the drain and its guard,
+  queue control, the lookup's winner and replay logic and the APB
+  registers, found by name. The spare gates and tie cells are dont-touch,
+  and the spare flops (`SDFHx1`, clock, scan input and scan enable tied
+  low) are left free and out of the chains. The last stage and `make
+  check-spares` hold every spare cell to its master, place and tie nets.
+- `flow/eco2.tcl` finds the guard's count registers, their hold term, the
+  count enable and the read slot by query on the routed base, and wires the
+  nearest spare NOR2 (2.2 um away). `flow/eco_route.tcl` routes the changed
+  nets in a scratch layout in which every other net, the clock nets
+  included, is special wiring, `scripts/def_splice.py` splices their wiring
+  into the patched DEF, and `flow/eco_finish.tcl` builds the ECO's database
+  from it. The stage fails if any other net or any cell differs from the
+  base (`scripts/net_changes.py`).
+- `signoff/vsq_eco2.toml` and `signoff/vsq_eco2_1ghz.toml` hold the base
+  layout as their frozen start (base layers, placement, clock tree, pins,
+  pin order, outline) with the locked limits and the patched copy's RTL and
+  bench. `scripts/gds_layers.py` lists the GDS layers that differ.
+
+Run 51 ran `make signoff` at 5fd219d in a fresh clone with an empty build
+folder and the locked limits beside it, at 8 threads. It built the base and
+ECO 2, ran the sign-off command with `--record` on the base's two
+configurations side by side and then on ECO 2's two, then the equivalence
+step and every own check on both final netlists, and ended with exit status
+0:
+
+```
+SIGNOFF PASS vsq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS vsq_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS vsq_eco2: 30 passed; not applicable: antenna, levels, faults, record
+SIGNOFF PASS vsq_eco2_1ghz: 30 passed; not applicable: antenna, levels, faults, record
+```
+
+Every locked limit and every goal of the release passed in all four, and
+the pending list [signoff/pending](signoff/pending) is empty. ECO 2's frozen
+item passed 6 of 6 against the base's DEF, with no cell added, removed,
+moved or resized and 5 nets routed again. Both final netlists were proved
+equal to their RTL (EQUIVALENT, exit 0), and every own check passed on both:
+check-skew (69.4 ps at SS, 50.6 ps at FF), check-layout, check-scan (10,331
+bits), check-reset-x (0 of 417), check-bist-netlist, check-vt (2.7%),
+check-m7, check-spares, check-pins, and at each grade check-ir-windows
+(1.50% and 1.76%), check-bank-power (4.72 and 5.53 mW) and power-split.
+
+`signoff run --release` then ran on all four configurations on the same
+build, beside the locked limits and with the figures that run 51 recorded
+(committed in `runs/signoff.csv`), each with its own output folder:
+
+```
+SIGNOFF PASS vsq_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+SIGNOFF PASS vsq_eco2: 31 passed; not applicable: antenna, levels, faults
+SIGNOFF PASS vsq_eco2_1ghz: 31 passed; not applicable: antenna, levels, faults
+```
+
+The release run of `signoff/vsq.toml` (850 MHz base, 3 threads) had not ended when this record was written: its 23 checks that had ended passed (lock, rebuilt and record among them), and clocks, constrained, exceptions, sdc and goals were still running. Those checks passed on the same layout in run 51's sign-off run of that configuration, which is not a release run, so this item stays open.
+
+Before it, run 49 (a working build) failed gate simulation and the
+parasitics item because each spare tie net had the name of its tie cell,
+which 75f5827 fixed, and run 50 (at 9cf3dda) was stopped when `rebuilt`
+failed on the views of release 2.1, which 5fd219d replaced. The records are
+[runs/r49_eco2_bench.rst](runs/r49_eco2_bench.rst), with the ECO's bench
+shown failing both ways, and [runs/r51_release.rst](runs/r51_release.rst).
+
+### Goals of release 2.2
+
+The release's own goals stand in its four sign-off configurations beside the
+locked limits. The figures below are those of run 51 at 5fd219d.
+
+| Goal | Release 2.1 | Base goal | Base | ECO 2 goal | ECO 2 |
+|---|---|---|---|---|---|
+| Power at the virus load, 850 MHz | 56.52 mW | at most 57.5 mW | 56.75 mW, met | at most 57.5 mW | 56.72 mW, met |
+| Power at the virus load, 1 GHz | 66.15 mW | at most 67.3 mW | 66.41 mW, met | at most 67.3 mW | 66.36 mW, met |
+| Cell area without macros, taps and fill | 8,331.0 um2 | at most 8,525 um2 | 8,450.8 um2, met | at most 8,525 um2 | 8,450.8 um2, met |
+| Setup slack at SS, 1 GHz | +64.9 ps | at least +50 ps | +74.4 ps, met | every locked limit | +74.4 ps, met |
+| Cells added, removed, moved, resized | | | | 0 each | 0, 0, 0, 0, met |
+| Nets routed again | | | | at most 60 | 5, met |
+| Spare cell area | | at most 125 um2 | 93.6 um2, met | | 1 spare used |
 
 ## Release 2.1
 
-Release 2.1 is commit 2fda372 (tag v2.1), and **it is signed off at both
-grades** with all of its own goals. It is release 2.0 implemented again
+Release 2.1 is commit 2fda372 (tag v2.1), and it was signed off at both
+grades with all of its own goals. It is release 2.0 implemented again
 without the cells that no function needs, in the same RTL, bench, outline,
 pins, pin order, macro places, kept M7 tracks and bump grid; the abstract
 still equals that of release 1.1 byte for byte. What changed is in the flow
@@ -189,37 +310,38 @@ and its path classes), [runs/r21_rtl_fixes.rst](runs/r21_rtl_fixes.rst),
 ## Targets and results
 
 The targets of the requirements, and of the 1 GHz grade's locked limits, are
-compared below with the results of release 2.0 (run 27, commit 27ae546) and
-of release 2.1 (run 48, commit 2fda372). One layout serves both grades. The banks
+compared below with the results of release 2.0 (run 27, commit 27ae546), of
+release 2.1 (run 48, commit 2fda372) and of release 2.2's base layout and
+ECO 2 (run 51, commit 5fd219d). One layout serves both grades. The banks
 have only a typical Liberty view, so the timing, power and drop figures that
 include them are estimates.
 
-| Target | Specification | 850 MHz, 2.0 | 850 MHz, 2.1 | 1 GHz, 2.0 | 1 GHz, 2.1 | Source |
-|---|---|---|---|---|---|---|
-| Core clock, setup at SS (FF) in func and mbist | 850 MHz and 1 GHz, 5% OCV, 35 ps uncertainty | +219.7 ps (+365.0 ps) | +152.9 ps (+332.4 ps) | +100.7 ps (+277.0 ps) | +64.9 ps (+244.4 ps) | sign-off slack |
-| Scan shift, setup at SS | 100 MHz on `test_clk` | +1,632.6 ps | +1,575.4 ps | +1,632.6 ps | +1,575.4 ps | sign-off slack |
-| Hold at FF (SS), every mode | 8 ps uncertainty | +10.3 ps (+24.3 ps) | +13.7 ps (+31.2 ps) | +10.3 ps (+24.3 ps) | +13.7 ps (+31.2 ps) | sign-off slack |
-| Port budgets | 530, 590, 470 ps outside at 850 MHz; 451, 502, 400 ps at 1 GHz; APB 40% | met against the mean clock arrival | met | met | met | sign-off sdc, slack, clocks |
-| Core clock skew, bank pins included | at most 80 ps | 37.2 ps at SS, 28.5 ps at FF (sign-off, over all clock pins: 44.3 ps) | 73.4 ps at SS, 54.5 ps at FF (sign-off, over all clock pins: 73.3 ps) | the same | the same | `make check-skew`, sign-off clocks |
-| Lookup to merged line | at most 7 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | bench `+test=stream` |
-| Store visible to a lookup | in the next cycle | checked against the reference model in every run | checked in every run | the same | the same | bench |
-| Store and lookup throughput | 54.4 GB/s at 850 MHz, 64.0 GB/s at 1 GHz | 54.42 and 54.42 GB/s | 54.42 and 54.42 GB/s | 64.00 and 64.00 GB/s | 64.00 and 64.00 GB/s | bench `+test=stream` |
-| Modes | func, shift, mbist | all three timed at SS, TT and FF | all three timed at SS, TT and FF | the same | the same | sign-off |
-| Scan | full scan, 8 chains within 5% | 8 chains of 1,281 and 1,282 flops, 10,331 bits shifted on the final netlist with no mismatch | 8 chains of 1,281 and 1,282 flops in a new order, 10,331 bits shifted on the final netlist with no mismatch | the same netlist | the same netlist | `make check-scan` |
-| Vt mix | SLVT at most 32% of cells | 0.5% | 1.5% | the same layout | the same layout | `make check-vt` |
-| Outline | 120.582 x 144.720 um, frozen | 17,451 um2 | 17,451 um2 | 17,451 um2 (goal at most 17,451) | 17,451 um2 | sign-off placement, goals |
-| Pins, pin order, bump grid | those of release 1.1 | abstract equal to 1.1's byte for byte | abstract equal to 1.1's byte for byte | the same | the same | `make check-pins`, sign-off rebuilt |
-| Edges and layers | pins by interface, signals M1 to M7 | signals on M2 to M7, M8 and M9 power only | unchanged | the same | the same | `make check-layout`, sign-off routing |
-| Kept M7 tracks | one third free at full height | 640 of 1,884 tracks (34.0%), no wire on them | 640 of 1,884 tracks (34.0%), no wire on them | the same | the same | `make check-m7` |
-| Static IR drop at the virus load | 3% at 1.25 times, held as 2.4% | VDD 1.61%, VSS 1.45% | VDD 1.93%, VSS 1.36% | VDD 1.88%, VSS 1.70% | VDD 2.26%, VSS 1.59% | sign-off ir |
-| 10 um windows | 2.5% at 1.25 times, held as 2.0% | 1.54% over a bank, 1.05% elsewhere | 1.50% over a bank, 0.99% elsewhere | 1.80% over a bank, 1.23% elsewhere | 1.75% over a bank, 1.16% elsewhere | `make check-ir-windows` |
-| SRAM power for IR analysis | 3.5 mW per macro | each bank at its own Liberty power, at least 4.72 mW | at least 4.72 mW | at least 5.53 mW | at least 5.53 mW | `make check-bank-power` |
-| Power at the virus load | measured | 59.5 mW, 37.8 mW of it in the banks | 56.5 mW, 37.8 mW of it in the banks | 69.6 mW, 44.2 mW in the banks | 66.2 mW, 44.2 mW in the banks | sign-off power |
-| BIST on the final netlist | passes | passes in 773 cycles, and a stuck bit is reported | passes in 773 cycles, stuck bit reported | the same netlist | the same netlist | `make check-bist-netlist` |
-| Control outputs after reset | never unknown | 0 of 417 cycles | 0 of 417 cycles | the same netlist | the same netlist | `make check-reset-x` |
-| Size | about 50,000 cells | 47,007 synthesized, 65,334 placed with clock tree and hold cells | 47,007 synthesized, 59,243 placed | the same | the same | sign-off size, placement |
-| DRC and LVS | no marker beyond a stock block's | 0 router markers, sign-off drc (39 sampled windows) and lvs (metal traced to the cells) pass | 0 router markers, sign-off drc and lvs pass | the same | the same | sign-off |
-| Counters | never show a torn value | both halves change at one edge; unit bench across the wraps | unchanged RTL | the same | the same | `make unit-counter` |
+| Target | Specification | 850 MHz, 2.0 | 850 MHz, 2.1 | 850 MHz, 2.2 base and ECO 2 | 1 GHz, 2.0 | 1 GHz, 2.1 | 1 GHz, 2.2 base and ECO 2 | Source |
+|---|---|---|---| --- |---|---| --- |---|
+| Core clock, setup at SS (FF) in func and mbist | 850 MHz and 1 GHz, 5% OCV, 35 ps uncertainty | +219.7 ps (+365.0 ps) | +152.9 ps (+332.4 ps) | +195.8 ps (+356.3 ps), ECO 2 +195.9 ps (+356.4 ps) | +100.7 ps (+277.0 ps) | +64.9 ps (+244.4 ps) | +74.4 ps (+268.3 ps), ECO 2 +74.4 ps (+268.4 ps) | sign-off slack |
+| Scan shift, setup at SS | 100 MHz on `test_clk` | +1,632.6 ps | +1,575.4 ps | +1,577.2 ps, ECO 2 +1,576.1 ps | +1,632.6 ps | +1,575.4 ps | the same | sign-off slack |
+| Hold at FF (SS), every mode | 8 ps uncertainty | +10.3 ps (+24.3 ps) | +13.7 ps (+31.2 ps) | +10.9 ps (+36.3 ps), ECO 2 +10.9 ps (+34.9 ps) | +10.3 ps (+24.3 ps) | +13.7 ps (+31.2 ps) | the same | sign-off slack |
+| Port budgets | 530, 590, 470 ps outside at 850 MHz; 451, 502, 400 ps at 1 GHz; APB 40% | met against the mean clock arrival | met | met on both layouts | met | met | met on both layouts | sign-off sdc, slack, clocks |
+| Core clock skew, bank pins included | at most 80 ps | 37.2 ps at SS, 28.5 ps at FF (sign-off, over all clock pins: 44.3 ps) | 73.4 ps at SS, 54.5 ps at FF (sign-off, over all clock pins: 73.3 ps) | 69.4 ps at SS, 50.6 ps at FF on both (sign-off, over all clock pins: 69.6 ps) | the same | the same | the same | `make check-skew`, sign-off clocks |
+| Lookup to merged line | at most 7 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | bench `+test=stream` |
+| Store visible to a lookup | in the next cycle | checked against the reference model in every run | checked in every run | checked in every run | the same | the same | the same | bench |
+| Store and lookup throughput | 54.4 GB/s at 850 MHz, 64.0 GB/s at 1 GHz | 54.42 and 54.42 GB/s | 54.42 and 54.42 GB/s | 54.42 and 54.42 GB/s | 64.00 and 64.00 GB/s | 64.00 and 64.00 GB/s | 64.00 and 64.00 GB/s | bench `+test=stream` |
+| Modes | func, shift, mbist | all three timed at SS, TT and FF | all three timed at SS, TT and FF | all three timed at SS, TT and FF on both layouts | the same | the same | the same | sign-off |
+| Scan | full scan, 8 chains within 5% | 8 chains of 1,281 and 1,282 flops, 10,331 bits shifted on the final netlist with no mismatch | 8 chains of 1,281 and 1,282 flops in a new order, 10,331 bits shifted on the final netlist with no mismatch | 8 chains of 1,281 and 1,282 flops in a new order, 10,331 bits shifted on each final netlist with no mismatch; spare flops outside the chains | the same netlist | the same netlist | the same netlists | `make check-scan` |
+| Vt mix | SLVT at most 32% of cells | 0.5% | 1.5% | 2.7% | the same layout | the same layout | the same layouts | `make check-vt` |
+| Outline | 120.582 x 144.720 um, frozen | 17,451 um2 | 17,451 um2 | 17,451 um2 | 17,451 um2 (goal at most 17,451) | 17,451 um2 | 17,451 um2 | sign-off placement, goals |
+| Pins, pin order, bump grid | those of release 1.1 | abstract equal to 1.1's byte for byte | abstract equal to 1.1's byte for byte | both abstracts equal to 1.1's byte for byte | the same | the same | the same | `make check-pins`, sign-off rebuilt |
+| Edges and layers | pins by interface, signals M1 to M7 | signals on M2 to M7, M8 and M9 power only | unchanged | unchanged; ECO 2 differs from the base in M2 to M7 and V1 to V6 only | the same | the same | the same | `make check-layout`, sign-off routing |
+| Kept M7 tracks | one third free at full height | 640 of 1,884 tracks (34.0%), no wire on them | 640 of 1,884 tracks (34.0%), no wire on them | 640 of 1,884 tracks (34.0%), no wire on them, both layouts | the same | the same | the same | `make check-m7` |
+| Static IR drop at the virus load | 3% at 1.25 times, held as 2.4% | VDD 1.61%, VSS 1.45% | VDD 1.93%, VSS 1.36% | VDD 1.96%, VSS 1.70%, both layouts | VDD 1.88%, VSS 1.70% | VDD 2.26%, VSS 1.59% | VDD 2.29%, VSS 1.99%, both layouts | sign-off ir |
+| 10 um windows | 2.5% at 1.25 times, held as 2.0% | 1.54% over a bank, 1.05% elsewhere | 1.50% over a bank, 0.99% elsewhere | 1.50% over a bank, 1.00% elsewhere | 1.80% over a bank, 1.23% elsewhere | 1.75% over a bank, 1.16% elsewhere | 1.76% over a bank, 1.17% elsewhere | `make check-ir-windows` |
+| SRAM power for IR analysis | 3.5 mW per macro | each bank at its own Liberty power, at least 4.72 mW | at least 4.72 mW | at least 4.72 mW | at least 5.53 mW | at least 5.53 mW | at least 5.53 mW | `make check-bank-power` |
+| Power at the virus load | measured | 59.5 mW, 37.8 mW of it in the banks | 56.5 mW, 37.8 mW of it in the banks | 56.7 mW on both, 37.8 mW of it in the banks | 69.6 mW, 44.2 mW in the banks | 66.2 mW, 44.2 mW in the banks | 66.4 mW on both, 44.2 mW in the banks | sign-off power |
+| BIST on the final netlist | passes | passes in 773 cycles, and a stuck bit is reported | passes in 773 cycles, stuck bit reported | passes in 773 cycles, stuck bit reported, both netlists | the same netlist | the same netlist | the same netlists | `make check-bist-netlist` |
+| Control outputs after reset | never unknown | 0 of 417 cycles | 0 of 417 cycles | 0 of 417 cycles, both netlists | the same netlist | the same netlist | the same netlists | `make check-reset-x` |
+| Size | about 50,000 cells | 47,007 synthesized, 65,334 placed with clock tree and hold cells | 47,007 synthesized, 59,243 placed | 47,007 synthesized, 60,577 placed with 897 spare cells | the same | the same | the same | sign-off size, placement |
+| DRC and LVS | no marker beyond a stock block's | 0 router markers, sign-off drc (39 sampled windows) and lvs (metal traced to the cells) pass | 0 router markers, sign-off drc and lvs pass | 0 router markers, sign-off drc and lvs pass on both | the same | the same | the same | sign-off |
+| Counters | never show a torn value | both halves change at one edge; unit bench across the wraps | unchanged RTL | unchanged RTL | the same | the same | the same | `make unit-counter` |
 
 ## Releases 1.1 and 1.0
 
@@ -276,31 +398,56 @@ of release 1.0 (run 15) and release 1.1 (run 19), both at 850 MHz.
 
 ## Closed and open
 
-The items of release 2.1 are listed below. Those of release 2.0 are closed,
-as its record states, but for the window aim, which 2.1 now meets.
+The items of release 2.2 are listed below. Those of release 2.1 are closed,
+as its record and run 48 state.
 
 | Item | State |
 |---|---|
-| Split of release 2.0 by class with hold cells traced by source and endpoint, failing on an unknown instance and on empty tables (`make power-split`, `make power-split-bad` in CI) | closed, run 28 |
-| Hold cell counts after the tree and at the end in the runs table | closed |
-| Constraints read after parasitics in every stage after the tree, ECO stages one corner a session, the by-name delay buffer gone | closed, runs 29 and 36 |
-| Flow against sign-off slack per endpoint, mode and corner, before and after, in run records | closed, runs 29, 33, 36, 40, 43 and 48 |
-| Hold margin never below the largest gap of the comparison | closed: 12 ps from 821b173, above run 40's 11.1 ps, run 43's 11.2 ps and the released layout's 7.1 ps (run 48, shift at FF) |
-| Delay cells for hold repair, explicit dont-use list with reasons | closed, `flow/dont_use.tsv`; every layout routed with no marker |
-| Scan chains ordered along the tree after it is built, 8 chains within 5%, scan shift on the final netlist | closed, hops on one leaf 3,877 to 9,082, `make check-scan` passes |
-| Port registers clocked early (DR3-2, allowed, not required) | not done; the input chains draw 0.59 mW at 1 GHz (run 48) |
-| Clock tree by branch, sinks clustered, skew at most 80 ps | closed, leaf slew aim (run 30); per-column gates tried and rejected (run 31); skew 73.4 ps at SS (run 48); entry registers not moved toward their gates |
-| Goal: power at most 57.5 mW at 850 MHz and 67.3 mW at 1 GHz | met, 56.52 and 66.15 mW (run 48) |
-| Goal: setup at least 50 ps at 1 GHz | met, +64.9 ps (run 48); missed by 0.5 ps in run 47 before the delay cell fix |
-| Goal: cell area at most 8,400 um2 | met, 8,331.0 um2 (run 48), with a buffer only at outputs that logic drives; missed at 8,458.3 um2 in run 43 |
-| Every limit and own check of release 2.0 at both grades | closed: every locked limit and own check passes at both grades (run 48) |
-| `make signoff` from a clean checkout at the release commit | closed: run 48 at 2fda372, `SIGNOFF PASS` at both grades |
-| `signoff run --release` on both configurations beside the locked limits | closed: both pass on run 48's build (30 passed each) |
-| Tag v2.1 | set at 2fda372 |
-| CI with the new bad cases under 20 minutes | closed: `.ci/run` in a fresh clone of a18723d (the flow of 2fda372) with an empty HOME at 8 threads, 11 of 11 in 864 s |
-| Specification section 14, integration section 11, review rows DR3-1 to DR3-4, run records 28 to 48, pictures of 2.1 (run 48) | closed |
+| Spare groups of 13 cells (two inverters, two buffers, NAND2, NOR2, AOI21, OAI21, XOR2, HB1, `SDFHx1`, tie-high, tie-low), masters and Vt of the design's own, reasons in specification section 15.1 | closed, 69 groups |
+| Grid of about 16 um over the standard-cell area, extra groups among the drain and guard, queue control, lookup winner and replay logic and APB registers found by query, none in the halos or the bank channels, placed by a stage script between global and detailed placement | closed, `flow/spare_cells.tcl`; 54 grid groups and 15 by the control units (run 51) |
+| Spare gates dont-touch, spare flops free, the last stage's check of master, place and tie nets with a bad case in CI | closed, `check-spares`, `check-spares-bad` in CI |
+| No structure entry for the spare cells; equivalence of the base netlist with them | closed, structure 7 of 7 and EQUIVALENT (run 51) |
+| Spare flops outside the chains; own checks unchanged | closed; the flow's stitch skips them by name, `check-scan` traces from the ports |
+| Spare area at most 125 um2, counted by master and region | closed, 93.6 um2 (specification 15.1, integration 12) |
+| Model against RTL guard rule stated for the base | closed, specification section 15.2 and interface section 5.5 |
+| ECO 2 patch: drain RTL, interface 5.5 per release, bench waits of `STARVE` + 2, the `guard_restart` case at `STARVE` 1, 2 and 32 with a core reset in mid-wait | closed, `eco/eco2.patch` |
+| Both ways: 2.1 bench fails on the ECO's RTL, patched bench fails on 2.1's RTL; patched bench passes on the ECO's RTL and final netlist | closed, `runs/r49_eco2_bench.rst` and run 51 (bench, gatesim, coverage, mutants) |
+| Metal-only ECO stage: query, nearest spare, no cell added, removed, moved or resized, scratch routing with every other net as special wiring, failing on any other change | closed, 5 nets, `nets_rerouted` 5, frozen 6 of 6 (run 51) |
+| `make check-skew` on ECO 2 | closed, 69.4 ps at SS |
+| GDS layers that differ, from a script seen to fail on a bad case | closed, M2 to M7 and V1 to V6 (integration notes section 12), `gds-layers-bad` in CI |
+| Goals of the base and ECO 2 at both grades, every limit and own check of 2.1 | closed, run 51 |
+| `make signoff` from a clean checkout building base and ECO 2 and running all four configurations and every own check | closed, run 51 at 5fd219d, exit 0 |
+| `signoff run --release` on all four configurations beside the locked limits | open: three of four pass on run 51's build (`vsq_1ghz` 30 passed, `vsq_eco2` and `vsq_eco2_1ghz` 31 passed each); the release run of `vsq` (850 MHz base) was still running at landing, with its 23 ended checks passed |
+| CI with the spare check's bad case, the comparisons' bad cases and the ECO's bench, under 20 minutes with an empty HOME | closed: `.ci/run` in a fresh clone of 3290ffd (the code of 5fd219d) with an empty HOME at 8 threads, 13 of 13 passed in 797 s, with two release runs beside it; at 4 threads beside two sign-off runs, 13 of 13 in 1,379 s (5fd219d). Left out of CI, for their time: the layout stages after scan stitching, the ECO stages and their net comparison, the sign-off runs of both layouts, the ECO copy's bench in Verilator (4 minutes to build, run by the ECO's sign-off), `eco-layers` on full layouts and `check-pins-bad`, which needs a built abstract. |
+| Specification section 15, interface 5.5, integration section 12, review rows DR4-1 to DR4-5, runs 49 to 51, unit picture with the spare groups | closed |
 
 ## Known weaknesses
+
+- ECO 2's scratch routing holds every other net as special wiring, which
+  carries no non-default rule, so the changed nets were routed to the
+  LEF's spacing beside the clock nets and not to the clock rule's double
+  spacing. The sign-off routing item also holds such nets to the LEF's
+  spacing, and no check of the new wires against the clock rule was run.
+- The ECO stage draws each changed net again whole. The read slot, which
+  runs to every bank, was redrawn with the rest (193 um of wire for five
+  nets), and its worst path lost 13.1 ps at SS at 1 GHz (+76.1 ps left).
+- The ECO stage's queries follow the form that synthesis gave the guard's
+  count (one next-state gate a register, with the inverted enable as the
+  hold term). A netlist of another form stops the stage with an error;
+  the stage does not map the change otherwise.
+- Hold at FF is +10.9 ps in release 2.2 (+13.7 ps in 2.1), and the VSS drop
+  rose to 1.70% and 1.99% (1.36% and 1.59% in 2.1), both within their
+  limits (run 51). The base's goals are met with 74.2 um2 of cell area and
+  24.4 ps of 1 GHz setup to spare.
+- No ECO of this release uses a spare flop. Connecting one to a leaf of the
+  tree and into a chain, with its frozen `except` entry and the skew check,
+  is written down (specification section 15.1) but not tried.
+- The slack of the changed paths (specification section 15.5) comes from
+  the views' parasitics, not from the sign-off extraction; sign-off judges
+  the whole ECO layout at both grades.
+- ECO 2's interface text adds the edge at which a newly committed store can
+  first be read or wait (c+2), which the RTL shows and the new case checks;
+  it rests on the bench, not on a proof.
 
 - Mutant 3 of the sign-off draw survives. It changes the compare of the
   commit pointer with the address allocation pointer, and both stay within
@@ -339,10 +486,12 @@ as its record states, but for the window aim, which 2.1 now meets.
   buffer. How much repair the last ECO stages need follows where the
   detailed route lands, which moves with any change upstream (run 38's
   record), so a later change to the flow may miss a goal again.
-- The `clk` skew is 73.4 ps at SS against the 80 ps limit, and its latest
-  sinks are the three registers behind the clock split buffer of the last
-  ECO stage; the worst clock pin slew at typical is 55.6 ps against 60 ps
-  (run 48).
+- The `clk` skew was 73.4 ps at SS against the 80 ps limit in release 2.1,
+  its latest sinks behind the clock split buffer, and the worst clock pin
+  slew at typical 55.6 ps against 60 ps (run 48). The tree of release 2.2,
+  built again around the spare groups, has 69.4 ps with an entry register
+  as the latest sink, and 49.3 ps of clock pin slew (run 51); how the tree
+  lands still follows the placement.
 - No port register is clocked ahead of the mean arrival (review row DR3-2),
   and no entry's registers were moved toward its clock gate: each entry's
   mask bits sit by the select logic of their columns. A gate for each
@@ -385,13 +534,17 @@ as its record states, but for the window aim, which 2.1 now meets.
 `make views` writes every view from the routed layout into
 `build/flow/vsq/views/`: the GDS, the LEF abstract, the netlist, SPEF at both
 corners, and for each grade the Liberty models at SS and FF and the
-constraints of each mode. `make views-commit` copies the abstract and the four
-timing models into [views/](views), which the sign-off command compares with
-the ones just built. The pin table [doc/pin_order.rst](doc/pin_order.rst) is
-that of release 1.1, and `make check-pins` holds every new abstract to it. The
-clock insertion delay stands in each timing model's header: 220.6 ps at SS
-and 135.2 ps at FF in release 2.1 (mean over 10,189 sinks), against 244.2 ps
-and 150.8 ps in release 2.0 and 234.1 ps and 141.3 ps in release 1.1.
+constraints of each mode. `make ECO=eco2 views` writes those of ECO 2 into
+`build/eco2/vsq/views/`. `make views-commit` copies the abstract and the
+four timing models into [views/](views), and those of ECO 2 into
+[views/eco2/](views/eco2), which the sign-off command compares with the ones
+just built. The part ships ECO 2's views. The pin table
+[doc/pin_order.rst](doc/pin_order.rst) is that of release 1.1, and `make
+check-pins` holds every new abstract to it. The clock insertion delay
+stands in each timing model's header: 229.8 ps at SS and 142.1 ps at FF in
+the base of release 2.2 (142.2 ps in ECO 2; mean over 10,189 sinks),
+against 220.6 ps and 135.2 ps in release 2.1, 244.2 ps and 150.8 ps in
+release 2.0 and 234.1 ps and 141.3 ps in release 1.1.
 
 ## Use
 
@@ -403,11 +556,16 @@ C compiler for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | **The test command.** Function checks of the 1 GHz grade (lock, design, bench, coverage, mutants), the lock check of the 850 MHz configuration, the bench from random start values, the clock gate check's bad case, the counter's unit bench and its bad case, the reads across a core reset and their bad case, the flow through scan stitching with its checks, equivalence of that netlist with the RTL, the early sign-off run on its DEF and the own checks' bad cases. It closes with a line `N passed, N failed`. |
+| `make ci` | **The test command.** Function checks of the 1 GHz grade (lock, design, bench, coverage, mutants), the lock check of the 850 MHz configuration, the bench from random start values, the clock gate check's bad case, the counter's unit bench and its bad case, the reads across a core reset and their bad case, the flow through scan stitching with its checks, the spare stage with `check-spares` and its bad case, equivalence of the stitched netlist with the RTL, the early sign-off run on its DEF, the own checks' bad cases (the GDS layer and DEF net comparisons included) and the ECO 2 copy's bench in the four-state simulator. It closes with a line `N passed, N failed`. |
 | `make` | Synthesis to the finished layout and GDS under `build/flow/vsq/`, implemented with the 1 GHz constraints. |
 | `make views` | Hand-off views of both grades in `build/flow/vsq/views/`, each written in a session of its own. |
 | `make views-commit` | Copies the kept views into `views/`. |
-| `make signoff` | Rebuilds the layout from a clean build folder, runs `signoff run --record` on `signoff/vsq.toml` and `signoff/vsq_1ghz.toml` side by side, the equivalence step and every own check (`check-*`) on the final netlist, and the power and drop checks at each grade. |
+| `make signoff` | Rebuilds the base layout and ECO 2 from a clean build folder, runs `signoff run --record` on `signoff/vsq.toml` and `signoff/vsq_1ghz.toml` side by side, then on `signoff/vsq_eco2.toml` and `signoff/vsq_eco2_1ghz.toml` side by side, and the equivalence step, every own check (`check-*`) and the power and drop checks at each grade on both final netlists. |
+| `make ECO=eco2 TARGET` | The same targets on ECO 2, built on the routed base under `build/eco2/` from the patched copy in `build/eco2/src/`. |
+| `make ECO=eco2 eco-bench`, `eco-bench-simulator` | The patched copy's bench runs, in both simulators or in the four-state simulator alone. |
+| `make ECO=eco2 eco-layers` | The GDS layers that differ between the base and ECO 2, with a bad case `make gds-layers-bad`. |
+| `make ECO=eco2 eco-paths` | Slack of the paths that ECO 2 changes, on both layouts at each corner (`GRADE` selects the grade). |
+| `make check-spares` | Every spare cell against the table of the spare stage: master, place and tie nets (`check-spares-bad` fails on a resized spare and a spare input off its tie). |
 | `make GRADE=850mhz TARGET` | Runs `timing`, `ci-flow`, `check-skew` or a grade's own checks with the constraints or sign-off run of the 850 MHz grade (the default is `1ghz`). |
 | `make bench` | All testbench runs in Verilator and in the four-state simulator (`PERIOD_NS=1.0` for the 1 GHz period). |
 | `make bench-random-start` | Bench runs from random start values, in which no assertion may fire. |
@@ -432,9 +590,10 @@ C compiler for the protocol models.
 | `constraints/` | SDC by mode (`func`, `shift`, `mbist`) for each grade, from grade files and mode files |
 | `flow/` | Layout scripts, one per stage, with their settings and the frozen pin places |
 | `scripts/` | Own checks, bump feed points, pin table, grade design description, report excerpts, CI steps |
-| `signoff/` | Sign-off configurations of both grades, shared settings, locked limits, pending list |
+| `signoff/` | Sign-off configurations of both grades for the base and for ECO 2, shared settings, locked limits, pending list |
 | `tools/` | All that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | Specification, interface, integration notes, pin order, review table |
-| `views/` | Abstract and timing models of both grades kept for integration |
+| `views/` | Abstract and timing models of both grades kept for integration, those of ECO 2 in `views/eco2/` |
 | `runs/` | Table of runs, a record of each run that decided something, report excerpts and pictures |
+| `eco/` | ECO 2's patch of the RTL, bench and interface text, and the make rules of the ECO build |
 | `tests/cases/` | Bad inputs that the own checks must fail |
