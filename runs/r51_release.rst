@@ -102,10 +102,10 @@ sign-off runs:
    SIGNOFF PASS vsq_eco2: 31 passed; not applicable: antenna, levels, faults
    SIGNOFF PASS vsq_eco2_1ghz: 31 passed; not applicable: antenna, levels, faults
 
-The release run of `signoff/vsq.toml` (850 MHz base, 3 threads) had not ended when this record was written: its 23 checks that had ended passed (lock, rebuilt and record among them), and clocks, constrained, exceptions, sdc and goals were still running. Those checks passed on the same layout in run 51's sign-off run of that configuration, which is not a release run, so this item stays open.
+The release run of `signoff/vsq.toml` (850 MHz base, 3 threads) had not ended when this record was written: its 23 checks that had ended passed (lock and rebuilt among them), and clocks, constrained, exceptions, sdc, goals and record were still running. Those checks passed on the same layout in run 51's sign-off run of that configuration, which is not a release run, so this item stays open.
 
 Lock, rebuilt (the committed views of both layouts equal the built ones) and
-record passed in each. The control mutant 108 of the 1 GHz draw survived the
+record passed in each of the three that ended. The control mutant 108 of the 1 GHz draw survived the
 design's own bench, as in release 2.1, and the mutant items passed.
 
 Figures

@@ -129,7 +129,7 @@ SIGNOFF PASS vsq_eco2: 31 passed; not applicable: antenna, levels, faults
 SIGNOFF PASS vsq_eco2_1ghz: 31 passed; not applicable: antenna, levels, faults
 ```
 
-The release run of `signoff/vsq.toml` (850 MHz base, 3 threads) had not ended when this record was written: its 23 checks that had ended passed (lock, rebuilt and record among them), and clocks, constrained, exceptions, sdc and goals were still running. Those checks passed on the same layout in run 51's sign-off run of that configuration, which is not a release run, so this item stays open.
+The release run of `signoff/vsq.toml` (850 MHz base, 3 threads) had not ended when this record was written: its 23 checks that had ended passed (lock and rebuilt among them), and clocks, constrained, exceptions, sdc, goals and record were still running. Those checks passed on the same layout in run 51's sign-off run of that configuration, which is not a release run, so this item stays open.
 
 Before it, run 49 (a working build) failed gate simulation and the
 parasitics item because each spare tie net had the name of its tie cell,
