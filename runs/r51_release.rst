@@ -102,10 +102,10 @@ sign-off runs:
    SIGNOFF PASS vsq_eco2: 31 passed; not applicable: antenna, levels, faults
    SIGNOFF PASS vsq_eco2_1ghz: 31 passed; not applicable: antenna, levels, faults
 
-The release run of `signoff/vsq.toml` (850 MHz base, 3 threads) had not ended when this record was written: its 23 checks that had ended passed (lock and rebuilt among them), and clocks, constrained, exceptions, sdc, goals and record were still running. Those checks passed on the same layout in run 51's sign-off run of that configuration, which is not a release run, so this item stays open.
+The release run of ``signoff/vsq.toml`` (850 MHz base, 3 threads, started last) ended with ``SIGNOFF FAIL vsq (not signed off): 29 passed; failed: routing``. Its routing item stopped with an error, not a finding: the rule check's OpenROAD session was killed (exit -9) 858 s in, while four sign-off runs shared the machine's memory. The other 29 items passed, record and goals included, and the same layout's routing item passed 6 of 6 in run 51 and in the 1 GHz release run. The release run of this configuration was not repeated before landing, so this item stays open.
 
 Lock, rebuilt (the committed views of both layouts equal the built ones) and
-record passed in each of the three that ended. The control mutant 108 of the 1 GHz draw survived the
+record passed in each of the four. The control mutant 108 of the 1 GHz draw survived the
 design's own bench, as in release 2.1, and the mutant items passed.
 
 Figures

@@ -129,7 +129,7 @@ SIGNOFF PASS vsq_eco2: 31 passed; not applicable: antenna, levels, faults
 SIGNOFF PASS vsq_eco2_1ghz: 31 passed; not applicable: antenna, levels, faults
 ```
 
-The release run of `signoff/vsq.toml` (850 MHz base, 3 threads) had not ended when this record was written: its 23 checks that had ended passed (lock and rebuilt among them), and clocks, constrained, exceptions, sdc, goals and record were still running. Those checks passed on the same layout in run 51's sign-off run of that configuration, which is not a release run, so this item stays open.
+The release run of `signoff/vsq.toml` (850 MHz base, 3 threads, started last) ended with `SIGNOFF FAIL vsq (not signed off): 29 passed; failed: routing`. Its routing item stopped with an error, not a finding: the rule check's OpenROAD session was killed (exit -9) 858 s in, while four sign-off runs shared the machine's memory. The other 29 items passed, record and goals included, and the same layout's routing item passed 6 of 6 in run 51 and in the 1 GHz release run. The release run of this configuration was not repeated before landing, so this item stays open.
 
 Before it, run 49 (a working build) failed gate simulation and the
 parasitics item because each spare tie net had the name of its tie cell,
@@ -417,7 +417,7 @@ as its record and run 48 state.
 | GDS layers that differ, from a script seen to fail on a bad case | closed, M2 to M7 and V1 to V6 (integration notes section 12), `gds-layers-bad` in CI |
 | Goals of the base and ECO 2 at both grades, every limit and own check of 2.1 | closed, run 51 |
 | `make signoff` from a clean checkout building base and ECO 2 and running all four configurations and every own check | closed, run 51 at 5fd219d, exit 0 |
-| `signoff run --release` on all four configurations beside the locked limits | open: three of four pass on run 51's build (`vsq_1ghz` 30 passed, `vsq_eco2` and `vsq_eco2_1ghz` 31 passed each); the release run of `vsq` (850 MHz base) was still running at landing, with its 23 ended checks passed |
+| `signoff run --release` on all four configurations beside the locked limits | open: three of four pass on run 51's build (`vsq_1ghz` 30 passed, `vsq_eco2` and `vsq_eco2_1ghz` 31 passed each); that of `vsq` (850 MHz base) failed on its routing item, whose rule check was killed for memory while four runs shared the machine, with the other 29 items passed; not repeated |
 | CI with the spare check's bad case, the comparisons' bad cases and the ECO's bench, under 20 minutes with an empty HOME | closed: `.ci/run` in a fresh clone of 3290ffd (the code of 5fd219d) with an empty HOME at 8 threads, 13 of 13 passed in 797 s, with two release runs beside it; at 4 threads beside two sign-off runs, 13 of 13 in 1,379 s (5fd219d). Left out of CI, for their time: the layout stages after scan stitching, the ECO stages and their net comparison, the sign-off runs of both layouts, the ECO copy's bench in Verilator (4 minutes to build, run by the ECO's sign-off), `eco-layers` on full layouts and `check-pins-bad`, which needs a built abstract. |
 | Specification section 15, interface 5.5, integration section 12, review rows DR4-1 to DR4-5, runs 49 to 51, unit picture with the spare groups | closed |
 
