@@ -317,15 +317,39 @@ at every edge and no lookup reading the macros, one line drains at every edge.
 A lookup takes the macro read slot of its edge e+2 when at least one column
 has a winner whose data half was accepted by edge e (section 6).
 The starvation guard counts the edges at which an eligible store waits for a
-read slot. When the count reaches ``STARVE`` at a waiting edge g, ``ld_ready``
-is low at edge g+1, ``GUARD`` counts one event and the count restarts. The
-count is 0 after a core reset, and ``STARVE`` = 0 turns the guard off.
+read slot. When every earlier store has drained, a store whose commit or last
+half is accepted at edge c can be read from edge c+2, and its waits are
+counted from that edge. When the count reaches ``STARVE`` at a waiting edge g,
+``ld_ready`` is low at edge g+1, ``GUARD`` counts one event and the count
+restarts. The count is 0 after a core reset, and ``STARVE`` = 0 turns the
+guard off.
 
-Up to release 2.1, and in the base layout of release 2.2, the count restarts
-only when the guard fires. A read slot given to the drain leaves the count as
-it stands, so the edges that earlier stores waited are counted against the
+The events that restart the count depend on the release, as given below.
+
+==================  ==========================================================
+Release             Count restarts
+==================  ==========================================================
+1.0 to 2.1          when the guard fires
+2.2, base layout    when the guard fires
+2.2, ECO 2          when the guard fires and when the drain gets a read slot
+==================  ==========================================================
+
+In release 2.1 and the base layout of release 2.2 a read slot leaves the count
+as it stands, so the edges that earlier stores waited are counted against the
 store that waits next, and the guard can fire after fewer than ``STARVE``
-edges of that store's own wait. ECO 2 of release 2.2 changes this rule.
+edges of that store's own wait. With ECO 2 the guard fires after ``STARVE``
+edges that one store has waited since its last read slot. The bound of
+``STARVE`` + 16 edges holds in every release.
+
+ECO 2 changes the edges at which ``ld_ready`` is low and the count of
+``GUARD``. With a forwarding lookup offered at every edge, the two lookups
+accepted up to edge g take the read slots of edges g+1 and g+2, and the drain
+reads at g+3. Release 2.1 keeps those two waits in the count, so from
+``STARVE`` = 3 on an event comes every ``STARVE`` + 1 edges, after ``STARVE``
+waiting edges. With ECO 2 the count restarts at g+3, so an event comes every
+``STARVE`` + 3 edges, after ``STARVE`` + 2 waiting edges (35 and 34 at
+``STARVE`` = 32, 19 and 18 at 16). At ``STARVE`` = 1 and 2 the guard fires
+again on the slots of g+1 and g+2 in every release.
 
 6 Lookups
 =========

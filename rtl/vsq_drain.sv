@@ -84,7 +84,8 @@ module vsq_drain #(
   assign drain_read = wanted & ~read_slot_taken;
   assign waiting    = wanted & read_slot_taken;
 
-  // Starvation guard
+  // Starvation guard, counting the edges that one store has waited since
+  // the last read slot
   assign starve_next = {1'b0, starve_count} + 9'd1;
   assign guard_hold  = waiting && (cfg_starve != 8'd0) && (starve_next >= {1'b0, cfg_starve});
 
@@ -99,7 +100,7 @@ module vsq_drain #(
   always_ff @(posedge clk) begin
     if (reset) begin
       starve_count <= '0;
-    end else if (guard_hold) begin
+    end else if (guard_hold || drain_read) begin
       starve_count <= '0;
     end else if (waiting) begin
       starve_count <= starve_next[7:0];

@@ -35,6 +35,7 @@ BENCH_RUNS    := test=directed \
                  test=reset_apb,seed=6 \
                  test=starve_reset,seed=8,starve_check \
                  test=apb,seed=7 \
+                 test=guard_restart \
                  test=mbist \
                  test=mbist,mbist_stuck=5:45:33:1 \
                  test=stream \

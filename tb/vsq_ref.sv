@@ -31,6 +31,7 @@ package vsq_ref_pkg;
     bit         two_stores;
     bit         no_data;
     bit         beyond;
+    bit         reads_macros;
     longint     oldest_winner;
   } lookup_t;
 
@@ -60,6 +61,8 @@ package vsq_ref_pkg;
     longint  count_forwards;
     longint  count_replays;
 
+    int      guard_count;
+
     function new();
       reset();
     endfunction
@@ -78,6 +81,7 @@ package vsq_ref_pkg;
       count_lookups   = 0;
       count_forwards  = 0;
       count_replays   = 0;
+      guard_count     = 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -237,6 +241,26 @@ package vsq_ref_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Starvation guard
+    // ------------------------------------------------------------------------
+
+    // One edge at which the drain has a store to read. The store waits when a
+    // lookup takes the read slot and is read otherwise. Returns 1 when the
+    // guard fires at this edge. The read restarts the count, as in ECO 2.
+    function bit guard_edge(bit slot_taken, int starve);
+      if (!slot_taken) begin
+        guard_count = 0;
+        return 0;
+      end
+      if (starve != 0 && guard_count + 1 >= starve) begin
+        guard_count = 0;
+        return 1;
+      end
+      guard_count++;
+      return 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Lookup
     // ------------------------------------------------------------------------
 
@@ -254,6 +278,7 @@ package vsq_ref_pkg;
       result.two_stores   = 0;
       result.no_data      = 0;
       result.beyond       = 0;
+      result.reads_macros = 0;
       result.oldest_winner = -1;
 
       // Window
@@ -309,6 +334,8 @@ package vsq_ref_pkg;
           if (!stores[winner].has_data) begin
             result.replay_store = 1;
             result.no_data      = 1;
+          end else begin
+            result.reads_macros = 1;
           end
           for (int offset = 0; offset < 8; offset++) begin
             if (winner_bytes[offset]) begin
