@@ -72,6 +72,10 @@ module vsq_apb_regs (
   logic        config_loaded_apb;
   logic        mbist_done_apb;
   logic        mbist_fail_apb;
+  logic        mbist_done_held;
+  logic        mbist_fail_held;
+  logic        mbist_done_status;
+  logic        mbist_fail_status;
 
   // Control value handshake
   logic        config_write;
@@ -127,7 +131,20 @@ module vsq_apb_regs (
            config_acknowledge_apb, core_acknowledge_apb})
   );
 
-  assign status = {config_loaded_apb, core_in_reset_apb, mbist_fail_apb, mbist_done_apb};
+  // BIST result order
+  // done and fail can change at one core edge and cross on separate bits, so
+  // either can arrive an APB cycle first. A done rises one cycle after its
+  // synchronizer and a fail falls one cycle after it, so STATUS never shows
+  // done without the fail raised with or before it.
+  always_ff @(posedge apb_clk) begin
+    mbist_done_held <= mbist_done_apb;
+    mbist_fail_held <= mbist_fail_apb;
+  end
+
+  assign mbist_done_status = mbist_done_apb & mbist_done_held;
+  assign mbist_fail_status = mbist_fail_apb | mbist_fail_held;
+
+  assign status = {config_loaded_apb, core_in_reset_apb, mbist_fail_status, mbist_done_status};
 
   // Local read data
   always_comb begin
@@ -155,7 +172,7 @@ module vsq_apb_regs (
       pready_register <= 1'b0;
     end else if (start && !core_access) begin
       pready_register <= 1'b1;
-      apb_prdata      <= local_data;
+      apb_prdata      <= address_valid ? local_data : '0;
       apb_pslverr     <= !address_valid;
     end else if (core_request && core_acknowledge_apb) begin
       pready_register <= 1'b1;

@@ -72,6 +72,9 @@ module vsq_lookup #(
   logic [ENTRIES-1:0]                   entry_hit;
   logic [ENTRIES-1:0][COLUMNS-1:0]      overlap;
   logic [COLUMNS-1:0][ENTRIES-1:0]      column_hit;
+  logic [ENTRIES-1:0]                   below_data_port;
+  logic [ENTRIES-1:0]                   data_accepted;
+  logic [COLUMNS-1:0]                   column_reads;
 
   // LK2 stage registers
   logic                                 stage_valid;
@@ -83,6 +86,7 @@ module vsq_lookup #(
   logic                                 stage_age_beyond;
   logic                                 age_outside;
   logic                                 stage_forward;
+  logic [COLUMNS-1:0]                   stage_reads;
 
   // LK2 logic
   logic [ENTRIES-1:0]                   stage_at_or_above_head;
@@ -148,6 +152,7 @@ module vsq_lookup #(
       at_or_above_head[entry] = IDX_W'(entry) >= head_ptr[IDX_W-1:0];
       below_age[entry]        = IDX_W'(entry) < port_age_ptr[IDX_W-1:0];
       below_addr[entry]       = IDX_W'(entry) < addr_alloc_ptr[IDX_W-1:0];
+      below_data_port[entry]  = IDX_W'(entry) < data_alloc_ptr[IDX_W-1:0];
     end
   end
 
@@ -183,6 +188,23 @@ module vsq_lookup #(
     end
   end
 
+  // Columns that read the macros
+  // Data halves fill the window in order from the head, so a column's winner
+  // has its data exactly when every hit of the column has. The halves taken
+  // by the lookup's own edge count, and a flush at that edge is not yet seen
+  // here, so LK2's data-valid decode would miss them.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      data_accepted[entry] = ((head_ptr[PTR_W-1] == data_alloc_ptr[PTR_W-1])
+                              ? (at_or_above_head[entry] & below_data_port[entry])
+                              : (at_or_above_head[entry] | below_data_port[entry]))
+                           | (data_write && (data_alloc_ptr[IDX_W-1:0] == IDX_W'(entry)));
+    end
+    for (int column = 0; column < COLUMNS; column++) begin
+      column_reads[column] = (|column_hit[column]) & ~|(column_hit[column] & ~data_accepted);
+    end
+  end
+
   // Age pointer range
   // A legal age lies at most ENTRIES places after the head. Past that, the
   // index is ahead of the head across a generation, or behind it within one.
@@ -206,9 +228,11 @@ module vsq_lookup #(
     if (reset) begin
       stage_valid   <= 1'b0;
       stage_forward <= 1'b0;
+      stage_reads   <= '0;
     end else begin
       stage_valid   <= port_valid;
-      stage_forward <= port_valid && (|column_hit);
+      stage_forward <= port_valid && (|column_reads);
+      stage_reads   <= {COLUMNS{port_valid}} & column_reads;
     end
   end
 
@@ -271,9 +295,10 @@ module vsq_lookup #(
   assign column_replay = found & ~winner_serves;
 
   // Macro read request
-  // The entry written at this edge covers a column only when that column's
-  // winner lacks its data, so the lookup replays and the skipped read is not
-  // missed. This keeps the slow winner select off the read enables.
+  // A flush at the lookup's edge can give a winner's entry to a data half
+  // written at this edge. That column is not read, so no read meets a write,
+  // and the lookup keeps its slot. The slot has a flop of its own to keep
+  // the OR of the columns off the bank address select.
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       data_written[entry] = data_write && (data_alloc_ptr[IDX_W-1:0] == IDX_W'(entry));
@@ -284,7 +309,7 @@ module vsq_lookup #(
   end
 
   assign read_slot   = stage_forward;
-  assign read_enable = {COLUMNS{stage_valid}} & found & ~write_conflict;
+  assign read_enable = stage_reads & ~write_conflict;
   assign read_index  = winner_index;
 
   // LK3 stage registers
