@@ -11,9 +11,14 @@ FLOW_DIR      ?= build/flow
 BASE_RESULTS  := $(FLOW_DIR)/$(DESIGN_NAME)
 
 # An ECO is built on the routed base layout, from a patched copy of the RTL
-# and bench, into a folder of its own: make ... ECO=eco2.
-ECO_NAMES     := eco2
+# and bench, into a folder of its own: make ... ECO=NAME. ECO 2 (eco/) was
+# built on release 2.2 and its RTL change is now in rtl/, so it builds only
+# from a checkout of that release (tag v2.2).
+ECO_NAMES     :=
 ECO           ?=
+ifneq ($(filter eco2,$(ECO)),)
+$(error ECO 2 builds on the layout of release 2.2: check out tag v2.2 (commit 5fd219d) to rebuild it)
+endif
 ifeq ($(ECO),)
 RESULTS_DIR   := $(BASE_RESULTS)
 else
@@ -361,8 +366,8 @@ $(GRADE_DESIGN): $(DESIGN_JSON) scripts/grade_design.py
 	$(PYTHON) scripts/grade_design.py --design $(DESIGN_JSON) --period-ns 1.0 \
 	  --sdc $(call grade_prefix,1ghz)func.sdc --out $@
 
-# The base layout and each ECO on it are built once from nothing and signed
-# off at both grades. The two grades of one layout run side by side, a
+# The base layout and each ECO in ECO_NAMES are built once from nothing and
+# signed off at both grades. The two grades of one layout run side by side, a
 # minute apart, each with its own log, and the ECOs' runs start when those
 # of the base have ended, beside the base's own checks. The equivalence
 # proof and the checks whose figures do not depend on the grade run once on

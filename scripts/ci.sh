@@ -63,10 +63,7 @@ step early signoff run $CONF --early build/flow/vsq/scan_stitch.def -j "$THREADS
 
 # Own checks on their bad inputs
 step own-checks-bad make --no-print-directory check-vt-bad check-m7-bad check-ir-windows-bad check-bank-power-bad power-split-bad \
-    slack-compare-bad gds-layers-bad net-changes-bad
-
-# ECO 2: the patched copy's bench in the simulator; sign-off runs it in Verilator
-step eco2-bench make --no-print-directory ECO=eco2 eco-bench-simulator THREADS="$THREADS"
+    slack-compare-bad
 
 echo
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
