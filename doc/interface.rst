@@ -223,8 +223,10 @@ pointer that the first store younger than the load has or will have.
 The retire head counts drain handshakes. Sampled at edge e, ``st_head_ptr``
 is the n-th pointer of the sequence, where n is the number of drain
 handshakes at edges up to e-2 since the last core reset. This holds from edge
-s+3 of a core reset on (section 8.1). The value that the core sees is never ahead of the retire head, so a
-pointer that is legal against it is legal against the retire head.
+s+3 of a core reset on (section 8.1). The value that the core sees is never
+ahead of the retire head, so a pointer at most ``ENTRIES`` places after it is
+at most ``ENTRIES`` places after the retire head, and a pointer at or after
+the commit pointer never lies behind the retire head.
 
 5 Stores, commit, flush and drain
 =================================
@@ -248,9 +250,9 @@ by edge a+3 at the latest. While the drain keeps up, one address half and one
 data half are accepted at every edge.
 
 ``st_addr_ready`` and ``st_data_ready`` are also low at every edge of a core
-reset (section 8), while ``mbist_en`` is high, and after a core reset until
-the core domain has received the control values from the APB side
-(``STATUS.CONFIG_LOADED``).
+reset (section 8), while ``mbist_en`` is high (section 9.3), and after a core
+reset until the core domain has received the control values from the APB
+side (``STATUS.CONFIG_LOADED``).
 
 5.2 Visibility to lookups
 -------------------------
@@ -317,9 +319,11 @@ at every edge and no lookup reading the macros, one line drains at every edge.
 A lookup takes the macro read slot of its edge e+2 when at least one column
 has a winner whose data half was accepted by edge e (section 6).
 The starvation guard counts the edges at which an eligible store waits for a
-read slot. When every earlier store has drained, a store whose commit or last
-half is accepted at edge c can be read from edge c+2, and its waits are
-counted from that edge. When the count reaches ``STARVE`` at a waiting edge g,
+read slot. An edge is not counted when three lines read for the drain at
+earlier edges have not been accepted by the L1 at any earlier edge. When
+every earlier store has drained, a store whose commit or last half is
+accepted at edge c can be read from edge c+2, and its waits are counted from
+that edge. When the count reaches ``STARVE`` at a waiting edge g,
 ``ld_ready`` is low at edge g+1, ``GUARD`` counts one event and the count
 restarts. The count is 0 after a core reset, and ``STARVE`` = 0 turns the
 guard off.
@@ -395,9 +399,9 @@ When ``lkr_replay`` is 1, ``lkr_line`` is not defined. A lookup whose
 ----------
 
 ``ld_ready`` is high at every edge except the edges of a core reset, the
-edges while ``mbist_en`` is high, the edges after a core reset until
-``STATUS.CONFIG_LOADED`` is set, and the one edge of each starvation guard
-event. ``GUARD`` therefore equals the number of edges outside those cases at
+edges while ``mbist_en`` is high (section 9.3), the edges after a core reset
+until ``STATUS.CONFIG_LOADED`` is set, and the one edge of each starvation
+guard event. ``GUARD`` therefore equals the number of edges outside those cases at
 which ``ld_ready`` is low. With no guard event, one lookup is accepted at
 every edge.
 
@@ -442,11 +446,11 @@ port in one cycle is given in the following table.
      - The halves are allocated first, then the commit, then the flush, which
        may remove the halves just accepted.
    * - Lookup and flush at one edge, or flush while a lookup is in flight
-     - A lookup accepted at or before the flush edge f is answered with
-       ``lkr_valid`` and ``lkr_tag`` as usual. When its ``ld_age_ptr`` lies
-       after ``fl_ptr`` the load is on the flushed path, and its
-       ``lkr_line`` and ``lkr_replay`` are not defined. A lookup accepted at
-       f+1 or later sees the state after the flush.
+     - A lookup accepted at edges f-3 to f is answered with ``lkr_valid``
+       and ``lkr_tag`` as usual. When its ``ld_age_ptr`` lies after
+       ``fl_ptr`` the load is on the flushed path, and its ``lkr_line`` and
+       ``lkr_replay`` are not defined. A lookup accepted at f+1 or later
+       sees the state after the flush.
    * - Lookup and commit at one edge
      - A commit does not change any lookup result.
    * - Drain handshake and lookup at one edge d
@@ -469,7 +473,8 @@ port in one cycle is given in the following table.
        discarded by the reset (section 8.1).
    * - BIST and functional traffic
      - Never meet. While ``mbist_en`` is high no store, lookup or drain
-       transfer is accepted or presented.
+       transfer is accepted or presented, except at the start of the core
+       reset in which it rises (section 9.3).
    * - Error event and ``ERROR`` clear at one edge
      - The event wins, and the bit stays set.
    * - Counter event and counter read
@@ -534,7 +539,7 @@ Lookups in flight                           a lookup accepted at r-2 or earlier 
 ``lkr_valid``, ``dr_valid``                 low from edge r+4
 ``st_head_ptr``                             0 from edge r+4
 store and lookup readies                    low from the cycle after r+1 until ``CONFIG_LOADED`` is
-                                            set
+                                            set, within 16 ``apb_clk`` cycles after edge s+2
 ``mbist_done``, ``mbist_fail``              0
 ``CTRL``, ``STARVE``                        kept, and sent to the core again after the reset
 ``ERROR``, counters                         0
@@ -544,10 +549,18 @@ APB reads of ``ERROR`` and the counters     0 with ``apb_pslverr`` 1 while the c
 APB writes of ``CTRL`` and ``STARVE``       complete as usual
 ==========================================  =========================================================
 
-A read or write of ``ERROR`` or a counter that overlaps the start or end of
-a core reset completes either as usual or with 0 and ``apb_pslverr`` 1. If
-the APB domain is itself in reset when the core reset ends, the core readies
-stay low until the APB domain has left its reset and sent the values.
+A read of ``ERROR`` or a counter, or a write of ``ERROR``, is decided at one
+``clk`` edge between its start and ``apb_pready``. When that edge lies from
+r+3 to s+2 of a core reset (section 8.1), the access ends with 0 and
+``apb_pslverr`` 1 and changes nothing. Otherwise it completes as usual, also
+when it overlaps the start or end of the reset.
+
+If the APB reset register is still set at edge s+2 of the core reset and was
+set (edge r+2 of the APB reset) at least 4 ``clk`` cycles before it, the core
+readies stay low until the APB domain has left its reset and sent the values,
+which the core receives within 16 ``apb_clk`` cycles after edge s+2 of the
+APB reset. Nearer that boundary the core may first take the values held
+before the APB reset, and it receives the reset values within the same bound.
 
 8.3 APB reset alone
 -------------------
@@ -558,9 +571,10 @@ The effect of an APB reset while ``rst_n`` stays high is given below.
 Item                                        After an APB reset alone
 ==========================================  =========================================================
 ``apb_pready``                              low from the cycle after r+1, and an access in progress
-                                            is abandoned
-``CTRL``, ``STARVE``                        their reset values (section 10.1), which the core then
-                                            receives
+                                            is abandoned, though an abandoned write of ``ERROR``
+                                            may still clear the bits written as 1
+``CTRL``, ``STARVE``                        their reset values (section 10.1), which the core uses
+                                            within 16 ``apb_clk`` cycles after edge s+2
 Core traffic                                continues with the control values last received
 ``ERROR``, counters                         kept, as they live in the core domain
 ``STATUS``                                  read again through its synchronizers after the reset
@@ -622,6 +636,12 @@ high until the next core reset. ``STATUS`` shows both. Functional work resumes
 after a core reset with ``mbist_en`` low, and the macro contents are not
 defined then. ``CTRL.GATE_OPEN`` has no effect on any functional result.
 
+While ``mbist_en`` is high no store, lookup or drain transfer is accepted or
+presented, except in the first edges of the core reset in which it rises. Up
+to edge r+1 of that reset a store half or lookup can still be accepted, and
+up to edge r+3 a result can still come and the L1 can still accept a line
+that the drain presented before the core logic was reset (section 8.1).
+
 10 Registers
 ============
 
@@ -658,12 +678,13 @@ again. The counters wrap at 2^32. ``CTRL``, ``STARVE`` and
 ``STATUS`` live in the APB domain.
 
 Each counter registers its event before it counts it. An event at ``clk``
-edge e, which is the edge of a drain or lookup handshake, of a result or of a
-guard cycle, is in the count from edge e+2 on. In releases 1.0 and 1.1 it was
-in the count from edge e+1. Both halves of a count change at the same edge,
-so every value that a read returns was held whole at one edge. The APB read
-takes several ``clk`` cycles through its crossing, so software sees no
-difference between the two.
+edge e, which is the edge of a drain or lookup handshake, of a result (the
+edge at which it is loaded, three edges after its lookup's handshake) or of
+a guard event (edge g of section 5.5), is in the count from edge e+2 on. In
+releases 1.0 and 1.1 it was in the count from edge e+1. Both halves of a
+count change at the same edge, so every value that a read returns was held
+whole at one edge. The APB read takes several ``clk`` cycles through its
+crossing, so software sees no difference between the two.
 
 The reset value of ``STARVE`` depends on the release, as given below. It
 applies to the APB register and to the core domain's copy, which the guard
@@ -678,7 +699,9 @@ Release  ``STARVE`` reset     Change
 =======  ===================  ==========================================
 
 ``ERROR`` and the counters live in the core domain and are reset by the core
-reset only.
+reset only. An error of a request sampled at edge e is in ``ERROR`` from edge
+e+1, and a read returns ``ERROR`` as it stood at one ``clk`` edge between the
+start of the access and ``apb_pready``.
 
 10.2 Accesses
 -------------

@@ -745,8 +745,9 @@ Drain buffer                       3 entries, so reads issued on registered occu
                                    line a cycle
 Entry reuse guard                  3 edges after a drain handshake, so a drain costs at most 2
                                    entries of capacity while it is in the guard
-Starvation guard                   default 16, which costs at most 1 lookup slot in 17 while a
-                                   drainable head waits
+Starvation guard                   default 32, which costs at most 1 lookup slot in 35 while a
+                                   drainable head waits, the rate under a forwarding lookup at
+                                   every edge
 East pin slots                     1,659 pins in 2,625 slots, 37% spare
 M7 kept tracks                     640 of 1,875 on the estimated width, 34% against 33%
 Scan chains                        about 1,280 flops each, balanced within 5%
@@ -770,11 +771,10 @@ two-state start values to show that none fires before the reset has acted.
 The power-virus run (``+test=virus``) sets ``CTRL.GATE_OPEN`` and offers, at
 every edge, a full-mask store with inverted data and a full-mask lookup that
 hits every entry, with ``dr_ready`` always high. It keeps ``STARVE`` at its
-reset value, 16 in release 1.0 and 32 from release 1.1. Every lookup then
-forwards and takes the macro read slot, so the drain reads only in the slots
-that the starvation guard empties, the queue stays full, and a store is
-accepted about once in ``STARVE`` + 1 cycles (17 in release 1.0, 33 from
-release 1.1). The activity of this run gives the power and IR drop figures.
+reset value of 32. Every lookup then forwards and takes the macro read slot,
+so the drain reads only in the slots that the starvation guard empties, the
+queue stays full, and a store is accepted about once in ``STARVE`` + 3 cycles
+(35). The activity of this run gives the power and IR drop figures.
 
 Sign-off judges the testbench, equivalence,
 clock-domain crossings, timing in every mode at both corners, the layout, the
