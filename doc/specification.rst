@@ -1169,21 +1169,21 @@ it. Every master is one that the design already uses, in LVT as most of its
 logic, at the drive that synthesis and repair chose most often. The group
 is given in the following table, with the count and area over all groups.
 
-=======================  ===========  =====  =========  =========================================
-Cell                     Tied to      Count  Area       Reason
-=======================  ===========  =====  =========  =========================================
-``INVx1``, ``INVx2``     low          69     7.0 um2    the design's two commonest inverters
-``BUFx2``, ``BUFx4``     low          69     12.1 um2   the commonest buffer and the next drive
-``NAND2x1``              low          69     6.0 um2    the xp33 to xp67 drives are dont-use
-``NOR2x1``               high         69     6.0 um2    as ``NAND2x1``
-``AOI21x1``              low          69     8.0 um2    as ``NAND2x1``
-``OAI21x1``              high         69     8.0 um2    as ``NAND2x1``
-``XOR2x2``               low          69     11.1 um2   the only XOR drive the design uses
-``HB1xp67``              low          69     4.0 um2    the commonest hold delay cell
-``SDFHx1``               low          69     25.2 um2   the design's own scan flop
-``TIEHIx1``, ``TIELOx1``              69     6.0 um2    one of each a group
-Total                                 897    93.6 um2
-=======================  ===========  =====  =========  =========================================
+========================  ===========  =====  =========  =========================================
+Cell                      Tied to      Count  Area       Reason
+========================  ===========  =====  =========  =========================================
+``INVx1``, ``INVx2``      low          69     7.0 um2    the design's two commonest inverters
+``BUFx2``, ``BUFx4``      low          69     12.1 um2   the commonest buffer and the next drive
+``NAND2x1``               low          69     6.0 um2    the xp33 to xp67 drives are dont-use
+``NOR2x1``                high         69     6.0 um2    as ``NAND2x1``
+``AOI21x1``               low          69     8.0 um2    as ``NAND2x1``
+``OAI21x1``               high         69     8.0 um2    as ``NAND2x1``
+``XOR2x2``                low          69     11.1 um2   the only XOR drive the design uses
+``HB1xp67``               low          69     4.0 um2    the commonest hold delay cell
+``SDFHx1``                low          69     25.2 um2   the design's own scan flop
+``TIEHIx1``, ``TIELOx1``               69     6.0 um2    one of each a group
+Total                                  897    93.6 um2
+========================  ===========  =====  =========  =========================================
 
 Each group has its own tie-high and tie-low cell, and every spare input is
 on one of them: the inputs of ``NOR2x1`` and ``OAI21x1`` on the tie-high
@@ -1274,9 +1274,9 @@ asserted, and reset clears the count anyway, so the count is cleared at
 every read slot and nothing else changes. ``flow/eco2.tcl`` finds every
 element by query on the routed base, as given in the following table.
 
-=====================  ==========================  ==================================================
-Element                Base netlist                Found as
-=====================  ==========================  ==================================================
+=====================  ===========================  ==================================================
+Element                Base netlist                 Found as
+=====================  ===========================  ==================================================
 Count registers        ``u_drain.starve_count[*]``  registers by name, eight of them
 Hold term              net ``_045703_``             the one net into all eight next-state gates that
                                                     an inverter drives from another such net
@@ -1286,7 +1286,7 @@ Read slot              net ``_018214_``             the one net that is an input
                                                     every bank's ``ren_in``
 Spare gate             ``spare_drain_04_nor2``      the group's NOR2 nearest the next-state gates
                                                     (2.2 um)
-=====================  ==========================  ==================================================
+=====================  ===========================  ==================================================
 
 The read slot has no buffered copy, so the spare gate takes it from its
 only driver, whose setup slack is the largest there is (+76.1 ps at SS in
@@ -1350,20 +1350,20 @@ The figures of both layouts at both grades are given in the following table,
 beside those of release 2.1 (runs 48 and 51). The banks have only a typical
 view, so every power and drop figure is an estimate.
 
-==========================================  =========  =========  =========  =========  =========  =========
-Figure                                      2.1, 850   Base, 850  ECO, 850   2.1, 1 GHz Base, 1 GHz ECO, 1 GHz
-==========================================  =========  =========  =========  =========  =========  =========
-Power at the virus load (goal 57.5, 67.3)   56.52 mW   56.75 mW   56.72 mW   66.15 mW   66.41 mW   66.36 mW
-Least bank power (at least 3.5 mW)          4.72 mW    4.72 mW    4.72 mW    5.53 mW    5.53 mW    5.53 mW
-Static drop of VDD, worst pin (2.4%)        1.93%      1.96%      1.96%      2.26%      2.29%      2.29%
-Static drop of VSS, worst pin (2.4%)        1.36%      1.70%      1.70%      1.59%      1.99%      1.99%
-Worst 10 um window over a bank (2.0%)       1.50%      1.50%      1.50%      1.75%      1.76%      1.76%
-Worst 10 um window elsewhere                0.99%      1.00%      1.00%      1.16%      1.17%      1.17%
-Setup slack at SS, func and mbist           +152.9 ps  +195.8 ps  +195.9 ps  +64.9 ps   +74.4 ps   +74.4 ps
-Hold slack, every mode, worst at FF         +13.7 ps   +10.9 ps   +10.9 ps   +13.7 ps   +10.9 ps   +10.9 ps
-``clk`` skew at SS, bank pins included      73.4 ps    69.4 ps    69.4 ps    73.4 ps    69.4 ps    69.4 ps
-Cell area, macros, taps and fill aside      8,331.0    8,450.8    8,450.8    8,331.0    8,450.8    8,450.8
-==========================================  =========  =========  =========  =========  =========  =========
+==========================================  ===========  ===========  ===========  ===========  ===========  ===========
+Figure                                      2.1, 850     Base, 850    ECO, 850     2.1, 1 GHz   Base, 1 GHz  ECO, 1 GHz
+==========================================  ===========  ===========  ===========  ===========  ===========  ===========
+Power at the virus load (goal 57.5, 67.3)   56.52 mW     56.75 mW     56.72 mW     66.15 mW     66.41 mW     66.36 mW
+Least bank power (at least 3.5 mW)          4.72 mW      4.72 mW      4.72 mW      5.53 mW      5.53 mW      5.53 mW
+Static drop of VDD, worst pin (2.4%)        1.93%        1.96%        1.96%        2.26%        2.29%        2.29%
+Static drop of VSS, worst pin (2.4%)        1.36%        1.70%        1.70%        1.59%        1.99%        1.99%
+Worst 10 um window over a bank (2.0%)       1.50%        1.50%        1.50%        1.75%        1.76%        1.76%
+Worst 10 um window elsewhere                0.99%        1.00%        1.00%        1.16%        1.17%        1.17%
+Setup slack at SS, func and mbist           +152.9 ps    +195.8 ps    +195.9 ps    +64.9 ps     +74.4 ps     +74.4 ps
+Hold slack, every mode, worst at FF         +13.7 ps     +10.9 ps     +10.9 ps     +13.7 ps     +10.9 ps     +10.9 ps
+``clk`` skew at SS, bank pins included      73.4 ps      69.4 ps      69.4 ps      73.4 ps      69.4 ps      69.4 ps
+Cell area, macros, taps and fill aside      8,331.0      8,450.8      8,450.8      8,331.0      8,450.8      8,450.8
+==========================================  ===========  ===========  ===========  ===========  ===========  ===========
 
 The base's cell area is 119.8 um2 above release 2.1's: 93.6 um2 of spare
 cells and 26.2 um2 of repair, since the groups displace cells that
