@@ -118,7 +118,10 @@ set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # The two clocks are asynchronous. Every crossing goes through a two-flop
 # synchronizer or is held stable under a synchronized handshake, so the data
-# path is bounded to one core period and needs no hold check.
+# path is bounded to one core period and needs no hold check. The bound also
+# keeps the BIST done and fail bits, which can change at one core edge, less
+# than one APB cycle apart, and STATUS delays the rise of done and the fall
+# of fail by one APB cycle to keep their order.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks apb_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]     -to [get_clocks apb_clk]

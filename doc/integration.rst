@@ -213,11 +213,15 @@ these steps:
 2. Release ``rst_n``. The BIST starts at once.
 3. Wait for ``mbist_done``, at most 2,048 ``clk`` cycles (773 cycles in the
    simulation of the final netlist in run 15). ``mbist_fail`` high means a
-   fault was found. Both can also be read in ``STATUS`` over APB.
+   fault was found. Both can also be read in ``STATUS`` over APB, where a
+   read that shows ``MBIST_DONE`` 1 also shows the final ``MBIST_FAIL``, so
+   software can poll ``STATUS`` and judge the same read.
 4. To return to functional work, hold ``rst_n`` low, set ``mbist_en`` low and
    release ``rst_n``.
 
-No functional transfer is accepted while ``mbist_en`` is high.
+No functional transfer is accepted while ``mbist_en`` is high, except in the
+first edges of the core reset in which it rises (Interface Specification
+section 9.3).
 
 7 Timing views
 ==============

@@ -336,13 +336,14 @@ Release             Count restarts
 1.0 to 2.1          when the guard fires
 2.2, base layout    when the guard fires
 2.2, ECO 2          when the guard fires and when the drain gets a read slot
+2.3                 when the guard fires and when the drain gets a read slot
 ==================  ==========================================================
 
 In release 2.1 and the base layout of release 2.2 a read slot leaves the count
 as it stands, so the edges that earlier stores waited are counted against the
 store that waits next, and the guard can fire after fewer than ``STARVE``
-edges of that store's own wait. With ECO 2 the guard fires after ``STARVE``
-edges that one store has waited since its last read slot. The bound of
+edges of that store's own wait. From ECO 2 on the guard fires after
+``STARVE`` edges that one store has waited since its last read slot. The bound of
 ``STARVE`` + 16 edges holds in every release.
 
 ECO 2 changes the edges at which ``ld_ready`` is low and the count of
@@ -350,7 +351,7 @@ ECO 2 changes the edges at which ``ld_ready`` is low and the count of
 accepted up to edge g take the read slots of edges g+1 and g+2, and the drain
 reads at g+3. Release 2.1 keeps those two waits in the count, so from
 ``STARVE`` = 3 on an event comes every ``STARVE`` + 1 edges, after ``STARVE``
-waiting edges. With ECO 2 the count restarts at g+3, so an event comes every
+waiting edges. From ECO 2 on the count restarts at g+3, so an event comes every
 ``STARVE`` + 3 edges, after ``STARVE`` + 2 waiting edges (35 and 34 at
 ``STARVE`` = 32, 19 and 18 at 16). At ``STARVE`` = 1 and 2 the guard fires
 again on the slots of g+1 and g+2 in every release.
@@ -670,7 +671,11 @@ Address  Name          Access  Reset value    Fields
 
 Each ``STATUS`` bit is a synchronized copy of a core-domain value and follows
 it within 4 ``apb_clk`` cycles. ``MBIST_DONE`` and ``MBIST_FAIL`` follow the
-``mbist_done`` and ``mbist_fail`` pins. ``CORE_IN_RESET`` follows the core's
+``mbist_done`` and ``mbist_fail`` pins, except that ``MBIST_DONE`` rises and
+``MBIST_FAIL`` falls one ``apb_clk`` cycle later, within 5 cycles. A read
+that shows ``MBIST_DONE`` 1 therefore also shows a ``mbist_fail`` that rose
+with or before ``mbist_done``, and a core reset that clears both never shows
+``MBIST_DONE`` 1 with ``MBIST_FAIL`` 0. ``CORE_IN_RESET`` follows the core's
 reset register, which is set from edge r+2 to edge s+2 of a core reset
 (section 8.1). ``CONFIG_LOADED`` is 1 while the core domain holds the control
 values from the APB side, and 0 from a core reset until they have arrived

@@ -219,7 +219,7 @@ Stage  Ends at edge   Work
 =====  =============  ==========================================================================
 LK0    e0             port registers capture the lookup while the L1 read starts outside
 LK1    e1             window from H to ``ld_age_ptr``, full line address compare, byte overlap,
-                      per-entry column hit bits registered
+                      per-entry column hit bits and per-column read decisions registered
 LK2    e2             per-column select, store replay terms, macro read address sampled by each
                       macro, ``l1_valid`` and ``l1_data`` captured
 LK3    e3             byte-select merge of macro read data and L1 data, ``l1_valid`` replay term,
@@ -228,10 +228,16 @@ LK3    e3             byte-select merge of macro read data and L1 data, ``l1_val
 
 The ``l1_valid`` term of the replay is formed in LK3 from the value captured
 at e2, because the value captured at the LK2 decision belongs to the previous
-lookup. Macro c is read at e2 only when the winner of column c is marked
-data-valid. Because an entry is marked data-valid at its macro write edge,
-this also keeps a lookup from reading a word at the edge at which it is
-written.
+lookup. Macro c is read at e2 only when the winner of column c had its data
+half accepted by e0, and the lookup takes the drain's read slot only when at
+least one column is read. Data halves fill the window in order from H, so LK1
+decides this without the winner: every hit of the column must lie before the
+data allocation pointer or be the entry whose data half was accepted at e0.
+A flush at e0 moves that pointer back at e1, which is why LK2's data-valid
+decode is not used for the decision. A column whose winner lacks its data
+replays without a read. A flush at e0 can also give a winner's entry to a
+data half written at e2, and that column is then not read, so no read meets
+the write of its word.
 
 3.4 Store and drain paths
 -------------------------
@@ -255,7 +261,9 @@ each drain handshake.
 The starvation guard counts the cycles in which a drainable entry at the
 drain read pointer waits for a read slot. When the count reaches ``STARVE``
 it holds ``ld_ready`` low for one cycle, which leaves LK2 empty two cycles
-later, and the count restarts.
+later, and the count restarts. The count also restarts when the drain gets a
+read slot, so the guard fires after ``STARVE`` cycles of one store's own
+wait.
 
 4 Ordering and replay rules
 ===========================
@@ -659,7 +667,9 @@ multiplexer in each ``vsq_data_bank``. It starts when the core reset is
 released with ``mbist_en`` high, and it reports on ``mbist_done`` and
 ``mbist_fail`` and in the ``STATUS`` register. BIST writes set every mask bit,
 like functional writes. While ``mbist_en`` is high no functional transfer is
-accepted, so BIST and functional traffic never meet on a macro.
+accepted after the first edges of the core reset in which it rises
+(Interface Specification section 9.3), and BIST starts only when that reset
+is released, so BIST and functional traffic never meet on a macro.
 
 10 Timing budgets
 =================
@@ -1156,10 +1166,11 @@ f084460 fixes in the last ECO stage; in run 48 the worst clock pin reads
 Release 2.2 has two layouts. The base layout is release 2.1 with spare cells
 in its base layers, and ECO 2 is a change of function made on the routed
 base by reconnecting spare cells in the metal and via layers alone. The part
-ships ECO 2, and the base stays buildable as its start. The RTL and the
-bench of release 2.1 are kept, and ECO 2's RTL, bench and interface text are
-a patch (``eco/eco2.patch``) that make applies to a copy. Both layouts are
-signed off at both grades (run 51).
+ships ECO 2, and the base stays buildable as its start. ECO 2's RTL, bench
+and interface text were built as a patch (``eco/eco2.patch``) that make
+applied to a copy of the RTL and bench of release 2.1. From release 2.3 the
+RTL holds ECO 2's rule, and the ECO builds only from release 2.2 (tag v2.2).
+Both layouts are signed off at both grades (run 51).
 
 15.1 Spare cells
 ----------------
@@ -1264,7 +1275,7 @@ fires after ``STARVE`` + 2 waiting edges (34 at 32, 18 at 16), where release
 2.1 fired after ``STARVE``, because the two lookups accepted before the
 guard fires take the slots of the two edges after it and the count now
 restarts at the read that follows. The interface gives the rule per release
-in section 5.5 of the patched copy.
+in section 5.5.
 
 Each of the eight count registers takes its next state from one gate
 (``AO32x1``) whose hold term, the inverse of the count enable, holds the

@@ -63,9 +63,13 @@ reason = "each asynchronous reset pin enters its own two-flop reset synchronizer
 scheme = "synchroniser"
 from   = ["u_apb_regs.config_request", "u_apb_regs.config_acknowledge",
           "u_apb_regs.core_request", "u_apb_regs.core_acknowledge",
-          "u_apb_regs.cfg_loaded", "u_mbist.done", "u_mbist.fail",
-          "u_reset_sync.reset_register"]
+          "u_apb_regs.cfg_loaded", "u_reset_sync.reset_register"]
 reason = "handshake levels and status bits, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.done", "u_mbist.fail"]
+reason = "BIST result bits, each through a two-flop synchronizer; STATUS raises done and drops fail one APB cycle after their synchronizers, which keeps their order under the one-core-period bound of the crossing"
 
 [[crossing]]
 scheme = "qualified"
