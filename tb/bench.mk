@@ -36,6 +36,8 @@ BENCH_RUNS    := test=directed \
                  test=starve_reset,seed=8,starve_check \
                  test=apb,seed=7 \
                  test=guard_restart \
+                 test=read_slot \
+                 test=unmapped \
                  test=mbist \
                  test=mbist,mbist_stuck=5:45:33:1 \
                  test=stream \

@@ -18,6 +18,7 @@ module vsq_tb;
   localparam int    APB_LIMIT      = 32;
   localparam real   APB_PERIOD_NS  = 10.0;
   localparam longint NEVER         = 64'h3fff_ffff_ffff_ffff;
+  localparam int    LISTED_FAULTS  = 4;
 
   localparam logic [11:0] REG_CTRL     = 12'h000;
   localparam logic [11:0] REG_STARVE   = 12'h004;
@@ -2306,6 +2307,98 @@ module vsq_tb;
   endtask
 
   // ==========================================================================
+  // Drain read slot beside lookups without data
+  // ==========================================================================
+
+  // Store 0 takes both halves at edge a and store 1 its address half alone at
+  // a+1. From a+2 a lookup of store 1's line comes at every edge, and its only
+  // winner has no data, so it replays and reads no macro. Store 0 is committed
+  // at c = a+5 and must drain by c+16 without a guard event.
+  task automatic read_slot_case(int starve);
+    longint      first;
+    longint      second;
+    longint      start_edge;
+    longint      commit_edge;
+    longint      drain_edge;
+    longint      low_before;
+    longint      low_edges[$];
+    logic [31:0] guard_before;
+    logic [31:0] guard_after;
+    line_addr_t  line;
+    string       name;
+
+    name = $sformatf("STARVE %0d, lookups without data beside the drain", starve);
+    traffic_off();
+    drain_mode = DRAIN_ALWAYS;
+    wait_lookups_done();
+    fill_to_index(0);
+    apb_write(REG_STARVE, starve);
+    repeat (16) @(posedge apb_clk);
+    apb_read(REG_GUARD, guard_before);
+    step(1);
+
+    // Store 0 at a, store 1 at a+1 without its data half
+    line       = LINE_BASE ^ 46'h41;
+    first      = add_store(line, '1, stimulus.line());
+    second     = add_store(line ^ 46'h3, '1, stimulus.line(), 1, NEVER);
+    start_edge = cycle + 2;
+    low_before = guard_edges.size();
+    step(2);
+
+    // Lookups from a+2 with age pointer 2, commit to pointer 1 at a+5
+    for (int index = 0; index < 80; index++)
+      add_lookup(line ^ 46'h3, '1, 1, AGE_FIXED, first + 2);
+    step(3);
+    commit_request = first + 1;
+    commit_edge    = start_edge + 5;
+
+    drain_edge = -1;
+    while (cycle < commit_edge + 40) begin
+      step(1);
+      if (drain_fired && drain_edge < 0)
+        drain_edge = cycle;
+    end
+    reached($sformatf("%s: stores at pointers %h and %h, halves at edges %0d, %0d and %0d", name,
+                      vsq_ref::pointer(first), vsq_ref::pointer(second), address_edges[first] - start_edge,
+                      data_edges[first] - start_edge, address_edges[second] - start_edge),
+            vsq_ref::pointer(first) == 7'd0 && address_edges[first] == start_edge &&
+            data_edges[first] == start_edge && address_edges[second] == start_edge + 1 &&
+            !data_edges.exists(second));
+    reached($sformatf("%s: commit at a+5 and lookups from a+2", name),
+            last_commit_edge == commit_edge && lookup_seen.exists(start_edge + 2) &&
+            !lookup_seen.exists(start_edge + 1) && lookup_queue.size() > 0);
+    if (drain_edge < 0 || drain_edge > commit_edge + 16)
+      fail($sformatf("%s: store at pointer %h eligible at edge %0d and presented %s, expected by edge %0d", name,
+                     vsq_ref::pointer(first), commit_edge,
+                     (drain_edge < 0) ? "not within 40 edges" : $sformatf("at edge %0d", drain_edge),
+                     commit_edge + 16));
+    else
+      $display("INFO %s: store at pointer %h presented %0d edges after its commit", name, vsq_ref::pointer(first),
+               drain_edge - commit_edge);
+
+    wait_lookups_done();
+    for (int index = int'(low_before); index < guard_edges.size(); index++)
+      low_edges.push_back(guard_edges[index] - start_edge);
+    if (low_edges.size() > 0)
+      fail($sformatf("%s: ld_ready low at edges a+N for N =%s", name, edge_list(low_edges)));
+    apb_read(REG_GUARD, guard_after);
+    if (guard_after !== guard_before)
+      fail($sformatf("%s: GUARD %0d after the lookups, %0d before", name, guard_after, guard_before));
+
+    // Data half of store 1, then both drain
+    plan[second].data_cycle = cycle + 2;
+    drain_all();
+  endtask
+
+  task automatic test_read_slot();
+    power_on();
+    wait_core_ready();
+    read_slot_case(0);
+    read_slot_case(6);
+    apb_write(REG_STARVE, STARVE_DEFAULT);
+  endtask
+
+  // ==========================================================================
   // Registers
   // ==========================================================================
 
@@ -2424,6 +2517,79 @@ module vsq_tb;
     apb_expect(REG_ERROR, 32'h7, 32'h2);
     apb_write(REG_ERROR, 32'h2);
     drain_all();
+  endtask
+
+  // ==========================================================================
+  // Unmapped addresses
+  // ==========================================================================
+
+  // Every byte address of the APB space that is not one of the nine words,
+  // read and then written with a value that would change CTRL and STARVE and
+  // clear ERROR.AGE_RANGE. The first few faults are listed, then their count.
+  task automatic test_unmapped();
+    logic [31:0] start_values[9];
+    logic [31:0] end_values[9];
+    logic [31:0] value;
+    logic        error;
+    int          addresses;
+    int          wrong_reads;
+    int          wrong_writes;
+
+    power_on();
+    wait_core_ready();
+    traffic_off();
+    wait_lookups_done();
+    drain_all();
+
+    apb_write(REG_CTRL, 1);
+    apb_write(REG_STARVE, 32'h5a);
+    add_lookup(LINE_BASE, '1, -1, AGE_ILLEGAL);
+    wait_lookups_done();
+    step(12);
+    foreach (start_values[word])
+      apb_read(12'(4 * word), start_values[word]);
+    reached("CTRL 1, STARVE 0x5a and ERROR.AGE_RANGE set before the unmapped accesses",
+            start_values[0] == 32'h1 && start_values[1] == 32'h5a && start_values[3] == 32'h4);
+
+    addresses    = 0;
+    wrong_reads  = 0;
+    wrong_writes = 0;
+    for (int address = 0; address < 4096; address++) begin
+      if (address[1:0] == 2'b00 && address <= int'(REG_GUARD))
+        continue;
+      addresses++;
+      apb_transfer(1'b0, 12'(address), '0, value, error);
+      if (value !== '0 || error !== 1'b1) begin
+        wrong_reads++;
+        if (wrong_reads <= LISTED_FAULTS)
+          fail($sformatf("unmapped %h reads %h with pslverr %b, expected 0 with pslverr 1", 12'(address), value, error));
+      end
+      apb_transfer(1'b1, 12'(address), 32'hffff_ffa4, value, error);
+      if (error !== 1'b1) begin
+        wrong_writes++;
+        if (wrong_writes <= LISTED_FAULTS)
+          fail($sformatf("write to unmapped %h answered with pslverr %b", 12'(address), error));
+      end
+    end
+    $display("INFO unmapped addresses read and written %0d", addresses);
+    if (addresses != 4087)
+      fail($sformatf("%0d unmapped addresses, expected 4087", addresses));
+    if (wrong_reads > 0)
+      fail($sformatf("%0d of %0d unmapped reads did not return 0 with pslverr 1", wrong_reads, addresses));
+    if (wrong_writes > 0)
+      fail($sformatf("%0d of %0d unmapped writes did not answer with pslverr 1", wrong_writes, addresses));
+
+    // Nothing changed
+    foreach (end_values[word]) begin
+      apb_read(12'(4 * word), end_values[word]);
+      if (end_values[word] !== start_values[word])
+        fail($sformatf("register %h reads %h after the unmapped accesses, %h before", 12'(4 * word), end_values[word],
+                       start_values[word]));
+    end
+
+    apb_write(REG_ERROR, 32'h4);
+    apb_write(REG_CTRL, 0);
+    apb_write(REG_STARVE, STARVE_DEFAULT);
   endtask
 
   // ==========================================================================
@@ -2649,6 +2815,9 @@ module vsq_tb;
     watchdog_cycles = 40000;
     if (test_name == "random" || test_name == "flush" || test_name == "drain")
       watchdog_cycles = 60000;
+    // The unmapped sweep alone is about 8,200 APB transfers, some 250 us.
+    if (test_name == "directed" || test_name == "unmapped")
+      watchdog_cycles = 400000;
 
     // Clocks
     fork
@@ -2667,12 +2836,15 @@ module vsq_tb;
 
     $display("INFO test %s seed %0d period %0.3f ns entries %0d", test_name, seed, period_ns, ENTRIES);
     case (test_name)
-      // The STARVE reset and guard restart cases join the directed run, so
-      // that the sign-off bench holds them without another run.
+      // The STARVE reset, guard restart, read slot and unmapped address cases
+      // join the directed run, so that the sign-off bench holds them without
+      // another run.
       "directed": begin
         test_directed();
         test_starve_reset();
         test_guard_restart();
+        test_read_slot();
+        test_unmapped();
       end
       "random":        test_random();
       "drain":         test_drain();
@@ -2682,6 +2854,8 @@ module vsq_tb;
       "starve_reset":  test_starve_reset();
       "apb":           test_apb();
       "guard_restart": test_guard_restart();
+      "read_slot":     test_read_slot();
+      "unmapped":      test_unmapped();
       "mbist":         test_mbist();
       "stream":        test_stream();
       "virus":         test_virus();
