@@ -215,3 +215,116 @@ unit-counter-read-bad:
 	if [ $$failed -eq 0 ]; then echo "unit-counter-read-bad PASS the testbench failed the inverted core error, as it must"; \
 	else echo "unit-counter-read-bad FAIL"; fi; \
 	exit $$failed
+
+# ============================================================================
+# Order of the BIST bits in STATUS
+# ============================================================================
+
+STATUS_TOP     := vsq_status_tb
+STATUS_TB      := tb/vsq_status_tb.sv
+STATUS_RTL     ?= rtl/vsq_apb_regs.sv
+STATUS_MODULES := rtl/vsq_sync.sv rtl/vsq_event_counter.sv rtl/vsq_mbist.sv macros/fakeregfile_64x64.sv
+STATUS_PERIODS ?= 1.0 1.176
+STATUS_BAD     := tests/cases/status_order_lost.sed
+STATUS_BAD_DIR := $(UNIT_DIR)/status_bad
+STATUS_BAD_RTL ?= $(STATUS_BAD_DIR)/rtl/vsq_apb_regs.sv
+
+# status_build RTL, FOLDER
+status_build = mkdir -p $(2) && \
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+    --top-module $(STATUS_TOP) -Mdir $(2) $(1) $(STATUS_MODULES) $(STATUS_TB) \
+    > $(2)/build.log 2>&1
+
+# status_verdict SIMULATOR, RUN, STATUS, LOG
+status_verdict = if [ $(3) -eq 0 ] && grep -q '^BENCH PASS' $(4) && ! grep -q 'BENCH FAIL' $(4); then \
+                   echo "pass  $(1)  $(2)  ($$(grep '^FIGURE reads_checked' $(4) | cut -d' ' -f3) reads, $$(grep '^FIGURE split_reads' $(4) | cut -d' ' -f3-) two edges after a split)"; \
+                 else \
+                   echo "FAIL  $(1)  $(2)  (exit $(3): $$(grep -v '^- ' $(4) | grep -i -m1 'error\|fail' || tail -1 $(4)))"; failed=1; \
+                 fi
+
+.PHONY: unit-status unit-status-verilator unit-status-simulator unit-status-bad
+
+# Both simulators run even when the first reports a failure
+unit-status:
+	@status=0; \
+	$(MAKE) --no-print-directory -f tb/unit.mk unit-status-verilator || status=1; \
+	$(MAKE) --no-print-directory -f tb/unit.mk unit-status-simulator || status=1; \
+	if [ $$status -eq 0 ]; then echo "unit-status PASS"; else echo "unit-status FAIL"; fi; \
+	exit $$status
+
+unit-status-verilator:
+	@test -f $(STATUS_RTL) || { echo "FAIL  verilator  register RTL $(STATUS_RTL) is missing"; exit 1; }
+	@$(call status_build,$(STATUS_RTL),$(UNIT_DIR)/status/verilator) || \
+	  { tail -30 $(UNIT_DIR)/status/verilator/build.log; echo "FAIL  verilator  build of $(STATUS_RTL)"; exit 1; }
+	@failed=0; \
+	for period in $(STATUS_PERIODS); do \
+	  log=$(UNIT_DIR)/status/verilator/period_$$period.log; \
+	  timeout 120 $(UNIT_DIR)/status/verilator/V$(STATUS_TOP) +period_ns=$$period > $$log 2>&1; \
+	  status=$$?; \
+	  $(call status_verdict,verilator,period_ns=$$period,$$status,$$log); \
+	done; \
+	exit $$failed
+
+unit-status-simulator:
+	@test -f $(STATUS_RTL) || { echo "FAIL  simulator  register RTL $(STATUS_RTL) is missing"; exit 1; }
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not set (tools/sim.mk)"; exit 1; }
+	@mkdir -p $(UNIT_DIR)/status/simulator
+	@failed=0; \
+	for period in $(STATUS_PERIODS); do \
+	  log=$(UNIT_DIR)/status/simulator/period_$$period.log; \
+	  $(call SIM_RUN,$(STATUS_TOP),$(STATUS_RTL) $(STATUS_MODULES) $(STATUS_TB),+period_ns=$$period) > $$log 2>&1; \
+	  status=$$?; \
+	  $(call status_verdict,simulator,period_ns=$$period,$$status,$$log); \
+	done; \
+	exit $$failed
+
+# ============================================================================
+# Bad case of the STATUS order
+# ============================================================================
+
+# The register block with MBIST_DONE and MBIST_FAIL taken straight from their
+# synchronizers must fail the testbench in both simulators at every period,
+# on a read that shows done without fail and on nothing else. STATUS_BAD_RTL
+# can name another such file instead of the edited copy.
+ORDER_MESSAGE := shows MBIST_DONE 1 with MBIST_FAIL 0
+
+# status_bad_verdict SIMULATOR, RUN, STATUS, LOG
+status_bad_verdict = if grep -q '^BENCH PASS' $(4); then \
+                       echo "FAIL  $(1)  $(2)  testbench passed the lost order, see $(4)"; failed=1; \
+                     elif ! grep -q '^BENCH FAIL' $(4) || [ $(3) -eq 0 ]; then \
+                       echo "FAIL  $(1)  $(2)  no BENCH FAIL verdict (exit $(3)), see $(4)"; failed=1; \
+                     elif ! grep -q '^ERROR .*$(ORDER_MESSAGE)' $(4); then \
+                       echo "FAIL  $(1)  $(2)  failed without a read of done alone, see $(4)"; failed=1; \
+                     elif grep '^ERROR' $(4) | grep -qv '$(ORDER_MESSAGE)'; then \
+                       echo "FAIL  $(1)  $(2)  failed for another reason: $$(grep '^ERROR' $(4) | grep -v '$(ORDER_MESSAGE)' | head -1)"; failed=1; \
+                     else \
+                       echo "pass  $(1)  $(2)  $$(grep -c '^ERROR' $(4)) wrong reads, first: $$(grep -m1 '^ERROR' $(4))"; \
+                     fi
+
+unit-status-bad:
+	@test -f $(STATUS_BAD) || { echo "FAIL  bad case $(STATUS_BAD) is missing"; exit 1; }
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not set (tools/sim.mk)"; exit 1; }
+	@rm -rf $(STATUS_BAD_DIR)/rtl && mkdir -p $(STATUS_BAD_DIR)/rtl
+	@if [ "$(STATUS_BAD_RTL)" = "$(STATUS_BAD_DIR)/rtl/vsq_apb_regs.sv" ]; then \
+	  sed -f $(STATUS_BAD) rtl/vsq_apb_regs.sv > $(STATUS_BAD_RTL); \
+	  test $$(grep -c 'assign mbist_[a-z]*_status = mbist_[a-z]*_apb;' $(STATUS_BAD_RTL)) -eq 2 || \
+	    { echo "FAIL  $(STATUS_BAD) did not make both edits in vsq_apb_regs.sv"; exit 1; }; \
+	fi
+	@test -f $(STATUS_BAD_RTL) || { echo "FAIL  bad register RTL $(STATUS_BAD_RTL) is missing"; exit 1; }
+	@$(call status_build,$(STATUS_BAD_RTL),$(STATUS_BAD_DIR)/verilator) || \
+	  { tail -30 $(STATUS_BAD_DIR)/verilator/build.log; echo "FAIL  verilator  build of $(STATUS_BAD_RTL)"; exit 1; }
+	@mkdir -p $(STATUS_BAD_DIR)/simulator
+	@failed=0; \
+	for period in $(STATUS_PERIODS); do \
+	  log=$(STATUS_BAD_DIR)/verilator/period_$$period.log; \
+	  timeout 120 $(STATUS_BAD_DIR)/verilator/V$(STATUS_TOP) +period_ns=$$period > $$log 2>&1; \
+	  status=$$?; \
+	  $(call status_bad_verdict,verilator,period_ns=$$period,$$status,$$log); \
+	  log=$(STATUS_BAD_DIR)/simulator/period_$$period.log; \
+	  $(call SIM_RUN,$(STATUS_TOP),$(STATUS_BAD_RTL) $(STATUS_MODULES) $(STATUS_TB),+period_ns=$$period) > $$log 2>&1; \
+	  status=$$?; \
+	  $(call status_bad_verdict,simulator,period_ns=$$period,$$status,$$log); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "unit-status-bad PASS the testbench failed the lost order, as it must"; \
+	else echo "unit-status-bad FAIL"; fi; \
+	exit $$failed
