@@ -64,3 +64,23 @@ max    = 57.5
 [[goal]]
 figure = "cell_area_um2"
 max    = 8525
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# The three faults of release 2.2 that release 2.3 mends, each planted again
+# and caught by the test written for it
+[[fault]]
+patch = "tests/faults/read_slot_without_data.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/unmapped_read_data.patch"
+fails = "bench"
+
+[[fault]]
+name    = "status_order"
+patch   = "tests/faults/status_order.patch"
+command = "make --no-print-directory -f tb/unit.mk unit-status-verilator"
+says    = "shows MBIST_DONE 1 with MBIST_FAIL 0"
