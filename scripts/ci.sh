@@ -41,6 +41,13 @@ step lock-850mhz signoff run $CONF_850 --only lock --out build/signoff/ci-lock-8
 step bench-random-start make --no-print-directory -f tb/bench.mk bench-random-start BENCH_THREADS="$THREADS"
 step bench-bad make --no-print-directory -f tb/bench.mk bench-bad BENCH_THREADS="$THREADS"
 
+# Read slot and unmapped address cases in full, on the bench binary just built
+step bench-cases make --no-print-directory -f tb/bench.mk bench-verilator BENCH_RUNS="test=read_slot test=unmapped" \
+    BENCH_THREADS="$THREADS"
+
+# STATUS order of the BIST bits under split arrivals, and the testbench on a lost order
+step unit-status make --no-print-directory -f tb/unit.mk unit-status unit-status-bad BENCH_THREADS="$THREADS"
+
 # Event counter across its low-half wraps, and the testbench on a late carry
 step unit-counter make --no-print-directory -f tb/unit.mk unit-counter unit-counter-bad BENCH_THREADS="$THREADS"
 

@@ -52,11 +52,11 @@ built     = "$flow/vsq/views/vsq_fast.lib"
 
 
 # ============================================================================
-# Goals of release 2.2
+# Goals of release 2.3
 # ============================================================================
 
-# Release 2.1's power and area goals, with the spare cells' budget of
-# 125 um2 added to the area
+# Release 2.2's goals: release 2.1's power and area goals, with the spare
+# cells' budget of 125 um2 added to the area
 [[goal]]
 figure = "power_mw"
 max    = 57.5

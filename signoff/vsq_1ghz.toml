@@ -52,11 +52,11 @@ built     = "$flow/vsq/views/vsq_1ghz_fast.lib"
 
 
 # ============================================================================
-# Goals of release 2.2
+# Goals of release 2.3
 # ============================================================================
 
-# Release 2.1's power and area goals, with the spare cells' budget of
-# 125 um2 added to the area, and setup at SS kept at 50 ps or more
+# Release 2.2's goals: release 2.1's power and area goals, with the spare
+# cells' budget of 125 um2 added to the area, and setup at SS kept at 50 ps or more
 [[goal]]
 figure = "power_mw"
 max    = 67.3
