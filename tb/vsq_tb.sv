@@ -2523,14 +2523,19 @@ module vsq_tb;
   // Unmapped addresses
   // ==========================================================================
 
-  // Every byte address of the APB space that is not one of the nine words,
-  // read and then written with a value that would change CTRL and STARVE and
-  // clear ERROR.AGE_RANGE. The first few faults are listed, then their count.
-  task automatic test_unmapped();
+  // Byte addresses of the APB space outside the nine words, read and then
+  // written with a value that would change CTRL and STARVE and clear
+  // ERROR.AGE_RANGE. The first few faults are listed, then their count.
+  // With every_address clear, only a sample is swept to keep the directed run
+  // short enough for the netlist: all of 0x000 to 0x03F, and for each word
+  // offset every single bit of 11:6 set and all of them set.
+  task automatic test_unmapped(bit every_address);
     logic [31:0] start_values[9];
     logic [31:0] end_values[9];
     logic [31:0] value;
     logic        error;
+    logic [11:0] sweep[$];
+    int          expected;
     int          addresses;
     int          wrong_reads;
     int          wrong_writes;
@@ -2551,29 +2556,45 @@ module vsq_tb;
     reached("CTRL 1, STARVE 0x5a and ERROR.AGE_RANGE set before the unmapped accesses",
             start_values[0] == 32'h1 && start_values[1] == 32'h5a && start_values[3] == 32'h4);
 
+    // Addresses to sweep
+    if (every_address) begin
+      for (int address = 0; address < 4096; address++)
+        sweep.push_back(12'(address));
+      expected = 4087;
+    end else begin
+      for (int address = 0; address < 64; address++)
+        sweep.push_back(12'(address));
+      for (int word = 0; word < 16; word++) begin
+        for (int high = 6; high < 12; high++)
+          sweep.push_back(12'(1 << high) | 12'(4 * word));
+        sweep.push_back(12'hfc0 | 12'(4 * word));
+      end
+      expected = 167;
+    end
+
     addresses    = 0;
     wrong_reads  = 0;
     wrong_writes = 0;
-    for (int address = 0; address < 4096; address++) begin
-      if (address[1:0] == 2'b00 && address <= int'(REG_GUARD))
+    foreach (sweep[index]) begin
+      if (sweep[index][1:0] == 2'b00 && sweep[index] <= REG_GUARD)
         continue;
       addresses++;
-      apb_transfer(1'b0, 12'(address), '0, value, error);
+      apb_transfer(1'b0, sweep[index], '0, value, error);
       if (value !== '0 || error !== 1'b1) begin
         wrong_reads++;
         if (wrong_reads <= LISTED_FAULTS)
-          fail($sformatf("unmapped %h reads %h with pslverr %b, expected 0 with pslverr 1", 12'(address), value, error));
+          fail($sformatf("unmapped %h reads %h with pslverr %b, expected 0 with pslverr 1", sweep[index], value, error));
       end
-      apb_transfer(1'b1, 12'(address), 32'hffff_ffa4, value, error);
+      apb_transfer(1'b1, sweep[index], 32'hffff_ffa4, value, error);
       if (error !== 1'b1) begin
         wrong_writes++;
         if (wrong_writes <= LISTED_FAULTS)
-          fail($sformatf("write to unmapped %h answered with pslverr %b", 12'(address), error));
+          fail($sformatf("write to unmapped %h answered with pslverr %b", sweep[index], error));
       end
     end
     $display("INFO unmapped addresses read and written %0d", addresses);
-    if (addresses != 4087)
-      fail($sformatf("%0d unmapped addresses, expected 4087", addresses));
+    if (addresses != expected)
+      fail($sformatf("%0d unmapped addresses, expected %0d", addresses, expected));
     if (wrong_reads > 0)
       fail($sformatf("%0d of %0d unmapped reads did not return 0 with pslverr 1", wrong_reads, addresses));
     if (wrong_writes > 0)
@@ -2812,11 +2833,13 @@ module vsq_tb;
     drain_mode = DRAIN_ALWAYS;
     mbist_en   = test_name == "mbist";
 
+    // The directed run takes some 26 us, 22,000 cycles at 1.176 ns and 24,000
+    // at 1 ns, because its APB part does not scale with the clock. The full
+    // unmapped sweep alone is about 8,200 APB transfers, some 250 us.
     watchdog_cycles = 40000;
-    if (test_name == "random" || test_name == "flush" || test_name == "drain")
+    if (test_name == "random" || test_name == "flush" || test_name == "drain" || test_name == "directed")
       watchdog_cycles = 60000;
-    // The unmapped sweep alone is about 8,200 APB transfers, some 250 us.
-    if (test_name == "directed" || test_name == "unmapped")
+    if (test_name == "unmapped")
       watchdog_cycles = 400000;
 
     // Clocks
@@ -2838,13 +2861,13 @@ module vsq_tb;
     case (test_name)
       // The STARVE reset, guard restart, read slot and unmapped address cases
       // join the directed run, so that the sign-off bench holds them without
-      // another run.
+      // another run. It sweeps only the sample of unmapped addresses.
       "directed": begin
         test_directed();
         test_starve_reset();
         test_guard_restart();
         test_read_slot();
-        test_unmapped();
+        test_unmapped(1'b0);
       end
       "random":        test_random();
       "drain":         test_drain();
@@ -2855,7 +2878,7 @@ module vsq_tb;
       "apb":           test_apb();
       "guard_restart": test_guard_restart();
       "read_slot":     test_read_slot();
-      "unmapped":      test_unmapped();
+      "unmapped":      test_unmapped(1'b1);
       "mbist":         test_mbist();
       "stream":        test_stream();
       "virus":         test_virus();
