@@ -37,6 +37,8 @@ BENCH_RUNS    := test=directed \
                  test=apb,seed=7 \
                  test=guard_restart \
                  test=read_slot \
+                 test=read_order \
+                 test=stale_lines \
                  test=unmapped \
                  test=mbist \
                  test=mbist,mbist_stuck=5:45:33:1 \

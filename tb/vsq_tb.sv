@@ -2399,6 +2399,205 @@ module vsq_tb;
   endtask
 
   // ==========================================================================
+  // Drain read slot beside data halves of older stores
+  // ==========================================================================
+
+  // Store 0 is complete and stores 1 to 31 bring their address halves alone,
+  // store 31 alone on the lookups' line. A lookup with age pointer 32 comes at
+  // every edge while the data halves of stores 1 to 30 arrive one per edge.
+  // Every winner is store 31, whose data half is held back, so no lookup reads
+  // the macros, also not at an edge that accepts the data half of an older
+  // store. Store 0 is committed at c and must drain by c+16 without a guard
+  // event.
+  task automatic read_order_case(int starve);
+    longint      first;
+    longint      target;
+    longint      commit_edge;
+    longint      drain_edge;
+    longint      low_before;
+    longint      low_edges[$];
+    int          beside;
+    logic [31:0] guard_before;
+    logic [31:0] guard_after;
+    line_addr_t  line;
+    string       name;
+
+    name = $sformatf("STARVE %0d, lookups beside data halves of older stores", starve);
+    traffic_off();
+    drain_mode = DRAIN_ALWAYS;
+    wait_lookups_done();
+    drain_all();
+    apb_write(REG_STARVE, starve);
+    repeat (16) @(posedge apb_clk);
+    apb_read(REG_GUARD, guard_before);
+    step(1);
+
+    // Store 0 complete, stores 1 to 31 without data
+    line  = LINE_BASE ^ 46'h43;
+    first = add_store(line ^ 46'h3, '1, stimulus.line());
+    for (int index = 1; index < 31; index++)
+      void'(add_store(line ^ 46'h3, stimulus.mask(), stimulus.line(), 0, NEVER));
+    target = add_store(line, '1, stimulus.line(), 0, NEVER);
+    wait_address(target);
+    step(1);
+    low_before = guard_edges.size();
+
+    // Lookups, then data halves 1 to 30, then the commit of store 0
+    for (int index = 0; index < 40; index++)
+      add_lookup(line, '1, 1, AGE_FIXED, target + 1);
+    step(4);
+    for (longint number = first + 1; number < target; number++)
+      plan[number].data_cycle = cycle + 2;
+    step(2);
+    commit_request = first + 1;
+    commit_edge    = cycle + 2;
+
+    drain_edge = -1;
+    while (cycle < commit_edge + 40) begin
+      step(1);
+      if (drain_fired && drain_edge < 0)
+        drain_edge = cycle;
+    end
+    beside = 0;
+    for (longint number = first + 1; number < target; number++)
+      if (data_edges.exists(number) && data_edges[number] >= commit_edge && data_edges[number] <= commit_edge + 16 &&
+          lookup_seen.exists(data_edges[number]))
+        beside++;
+    reached($sformatf("%s: commit at c = %0d, lookups and data halves at the %0d edges from c to c+16", name,
+                      commit_edge, beside),
+            last_commit_edge == commit_edge && beside == 17 && !data_edges.exists(target) &&
+            reference.address_next == target + 1);
+    if (drain_edge < 0 || drain_edge > commit_edge + 16)
+      fail($sformatf("%s: store %0d eligible at edge %0d and presented %s, expected by edge %0d", name, first,
+                     commit_edge, (drain_edge < 0) ? "not within 40 edges" : $sformatf("at edge %0d", drain_edge),
+                     commit_edge + 16));
+    else
+      $display("INFO %s: store %0d presented %0d edges after its commit", name, first, drain_edge - commit_edge);
+
+    wait_lookups_done();
+    for (int index = int'(low_before); index < guard_edges.size(); index++)
+      low_edges.push_back(guard_edges[index] - commit_edge);
+    if (low_edges.size() > 0)
+      fail($sformatf("%s: ld_ready low at edges c+N for N =%s", name, edge_list(low_edges)));
+    apb_read(REG_GUARD, guard_after);
+    if (guard_after !== guard_before)
+      fail($sformatf("%s: GUARD %0d after the lookups, %0d before", name, guard_after, guard_before));
+
+    plan[target].data_cycle = cycle + 2;
+    drain_all();
+  endtask
+
+  task automatic test_read_order();
+    power_on();
+    wait_core_ready();
+    read_order_case(0);
+    read_order_case(6);
+    apb_write(REG_STARVE, STARVE_DEFAULT);
+  endtask
+
+  // ==========================================================================
+  // Stale lines past the address allocation pointer
+  // ==========================================================================
+
+  function automatic line_addr_t stale_line(longint number);
+    return LINE_BASE ^ (46'h5 << 40) ^ line_addr_t'(number);
+  endfunction
+
+  // Each store s of two laps comes on a line of its own. For the entry of
+  // store s, store s-1 is complete and store s has its data half alone, so
+  // the entry still holds the line of store s-48, which has drained. Lookups
+  // of that line with age pointer s+1 replay by their age alone and must leave
+  // the read slots to the drain, so store s-1 drains within 16 edges of its
+  // commit. The first lap runs at STARVE 0 and the second at STARVE 6, one
+  // lap for each generation.
+  task automatic test_stale_lines();
+    longint      base;
+    longint      store;
+    longint      commit_edge;
+    longint      drain_edge;
+    longint      low_before;
+    longint      late[$];
+    longint      starved[$];
+    int          held;
+    int          starve;
+    logic [31:0] guard_before;
+    logic [31:0] guard_after;
+    string       name;
+
+    power_on();
+    wait_core_ready();
+    traffic_off();
+    drain_mode = DRAIN_ALWAYS;
+    wait_lookups_done();
+    fill_to_index(int'((plan_next + ENTRIES - 1) / ENTRIES * ENTRIES % (2 * ENTRIES)));
+
+    // Lap of drained lines, its last store left complete
+    base = plan_next;
+    for (int index = 0; index < ENTRIES; index++)
+      void'(add_store(stale_line(base + index), '1, stimulus.line()));
+    wait_stores_in();
+    commit_request = base + ENTRIES - 1;
+    wait_head(base + ENTRIES - 1);
+
+    for (int lap = 0; lap < 2; lap++) begin
+      starve = lap ? 6 : 0;
+      name   = $sformatf("STARVE %0d, stale lines in generation %0d", starve, vsq_ref::pointer(plan_next) >> IDX_W);
+      apb_write(REG_STARVE, starve);
+      repeat (16) @(posedge apb_clk);
+      apb_read(REG_GUARD, guard_before);
+      late.delete();
+      starved.delete();
+      held = 0;
+
+      for (int index = 0; index < ENTRIES; index++) begin
+
+        // Address half of store s-1, data half of store s
+        store = add_store(stale_line(plan_next), '1, stimulus.line(), NEVER, 0);
+        plan[store - 1].address_cycle = cycle + 2;
+        wait_address(store - 1);
+        wait_data(store);
+
+        // Lookups, with the commit of store s-1 at the edge of the first
+        for (int count = 0; count < 20; count++)
+          add_lookup(stale_line(store - ENTRIES), '1, 1, AGE_FIXED, store + 1);
+        commit_request = store;
+        commit_edge    = cycle + 2;
+        drain_edge     = -1;
+        low_before     = guard_edges.size();
+        while (cycle < commit_edge + 17) begin
+          step(1);
+          if (drain_fired && drain_edge < 0)
+            drain_edge = cycle;
+        end
+        if (store % ENTRIES == index && last_commit_edge == commit_edge &&
+            lookup_seen.exists(commit_edge) && lookup_seen.exists(commit_edge + 16) &&
+            reference.address_next == store && reference.data_next == store + 1)
+          held++;
+        if (drain_edge < 0 || drain_edge > commit_edge + 16)
+          late.push_back(index);
+        wait_lookups_done();
+        if (guard_edges.size() > low_before)
+          starved.push_back(index);
+      end
+
+      reached($sformatf("%s: every entry stale with the address halves just before it and its data half in",
+                        name), held == ENTRIES);
+      if (late.size() > 0)
+        fail($sformatf("%s: store before the stale entry not presented within 16 edges of its commit for entries%s",
+                       name, edge_list(late)));
+      if (starved.size() > 0)
+        fail($sformatf("%s: ld_ready low beside the lookups for entries%s", name, edge_list(starved)));
+      apb_read(REG_GUARD, guard_after);
+      if (guard_after !== guard_before)
+        fail($sformatf("%s: GUARD %0d after the lookups, %0d before", name, guard_after, guard_before));
+    end
+
+    plan[plan_next - 1].address_cycle = cycle + 2;
+    drain_all();
+    apb_write(REG_STARVE, STARVE_DEFAULT);
+  endtask
+
+  // ==========================================================================
   // Registers
   // ==========================================================================
 
@@ -2836,14 +3035,16 @@ module vsq_tb;
 
     $display("INFO test %s seed %0d period %0.3f ns entries %0d", test_name, seed, period_ns, ENTRIES);
     case (test_name)
-      // The STARVE reset, guard restart, read slot and unmapped address cases
-      // join the directed run, so that the sign-off bench holds them without
-      // another run.
+      // The STARVE reset, guard restart, read slot, stale line and unmapped
+      // address cases join the directed run, so that the sign-off bench holds
+      // them without another run.
       "directed": begin
         test_directed();
         test_starve_reset();
         test_guard_restart();
         test_read_slot();
+        test_read_order();
+        test_stale_lines();
         test_unmapped();
       end
       "random":        test_random();
@@ -2855,6 +3056,8 @@ module vsq_tb;
       "apb":           test_apb();
       "guard_restart": test_guard_restart();
       "read_slot":     test_read_slot();
+      "read_order":    test_read_order();
+      "stale_lines":   test_stale_lines();
       "unmapped":      test_unmapped();
       "mbist":         test_mbist();
       "stream":        test_stream();
