@@ -20,7 +20,8 @@ the 1 GHz speed grade of release 2.0 (specification section 13), rows
 DR3-1 to DR3-4 from the review of the power and area recovery of release 2.1
 (specification section 14), and rows DR4-1 to DR4-5 from the review of the
 spare cells and the metal-only ECO 2 of release 2.2 (specification section
-15).
+15). Rows DR5-1 to DR5-3 list the faults of release 2.2 against the
+interface that release 2.3 mends in its RTL.
 
 Bench runs are named by their plusargs and run in both simulators with
 ``make bench``. Bench checks are named by the message that they print on a
@@ -556,3 +557,39 @@ in the models that ``make model`` runs.
        15.1). ECO 2 uses no flop.
      - ``check-spares`` on the routed base, which holds every spare flop to
        its master and tied pins (run 51).
+   * - DR5-1
+     - A lookup whose column winners lack their data halves takes the
+       drain's macro read slot and reads the macros, so lookups of that kind
+       at every edge hold an eligible store back without bound when
+       ``STARVE`` is 0, and cause guard events otherwise.
+     - high
+     - LK1 decides each column's read from the data allocation pointer,
+       with the data half of the lookup's own edge counted and a flush at
+       that edge not yet applied, and the slot is the OR of the columns
+       (specification section 3.3).
+     - Bench runs ``+test=read_slot``, ``+test=read_order`` and
+       ``+test=stale_lines`` (also inside ``+test=directed``), which fail on
+       the RTL of release 2.2 with ECO 2 (the first two) or on the sign-off
+       mutants 18 and 26 of run 52; the planted fault
+       ``read_slot_without_data`` in sign-off (run 53).
+   * - DR5-2
+     - A read of an unmapped address whose bits 5:2 name ``CTRL``,
+       ``STARVE`` or ``STATUS`` returns that register with ``apb_pslverr``
+       1 (765 of 4,087 addresses).
+     - low
+     - The read data is 0 for every address outside the map.
+     - Bench run ``+test=unmapped`` (every address; a sample of 167 inside
+       ``+test=directed``); the planted fault ``unmapped_read_data`` in
+       sign-off (run 53).
+   * - DR5-3
+     - ``mbist_done`` and ``mbist_fail`` change at one core edge and cross
+       on two synchronizer bits, so a ``STATUS`` read can show
+       ``MBIST_DONE`` 1 with ``MBIST_FAIL`` 0 as they rise after a failed
+       BIST, or as they fall at a core reset.
+     - medium
+     - ``STATUS`` raises ``MBIST_DONE`` and drops ``MBIST_FAIL`` one APB
+       cycle after their synchronizers (interface section 10.1), which
+       keeps the order under the crossing's bound of one core period.
+     - Unit bench ``make unit-status`` with split arrivals swept over the
+       APB phase, and ``unit-status-bad``, both in CI; the planted fault
+       ``status_order`` in sign-off (run 53).

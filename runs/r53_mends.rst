@@ -1,0 +1,139 @@
+=========================================================
+Runs 52 and 53: three RTL mends and the layout of 2.3
+=========================================================
+
+Release 2.2 left three places where the RTL broke a rule of the interface
+specification. Each was mended in the RTL of the new layout, which also
+holds ECO 2's guard rule, and each has a test that fails on the RTL of
+release 2.2 with ECO 2 (b7aba7b, ECO 2's patch applied to the RTL of 2.2)
+and passes on the mended RTL (5ba2f14 and later). The tests were run on
+the RTL of b7aba7b, copied to ``build/before/rtl``, with the bench of
+2b7550c:
+
+.. code-block:: text
+
+   make -f tb/bench.mk bench BENCH_DIR=build/bench_before RTL_FILES="build/before/rtl/..." \
+     BENCH_RUNS="test=read_slot test=unmapped test=read_order test=stale_lines test=directed"
+   make -f tb/unit.mk unit-status STATUS_RTL=build/before/rtl/vsq_apb_regs.sv
+
+Read slot without data
+----------------------
+
+A lookup took the drain's macro read slot, and read the macros, whenever a
+column had a winner, with or without its data half, because ``vsq_lookup``
+registered the slot as "the lookup is valid and some column has a hit".
+Interface section 5.5 gives the slot only to a lookup with a winner whose
+data half was accepted by the lookup's edge. The mend decides each column's
+read in LK1 from the data allocation pointer, with the data half taken at
+the lookup's own edge included and a flush at that edge not yet seen
+(specification section 3.3). The column reads only when every hit of it has
+its data, which for data halves that arrive in order is the same as its
+winner having its data. The slot is the OR of the columns, registered as a
+flop of its own so that the bank address select does not wait for the OR.
+
+The ``read_slot`` case is the input of the fault: store 0 complete, store 1
+with its address half alone, a lookup to store 1's line at every edge with
+age pointer 2, and store 0 committed at c, at ``STARVE`` 0 and 6. On the RTL
+of 2.2 with ECO 2 it fails in Verilator and in the four-state simulator:
+
+.. code-block:: text
+
+   ERROR 395000 cycle 336: STARVE 0, lookups without data beside the drain: store at pointer 00 eligible at edge 296 and presented not within 40 edges, expected by edge 312
+   ERROR 1132000 cycle 963: STARVE 6, lookups without data beside the drain: ld_ready low at edges a+N for N = 13
+   ERROR 1199000 cycle 1019: STARVE 6, lookups without data beside the drain: GUARD 1 after the lookups, 0 before
+
+On the mended RTL store 0 is presented 4 edges after its commit at both
+values, ``ld_ready`` stays high and ``GUARD`` does not move.
+
+Unmapped reads
+--------------
+
+``vsq_apb_regs`` loaded ``apb_prdata`` with the register that bits 5:2 of
+the address name for every access that does not go to the core domain,
+mapped or not, so 765 of the 4,087 unmapped byte addresses returned
+``CTRL``, ``STARVE`` or ``STATUS`` with ``apb_pslverr`` 1. The read data is
+now 0 when the address is not in the map. The ``unmapped`` case writes
+``CTRL`` 1, ``STARVE`` 0x5a and sets ``ERROR.AGE_RANGE``, then reads and
+writes every unmapped byte address and compares the nine registers before
+and after. On the RTL of 2.2 with ECO 2, in both simulators:
+
+.. code-block:: text
+
+   ERROR 699000 cycle 594: unmapped 001 reads 00000001 with pslverr 1, expected 0 with pslverr 1
+   ERROR 879000 cycle 747: unmapped 005 reads 0000005a with pslverr 1, expected 0 with pslverr 1
+   ERROR 245889000 cycle 209089: 765 of 4087 unmapped reads did not return 0 with pslverr 1
+
+The full sweep takes 247 us of simulated time. The ``directed`` run, which
+the sign-off bench and gate simulation run, sweeps a fixed sample of 167
+addresses (every unmapped address below 0x040, and each word with each
+single bit and all bits of 11:6 set). On the RTL of 2.2 with ECO 2 the
+sample fails with 30 of 167 reads wrong.
+
+Order of MBIST_DONE and MBIST_FAIL
+----------------------------------
+
+``done`` and ``fail`` of the BIST change at one core edge when the last read
+of March C- finds the fault, and at a core reset. They crossed to the APB
+domain on two bits of one synchronizer, each bounded only by the crossing's
+maximum delay of one core period, so ``STATUS`` could show ``MBIST_DONE`` 1
+with ``MBIST_FAIL`` 0 for one APB cycle as the bits rose, and again as they
+fell at a core reset. ``STATUS`` now raises ``MBIST_DONE`` one APB cycle
+after its synchronizer and drops ``MBIST_FAIL`` one cycle after its own, so
+a fail that rises with or before done reaches ``STATUS`` first and leaves it
+last. Zero-delay simulation of the top does not show the race, so the test
+is the unit bench ``tb/vsq_status_tb.sv``: ``vsq_mbist`` with eight macro
+models and a coupling fault that only the last read of element 5 finds
+(word 0 falling sets bit 33 of word 63 in bank 5), the fail bit delayed by
+one core period against done as they rise and done against fail as they
+fall, the APB phase swept in 40 steps over 10 ns and ``STATUS`` read at
+every APB edge. On the register block of 2.2 with ECO 2:
+
+.. code-block:: text
+
+   FAIL  verilator  period_ns=1.0  (exit 1: ERROR 59899000: APB phase 4.601 ns, parity 1, bits rising: STATUS 00000009 shows MBIST_DONE 1 with MBIST_FAIL 0)
+   FAIL  verilator  period_ns=1.176  (exit 1: ERROR 54409000: APB phase 1.351 ns, parity 1, bits falling: STATUS 00000005 shows MBIST_DONE 1 with MBIST_FAIL 0)
+
+The four-state simulator gives the same lines. At each period the bench
+found 8 (1.0 ns) and 10 (1.176 ns) such reads, half of them rising and half
+falling. On the mended block both simulators pass, with 3,996 and 4,622
+reads checked and every split arrival read two edges after it. The crossing
+declaration and the constraint comment say how the order is kept.
+
+Sign-off plants each of the three faults again (``tests/faults/``): the
+first two must fail the bench, the third the unit bench of ``STATUS``.
+
+Run 52: trial of the layout
+---------------------------
+
+``make all views`` at 41c36af in a fresh clone, then ``signoff run`` of both
+grades on it with their own output folders, without the views or figures of
+the new layout committed. Both ended with 28 passed and ``rebuilt`` and
+``record`` failed, as expected: the committed timing models and the recorded
+figures were those of release 2.2 (wire length 579,510 um against 565,200
+um). At 1 GHz setup at SS was +84.1 ps and hold +8.3 ps, the worst path of
+the flow ends at the read slot flop ``u_lookup.stage_forward`` (+62.4 ps in
+the flow's timing, +64.2 ps at the next LK2 endpoint), power 66.44 mW and
+cell area 8,474.9 um2.
+
+The sign-off mutation run left two survivors beside mutant 3 of earlier
+releases, both in the lookup:
+
+.. code-block:: text
+
+   survivor 18 (all): rtl/vsq_lookup.sv:201: 'data_alloc_ptr[IDX_W-1:0] == IDX_W'(entry)' stuck at 1 in 'data_write && (data_alloc_ptr[IDX_W-1:0] == IDX_W'(entry))', in the logic of u_lookup.data_accepted
+   survivor 26 (all): rtl/vsq_lookup.sv:154: bit 3 of a constant inverted in 'IDX_W'(entry) < addr_alloc_ptr[IDX_W-1:0]', in the logic of u_lookup.below_addr
+
+Two bench cases were written for them. ``read_order`` keeps the winner's
+data half back while the data halves of older stores arrive at the lookups'
+edges; mutant 18 then reads the macros at each such edge and store 0 is
+presented 32 edges after its commit, not within 16. ``stale_lines`` lets
+each entry 0 to 47 in both pointer generations hold a drained line past the
+address allocation pointer, with its new data half already in, and sends
+lookups to that line with an age beyond it; each of eight copies of mutant
+26 (entries 8 to 15) fails it with the waiting store not presented within
+16 edges. Both pass on the RTL, and both run in the ``directed`` run.
+
+Run 53: make signoff
+--------------------
+
+RUN53
