@@ -290,16 +290,27 @@ CHECK_LAYOUT_DEF ?= $(RESULTS_DIR)/$(CHECK_STAGE).def
 CHECK_REPORTS ?= $(REPORTS_DIR)
 OPENROAD      ?= openroad
 
+# The mended RTL of release 2.3 starts at 48.5% in the outline frozen with the
+# RTL of release 1.0, outside the band of the utilization item. The outline is
+# kept so that the abstract does not change, and the item stays a listed miss.
+CHECK_LISTED_MISSES ?= utilization
+
 check-layout: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 	CHECK_DEF=$(CHECK_LAYOUT_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) REPORTS_DIR=$(CHECK_REPORTS) \
-	$(OPENROAD) -no_init -exit scripts/check_layout.tcl
+	CHECK_LISTED_MISSES="$(CHECK_LISTED_MISSES)" $(OPENROAD) -no_init -exit scripts/check_layout.tcl
 
-# The same check with settings that break the targets must fail.
+# The same check with settings that break the targets must fail, and so must a
+# miss list that holds an item that passes.
 check-layout-bad: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 	@if $(MAKE) --no-print-directory check-layout CHECK_SETTINGS=tests/cases/check_layout_bad.tcl; then \
 	  echo "check-layout passed a bad case"; false; \
 	else \
 	  echo "check-layout failed the bad case, as it must"; \
+	fi
+	@if $(MAKE) --no-print-directory check-layout CHECK_LISTED_MISSES="$(CHECK_LISTED_MISSES) aspect"; then \
+	  echo "check-layout passed a miss list with a passing item"; false; \
+	else \
+	  echo "check-layout failed the miss list with a passing item, as it must"; \
 	fi
 
 picture: $(RESULTS_DIR)/$(CHECK_STAGE).odb

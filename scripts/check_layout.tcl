@@ -20,10 +20,31 @@ set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set failures 0
+set misses   0
+
+# Listed misses print as "miss" and do not fail the check. A listed item that
+# passes fails, so that the list is kept to the misses that still stand.
+set listed_misses {}
+if {[info exists ::env(CHECK_LISTED_MISSES)]} {
+  set listed_misses $::env(CHECK_LISTED_MISSES)
+}
+
+set checked {}
 
 proc check {name ok detail} {
-  puts [format "%-4s %-24s %s" [expr {$ok ? "pass" : "FAIL"}] $name $detail]
-  if {!$ok} { incr ::failures }
+  lappend ::checked $name
+  set listed [expr {$name in $::listed_misses}]
+  if {$ok && !$listed} {
+    set verdict pass
+  } elseif {!$ok && $listed} {
+    set verdict miss
+    incr ::misses
+  } else {
+    set verdict FAIL
+    incr ::failures
+    if {$listed} { append detail " (listed as a miss, but passes)" }
+  }
+  puts [format "%-4s %-24s %s" $verdict $name $detail]
 }
 
 proc um {value} { expr {double($value) / $::dbu} }
@@ -213,5 +234,11 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest  [tcl::mathfunc::max {*}$lengths]
 check "scan chains" [expr {$shortest > 0 && $longest <= 1.05 * $shortest && $scan_chains == 8}] "lengths $lengths"
 
-puts "failures $failures"
+foreach name $listed_misses {
+  if {$name ni $checked} {
+    puts [format "%-4s %-24s %s" FAIL $name "listed as a miss, but no such item"]
+    incr failures
+  }
+}
+puts "failures $failures, listed misses $misses"
 if {$failures} { exit 1 }
