@@ -136,4 +136,113 @@ lookups to that line with an age beyond it; each of eight copies of mutant
 Run 53: make signoff
 --------------------
 
-RUN53
+``make signoff`` at 2b7550c in a fresh clone with an empty build folder
+and the locked limits beside it, at 8 threads, in 34 minutes. It built the
+layout of the mended RTL and its views once, ran both configurations with
+``--record`` side by side, then the equivalence step and every own check.
+Both configurations passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS vsq: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS vsq_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The ``faults`` item of ``signoff/vsq.toml`` planted the three faults of
+``tests/faults/`` and passed 3 of 3. The equivalence step proved the final
+netlist equal to the RTL (EQUIVALENT, exit 0). Every own check passed but
+one, and ``make signoff`` ended with exit status 1 on it:
+
+.. code-block:: text
+
+   pass aspect                   120.582 x 144.720 um, aspect 1.2002
+   FAIL utilization              starting utilization 0.485
+   failures 1
+
+The mended RTL synthesizes to 6,595.4 um2 of cells against 6,499.9 um2 at
+the freeze of release 1.0, so the frozen outline starts at 48.5% (0.48525),
+outside the check's band of 0.48 +- 0.005. The outline was kept, so that
+the abstract of release 1.1 and the part's floorplan do not change, and
+the item stays a miss. From 5914f14 ``check-layout`` takes a committed list
+of misses, prints a listed item as ``miss`` and fails when a listed item
+passes or does not exist; ``utilization`` is on the list.
+
+The other own checks passed: check-skew (65.5 ps at SS, 55.1 ps at FF),
+check-scan (10,337 bits), check-reset-x (0 of 417), check-bist-netlist (773
+cycles), check-vt (2.2% SLVT), check-m7 (640 of 1,884 tracks), check-spares
+(897 cells in 69 groups), check-pins, check-ir-windows (1.51% at 850 MHz,
+1.76% at 1 GHz), check-bank-power (4.72 and 5.53 mW) and power-split (56.78
+and 66.44 mW, 6,928 hold cells traced).
+
+The figures against release 2.2's base (run 51), from the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 51, release 2.2
+     - Run 53
+   * - Setup at SS (FF), 850 MHz
+     - +195.8 ps (+356.3 ps)
+     - +192.0 ps (+349.8 ps)
+   * - Setup at SS (FF), 1 GHz
+     - +74.4 ps (+268.3 ps)
+     - +84.1 ps (+261.8 ps)
+   * - Scan shift setup at SS
+     - +1,577.2 ps
+     - +1,622.8 ps
+   * - Hold at FF (SS)
+     - +10.9 ps (+36.3 ps)
+     - +8.3 ps (+21.6 ps)
+   * - Power at the virus load, 850 MHz and 1 GHz
+     - 56.75 and 66.41 mW
+     - 56.78 and 66.44 mW
+   * - Cell area, macros, taps and fill left out
+     - 8,450.8 um2
+     - 8,474.9 um2
+   * - Synthesized and placed cells
+     - 47,007 and 60,577
+     - 47,312 and 60,473
+   * - Static drop VDD / VSS, 850 MHz
+     - 1.96% / 1.70%
+     - 1.99% / 1.82%
+   * - Static drop VDD / VSS, 1 GHz
+     - 2.29% / 1.99%
+     - 2.33% / 2.13%
+   * - Wire length, router markers
+     - 565,256 um, 0
+     - 579,507 um, 0
+   * - Clock skew (sign-off), clock pin slew
+     - 69.6 ps, 49.3 ps
+     - 63.8 ps, 52.6 ps
+
+The worst 1 GHz setup path now ends at the read slot flop
+``u_lookup.stage_forward`` (+84.1 ps, ``r53_paths.txt``), from an entry's
+line address through the CAM compare and the columns' read decision. Hold
+repair placed 3,146 cells after the tree and 6,928 in all. Global routing
+left 63 tracks on 61 gcell edges over the reduced capacity of detailed
+routing and none short of tracks; detailed routing ended with no marker.
+Coverage was 99.5% of lines and 99.4% of branches.
+
+The mutation run left survivors 3 and 18 (93.3%, control mutants 100% at
+850 MHz and 95% at 1 GHz). Mutant 26 of run 52 was drawn again and caught by
+the ``directed`` run, which holds ``stale_lines``. Mutant 18 is drawn on the synthesized netlist, where the loop
+over entries is unrolled, so it sticks the compare of one entry (entry 12,
+``== 4'hc``) and not of all; the ``read_order`` case of 2b7550c puts its
+held-back winner at other entries, and so does not see it.
+
+Run 54: make signoff again
+--------------------------
+
+The machine was restarted after run 53 and its build folder was lost.
+``make signoff`` at dda33e1 (the code of 2b7550c) in a fresh clone, at 8
+threads, with no locked limits beside the clone, gave the same layout and
+figures as run 53 to the last digit (setup +84.085 ps at 1 GHz, hold +8.336
+ps, 66.438 mW, 579,506.7 um of wire), and the same miss of
+``check-layout``:
+
+.. code-block:: text
+
+   SIGNOFF PASS vsq: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   SIGNOFF PASS vsq_1ghz: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The lock item read N/A, because the clone had no locked limits beside it.

@@ -67,6 +67,9 @@ Run  Commit   Stage reached      WNS ps      TNS   Hold WNS ps     Hold cells CT
 49   eb9714b  sign-off (22)      +53.0       0     +11.6           3,014 / 6,574         262       0     8,450.8
 50   9cf3dda  sign-off (23)      +53.0       0     +11.6           3,014 / 6,574         262       0     8,450.8
 51   5fd219d  sign-off (24)      +74.4 (s)   0     +10.9 (s)       3,014 / 6,574         262       0     8,450.8 (s)
+52   41c36af  sign-off (25)      +84.1 (s)   0     +8.3 (s)        3,146 / 6,928         63        0     8,474.9 (s)
+53   2b7550c  sign-off (26)      +84.1 (s)   0     +8.3 (s)        3,146 / 6,928         63        0     8,474.9 (s)
+54   dda33e1  sign-off (27)      +84.1 (s)   0     +8.3 (s)        3,146 / 6,928         63        0     8,474.9 (s)
 ===  =======  =================  ==========  ====  ==============  ====================  ========  ====  ===========
 
 Notes to the table:
@@ -154,16 +157,20 @@ Run    Record                          Decision
 49     ``r49_eco2_bench.rst``          spare tie nets named as their cells, ECO 2 bench both ways
 50     ``r49_eco2_bench.rst``          first clean build of base and ECO 2, views of 2.1
 51     ``r51_release.rst``             SIGNOFF PASS for the base and ECO 2 at both grades, release 2.2
+52     ``r53_mends.rst``               first layout of the mended RTL, worst path at the read slot flop
+53     ``r53_mends.rst``               SIGNOFF PASS at both grades, starting utilization 48.5% kept as a miss
+54     ``r53_mends.rst``               same layout after a restart, run 53 repeats exactly
 =====  ==============================  ============================================
 
 3 Pictures and reports
 ======================
 
 ``vsq_units.png`` and its small copy ``vsq_units_small.png`` show the routed
-block of run 48 (release 2.1) with its cells coloured by unit and the banks
-outlined (``flow/picture_units.py``, ``make picture-units``). ``vsq_drop.png``
-is the static drop map of each rail at the 1 GHz virus load of run 48, and
-``vsq_drop_850mhz.png`` that at the 850 MHz virus load of the same layout,
+block of run 53 (release 2.3) with its cells coloured by unit, the spare
+groups in black and the banks outlined (``flow/picture_units.py``, ``make
+picture-units``). ``vsq_drop.png`` is the static drop map of each rail at
+the 1 GHz virus load of run 53, and ``vsq_drop_850mhz.png`` that at the
+850 MHz virus load of the same layout,
 with the feed points and the worst point marked (``scripts/drop_map.py``,
 ``make drop-map``). ``vsq_drop_r27.png`` and ``vsq_drop_r27_850mhz.png`` are
 the maps of release 2.0, drawn again from run 27's drop so that they name
@@ -180,8 +187,9 @@ hold paths at FF of run 15, cut out of the sign-off reports by
 
 ``r27_paths.txt`` holds the same excerpt for both grades of run 27.
 
-``r43_paths.txt`` and ``r48_paths.txt`` hold the same excerpt for the 1 GHz
-grade of run 43 and of run 48 (release 2.1).
+``r43_paths.txt``, ``r48_paths.txt`` and ``r53_paths.txt`` hold the same
+excerpt for the 1 GHz grade of run 43, run 48 (release 2.1) and run 53
+(release 2.3).
 
 ``signoff.csv`` holds the main figures of the last ``make signoff`` of each
 configuration. It is written by the sign-off command with ``--record`` and is
@@ -250,3 +258,17 @@ flow's; its views are commit 5fd219d.
 gives the base's 1 GHz figures. At 850 MHz setup at SS is +195.8 ps. ECO 2
 has the same cells and area, and the ECO's own figures are in
 ``r51_release.rst``.
+
+(25) The first layout of the mended RTL of release 2.3, ``make all views``
+in a fresh clone, then sign-off of both grades on its own output folders
+with the views and recorded figures of release 2.2 committed, so
+``rebuilt`` and ``record`` failed as expected (``r53_mends.rst``). The row
+gives the 1 GHz figures. At 850 MHz setup at SS is +192.0 ps.
+
+(26) ``make signoff`` in a fresh clone beside the locked limits. Both grades
+passed and every own check but ``check-layout``, which failed on the
+starting utilization of 48.5% (``r53_mends.rst``). The row gives the 1 GHz
+figures.
+
+(27) Run 53 again after the machine's restart, with no locked limits beside
+the clone. Same layout and figures as run 53.
