@@ -2402,27 +2402,38 @@ module vsq_tb;
   // Drain read slot beside data halves of older stores
   // ==========================================================================
 
-  // Store 0 is complete and stores 1 to 31 bring their address halves alone,
-  // store 31 alone on the lookups' line. A lookup with age pointer 32 comes at
-  // every edge while the data halves of stores 1 to 30 arrive one per edge.
-  // Every winner is store 31, whose data half is held back, so no lookup reads
-  // the macros, also not at an edge that accepts the data half of an older
-  // store. Store 0 is committed at c and must drain by c+16 without a guard
-  // event.
-  task automatic read_order_case(int starve);
-    longint      first;
-    longint      target;
-    longint      commit_edge;
-    longint      drain_edge;
-    longint      low_before;
-    longint      low_edges[$];
-    int          beside;
-    logic [31:0] guard_before;
-    logic [31:0] guard_after;
-    line_addr_t  line;
-    string       name;
+  // Stores taken by one placement of the read order case
+  localparam int ORDER_STORES = 25;
 
-    name = $sformatf("STARVE %0d, lookups beside data halves of older stores", starve);
+  // In each placement store 0 is complete and stores 1 to 24 bring their
+  // address halves alone, store 24 alone on the lookups' line. A lookup with
+  // age pointer 25 comes at every edge while the data halves of stores 1 to
+  // 23 arrive one per edge. Every winner is store 24, whose data half is held
+  // back, so no lookup reads the macros, also not at an edge that accepts the
+  // data half of an older store. Store 0 is committed at c and must drain by
+  // c+16 without a guard event.
+  //
+  // The data-accepted term compares the data pointer with each entry's own
+  // index, so the winner is placed at every entry in turn. A placement takes
+  // 25 pointers, which shares no factor with 96, so the 48 placements of one
+  // call put the winner at every entry, and two calls in a row at every
+  // pointer of both generations.
+  task automatic read_order_case(int starve, inout logic [2*ENTRIES-1:0] winners);
+    longint             first;
+    longint             target;
+    longint             commit_edge;
+    longint             drain_edge;
+    longint             low_before;
+    longint             low_edges[$];
+    int                 beside;
+    logic [ENTRIES-1:0] placed;
+    logic [31:0]        guard_before;
+    logic [31:0]        guard_after;
+    line_addr_t         line;
+    string              sweep;
+    string              name;
+
+    sweep = $sformatf("STARVE %0d, lookups beside data halves of older stores", starve);
     traffic_off();
     drain_mode = DRAIN_ALWAYS;
     wait_lookups_done();
@@ -2431,67 +2442,82 @@ module vsq_tb;
     repeat (16) @(posedge apb_clk);
     apb_read(REG_GUARD, guard_before);
     step(1);
+    line    = LINE_BASE ^ 46'h43;
+    placed  = '0;
 
-    // Store 0 complete, stores 1 to 31 without data
-    line  = LINE_BASE ^ 46'h43;
-    first = add_store(line ^ 46'h3, '1, stimulus.line());
-    for (int index = 1; index < 31; index++)
-      void'(add_store(line ^ 46'h3, stimulus.mask(), stimulus.line(), 0, NEVER));
-    target = add_store(line, '1, stimulus.line(), 0, NEVER);
-    wait_address(target);
-    step(1);
-    low_before = guard_edges.size();
+    for (int placement = 0; placement < ENTRIES; placement++) begin
 
-    // Lookups, then data halves 1 to 30, then the commit of store 0
-    for (int index = 0; index < 40; index++)
-      add_lookup(line, '1, 1, AGE_FIXED, target + 1);
-    step(4);
-    for (longint number = first + 1; number < target; number++)
-      plan[number].data_cycle = cycle + 2;
-    step(2);
-    commit_request = first + 1;
-    commit_edge    = cycle + 2;
-
-    drain_edge = -1;
-    while (cycle < commit_edge + 40) begin
+      // Store 0 complete, stores 1 to 24 without data
+      first = add_store(line ^ 46'h3, '1, stimulus.line());
+      for (int index = 1; index < ORDER_STORES - 1; index++)
+        void'(add_store(line ^ 46'h3, stimulus.mask(), stimulus.line(), 0, NEVER));
+      target = add_store(line, '1, stimulus.line(), 0, NEVER);
+      name   = $sformatf("%s, winner at entry %0d of generation %0d", sweep, target % ENTRIES,
+                         (target / ENTRIES) % 2);
+      wait_address(target);
       step(1);
-      if (drain_fired && drain_edge < 0)
-        drain_edge = cycle;
-    end
-    beside = 0;
-    for (longint number = first + 1; number < target; number++)
-      if (data_edges.exists(number) && data_edges[number] >= commit_edge && data_edges[number] <= commit_edge + 16 &&
-          lookup_seen.exists(data_edges[number]))
-        beside++;
-    reached($sformatf("%s: commit at c = %0d, lookups and data halves at the %0d edges from c to c+16", name,
-                      commit_edge, beside),
-            last_commit_edge == commit_edge && beside == 17 && !data_edges.exists(target) &&
-            reference.address_next == target + 1);
-    if (drain_edge < 0 || drain_edge > commit_edge + 16)
-      fail($sformatf("%s: store %0d eligible at edge %0d and presented %s, expected by edge %0d", name, first,
-                     commit_edge, (drain_edge < 0) ? "not within 40 edges" : $sformatf("at edge %0d", drain_edge),
-                     commit_edge + 16));
-    else
-      $display("INFO %s: store %0d presented %0d edges after its commit", name, first, drain_edge - commit_edge);
+      low_before = guard_edges.size();
 
-    wait_lookups_done();
-    for (int index = int'(low_before); index < guard_edges.size(); index++)
-      low_edges.push_back(guard_edges[index] - commit_edge);
-    if (low_edges.size() > 0)
-      fail($sformatf("%s: ld_ready low at edges c+N for N =%s", name, edge_list(low_edges)));
+      // Lookups, then data halves 1 to 23, then the commit of store 0
+      for (int index = 0; index < 40; index++)
+        add_lookup(line, '1, 1, AGE_FIXED, target + 1);
+      step(4);
+      for (longint number = first + 1; number < target; number++)
+        plan[number].data_cycle = cycle + 2;
+      step(2);
+      commit_request = first + 1;
+      commit_edge    = cycle + 2;
+
+      drain_edge = -1;
+      while (cycle < commit_edge + 40) begin
+        step(1);
+        if (drain_fired && drain_edge < 0)
+          drain_edge = cycle;
+      end
+      beside = 0;
+      for (longint number = first + 1; number < target; number++)
+        if (data_edges.exists(number) && data_edges[number] >= commit_edge &&
+            data_edges[number] <= commit_edge + 16 && lookup_seen.exists(data_edges[number]))
+          beside++;
+      reached($sformatf("%s: commit at c = %0d, lookups and data halves at the %0d edges from c to c+16", name,
+                        commit_edge, beside),
+              last_commit_edge == commit_edge && beside == 17 && !data_edges.exists(target) &&
+              reference.address_next == target + 1);
+      if (drain_edge < 0 || drain_edge > commit_edge + 16)
+        fail($sformatf("%s: store %0d eligible at edge %0d and presented %s, expected by edge %0d", name, first,
+                       commit_edge, (drain_edge < 0) ? "not within 40 edges" : $sformatf("at edge %0d", drain_edge),
+                       commit_edge + 16));
+      else
+        $display("INFO %s: store %0d presented %0d edges after its commit", name, first, drain_edge - commit_edge);
+
+      wait_lookups_done();
+      low_edges.delete();
+      for (int index = int'(low_before); index < guard_edges.size(); index++)
+        low_edges.push_back(guard_edges[index] - commit_edge);
+      if (low_edges.size() > 0)
+        fail($sformatf("%s: ld_ready low at edges c+N for N =%s", name, edge_list(low_edges)));
+      placed[target % ENTRIES]        = 1'b1;
+      winners[target % (2 * ENTRIES)] = 1'b1;
+
+      plan[target].data_cycle = cycle + 2;
+      drain_all();
+    end
+
+    reached($sformatf("%s: winner held back at each of the %0d entries", sweep, ENTRIES), &placed);
     apb_read(REG_GUARD, guard_after);
     if (guard_after !== guard_before)
-      fail($sformatf("%s: GUARD %0d after the lookups, %0d before", name, guard_after, guard_before));
-
-    plan[target].data_cycle = cycle + 2;
-    drain_all();
+      fail($sformatf("%s: GUARD %0d after the lookups, %0d before", sweep, guard_after, guard_before));
   endtask
 
   task automatic test_read_order();
+    logic [2*ENTRIES-1:0] winners;
     power_on();
     wait_core_ready();
-    read_order_case(0);
-    read_order_case(6);
+    winners = '0;
+    read_order_case(0, winners);
+    read_order_case(6, winners);
+    reached($sformatf("read order: winner held back at each of the %0d pointers of both generations", 2 * ENTRIES),
+            &winners);
     apb_write(REG_STARVE, STARVE_DEFAULT);
   endtask
 
@@ -3032,7 +3058,7 @@ module vsq_tb;
     drain_mode = DRAIN_ALWAYS;
     mbist_en   = test_name == "mbist";
 
-    // The directed run takes some 26 us, 22,000 cycles at 1.176 ns and 24,000
+    // The directed run takes some 43 us, 36,600 cycles at 1.176 ns and 39,000
     // at 1 ns, because its APB part does not scale with the clock. The full
     // unmapped sweep alone is about 8,200 APB transfers, some 250 us.
     watchdog_cycles = 40000;
