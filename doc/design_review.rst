@@ -569,8 +569,10 @@ in the models that ``make model`` runs.
        (specification section 3.3).
      - Bench runs ``+test=read_slot``, ``+test=read_order`` and
        ``+test=stale_lines`` (also inside ``+test=directed``), which fail on
-       the RTL of release 2.2 with ECO 2 (the first two) or on the sign-off
-       mutants 18 and 26 of run 52; the planted fault
+       the RTL of release 2.2 with ECO 2 (the first two) or on the lookup's
+       data-accepted compare stuck at 1 for any one entry, or on the age
+       bound of the address pointer with a bit of an entry's index
+       inverted; the planted fault
        ``read_slot_without_data`` in sign-off (run 53).
    * - DR5-2
      - A read of an unmapped address whose bits 5:2 name ``CTRL``,
