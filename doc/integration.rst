@@ -507,3 +507,39 @@ Layer  Datatype  Name  XOR area against base
 65     0         V6    0.0246 um2
 70     0         M7    2.5097 um2
 =====  ========  ====  ========================
+
+13 Release 2.3
+==============
+
+Release 2.3 is a new layout from RTL that holds ECO 2's guard rule and
+mends three rules of the interface. It replaces ECO 2 of release 2.2 as the
+layout that the part ships. The ports, the outline, the pins, their
+order and layers, the kept M7 tracks, the supply straps and the bump grid
+are those of release 2.2, and the abstract equals that of release 1.1 byte
+for byte. Every other view is new and must be taken together with the
+others. What changes is given in the following table (run RUNF).
+
+=======================================  ===========================  ===========================
+View or figure                           Release 2.2, ECO 2           Release 2.3
+=======================================  ===========================  ===========================
+Abstract (``views/vsq.lef``)             that of release 1.1          unchanged
+Netlist, cells without fill and taps     60,577, 1 spare used         60,473
+Spare cells                              897 in 69 groups             897 in 69 groups, none used
+Cell area without macros, taps and fill  8,450.8 um2                  8,474.9 um2
+GDS, netlist and parasitics              run 51                       new
+Timing models, both grades               ``views/eco2/`` at tag v2.2  new, in ``views/``
+Power at the virus load, 850 MHz         56.7 mW                      56.8 mW
+Power at the virus load, 1 GHz           66.4 mW                      66.4 mW
+``clk`` insertion delay at SS            229.8 ps                     234.0 ps
+``clk`` insertion delay at FF            142.2 ps                     142.5 ps
+Scan chains                              8, 1,281 and 1,282 flops     8, 1,282 and 1,283 flops
+Guard rule (interface section 5.5)       restart also at a read slot  the same, in the RTL
+Read slot (interface section 5.5)        taken by any lookup hit      taken only with a data half
+Unmapped reads (interface section 10.2)  some return register data    always 0
+``STATUS`` BIST bits (section 10.1)      order not kept               ``MBIST_FAIL`` first
+=======================================  ===========================  ===========================
+
+The chains also hold the flops that the mends add and are ordered along
+the new tree, so test patterns must be built again from the netlist of
+release 2.3. Software that polls ``STATUS`` for ``MBIST_DONE`` can judge
+``MBIST_FAIL`` in the same read (section 6.2).

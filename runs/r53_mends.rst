@@ -230,6 +230,24 @@ over entries is unrolled, so it sticks the compare of one entry (entry 12,
 ``== 4'hc``) and not of all; the ``read_order`` case of 2b7550c puts its
 held-back winner at other entries, and so does not see it.
 
+Commit 47b6e44 repeats the ``read_order`` placement 48 times at each
+``STARVE`` value, 25 stores a placement, so that the held-back winner sits
+at every entry and, over the two calls, at every pointer of both
+generations; the run fails unless every entry and pointer held it. Copies
+of the RTL with the compare forced true for one entry were run against it
+in the four-state simulator, one copy for each of the 48 entries: every
+copy failed ``read_order``, each error at its own entry, where the case of
+2b7550c failed only the copies of entries 15 and 31. For entry 12:
+
+.. code-block:: text
+
+   ERROR ... STARVE 0, lookups beside data halves of older stores, winner at entry 12 of generation 1: store 900 eligible at edge 4212 and presented at edge 4237, expected by edge 4228
+   ERROR ... STARVE 6, ..., winner at entry 12 of generation 0: ld_ready low at edges c+N for N = 8
+   ERROR ... STARVE 6, lookups beside data halves of older stores: GUARD 1 after the lookups, 0 before
+
+The whole bench passes on the RTL in both simulators. The ``directed`` run
+grows from 31 us to 43 us of simulated time.
+
 Run 54: make signoff again
 --------------------------
 
