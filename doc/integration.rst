@@ -517,7 +517,7 @@ layout that the part ships. The ports, the outline, the pins, their
 order and layers, the kept M7 tracks, the supply straps and the bump grid
 are those of release 2.2, and the abstract equals that of release 1.1 byte
 for byte. Every other view is new and must be taken together with the
-others. What changes is given in the following table (run RUNF).
+others. What changes is given in the following table (run 55).
 
 =======================================  ===========================  ===========================
 View or figure                           Release 2.2, ECO 2           Release 2.3

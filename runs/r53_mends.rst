@@ -1,5 +1,5 @@
 =========================================================
-Runs 52 and 53: three RTL mends and the layout of 2.3
+Runs 52 to 55: three RTL mends and the layout of 2.3
 =========================================================
 
 Release 2.2 left three places where the RTL broke a rule of the interface
@@ -264,3 +264,36 @@ ps, 66.438 mW, 579,506.7 um of wire), and the same miss of
    SIGNOFF PASS vsq_1ghz: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
 The lock item read N/A, because the clone had no locked limits beside it.
+
+Run 55: release 2.3
+-------------------
+
+``make signoff`` at d019869, which adds the read order case at every entry
+and the layout check's list of misses to the code of run 53, in a fresh
+clone with an empty build folder and the locked limits beside it, at 8
+threads, in 35 minutes. The layout and every figure equal those of runs 53
+and 54, and ``runs/signoff.csv`` was written again without a change. No
+step failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS vsq: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS vsq_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   miss utilization              starting utilization 0.485
+   failures 0, listed misses 1
+
+The mutation run left survivor 3 alone at both grades (96.7%, control
+mutants 100% at 850 MHz and 95% at 1 GHz), so mutant 18 is caught on the
+netlist as on the RTL copies. Equivalence and every other own check passed
+with the figures of run 53.
+
+``signoff run --release`` then ran on both configurations on the same
+build, at 2857fc9 (documents after d019869), beside the locked limits and
+with the recorded figures, each with its own output folder, side by side
+at 7 threads, in about 30 minutes. Both passed with nothing open:
+
+.. code-block:: text
+
+   SIGNOFF PASS vsq: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS vsq_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+

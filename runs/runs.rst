@@ -70,6 +70,7 @@ Run  Commit   Stage reached      WNS ps      TNS   Hold WNS ps     Hold cells CT
 52   41c36af  sign-off (25)      +84.1 (s)   0     +8.3 (s)        3,146 / 6,928         63        0     8,474.9 (s)
 53   2b7550c  sign-off (26)      +84.1 (s)   0     +8.3 (s)        3,146 / 6,928         63        0     8,474.9 (s)
 54   dda33e1  sign-off (27)      +84.1 (s)   0     +8.3 (s)        3,146 / 6,928         63        0     8,474.9 (s)
+55   d019869  sign-off (28)      +84.1 (s)   0     +8.3 (s)        3,146 / 6,928         63        0     8,474.9 (s)
 ===  =======  =================  ==========  ====  ==============  ====================  ========  ====  ===========
 
 Notes to the table:
@@ -160,6 +161,7 @@ Run    Record                          Decision
 52     ``r53_mends.rst``               first layout of the mended RTL, worst path at the read slot flop
 53     ``r53_mends.rst``               SIGNOFF PASS at both grades, starting utilization 48.5% kept as a miss
 54     ``r53_mends.rst``               same layout after a restart, run 53 repeats exactly
+55     ``r53_mends.rst``               SIGNOFF PASS at both grades, release 2.3
 =====  ==============================  ============================================
 
 3 Pictures and reports
@@ -272,3 +274,8 @@ figures.
 
 (27) Run 53 again after the machine's restart, with no locked limits beside
 the clone. Same layout and figures as run 53.
+
+(28) ``make signoff`` in a fresh clone beside the locked limits, then
+``signoff run --release`` of both grades on its build. The row gives the
+1 GHz figures. At 850 MHz setup at SS is +192.0 ps. The layout check
+printed its utilization item as a listed miss.

@@ -10,7 +10,10 @@ one layout is signed off at two speed grades, 850 MHz and 1 GHz. Release 2.1
 is the same block with 3.0 mW (850 MHz) and 3.5 mW (1 GHz) less power at the
 virus load and 8% less cell area (run 48). Release 2.2 adds spare cells to
 the base layers and makes its first change of function with them, ECO 2, in
-the metal and via layers alone (run 51).
+the metal and via layers alone (run 51). Release 2.3 is a new layout from
+RTL that holds ECO 2's rule and mends three places where 2.2 broke a rule
+of the interface: the drain's read slot, reads of unmapped addresses and
+the order of the BIST bits in `STATUS` (run 55).
 
 ![VSQ routed, cells coloured by unit, spare groups in black, banks outlined](runs/vsq_units_small.png)
 
@@ -23,6 +26,7 @@ review table in [doc/design_review.rst](doc/design_review.rst).
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
+| 2.3 | d019869 (tag v2.3) | RTL mends of the read slot, unmapped reads and the BIST bits' order in `STATUS`, with ECO 2's rule in the RTL; new layout in the same outline, pins and abstract | run 55, `SIGNOFF PASS` at 850 MHz and at 1 GHz with the release's goals, and both release runs pass; starting utilization 48.5%, a listed miss of the own layout check |
 | 2.2 | 5fd219d (tag v2.2) | spare cells in the base layers; ECO 2, the guard's count restarts at a read slot, as a metal-only change; the part ships ECO 2 | run 51, `SIGNOFF PASS` for the base and for ECO 2 at 850 MHz and at 1 GHz with the release's goals; release runs in [runs/r51_release.rst](runs/r51_release.rst) |
 | 2.1 | 2fda372 (tag v2.1) | power and area recovery at both grades, same die and abstract | run 48, `SIGNOFF PASS` at 850 MHz and at 1 GHz with the release's goals, and both release runs pass |
 | 2.0 | 27ae546 (tag v2.0) | the 1 GHz grade: one layout signed off at 850 MHz and 1 GHz | run 27, `SIGNOFF PASS` at 850 MHz and at 1 GHz, and both release runs pass |
@@ -38,17 +42,114 @@ git tag -a v1.1 027c58c -m "Release 1.1"
 git tag -a v2.0 27ae546 -m "Release 2.0"
 git tag -a v2.1 2fda372 -m "Release 2.1"
 git tag -a v2.2 5fd219d -m "Release 2.2"
+git tag -a v2.3 d019869 -m "Release 2.3"
 ```
 
-Each release is rebuilt from its commit. At 5fd219d, `make signoff` builds
+Each release is rebuilt from its commit. At d019869, `make signoff`
+builds release 2.3 (`make all views`). At 5fd219d, `make signoff` builds
 the base and ECO 2 (`make all views`, then `make ECO=eco2 all views`). At
 2fda372 and 27ae546, `make all views` rebuilds release 2.1 or 2.0. At
 7c8363f, `make all views` rebuilds release 1.0, and at 027c58c it rebuilds
 1.0 and then `make ECO=eco1 all views` builds ECO 1 on its routed database.
-Release 2.2 was rebuilt from its commit in run 51; releases 1.0, 1.1, 2.0
-and 2.1 were not rebuilt in the session that made 2.2, and their commits
-are unchanged. ECO 1's build was retired at release 2.0, whose RTL holds
-ECO 1's change; ECO 2's build is the same machinery again under `eco/`.
+Release 2.3 was built from its commit in run 55 and release 2.2 from
+its own in run 51. The earlier releases were not rebuilt since, and their
+commits are unchanged. ECO 1's build was retired at release 2.0, whose RTL holds
+ECO 1's change, and ECO 2's at release 2.3 in the same way. ECO 2's patch,
+stage scripts and configurations stay in the tree (`eco/`,
+`flow/eco2.tcl`, `signoff/vsq_eco2.toml`, `signoff/vsq_eco2_1ghz.toml`),
+outside the build and CI, and run at 5fd219d; `make ECO=eco2` at a later
+commit stops with that message.
+
+## Release 2.3
+
+Release 2.3 is commit d019869 (tag v2.3), and **it is signed off at both
+grades** with the release's goals. It is a new layout from RTL that mends
+three places where release 2.2 broke a rule of the interface
+specification, and its RTL holds ECO 2's guard rule, as release 2.0 held
+ECO 1's. No port, register, mode or feature was added. The outline, pins,
+pin order, macro places, kept M7 tracks and bump grid are those of release
+2.2, the spare stage places 69 groups (897 cells) again, and the abstract
+still equals that of release 1.1. The three mends are listed below.
+
+| Defect of release 2.2 | Rule | Mend | Test |
+|---|---|---|---|
+| A lookup whose winners have no data half took the drain's macro read slot and read the macros | interface 5.5, specification 3.3 | each column's read is decided in LK1 from the data allocation pointer, with the data half taken at the lookup's own edge included; the slot is the OR of the columns, registered as a flop of its own | bench `+test=read_slot` at `STARVE` 0 and 6; `read_order` and `stale_lines` in the `directed` run |
+| A read of an unmapped address returned register data | interface 10.2 | `apb_prdata` is 0 when the address is not in the map | bench `+test=unmapped`, every unmapped byte address read and written; a sample of 167 addresses in the `directed` run |
+| `STATUS` could show `MBIST_DONE` 1 with `MBIST_FAIL` 0 for one APB cycle | interface 9.3 and 10.1, integration notes 6.2 | `MBIST_DONE` rises one APB cycle after its synchronizer and `MBIST_FAIL` falls one cycle after its own | unit bench `tb/vsq_status_tb.sv` (`make unit-status`), fail delayed by one core period against done, APB phase swept |
+
+Each test fails on the RTL of release 2.2 with ECO 2 (commit b7aba7b) and
+passes on the mended RTL, in Verilator and in the four-state simulator.
+The lines are in [runs/r53_mends.rst](runs/r53_mends.rst). The sign-off
+item `faults` plants each fault again from `tests/faults/` and requires the
+bench or the unit bench to fail on it. What the RTL does now is in
+specification sections 3.3, 3.4 and 9.2, interface sections 5.5, 10.1 and
+10.2, integration notes section 6.2 and review rows DR5-1 to DR5-3.
+
+Run 55 ran `make signoff` at d019869 in a fresh clone with an empty
+build folder and the locked limits beside it, at 8 threads. It built the
+layout and its views once, ran the sign-off command with `--record` on
+`signoff/vsq.toml` (850 MHz) and `signoff/vsq_1ghz.toml` (1 GHz) side by
+side, then the equivalence step and every own check, in 35 minutes, and
+ended with no failed step:
+
+```
+SIGNOFF PASS vsq: 30 passed; not applicable: frozen, antenna, levels, record
+SIGNOFF PASS vsq_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record
+```
+
+Every locked limit and every goal of the release passed at both grades, the
+`faults` item passed 3 of 3, and the pending list
+[signoff/pending](signoff/pending) is empty. The equivalence step proved
+the final netlist equal to the RTL (EQUIVALENT, exit 0). Every other own
+check passed: check-skew (65.5 ps at SS, 55.1 ps at FF), check-scan (10,337
+bits), check-reset-x (0 of 417), check-bist-netlist, check-vt (2.2%),
+check-m7, check-spares, check-pins, and at each grade check-ir-windows
+(1.51% and 1.76%), check-bank-power (4.72 and 5.53 mW) and power-split
+(56.78 and 66.44 mW). check-layout passed every item but one, which it
+prints as a listed miss:
+
+```
+miss utilization              starting utilization 0.485
+failures 0, listed misses 1
+```
+
+The mended RTL synthesizes to 6,595.4 um2 of cells against 6,499.9 um2 at
+the freeze of release 1.0, so the frozen outline starts at 48.5% and not
+within 0.5 points of 48%. The outline was kept, so that the abstract and
+the part's floorplan do not change. The item stays open below.
+
+`signoff run --release` then ran on both configurations on the same build,
+beside the locked limits and with the figures that run 55 recorded in
+`runs/signoff.csv`, each with its own output folder:
+
+```
+SIGNOFF PASS vsq: 31 passed; not applicable: frozen, antenna, levels
+SIGNOFF PASS vsq_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+```
+
+The worst 1 GHz path now ends at the read slot flop `u_lookup.stage_forward`
+(+84.1 ps, [runs/r53_paths.txt](runs/r53_paths.txt)). Runs 52 to 54 built
+the same layout before, at 41c36af, 2b7550c and dda33e1, with the same
+figures; run 53 failed only on check-layout's utilization item, before the
+miss was listed. The mutation run of run 55 left only mutant 3, as in every
+release (96.7%, control mutants 100% at 850 MHz and 95% at 1 GHz).
+Mutant 18 of runs 52 to 54, the lookup's data-accepted compare of one
+entry stuck at 1, is caught since the `read_order` case puts its held-back
+winner at every entry (47b6e44). Records:
+[runs/r53_mends.rst](runs/r53_mends.rst).
+
+### Goals of release 2.3
+
+The release keeps the goals of release 2.2's base, which stand in both
+sign-off configurations beside the locked limits. The figures below are
+those of run 55 at d019869.
+
+| Goal | Release 2.2 base | Release 2.3 goal | Release 2.3 |
+|---|---|---|---|
+| Power at the virus load, 850 MHz | 56.75 mW | at most 57.5 mW | 56.78 mW, met |
+| Power at the virus load, 1 GHz | 66.41 mW | at most 67.3 mW | 66.44 mW, met |
+| Cell area without macros, taps and fill | 8,450.8 um2 | at most 8,525 um2 | 8,474.9 um2, met |
+| Setup slack at SS, 1 GHz | +74.4 ps | at least +50 ps | +84.1 ps, met |
 
 ## Release 2.2
 
@@ -310,38 +411,42 @@ and its path classes), [runs/r21_rtl_fixes.rst](runs/r21_rtl_fixes.rst),
 ## Targets and results
 
 The targets of the requirements, and of the 1 GHz grade's locked limits, are
-compared below with the results of release 2.0 (run 27, commit 27ae546), of
-release 2.1 (run 48, commit 2fda372) and of release 2.2's base layout and
-ECO 2 (run 51, commit 5fd219d). One layout serves both grades. The banks
-have only a typical Liberty view, so the timing, power and drop figures that
-include them are estimates.
+compared below with the results of release 2.2's base layout and ECO 2 (run
+51, commit 5fd219d) and of release 2.3 (run 55, commit d019869). One
+layout serves both grades. The banks have only a typical Liberty view, so
+the timing, power and drop figures that include them are estimates. The
+figures of releases 2.0 and 2.1 stand in this table at their tags and in
+their run records.
 
-| Target | Specification | 850 MHz, 2.0 | 850 MHz, 2.1 | 850 MHz, 2.2 base and ECO 2 | 1 GHz, 2.0 | 1 GHz, 2.1 | 1 GHz, 2.2 base and ECO 2 | Source |
-|---|---|---|---| --- |---|---| --- |---|
-| Core clock, setup at SS (FF) in func and mbist | 850 MHz and 1 GHz, 5% OCV, 35 ps uncertainty | +219.7 ps (+365.0 ps) | +152.9 ps (+332.4 ps) | +195.8 ps (+356.3 ps), ECO 2 +195.9 ps (+356.4 ps) | +100.7 ps (+277.0 ps) | +64.9 ps (+244.4 ps) | +74.4 ps (+268.3 ps), ECO 2 +74.4 ps (+268.4 ps) | sign-off slack |
-| Scan shift, setup at SS | 100 MHz on `test_clk` | +1,632.6 ps | +1,575.4 ps | +1,577.2 ps, ECO 2 +1,576.1 ps | +1,632.6 ps | +1,575.4 ps | the same | sign-off slack |
-| Hold at FF (SS), every mode | 8 ps uncertainty | +10.3 ps (+24.3 ps) | +13.7 ps (+31.2 ps) | +10.9 ps (+36.3 ps), ECO 2 +10.9 ps (+34.9 ps) | +10.3 ps (+24.3 ps) | +13.7 ps (+31.2 ps) | the same | sign-off slack |
-| Port budgets | 530, 590, 470 ps outside at 850 MHz; 451, 502, 400 ps at 1 GHz; APB 40% | met against the mean clock arrival | met | met on both layouts | met | met | met on both layouts | sign-off sdc, slack, clocks |
-| Core clock skew, bank pins included | at most 80 ps | 37.2 ps at SS, 28.5 ps at FF (sign-off, over all clock pins: 44.3 ps) | 73.4 ps at SS, 54.5 ps at FF (sign-off, over all clock pins: 73.3 ps) | 69.4 ps at SS, 50.6 ps at FF on both (sign-off, over all clock pins: 69.6 ps) | the same | the same | the same | `make check-skew`, sign-off clocks |
-| Lookup to merged line | at most 7 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | bench `+test=stream` |
-| Store visible to a lookup | in the next cycle | checked against the reference model in every run | checked in every run | checked in every run | the same | the same | the same | bench |
-| Store and lookup throughput | 54.4 GB/s at 850 MHz, 64.0 GB/s at 1 GHz | 54.42 and 54.42 GB/s | 54.42 and 54.42 GB/s | 54.42 and 54.42 GB/s | 64.00 and 64.00 GB/s | 64.00 and 64.00 GB/s | 64.00 and 64.00 GB/s | bench `+test=stream` |
-| Modes | func, shift, mbist | all three timed at SS, TT and FF | all three timed at SS, TT and FF | all three timed at SS, TT and FF on both layouts | the same | the same | the same | sign-off |
-| Scan | full scan, 8 chains within 5% | 8 chains of 1,281 and 1,282 flops, 10,331 bits shifted on the final netlist with no mismatch | 8 chains of 1,281 and 1,282 flops in a new order, 10,331 bits shifted on the final netlist with no mismatch | 8 chains of 1,281 and 1,282 flops in a new order, 10,331 bits shifted on each final netlist with no mismatch; spare flops outside the chains | the same netlist | the same netlist | the same netlists | `make check-scan` |
-| Vt mix | SLVT at most 32% of cells | 0.5% | 1.5% | 2.7% | the same layout | the same layout | the same layouts | `make check-vt` |
-| Outline | 120.582 x 144.720 um, frozen | 17,451 um2 | 17,451 um2 | 17,451 um2 | 17,451 um2 (goal at most 17,451) | 17,451 um2 | 17,451 um2 | sign-off placement, goals |
-| Pins, pin order, bump grid | those of release 1.1 | abstract equal to 1.1's byte for byte | abstract equal to 1.1's byte for byte | both abstracts equal to 1.1's byte for byte | the same | the same | the same | `make check-pins`, sign-off rebuilt |
-| Edges and layers | pins by interface, signals M1 to M7 | signals on M2 to M7, M8 and M9 power only | unchanged | unchanged; ECO 2 differs from the base in M2 to M7 and V1 to V6 only | the same | the same | the same | `make check-layout`, sign-off routing |
-| Kept M7 tracks | one third free at full height | 640 of 1,884 tracks (34.0%), no wire on them | 640 of 1,884 tracks (34.0%), no wire on them | 640 of 1,884 tracks (34.0%), no wire on them, both layouts | the same | the same | the same | `make check-m7` |
-| Static IR drop at the virus load | 3% at 1.25 times, held as 2.4% | VDD 1.61%, VSS 1.45% | VDD 1.93%, VSS 1.36% | VDD 1.96%, VSS 1.70%, both layouts | VDD 1.88%, VSS 1.70% | VDD 2.26%, VSS 1.59% | VDD 2.29%, VSS 1.99%, both layouts | sign-off ir |
-| 10 um windows | 2.5% at 1.25 times, held as 2.0% | 1.54% over a bank, 1.05% elsewhere | 1.50% over a bank, 0.99% elsewhere | 1.50% over a bank, 1.00% elsewhere | 1.80% over a bank, 1.23% elsewhere | 1.75% over a bank, 1.16% elsewhere | 1.76% over a bank, 1.17% elsewhere | `make check-ir-windows` |
-| SRAM power for IR analysis | 3.5 mW per macro | each bank at its own Liberty power, at least 4.72 mW | at least 4.72 mW | at least 4.72 mW | at least 5.53 mW | at least 5.53 mW | at least 5.53 mW | `make check-bank-power` |
-| Power at the virus load | measured | 59.5 mW, 37.8 mW of it in the banks | 56.5 mW, 37.8 mW of it in the banks | 56.7 mW on both, 37.8 mW of it in the banks | 69.6 mW, 44.2 mW in the banks | 66.2 mW, 44.2 mW in the banks | 66.4 mW on both, 44.2 mW in the banks | sign-off power |
-| BIST on the final netlist | passes | passes in 773 cycles, and a stuck bit is reported | passes in 773 cycles, stuck bit reported | passes in 773 cycles, stuck bit reported, both netlists | the same netlist | the same netlist | the same netlists | `make check-bist-netlist` |
-| Control outputs after reset | never unknown | 0 of 417 cycles | 0 of 417 cycles | 0 of 417 cycles, both netlists | the same netlist | the same netlist | the same netlists | `make check-reset-x` |
-| Size | about 50,000 cells | 47,007 synthesized, 65,334 placed with clock tree and hold cells | 47,007 synthesized, 59,243 placed | 47,007 synthesized, 60,577 placed with 897 spare cells | the same | the same | the same | sign-off size, placement |
-| DRC and LVS | no marker beyond a stock block's | 0 router markers, sign-off drc (39 sampled windows) and lvs (metal traced to the cells) pass | 0 router markers, sign-off drc and lvs pass | 0 router markers, sign-off drc and lvs pass on both | the same | the same | the same | sign-off |
-| Counters | never show a torn value | both halves change at one edge; unit bench across the wraps | unchanged RTL | unchanged RTL | the same | the same | the same | `make unit-counter` |
+| Target | Specification | 850 MHz, 2.2 base and ECO 2 | 850 MHz, 2.3 | 1 GHz, 2.2 base and ECO 2 | 1 GHz, 2.3 | Source |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS (FF) in func and mbist | 850 MHz and 1 GHz, 5% OCV, 35 ps uncertainty | +195.8 ps (+356.3 ps), ECO 2 +195.9 ps (+356.4 ps) | +192.0 ps (+349.8 ps) | +74.4 ps (+268.3 ps), ECO 2 +74.4 ps (+268.4 ps) | +84.1 ps (+261.8 ps) | sign-off slack |
+| Scan shift, setup at SS | 100 MHz on `test_clk` | +1,577.2 ps, ECO 2 +1,576.1 ps | +1,622.8 ps | the same | +1,622.8 ps | sign-off slack |
+| Hold at FF (SS), every mode | 8 ps uncertainty | +10.9 ps (+36.3 ps), ECO 2 +10.9 ps (+34.9 ps) | +8.3 ps (+21.6 ps) | the same | +8.3 ps (+21.6 ps) | sign-off slack |
+| Port budgets | 530, 590, 470 ps outside at 850 MHz; 451, 502, 400 ps at 1 GHz; APB 40% | met on both layouts | met | met on both layouts | met | sign-off sdc, slack, clocks |
+| Core clock skew, bank pins included | at most 80 ps | 69.4 ps at SS, 50.6 ps at FF on both (sign-off, over all clock pins: 69.6 ps) | 65.5 ps at SS, 55.1 ps at FF (sign-off, over all clock pins: 63.8 ps) | the same | the same | `make check-skew`, sign-off clocks |
+| Lookup to merged line | at most 7 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | bench `+test=stream` |
+| Store visible to a lookup | in the next cycle | checked in every run | checked in every run | the same | the same | bench |
+| Store and lookup throughput | 54.4 GB/s at 850 MHz, 64.0 GB/s at 1 GHz | 54.42 and 54.42 GB/s | 54.42 and 54.42 GB/s | 64.00 and 64.00 GB/s | 64.00 and 64.00 GB/s | bench `+test=stream` |
+| Drain read slots beside lookups | a lookup takes the slot only with a winner's data half (interface 5.5) | taken by lookups without data | eligible store presented within 16 edges | the same | the same RTL | bench `+test=read_slot`, `directed` |
+| Unmapped APB addresses | read 0, write ignored, `apb_pslverr` 1 (interface 10.2) | 765 of 4,087 addresses read register data | 0 of 4,087 | the same | the same RTL | bench `+test=unmapped` |
+| `STATUS` after a failed BIST | `MBIST_DONE` 1 only with `MBIST_FAIL` 1 (interface 10.1) | `MBIST_DONE` alone under split arrivals | 0 wrong reads of 4,622 | the same | 0 wrong reads of 3,996 | `make unit-status` |
+| Modes | func, shift, mbist | all three timed at SS, TT and FF on both layouts | all three timed at SS, TT and FF | the same | the same | sign-off |
+| Scan | full scan, 8 chains within 5% | 8 chains of 1,281 and 1,282 flops, 10,331 bits shifted on each final netlist with no mismatch | 8 chains of 1,282 and 1,283 flops, 10,337 bits shifted with no mismatch; spare flops outside the chains | the same netlists | the same netlist | `make check-scan` |
+| Vt mix | SLVT at most 32% of cells | 2.7% | 2.2% | the same layouts | the same layout | `make check-vt` |
+| Outline | 120.582 x 144.720 um, frozen at 48% starting utilization | 17,451 um2, item passed | 17,451 um2, starting utilization 48.5% (listed miss of the own check's band of 0.5 points) | the same | the same | sign-off placement, goals, `make check-layout` |
+| Pins, pin order, bump grid | those of release 1.1 | both abstracts equal to 1.1's byte for byte | abstract equal to 1.1's byte for byte | the same | the same | `make check-pins`, sign-off rebuilt |
+| Edges and layers | pins by interface, signals M1 to M7 | signals on M2 to M7, M8 and M9 power only; ECO 2 differs from the base in M2 to M7 and V1 to V6 only | signals on M2 to M7, M8 and M9 power only | the same | the same | `make check-layout`, sign-off routing |
+| Kept M7 tracks | one third free at full height | 640 of 1,884 tracks (34.0%), no wire on them, both layouts | 640 of 1,884 tracks (34.0%), no wire on them | the same | the same | `make check-m7` |
+| Static IR drop at the virus load | 3% at 1.25 times, held as 2.4% | VDD 1.96%, VSS 1.70%, both layouts | VDD 1.99%, VSS 1.82% | VDD 2.29%, VSS 1.99%, both layouts | VDD 2.33%, VSS 2.13% | sign-off ir |
+| 10 um windows | 2.5% at 1.25 times, held as 2.0% | 1.50% over a bank, 1.00% elsewhere | 1.51% over a bank, 0.99% elsewhere | 1.76% over a bank, 1.17% elsewhere | 1.76% over a bank, 1.15% elsewhere | `make check-ir-windows` |
+| SRAM power for IR analysis | 3.5 mW per macro | each bank at its own Liberty power, at least 4.72 mW | at least 4.72 mW | at least 5.53 mW | at least 5.53 mW | `make check-bank-power` |
+| Power at the virus load | measured | 56.7 mW on both, 37.8 mW of it in the banks | 56.8 mW, 37.8 mW of it in the banks | 66.4 mW on both, 44.2 mW in the banks | 66.4 mW, 44.2 mW in the banks | sign-off power |
+| BIST on the final netlist | passes | passes in 773 cycles, stuck bit reported, both netlists | passes in 773 cycles, stuck bit reported | the same netlists | the same netlist | `make check-bist-netlist` |
+| Control outputs after reset | never unknown | 0 of 417 cycles, both netlists | 0 of 417 cycles | the same netlists | the same netlist | `make check-reset-x` |
+| Size | about 50,000 cells | 47,007 synthesized, 60,577 placed with 897 spare cells | 47,312 synthesized, 60,473 placed with 897 spare cells | the same | the same | sign-off size, placement |
+| DRC and LVS | no marker beyond a stock block's | 0 router markers, sign-off drc (39 sampled windows) and lvs (metal traced to the cells) pass on both | 0 router markers, sign-off drc and lvs pass | the same | the same | sign-off |
+| Counters | never show a torn value | both halves change at one edge; unit bench across the wraps | unchanged RTL | the same | the same | `make unit-counter` |
 
 ## Releases 1.1 and 1.0
 
@@ -398,47 +503,53 @@ of release 1.0 (run 15) and release 1.1 (run 19), both at 850 MHz.
 
 ## Closed and open
 
-The items of release 2.2 are listed below. Those of release 2.1 are closed,
-as its record and run 48 state.
+The items of release 2.3 are listed below. Those of release 2.2 are closed
+as its section states, except its 850 MHz base release run, which was not
+repeated at 5fd219d; release 2.3 replaces that layout.
 
 | Item | State |
 |---|---|
-| Spare groups of 13 cells (two inverters, two buffers, NAND2, NOR2, AOI21, OAI21, XOR2, HB1, `SDFHx1`, tie-high, tie-low), masters and Vt of the design's own, reasons in specification section 15.1 | closed, 69 groups |
-| Grid of about 16 um over the standard-cell area, extra groups among the drain and guard, queue control, lookup winner and replay logic and APB registers found by query, none in the halos or the bank channels, placed by a stage script between global and detailed placement | closed, `flow/spare_cells.tcl`; 54 grid groups and 15 by the control units (run 51) |
-| Spare gates dont-touch, spare flops free, the last stage's check of master, place and tie nets with a bad case in CI | closed, `check-spares`, `check-spares-bad` in CI |
-| No structure entry for the spare cells; equivalence of the base netlist with them | closed, structure 7 of 7 and EQUIVALENT (run 51) |
-| Spare flops outside the chains; own checks unchanged | closed; the flow's stitch skips them by name, `check-scan` traces from the ports |
-| Spare area at most 125 um2, counted by master and region | closed, 93.6 um2 (specification 15.1, integration 12) |
-| Model against RTL guard rule stated for the base | closed, specification section 15.2 and interface section 5.5 |
-| ECO 2 patch: drain RTL, interface 5.5 per release, bench waits of `STARVE` + 2, the `guard_restart` case at `STARVE` 1, 2 and 32 with a core reset in mid-wait | closed, `eco/eco2.patch` |
-| Both ways: 2.1 bench fails on the ECO's RTL, patched bench fails on 2.1's RTL; patched bench passes on the ECO's RTL and final netlist | closed, `runs/r49_eco2_bench.rst` and run 51 (bench, gatesim, coverage, mutants) |
-| Metal-only ECO stage: query, nearest spare, no cell added, removed, moved or resized, scratch routing with every other net as special wiring, failing on any other change | closed, 5 nets, `nets_rerouted` 5, frozen 6 of 6 (run 51) |
-| `make check-skew` on ECO 2 | closed, 69.4 ps at SS |
-| GDS layers that differ, from a script seen to fail on a bad case | closed, M2 to M7 and V1 to V6 (integration notes section 12), `gds-layers-bad` in CI |
-| Goals of the base and ECO 2 at both grades, every limit and own check of 2.1 | closed, run 51 |
-| `make signoff` from a clean checkout building base and ECO 2 and running all four configurations and every own check | closed, run 51 at 5fd219d, exit 0 |
-| `signoff run --release` on all four configurations beside the locked limits | open: three of four pass on run 51's build (`vsq_1ghz` 30 passed, `vsq_eco2` and `vsq_eco2_1ghz` 31 passed each); that of `vsq` (850 MHz base) failed on its routing item, whose rule check was killed for memory while four runs shared the machine, with the other 29 items passed; not repeated |
-| CI with the spare check's bad case, the comparisons' bad cases and the ECO's bench, under 20 minutes with an empty HOME | closed: `.ci/run` in a fresh clone of 3290ffd (the code of 5fd219d) with an empty HOME at 8 threads, 13 of 13 passed in 797 s, with two release runs beside it; at 4 threads beside two sign-off runs, 13 of 13 in 1,379 s (5fd219d). Left out of CI, for their time: the layout stages after scan stitching, the ECO stages and their net comparison, the sign-off runs of both layouts, the ECO copy's bench in Verilator (4 minutes to build, run by the ECO's sign-off), `eco-layers` on full layouts and `check-pins-bad`, which needs a built abstract. |
-| Specification section 15, interface 5.5, integration section 12, review rows DR4-1 to DR4-5, runs 49 to 51, unit picture with the spare groups | closed |
+| Read slot: a column reads the macros, and a lookup takes the drain's slot, only with a winner whose data half was accepted by the lookup's edge, the flush at that edge included | closed, `vsq_lookup` (specification 3.3); `read_slot` fails on the RTL of 2.2 with ECO 2 and passes after (run 53's record) |
+| Unmapped reads return 0 with `apb_pslverr` 1, writes ignored | closed, `vsq_apb_regs`; `unmapped` over all 4,087 unmapped byte addresses, fails before and passes after |
+| `STATUS` keeps the order of `MBIST_FAIL` and `MBIST_DONE` across the crossing, crossing declaration says how | closed, `vsq_apb_regs` and the sign-off crossing entries; `make unit-status` fails on 2.2's register block and passes after, `unit-status-bad` in CI |
+| ECO 2's guard rule held in the RTL and bench | closed, b7aba7b; the bench's `guard_restart` case |
+| Faults planted again by sign-off | closed, `faults` 3 of 3 (run 55) |
+| One new layout of the mended RTL, signed off at both grades with every locked limit, the goals, equivalence and every own check on the final netlist | closed, run 55 at d019869, `make signoff` with no failed step, except the item below |
+| check-layout, starting utilization within 0.5 points of 48% | open, listed miss: 48.5% (0.48525), because the mended RTL synthesizes to 6,595.4 um2 against 6,499.9 um2 at the freeze and the outline is kept for the abstract; `CHECK_LISTED_MISSES` in the Makefile, and the check fails if the item passes |
+| `signoff run --release` at both grades beside the locked limits | closed, both pass on run 55's build at 2857fc9 (code of d019869), 7 threads each, side by side |
+| Setup at both grades with the release's margins after the read slot change | closed, +84.1 ps at 1 GHz against the goal of +50 ps and +74.4 ps in 2.2; the worst path now ends at the slot flop |
+| ECO 2's patch, stages and configurations kept in the tree outside the build and CI, with the commit at which they run | closed, 5fd219d (tag v2.2); `make ECO=eco2` stops with that message |
+| Views of release 2.3 | closed, `views/` (98d089c): both timing models at both grades new, abstract unchanged |
+| Documents: specification 3.3, 3.4, 9.2; interface 5.5, 10.1, 10.2; the corrections of the interface and the specification merged in e78e5cc; integration notes 6.2 and 13; review rows DR5-1 to DR5-3; records of runs 52 to 55 | closed |
+| Mutants of the new lookup logic | closed: survivor 26 of run 52 and survivor 18 of runs 52 to 54 got cases that catch them (`read_order` at every entry, `stale_lines`), and run 55 left only mutant 3 |
+| CI with the new cases, the unit bench of `STATUS` and its bad case, and the layout check with its listed miss, under 20 minutes with an empty HOME | closed: `.ci/run` in a fresh clone of ac45f88 with an empty HOME at 8 threads, 14 of 14 passed in 706 s, with the flow step printing the utilization miss. Left out of CI, for their time: the layout stages after scan stitching, the sign-off runs of the full layout and `check-pins-bad`, which needs a built abstract. |
 
 ## Known weaknesses
 
-- ECO 2's scratch routing holds every other net as special wiring, which
+- The own layout check's utilization item is a listed miss in release 2.3:
+  the frozen outline starts at 48.5% with the mended RTL. A later RTL change
+  that adds cells moves it further from 48%, with the outline fixed.
+- Hold at FF is +8.3 ps in release 2.3 (+10.9 ps in 2.2), and the VSS drop
+  is 1.82% and 2.13% (1.70% and 1.99% in 2.2), within their limits (run
+  55). The goals are met with 50.1 um2 of cell area and 34.1 ps of 1 GHz
+  setup to spare.
+- The bench's check `drain_blocked` fails when `dr_valid` is high at the
+  third edge after `mbist_en` rises, while interface section 9.3 lets a line
+  presented before a core reset be accepted up to edge r+3. No test drives
+  that case, so the check is stricter than the interface there and was not
+  seen to fail.
+- ECO 2 of release 2.2 (kept at tag v2.2): its scratch routing holds every other net as special wiring, which
   carries no non-default rule, so the changed nets were routed to the
   LEF's spacing beside the clock nets and not to the clock rule's double
   spacing. The sign-off routing item also holds such nets to the LEF's
   spacing, and no check of the new wires against the clock rule was run.
-- The ECO stage draws each changed net again whole. The read slot, which
+- ECO 2 of release 2.2: the ECO stage draws each changed net again whole. The read slot, which
   runs to every bank, was redrawn with the rest (193 um of wire for five
   nets), and its worst path lost 13.1 ps at SS at 1 GHz (+76.1 ps left).
-- The ECO stage's queries follow the form that synthesis gave the guard's
+- ECO 2 of release 2.2: the ECO stage's queries follow the form that synthesis gave the guard's
   count (one next-state gate a register, with the inverted enable as the
   hold term). A netlist of another form stops the stage with an error;
   the stage does not map the change otherwise.
-- Hold at FF is +10.9 ps in release 2.2 (+13.7 ps in 2.1), and the VSS drop
-  rose to 1.70% and 1.99% (1.36% and 1.59% in 2.1), both within their
-  limits (run 51). The base's goals are met with 74.2 um2 of cell area and
-  24.4 ps of 1 GHz setup to spare.
 - No ECO of this release uses a spare flop. Connecting one to a leaf of the
   tree and into a chain, with its frozen `except` entry and the skew check,
   is written down (specification section 15.1) but not tried.
@@ -490,8 +601,9 @@ as its record and run 48 state.
   its latest sinks behind the clock split buffer, and the worst clock pin
   slew at typical 55.6 ps against 60 ps (run 48). The tree of release 2.2,
   built again around the spare groups, has 69.4 ps with an entry register
-  as the latest sink, and 49.3 ps of clock pin slew (run 51); how the tree
-  lands still follows the placement.
+  as the latest sink, and 49.3 ps of clock pin slew (run 51), and that of
+  release 2.3 65.5 ps and 52.6 ps (run 55); how the tree lands still
+  follows the placement.
 - No port register is clocked ahead of the mean arrival (review row DR3-2),
   and no entry's registers were moved toward its clock gate: each entry's
   mask bits sit by the select logic of their columns. A gate for each
@@ -524,9 +636,9 @@ as its record and run 48 state.
   leaves out the markers of rules that stock blocks break too. LVS traces the
   GDS's metal to the cells' pins, since the kit has no LVS deck, and the banks
   are black boxes without layout.
-- Global routing ends with 169 tracks on 163 gcell edges over the reduced
+- Global routing ends with 63 tracks on 61 gcell edges over the reduced
   capacity that the flow sets for detailed routing, and none over the full
-  capacity (run 48). Detailed
+  capacity (run 55). Detailed
   routing finishes with no marker.
 
 ## Hand-off views
@@ -534,17 +646,16 @@ as its record and run 48 state.
 `make views` writes every view from the routed layout into
 `build/flow/vsq/views/`: the GDS, the LEF abstract, the netlist, SPEF at both
 corners, and for each grade the Liberty models at SS and FF and the
-constraints of each mode. `make ECO=eco2 views` writes those of ECO 2 into
-`build/eco2/vsq/views/`. `make views-commit` copies the abstract and the
-four timing models into [views/](views), and those of ECO 2 into
-[views/eco2/](views/eco2), which the sign-off command compares with the ones
-just built. The part ships ECO 2's views. The pin table
+constraints of each mode. `make views-commit` copies the abstract and the
+four timing models into [views/](views), which the sign-off command
+compares with the ones just built. The views in `views/` are those of
+release 2.3; those of ECO 2 stand at tag v2.2. The pin table
 [doc/pin_order.rst](doc/pin_order.rst) is that of release 1.1, and `make
 check-pins` holds every new abstract to it. The clock insertion delay
-stands in each timing model's header: 229.8 ps at SS and 142.1 ps at FF in
-the base of release 2.2 (142.2 ps in ECO 2; mean over 10,189 sinks),
-against 220.6 ps and 135.2 ps in release 2.1, 244.2 ps and 150.8 ps in
-release 2.0 and 234.1 ps and 141.3 ps in release 1.1.
+stands in each timing model's header: 234.0 ps at SS and 142.5 ps at FF in
+release 2.3 (mean over 10,197 sinks), against 229.8 ps and 142.1 ps in the
+base of release 2.2, 220.6 ps and 135.2 ps in release 2.1, 244.2 ps and
+150.8 ps in release 2.0 and 234.1 ps and 141.3 ps in release 1.1.
 
 ## Use
 
@@ -556,15 +667,14 @@ C compiler for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | **The test command.** Function checks of the 1 GHz grade (lock, design, bench, coverage, mutants), the lock check of the 850 MHz configuration, the bench from random start values, the clock gate check's bad case, the counter's unit bench and its bad case, the reads across a core reset and their bad case, the flow through scan stitching with its checks, the spare stage with `check-spares` and its bad case, equivalence of the stitched netlist with the RTL, the early sign-off run on its DEF, the own checks' bad cases (the GDS layer and DEF net comparisons included) and the ECO 2 copy's bench in the four-state simulator. It closes with a line `N passed, N failed`. |
+| `make ci` | **The test command.** Function checks of the 1 GHz grade (lock, design, bench, coverage, mutants), the lock check of the 850 MHz configuration, the bench from random start values, the clock gate check's bad case, the read slot and unmapped address cases in full, the unit bench of `STATUS` and its bad case, the counter's unit bench and its bad case, the reads across a core reset and their bad case, the flow through scan stitching with its checks (the layout check's listed miss printed as `miss`), the layout check's bad cases, the spare stage with `check-spares` and its bad case, equivalence of the stitched netlist with the RTL, the early sign-off run on its DEF and the own checks' bad cases. It closes with a line `N passed, N failed`. |
 | `make` | Synthesis to the finished layout and GDS under `build/flow/vsq/`, implemented with the 1 GHz constraints. |
 | `make views` | Hand-off views of both grades in `build/flow/vsq/views/`, each written in a session of its own. |
 | `make views-commit` | Copies the kept views into `views/`. |
-| `make signoff` | Rebuilds the base layout and ECO 2 from a clean build folder, runs `signoff run --record` on `signoff/vsq.toml` and `signoff/vsq_1ghz.toml` side by side, then on `signoff/vsq_eco2.toml` and `signoff/vsq_eco2_1ghz.toml` side by side, and the equivalence step, every own check (`check-*`) and the power and drop checks at each grade on both final netlists. |
-| `make ECO=eco2 TARGET` | The same targets on ECO 2, built on the routed base under `build/eco2/` from the patched copy in `build/eco2/src/`. |
-| `make ECO=eco2 eco-bench`, `eco-bench-simulator` | The patched copy's bench runs, in both simulators or in the four-state simulator alone. |
-| `make ECO=eco2 eco-layers` | The GDS layers that differ between the base and ECO 2, with a bad case `make gds-layers-bad`. |
-| `make ECO=eco2 eco-paths` | Slack of the paths that ECO 2 changes, on both layouts at each corner (`GRADE` selects the grade). |
+| `make signoff` | Rebuilds the layout from a clean build folder, runs `signoff run --record` on `signoff/vsq.toml` and `signoff/vsq_1ghz.toml` side by side, then the equivalence step, every own check (`check-*`) and the power and drop checks at each grade on the final netlist. |
+| `make check-layout`, `make check-layout-bad` | Floorplan and scan targets of a placed layout; items named in `CHECK_LISTED_MISSES` print as `miss`, and a listed item that passes fails the check. The bad cases are broken settings and a miss list with a passing item. |
+| `make unit-status`, `make unit-status-bad` | The unit bench of `STATUS` with the BIST bits arriving apart, and its failure on a lost order. |
+| `make ECO=eco2 TARGET` | ECO 2's build of release 2.2. It runs at tag v2.2 (5fd219d); at a later commit it stops with that message. |
 | `make check-spares` | Every spare cell against the table of the spare stage: master, place and tie nets (`check-spares-bad` fails on a resized spare and a spare input off its tie). |
 | `make GRADE=850mhz TARGET` | Runs `timing`, `ci-flow`, `check-skew` or a grade's own checks with the constraints or sign-off run of the 850 MHz grade (the default is `1ghz`). |
 | `make bench` | All testbench runs in Verilator and in the four-state simulator (`PERIOD_NS=1.0` for the 1 GHz period). |
@@ -585,15 +695,16 @@ C compiler for the protocol models.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `vsq` |
 | `macros/` | Behavioural model of the register-file macro |
-| `tb/` | Self-checking testbench, reference model, netlist testbench, the counter's unit bench, the bench of reads across a core reset |
+| `tb/` | Self-checking testbench, reference model, netlist testbench, the counter's unit bench, the bench of reads across a core reset, the unit bench of `STATUS` |
 | `model/` | Protocol models of the ordering and replay rules |
 | `constraints/` | SDC by mode (`func`, `shift`, `mbist`) for each grade, from grade files and mode files |
 | `flow/` | Layout scripts, one per stage, with their settings and the frozen pin places |
 | `scripts/` | Own checks, bump feed points, pin table, grade design description, report excerpts, CI steps |
-| `signoff/` | Sign-off configurations of both grades for the base and for ECO 2, shared settings, locked limits, pending list |
+| `signoff/` | Sign-off configurations of both grades, those of ECO 2 of release 2.2, shared settings, locked limits, pending list |
 | `tools/` | All that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | Specification, interface, integration notes, pin order, review table |
-| `views/` | Abstract and timing models of both grades kept for integration, those of ECO 2 in `views/eco2/` |
+| `views/` | Abstract and timing models of both grades kept for integration |
 | `runs/` | Table of runs, a record of each run that decided something, report excerpts and pictures |
-| `eco/` | ECO 2's patch of the RTL, bench and interface text, and the make rules of the ECO build |
+| `eco/` | ECO 2's patch of the RTL, bench and interface text of release 2.1, and the make rules of the ECO build, which run at tag v2.2 |
 | `tests/cases/` | Bad inputs that the own checks must fail |
+| `tests/faults/` | The faults of release 2.2 that release 2.3 mends, which the sign-off command plants again and the bench must fail |
