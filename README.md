@@ -155,7 +155,7 @@ those of run 55 at d019869.
 
 Release 2.2 is commit 5fd219d (tag v2.2), and **both of its layouts are
 signed off at both grades** with all of the release's goals. Both are built
-by `make signoff` from a clean checkout:
+by `make signoff` from a clean checkout of that commit:
 
 - The **base layout** is release 2.1 with 69 groups of spare cells (897
   cells, 93.6 um2) in its base layers, so that later changes of function
@@ -538,19 +538,21 @@ repeated at 5fd219d; release 2.3 replaces that layout.
   presented before a core reset be accepted up to edge r+3. No test drives
   that case, so the check is stricter than the interface there and was not
   seen to fail.
-- ECO 2 of release 2.2 (kept at tag v2.2): its scratch routing holds every other net as special wiring, which
-  carries no non-default rule, so the changed nets were routed to the
-  LEF's spacing beside the clock nets and not to the clock rule's double
-  spacing. The sign-off routing item also holds such nets to the LEF's
-  spacing, and no check of the new wires against the clock rule was run.
-- ECO 2 of release 2.2: the ECO stage draws each changed net again whole. The read slot, which
-  runs to every bank, was redrawn with the rest (193 um of wire for five
-  nets), and its worst path lost 13.1 ps at SS at 1 GHz (+76.1 ps left).
-- ECO 2 of release 2.2: the ECO stage's queries follow the form that synthesis gave the guard's
-  count (one next-state gate a register, with the inverted enable as the
-  hold term). A netlist of another form stops the stage with an error;
-  the stage does not map the change otherwise.
-- No ECO of this release uses a spare flop. Connecting one to a leaf of the
+- ECO 2 of release 2.2 (kept at tag v2.2): its scratch routing holds every
+  other net as special wiring, which carries no non-default rule, so the
+  changed nets were routed to the LEF's spacing beside the clock nets and
+  not to the clock rule's double spacing. The sign-off routing item also
+  holds such nets to the LEF's spacing, and no check of the new wires
+  against the clock rule was run.
+- ECO 2 of release 2.2: the ECO stage draws each changed net again whole.
+  The read slot, which runs to every bank, was redrawn with the rest (193 um
+  of wire for five nets), and its worst path lost 13.1 ps at SS at 1 GHz
+  (+76.1 ps left).
+- ECO 2 of release 2.2: the ECO stage's queries follow the form that
+  synthesis gave the guard's count (one next-state gate a register, with the
+  inverted enable as the hold term). A netlist of another form stops the
+  stage with an error; the stage does not map the change otherwise.
+- No ECO of release 2.2 uses a spare flop. Connecting one to a leaf of the
   tree and into a chain, with its frozen `except` entry and the skew check,
   is written down (specification section 15.1) but not tried.
 - The slack of the changed paths (specification section 15.5) comes from
