@@ -522,7 +522,7 @@ repeated at 5fd219d; release 2.3 replaces that layout.
 | Views of release 2.3 | closed, `views/` (98d089c): both timing models at both grades new, abstract unchanged |
 | Documents: specification 3.3, 3.4, 9.2; interface 5.5, 10.1, 10.2; the corrections of the interface and the specification merged in e78e5cc; integration notes 6.2 and 13; review rows DR5-1 to DR5-3; records of runs 52 to 55 | closed |
 | Mutants of the new lookup logic | closed: survivor 26 of run 52 and survivor 18 of runs 52 to 54 got cases that catch them (`read_order` at every entry, `stale_lines`), and run 55 left only mutant 3 |
-| CI with the new cases, the unit bench of `STATUS` and its bad case, and the layout check with its listed miss, under 20 minutes with an empty HOME | closed: `.ci/run` in a fresh clone of ac45f88 with an empty HOME at 8 threads, 14 of 14 passed in 706 s, with the flow step printing the utilization miss. Left out of CI, for their time: the layout stages after scan stitching, the sign-off runs of the full layout and `check-pins-bad`, which needs a built abstract. |
+| CI with the new cases, the unit bench of `STATUS` and its bad case, and the layout check with its listed miss, under 20 minutes with an empty HOME | closed: `.ci/run` in a fresh clone of 50b625b (the code of d019869) with an empty HOME at 8 threads, 14 of 14 passed in 669 s, with the flow step printing the utilization miss (ac45f88 before the longer read order case: 14 of 14 in 706 s). Left out of CI, for their time: the layout stages after scan stitching, the sign-off runs of the full layout and `check-pins-bad`, which needs a built abstract. |
 
 ## Known weaknesses
 
