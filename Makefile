@@ -290,27 +290,38 @@ CHECK_LAYOUT_DEF ?= $(RESULTS_DIR)/$(CHECK_STAGE).def
 CHECK_REPORTS ?= $(REPORTS_DIR)
 OPENROAD      ?= openroad
 
-# The mended RTL of release 2.3 starts at 48.5% in the outline frozen with the
-# RTL of release 1.0, outside the band of the utilization item. The outline is
-# kept so that the abstract does not change, and the item stays a listed miss.
-CHECK_LISTED_MISSES ?= utilization
+# An item that misses its target fails the check unless signoff/pending, the
+# project's list of open items, holds a row for it (check-layout-ITEM).
+CHECK_PENDING ?= signoff/pending
 
 check-layout: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 	CHECK_DEF=$(CHECK_LAYOUT_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) REPORTS_DIR=$(CHECK_REPORTS) \
-	CHECK_LISTED_MISSES="$(CHECK_LISTED_MISSES)" $(OPENROAD) -no_init -exit scripts/check_layout.tcl
+	CHECK_PENDING=$(CHECK_PENDING) $(OPENROAD) -no_init -exit scripts/check_layout.tcl
 
-# The same check with settings that break the targets must fail, and so must a
-# miss list that holds an item that passes.
+# The same check must fail with settings that break the targets, with a
+# starting utilization of 0.492 and no row for it in a copy of the list of
+# open items, and with a row in that list for an item that passes.
+CHECK_BAD_DIR := build/checks/layout_bad
+
 check-layout-bad: $(RESULTS_DIR)/$(CHECK_STAGE).odb
+	@mkdir -p $(CHECK_BAD_DIR)
+	@grep -v '^check-layout-' $(CHECK_PENDING) > $(CHECK_BAD_DIR)/pending_without_layout || true
+	@{ cat $(CHECK_PENDING); echo "check-layout-aspect  an item that passes"; } > $(CHECK_BAD_DIR)/pending_with_aspect
 	@if $(MAKE) --no-print-directory check-layout CHECK_SETTINGS=tests/cases/check_layout_bad.tcl; then \
 	  echo "check-layout passed a bad case"; false; \
 	else \
 	  echo "check-layout failed the bad case, as it must"; \
 	fi
-	@if $(MAKE) --no-print-directory check-layout CHECK_LISTED_MISSES="$(CHECK_LISTED_MISSES) aspect"; then \
-	  echo "check-layout passed a miss list with a passing item"; false; \
+	@if $(MAKE) --no-print-directory check-layout CHECK_REPORTS=tests/cases/check_layout_outline \
+	    CHECK_PENDING=$(CHECK_BAD_DIR)/pending_without_layout; then \
+	  echo "check-layout passed a missed utilization that is not in the list of open items"; false; \
 	else \
-	  echo "check-layout failed the miss list with a passing item, as it must"; \
+	  echo "check-layout failed a missed utilization that is not in the list of open items, as it must"; \
+	fi
+	@if $(MAKE) --no-print-directory check-layout CHECK_PENDING=$(CHECK_BAD_DIR)/pending_with_aspect; then \
+	  echo "check-layout passed a row of open items under which the item passes"; false; \
+	else \
+	  echo "check-layout failed a row of open items under which the item passes, as it must"; \
 	fi
 
 picture: $(RESULTS_DIR)/$(CHECK_STAGE).odb

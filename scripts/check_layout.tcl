@@ -20,29 +20,44 @@ set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set failures 0
-set misses   0
+set open     0
 
-# Listed misses print as "miss" and do not fail the check. A listed item that
-# passes fails, so that the list is kept to the misses that still stand.
-set listed_misses {}
-if {[info exists ::env(CHECK_LISTED_MISSES)]} {
-  set listed_misses $::env(CHECK_LISTED_MISSES)
+# Open items: an item that misses its target fails the check unless the
+# project's list of open items, signoff/pending, holds a row for it under the
+# key check-layout-ITEM (the item's name with hyphens for spaces). Such an
+# item prints as "open" and leaves the check open, not passed. A row under
+# which the item passes, or which names no item, fails the check.
+set pending_file signoff/pending
+if {[info exists ::env(CHECK_PENDING)] && $::env(CHECK_PENDING) ne ""} {
+  set pending_file $::env(CHECK_PENDING)
 }
+if {[catch {open $pending_file} pending]} {
+  puts "FAIL cannot read the list of open items $pending_file"
+  exit 1
+}
+set pending_rows {}
+foreach line [split [read $pending] "\n"] {
+  set key [lindex [regexp -inline {^\S+} [string trim $line]] 0]
+  if {[string match check-layout-* $key]} { lappend pending_rows $key }
+}
+close $pending
 
 set checked {}
 
 proc check {name ok detail} {
-  lappend ::checked $name
-  set listed [expr {$name in $::listed_misses}]
+  set key "check-layout-[string map {{ } -} $name]"
+  lappend ::checked $key
+  set listed [expr {$key in $::pending_rows}]
   if {$ok && !$listed} {
     set verdict pass
   } elseif {!$ok && $listed} {
-    set verdict miss
-    incr ::misses
+    set verdict open
+    incr ::open
+    append detail " (open: $key in $::pending_file)"
   } else {
     set verdict FAIL
     incr ::failures
-    if {$listed} { append detail " (listed as a miss, but passes)" }
+    if {$listed} { append detail " (passes, but $key stands in $::pending_file)" }
   }
   puts [format "%-4s %-24s %s" $verdict $name $detail]
 }
@@ -58,11 +73,22 @@ set height [um [$die dy]]
 check aspect [expr {abs($height / $width - 1.2) < 0.01 && $core_aspect == 1.2}] \
   [format "%.3f x %.3f um, aspect %.4f" $width $height [expr {$height / $width}]]
 
+# Starting utilization: the synthesized cells and the banks, as the outline
+# stage counted them, over the frozen outline
 set outline [open $::env(REPORTS_DIR)/outline.rpt]
-regexp -line {^utilization\s+([0-9.]+)} [read $outline] -> start_utilization
+set text    [read $outline]
 close $outline
-check utilization [expr {abs($start_utilization - 0.48) < 0.005 && $core_utilization == 0.48}] \
-  "starting utilization $start_utilization"
+if {![regexp -line {^cell area\s+([0-9.]+)} $text -> cell_area] || ![regexp -line {^macro area\s+([0-9.]+)} $text -> macro_area]} {
+  # A report that can't be read fails, whatever the list of open items says.
+  lappend checked check-layout-utilization
+  puts [format "%-4s %-24s %s" FAIL utilization "no cell or macro area in $::env(REPORTS_DIR)/outline.rpt"]
+  incr failures
+} else {
+  set start_utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
+  check utilization [expr {abs($start_utilization - 0.48) < 0.005 && $core_utilization == 0.48}] \
+    [format "starting utilization %.5f (%.1f um2 of cells and %.1f um2 of banks), target 0.48 +- 0.005" \
+      $start_utilization $cell_area $macro_area]
+}
 
 # ============================================================================
 # Bank macros
@@ -234,11 +260,18 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest  [tcl::mathfunc::max {*}$lengths]
 check "scan chains" [expr {$shortest > 0 && $longest <= 1.05 * $shortest && $scan_chains == 8}] "lengths $lengths"
 
-foreach name $listed_misses {
-  if {$name ni $checked} {
-    puts [format "%-4s %-24s %s" FAIL $name "listed as a miss, but no such item"]
+foreach key $pending_rows {
+  if {$key ni $checked} {
+    puts [format "%-4s %-24s %s" FAIL $key "stands in $pending_file, but names no item"]
     incr failures
   }
 }
-puts "failures $failures, listed misses $misses"
+if {$failures} {
+  set verdict FAIL
+} elseif {$open} {
+  set verdict OPEN
+} else {
+  set verdict PASS
+}
+puts "check-layout $verdict: failures $failures, open items $open"
 if {$failures} { exit 1 }
