@@ -26,7 +26,7 @@ review table in [doc/design_review.rst](doc/design_review.rst).
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
-| 2.3 | d019869 (tag v2.3) | RTL mends of the read slot, unmapped reads and the BIST bits' order in `STATUS`, with ECO 2's rule in the RTL; new layout in the same outline, pins and abstract | run 55, `SIGNOFF PASS` at 850 MHz and at 1 GHz with the release's goals, and both release runs pass; starting utilization 48.5%, a listed miss of the own layout check |
+| 2.3 | d019869 (tag v2.3) | RTL mends of the read slot, unmapped reads and the BIST bits' order in `STATUS`, with ECO 2's rule in the RTL; new layout in the same outline, pins and abstract | **not signed off** while the row `check-layout-utilization` stands in `signoff/pending`: the own layout check misses its utilization item (0.48525 against 0.48 +- 0.005); run 55 gave `SIGNOFF PASS` at 850 MHz and at 1 GHz with the release's goals, and both release runs pass |
 | 2.2 | 5fd219d (tag v2.2) | spare cells in the base layers; ECO 2, the guard's count restarts at a read slot, as a metal-only change; the part ships ECO 2 | run 51, `SIGNOFF PASS` for the base and for ECO 2 at 850 MHz and at 1 GHz with the release's goals; release runs in [runs/r51_release.rst](runs/r51_release.rst) |
 | 2.1 | 2fda372 (tag v2.1) | power and area recovery at both grades, same die and abstract | run 48, `SIGNOFF PASS` at 850 MHz and at 1 GHz with the release's goals, and both release runs pass |
 | 2.0 | 27ae546 (tag v2.0) | the 1 GHz grade: one layout signed off at 850 MHz and 1 GHz | run 27, `SIGNOFF PASS` at 850 MHz and at 1 GHz, and both release runs pass |
@@ -62,8 +62,12 @@ commit stops with that message.
 
 ## Release 2.3
 
-Release 2.3 is commit d019869 (tag v2.3), and **it is signed off at both
-grades** with the release's goals. It is a new layout from RTL that mends
+Release 2.3 is commit d019869 (tag v2.3). **It is not signed off while
+the row `check-layout-utilization` stands in
+[signoff/pending](signoff/pending)**: the requirements sign a design off
+when its sign-off runs give `SIGNOFF PASS` and the project's own checks
+pass, and the own layout check misses its starting utilization item. The
+sign-off command passed at both grades with the release's goals (run 55). It is a new layout from RTL that mends
 three places where release 2.2 broke a rule of the interface
 specification, and its RTL holds ECO 2's guard rule, as release 2.0 held
 ECO 1's. No port, register, mode or feature was added. The outline, pins,
@@ -97,26 +101,26 @@ SIGNOFF PASS vsq: 30 passed; not applicable: frozen, antenna, levels, record
 SIGNOFF PASS vsq_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record
 ```
 
-Every locked limit and every goal of the release passed at both grades, the
-`faults` item passed 3 of 3, and the pending list
-[signoff/pending](signoff/pending) is empty. The equivalence step proved
+Every locked limit and every goal of the release passed at both grades, and
+the `faults` item passed 3 of 3. The equivalence step proved
 the final netlist equal to the RTL (EQUIVALENT, exit 0). Every other own
 check passed: check-skew (65.5 ps at SS, 55.1 ps at FF), check-scan (10,337
 bits), check-reset-x (0 of 417), check-bist-netlist, check-vt (2.2%),
 check-m7, check-spares, check-pins, and at each grade check-ir-windows
 (1.51% and 1.76%), check-bank-power (4.72 and 5.53 mW) and power-split
-(56.78 and 66.44 mW). check-layout passed every item but one, which it
-prints as a listed miss:
+(56.78 and 66.44 mW). check-layout passes every item but one. An item that misses its target
+fails the check unless `signoff/pending` holds a row for it; with the row
+the check ends open, not passed. On run 55's placed layout at 2c7d2a9:
 
 ```
-miss utilization              starting utilization 0.485
-failures 0, listed misses 1
+open utilization              starting utilization 0.48525 (6595.4 um2 of cells and 1872.6 um2 of banks), target 0.48 +- 0.005 (open: check-layout-utilization in signoff/pending)
+check-layout OPEN: failures 0, open items 1
 ```
 
 The mended RTL synthesizes to 6,595.4 um2 of cells against 6,499.9 um2 at
-the freeze of release 1.0, so the frozen outline starts at 48.5% and not
-within 0.5 points of 48%. The outline was kept, so that the abstract and
-the part's floorplan do not change. The item stays open below.
+the freeze of release 1.0, so the frozen outline starts at 0.48525, outside
+0.48 +- 0.005. The outline was kept, so that the abstract and the part's
+floorplan do not change. The row and the item stay open below.
 
 `signoff run --release` then ran on both configurations on the same build,
 beside the locked limits and with the figures that run 55 recorded in
@@ -130,8 +134,7 @@ SIGNOFF PASS vsq_1ghz: 30 passed; not applicable: frozen, antenna, levels, fault
 The worst 1 GHz path now ends at the read slot flop `u_lookup.stage_forward`
 (+84.1 ps, [runs/r53_paths.txt](runs/r53_paths.txt)). Runs 52 to 54 built
 the same layout before, at 41c36af, 2b7550c and dda33e1, with the same
-figures; run 53 failed only on check-layout's utilization item, before the
-miss was listed. The mutation run of run 55 left only mutant 3, as in every
+figures; runs 53 and 54 failed on check-layout's utilization item. The mutation run of run 55 left only mutant 3, as in every
 release (96.7%, control mutants 100% at 850 MHz and 95% at 1 GHz).
 Mutant 18 of runs 52 to 54, the lookup's data-accepted compare of one
 entry stuck at 1, is caught since the `read_order` case puts its held-back
@@ -434,7 +437,7 @@ their run records.
 | Modes | func, shift, mbist | all three timed at SS, TT and FF on both layouts | all three timed at SS, TT and FF | the same | the same | sign-off |
 | Scan | full scan, 8 chains within 5% | 8 chains of 1,281 and 1,282 flops, 10,331 bits shifted on each final netlist with no mismatch | 8 chains of 1,282 and 1,283 flops, 10,337 bits shifted with no mismatch; spare flops outside the chains | the same netlists | the same netlist | `make check-scan` |
 | Vt mix | SLVT at most 32% of cells | 2.7% | 2.2% | the same layouts | the same layout | `make check-vt` |
-| Outline | 120.582 x 144.720 um, frozen at 48% starting utilization | 17,451 um2, item passed | 17,451 um2, starting utilization 48.5% (listed miss of the own check's band of 0.5 points) | the same | the same | sign-off placement, goals, `make check-layout` |
+| Outline | 120.582 x 144.720 um, frozen at 48% starting utilization | 17,451 um2, item passed | 17,451 um2, starting utilization 0.48525, outside 0.48 +- 0.005: open, `check-layout-utilization` in `signoff/pending` | the same | the same | sign-off placement, goals, `make check-layout` |
 | Pins, pin order, bump grid | those of release 1.1 | both abstracts equal to 1.1's byte for byte | abstract equal to 1.1's byte for byte | the same | the same | `make check-pins`, sign-off rebuilt |
 | Edges and layers | pins by interface, signals M1 to M7 | signals on M2 to M7, M8 and M9 power only; ECO 2 differs from the base in M2 to M7 and V1 to V6 only | signals on M2 to M7, M8 and M9 power only | the same | the same | `make check-layout`, sign-off routing |
 | Kept M7 tracks | one third free at full height | 640 of 1,884 tracks (34.0%), no wire on them, both layouts | 640 of 1,884 tracks (34.0%), no wire on them | the same | the same | `make check-m7` |
@@ -514,21 +517,22 @@ repeated at 5fd219d; release 2.3 replaces that layout.
 | `STATUS` keeps the order of `MBIST_FAIL` and `MBIST_DONE` across the crossing, crossing declaration says how | closed, `vsq_apb_regs` and the sign-off crossing entries; `make unit-status` fails on 2.2's register block and passes after, `unit-status-bad` in CI |
 | ECO 2's guard rule held in the RTL and bench | closed, b7aba7b; the bench's `guard_restart` case |
 | Faults planted again by sign-off | closed, `faults` 3 of 3 (run 55) |
-| One new layout of the mended RTL, signed off at both grades with every locked limit, the goals, equivalence and every own check on the final netlist | closed, run 55 at d019869, `make signoff` with no failed step, except the item below |
-| check-layout, starting utilization within 0.5 points of 48% | open, listed miss: 48.5% (0.48525), because the mended RTL synthesizes to 6,595.4 um2 against 6,499.9 um2 at the freeze and the outline is kept for the abstract; `CHECK_LISTED_MISSES` in the Makefile, and the check fails if the item passes |
+| One new layout of the mended RTL, signed off at both grades with every locked limit, the goals, equivalence and every own check on the final netlist | open: run 55 at d019869 passed the sign-off command at both grades, equivalence and every own check but the item below, so release 2.3 is not signed off |
+| check-layout, starting utilization within 0.5 points of 48% | open, row `check-layout-utilization` in `signoff/pending`: 0.48525, because the mended RTL synthesizes to 6,595.4 um2 against 6,499.9 um2 at the freeze and the outline is kept for the abstract |
+| An own check fails on a miss unless `signoff/pending` holds its row | closed, 2c7d2a9: check-layout reads `signoff/pending` and nothing else, ends open with the row and fails without it; `check-layout-bad` in CI fails a missed utilization (0.492) with no row, which the check of 62d2616 passed. No other own check takes a list of misses. |
 | `signoff run --release` at both grades beside the locked limits | closed, both pass on run 55's build at 2857fc9 (code of d019869), 7 threads each, side by side |
 | Setup at both grades with the release's margins after the read slot change | closed, +84.1 ps at 1 GHz against the goal of +50 ps and +74.4 ps in 2.2; the worst path now ends at the slot flop |
 | ECO 2's patch, stages and configurations kept in the tree outside the build and CI, with the commit at which they run | closed, 5fd219d (tag v2.2); `make ECO=eco2` stops with that message |
 | Views of release 2.3 | closed, `views/` (98d089c): both timing models at both grades new, abstract unchanged |
 | Documents: specification 3.3, 3.4, 9.2; interface 5.5, 10.1, 10.2; the corrections of the interface and the specification merged in e78e5cc; integration notes 6.2 and 13; review rows DR5-1 to DR5-3; records of runs 52 to 55 | closed |
 | Mutants of the new lookup logic | closed: survivor 26 of run 52 and survivor 18 of runs 52 to 54 got cases that catch them (`read_order` at every entry, `stale_lines`), and run 55 left only mutant 3 |
-| CI with the new cases, the unit bench of `STATUS` and its bad case, and the layout check with its listed miss, under 20 minutes with an empty HOME | closed: `.ci/run` in a fresh clone of 50b625b (the code of d019869) with an empty HOME at 8 threads, 14 of 14 passed in 669 s, with the flow step printing the utilization miss (ac45f88 before the longer read order case: 14 of 14 in 706 s). Left out of CI, for their time: the layout stages after scan stitching, the sign-off runs of the full layout and `check-pins-bad`, which needs a built abstract. |
+| CI with the new cases, the unit bench of `STATUS` and its bad case, and the layout check's bad cases, under 20 minutes with an empty HOME | open for 2c7d2a9, whose layout check and bad case have not been through `.ci/run` yet; `.ci/run` in a fresh clone of 50b625b (the code of d019869, with the list of misses that 2c7d2a9 removed) with an empty HOME at 8 threads, 14 of 14 passed in 669 s. Left out of CI, for their time: the layout stages after scan stitching, the sign-off runs of the full layout and `check-pins-bad`, which needs a built abstract. |
 
 ## Known weaknesses
 
-- The own layout check's utilization item is a listed miss in release 2.3:
-  the frozen outline starts at 48.5% with the mended RTL. A later RTL change
-  that adds cells moves it further from 48%, with the outline fixed.
+- Release 2.3 misses the own layout check's utilization item: the frozen
+  outline starts at 0.48525 with the mended RTL. A later RTL change that
+  adds cells moves it further from 0.48, with the outline fixed.
 - Hold at FF is +8.3 ps in release 2.3 (+10.9 ps in 2.2), and the VSS drop
   is 1.82% and 2.13% (1.70% and 1.99% in 2.2), within their limits (run
   55). The goals are met with 50.1 um2 of cell area and 34.1 ps of 1 GHz
@@ -669,12 +673,12 @@ C compiler for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | **The test command.** Function checks of the 1 GHz grade (lock, design, bench, coverage, mutants), the lock check of the 850 MHz configuration, the bench from random start values, the clock gate check's bad case, the read slot and unmapped address cases in full, the unit bench of `STATUS` and its bad case, the counter's unit bench and its bad case, the reads across a core reset and their bad case, the flow through scan stitching with its checks (the layout check's listed miss printed as `miss`), the layout check's bad cases, the spare stage with `check-spares` and its bad case, equivalence of the stitched netlist with the RTL, the early sign-off run on its DEF and the own checks' bad cases. It closes with a line `N passed, N failed`. |
+| `make ci` | **The test command.** Function checks of the 1 GHz grade (lock, design, bench, coverage, mutants), the lock check of the 850 MHz configuration, the bench from random start values, the clock gate check's bad case, the read slot and unmapped address cases in full, the unit bench of `STATUS` and its bad case, the counter's unit bench and its bad case, the reads across a core reset and their bad case, the flow through scan stitching with its checks (the layout check ends open on the row in `signoff/pending`), the layout check's bad cases, the spare stage with `check-spares` and its bad case, equivalence of the stitched netlist with the RTL, the early sign-off run on its DEF and the own checks' bad cases. It closes with a line `N passed, N failed`. |
 | `make` | Synthesis to the finished layout and GDS under `build/flow/vsq/`, implemented with the 1 GHz constraints. |
 | `make views` | Hand-off views of both grades in `build/flow/vsq/views/`, each written in a session of its own. |
 | `make views-commit` | Copies the kept views into `views/`. |
 | `make signoff` | Rebuilds the layout from a clean build folder, runs `signoff run --record` on `signoff/vsq.toml` and `signoff/vsq_1ghz.toml` side by side, then the equivalence step, every own check (`check-*`) and the power and drop checks at each grade on the final netlist. |
-| `make check-layout`, `make check-layout-bad` | Floorplan and scan targets of a placed layout; items named in `CHECK_LISTED_MISSES` print as `miss`, and a listed item that passes fails the check. The bad cases are broken settings and a miss list with a passing item. |
+| `make check-layout`, `make check-layout-bad` | Floorplan and scan targets of a placed layout. An item that misses fails the check unless `signoff/pending` holds a row `check-layout-ITEM` for it; then it prints `open` and the check ends `check-layout OPEN`. A row under which the item passes, or that names no item, fails it. The bad cases are broken settings, a missed utilization with no row, and a row for an item that passes. |
 | `make unit-status`, `make unit-status-bad` | The unit bench of `STATUS` with the BIST bits arriving apart, and its failure on a lost order. |
 | `make ECO=eco2 TARGET` | ECO 2's build of release 2.2. It runs at tag v2.2 (5fd219d); at a later commit it stops with that message. |
 | `make check-spares` | Every spare cell against the table of the spare stage: master, place and tie nets (`check-spares-bad` fails on a resized spare and a spare input off its tie). |
