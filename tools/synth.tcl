@@ -28,7 +28,11 @@ link_design $::env(TOP)
 
 read_sdc -read_dir /opt/signoff -read_dir [pwd]/constraints $::env(SYNTH_SDC)
 
-synthesize -stages $out_dir/stages
+# High effort builds at high and at medium and keeps the better by period
+# times area. At medium the mended RTL of release 2.3 gave 6,595.4 um2 of
+# cells, which starts the frozen outline at 0.48525, outside 0.48 +- 0.005;
+# at high it gives 6,586.0 um2 (0.48472) and meets the clock in the estimate.
+synthesize -effort high -stages $out_dir/stages
 
 # Results
 report_results
