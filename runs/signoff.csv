@@ -4,37 +4,37 @@ vsq,bench_lookup_gbps,54.42
 vsq,bench_store_gbps,54.42
 vsq,bench_virus_from_ns,269
 vsq,bench_virus_to_ns,3797
-vsq,cell_area_um2,8474.9
+vsq,cell_area_um2,8439.74
 vsq,core_area_um2,17450.6
 vsq,die_area_um2,17450.6
 vsq,excepted_endpoints,364
 vsq,exceptions,15
-vsq,hold_slack_ns,0.008336
+vsq,hold_slack_ns,0.013776
 vsq,max_delays_ns,1.176
 vsq,period_ns,1.176
-vsq,power_mw,56.7776
-vsq,setup_slack_ns,0.191997
-vsq,synth_cells,47312
+vsq,power_mw,56.0445
+vsq,setup_slack_ns,0.177617
+vsq,synth_cells,46069
 vsq,timed_endpoints,67177
-vsq,wire_length_um,579507
+vsq,wire_length_um,553392
 vsq_1ghz,bench_lookup_cycles,3
 vsq_1ghz,bench_lookup_gbps,64
 vsq_1ghz,bench_store_gbps,64
 vsq_1ghz,bench_virus_from_ns,269
 vsq_1ghz,bench_virus_to_ns,3269
-vsq_1ghz,cell_area_um2,8474.9
+vsq_1ghz,cell_area_um2,8439.74
 vsq_1ghz,core_area_um2,17450.6
 vsq_1ghz,die_area_um2,17450.6
 vsq_1ghz,excepted_endpoints,364
 vsq_1ghz,exceptions,15
-vsq_1ghz,hold_slack_ns,0.008336
+vsq_1ghz,hold_slack_ns,0.013776
 vsq_1ghz,max_delays_ns,1
 vsq_1ghz,period_ns,1
-vsq_1ghz,power_mw,66.4376
-vsq_1ghz,setup_slack_ns,0.084085
-vsq_1ghz,synth_cells,47312
+vsq_1ghz,power_mw,65.5507
+vsq_1ghz,setup_slack_ns,0.089617
+vsq_1ghz,synth_cells,46069
 vsq_1ghz,timed_endpoints,67177
-vsq_1ghz,wire_length_um,579507
+vsq_1ghz,wire_length_um,553392
 vsq_eco1,bench_lookup_cycles,3
 vsq_eco1,bench_lookup_gbps,54.42
 vsq_eco1,bench_store_gbps,54.42
