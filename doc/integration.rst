@@ -543,3 +543,38 @@ The chains also hold the flops that the mends add and are ordered along
 the new tree, so test patterns must be built again from the netlist of
 release 2.3. Software that polls ``STATUS`` for ``MBIST_DONE`` can judge
 ``MBIST_FAIL`` in the same read (section 6.2).
+
+14 Release 2.4
+==============
+
+Release 2.4 is the RTL and bench of release 2.3 synthesized at high effort,
+laid out again in the same outline, pins, macro places, kept M7 tracks,
+supply straps and bump grid. Its function is that of release 2.3, and the
+abstract equals that of release 1.1 byte for byte. It replaces release 2.3
+as the layout that the part ships, because release 2.3 is not signed off:
+its synthesized cells start the frozen outline at 0.48525, outside the
+specification's 48% band, and release 2.4 starts it at 0.48472. Every view
+but the abstract is new and must be taken together with the others. What
+changes is given in the following table (run 57).
+
+=======================================  ===========================  ===========================
+View or figure                           Release 2.3                  Release 2.4
+=======================================  ===========================  ===========================
+Abstract (``views/vsq.lef``)             that of release 1.1          unchanged
+Synthesized cells, area before scan      47,312, 6,595.4 um2          46,069, 6,586.0 um2
+Starting utilization (outline frozen)    0.48525                      0.48472
+Netlist, cells without fill and taps     60,473                       59,197
+Spare cells                              897 in 69 groups             897 in 69 groups, none used
+Cell area without macros, taps and fill  8,474.9 um2                  8,439.7 um2
+GDS, netlist and parasitics              run 55                       new
+Timing models, both grades               tag v2.3                     new, in ``views/``
+Power at the virus load, 850 MHz         56.8 mW                      56.0 mW
+Power at the virus load, 1 GHz           66.4 mW                      65.6 mW
+``clk`` insertion delay at SS            234.0 ps                     222.4 ps
+``clk`` insertion delay at FF            142.5 ps                     136.2 ps
+Scan chains                              8, 1,282 and 1,283 flops     8, 1,282 and 1,283 flops
+=======================================  ===========================  ===========================
+
+The chains are ordered along the new tree and the netlist is new, so test
+patterns must be built again from the netlist of release 2.4. Registers,
+ports, modes and the register map are those of release 2.3.

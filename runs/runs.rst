@@ -71,6 +71,8 @@ Run  Commit   Stage reached      WNS ps      TNS   Hold WNS ps     Hold cells CT
 53   2b7550c  sign-off (26)      +84.1 (s)   0     +8.3 (s)        3,146 / 6,928         63        0     8,474.9 (s)
 54   dda33e1  sign-off (27)      +84.1 (s)   0     +8.3 (s)        3,146 / 6,928         63        0     8,474.9 (s)
 55   d019869  sign-off (28)      +84.1 (s)   0     +8.3 (s)        3,146 / 6,928         63        0     8,474.9 (s)
+56   cb271f3  sign-off (29)      +89.6 (s)   0     +13.8 (s)       3,050 / 6,942         28        0     8,439.7 (s)
+57   5b187d0  sign-off (30)      +89.6 (s)   0     +13.8 (s)       3,050 / 6,942         28        0     8,439.7 (s)
 ===  =======  =================  ==========  ====  ==============  ====================  ========  ====  ===========
 
 Notes to the table:
@@ -159,19 +161,21 @@ Run    Record                          Decision
 50     ``r49_eco2_bench.rst``          first clean build of base and ECO 2, views of 2.1
 51     ``r51_release.rst``             SIGNOFF PASS for the base and ECO 2 at both grades, release 2.2
 52     ``r53_mends.rst``               first layout of the mended RTL, worst path at the read slot flop
-53     ``r53_mends.rst``               SIGNOFF PASS at both grades, starting utilization 48.5% kept as a miss
+53     ``r53_mends.rst``               SIGNOFF PASS at both grades, starting utilization 0.48525 missed
 54     ``r53_mends.rst``               same layout after a restart, run 53 repeats exactly
-55     ``r53_mends.rst``               SIGNOFF PASS at both grades, release 2.3
+55     ``r53_mends.rst``               SIGNOFF PASS at both grades, utilization item missed, release 2.3
+56     ``r56_release.rst``             synthesis at high effort, utilization 0.48472, views of 2.3 fail rebuilt
+57     ``r56_release.rst``             SIGNOFF PASS at both grades, every own check passes, release 2.4
 =====  ==============================  ============================================
 
 3 Pictures and reports
 ======================
 
 ``vsq_units.png`` and its small copy ``vsq_units_small.png`` show the routed
-block of run 53 (release 2.3) with its cells coloured by unit, the spare
+block of run 57 (release 2.4) with its cells coloured by unit, the spare
 groups in black and the banks outlined (``flow/picture_units.py``, ``make
 picture-units``). ``vsq_drop.png`` is the static drop map of each rail at
-the 1 GHz virus load of run 53, and ``vsq_drop_850mhz.png`` that at the
+the 1 GHz virus load of run 57, and ``vsq_drop_850mhz.png`` that at the
 850 MHz virus load of the same layout,
 with the feed points and the worst point marked (``scripts/drop_map.py``,
 ``make drop-map``). ``vsq_drop_r27.png`` and ``vsq_drop_r27_850mhz.png`` are
@@ -189,9 +193,9 @@ hold paths at FF of run 15, cut out of the sign-off reports by
 
 ``r27_paths.txt`` holds the same excerpt for both grades of run 27.
 
-``r43_paths.txt``, ``r48_paths.txt`` and ``r53_paths.txt`` hold the same
-excerpt for the 1 GHz grade of run 43, run 48 (release 2.1) and run 53
-(release 2.3).
+``r43_paths.txt``, ``r48_paths.txt``, ``r53_paths.txt`` and
+``r57_paths.txt`` hold the same excerpt for the 1 GHz grade of run 43, run
+48 (release 2.1), run 53 (release 2.3) and run 57 (release 2.4).
 
 ``signoff.csv`` holds the main figures of the last ``make signoff`` of each
 configuration. It is written by the sign-off command with ``--record`` and is
@@ -278,4 +282,17 @@ the clone. Same layout and figures as run 53.
 (28) ``make signoff`` in a fresh clone beside the locked limits, then
 ``signoff run --release`` of both grades on its build. The row gives the
 1 GHz figures. At 850 MHz setup at SS is +192.0 ps. The layout check
-printed its utilization item as a listed miss.
+printed its utilization item as a listed miss, which 2c7d2a9 made a
+failure unless ``signoff/pending`` holds its row; release 2.3 is not signed
+off (``r56_release.rst``).
+
+(29) The RTL of release 2.3 synthesized at high effort, ``make signoff`` in
+a fresh clone beside the locked limits with the views of release 2.3
+committed, so ``rebuilt`` failed at both grades and nothing else did
+(``r56_release.rst``). The row gives the 1 GHz figures. At 850 MHz setup at
+SS is +177.6 ps.
+
+(30) ``make signoff`` at the commit with run 56's views, in a fresh clone
+beside the locked limits, then ``signoff run --release`` of both grades on
+its build. The row gives the 1 GHz figures. At 850 MHz setup at SS is
++177.6 ps. Same layout and figures as run 56.
