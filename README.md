@@ -13,9 +13,13 @@ the base layers and makes its first change of function with them, ECO 2, in
 the metal and via layers alone (run 51). Release 2.3 is a new layout from
 RTL that holds ECO 2's rule and mends three places where 2.2 broke a rule
 of the interface: the drain's read slot, reads of unmapped addresses and
-the order of the BIST bits in `STATUS` (run 55).
+the order of the BIST bits in `STATUS` (run 55); it is not signed off,
+because its synthesized cells start the frozen outline outside its 48%
+band. Release 2.4 is the same RTL synthesized at high effort and laid out
+again in the same outline, pins and abstract, and it is signed off at both
+grades (run 57).
 
-![VSQ routed, cells coloured by unit, spare groups in black, banks outlined](runs/vsq_units_small.png)
+![VSQ routed (release 2.4, run 57), cells coloured by unit, spare groups in black, banks outlined](runs/vsq_units_small.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), integration
@@ -26,7 +30,8 @@ review table in [doc/design_review.rst](doc/design_review.rst).
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
-| 2.3 | d019869 (tag v2.3) | RTL mends of the read slot, unmapped reads and the BIST bits' order in `STATUS`, with ECO 2's rule in the RTL; new layout in the same outline, pins and abstract | **not signed off** while the row `check-layout-utilization` stands in `signoff/pending`: the own layout check misses its utilization item (0.48525 against 0.48 +- 0.005); run 55 gave `SIGNOFF PASS` at 850 MHz and at 1 GHz with the release's goals, and both release runs pass |
+| 2.4 | 5b187d0 (tag v2.4) | the RTL and bench of 2.3 synthesized at high effort (6,586.0 um2 of cells, starting utilization 0.48472); new layout and timing models in the same outline, pins and abstract | run 57, `SIGNOFF PASS` at 850 MHz and at 1 GHz with the release's goals, every own check passes, `signoff/pending` is empty, and both release runs pass |
+| 2.3 | d019869 (tag v2.3) | RTL mends of the read slot, unmapped reads and the BIST bits' order in `STATUS`, with ECO 2's rule in the RTL; new layout in the same outline, pins and abstract | **not signed off**: the own layout check misses its utilization item (0.48525 against 0.48 +- 0.005), which stood as the row `check-layout-utilization` in `signoff/pending` from 2c7d2a9 until release 2.4; run 55 gave `SIGNOFF PASS` at 850 MHz and at 1 GHz with the release's goals, and both release runs pass |
 | 2.2 | 5fd219d (tag v2.2) | spare cells in the base layers; ECO 2, the guard's count restarts at a read slot, as a metal-only change; the part ships ECO 2 | run 51, `SIGNOFF PASS` for the base and for ECO 2 at 850 MHz and at 1 GHz with the release's goals; release runs in [runs/r51_release.rst](runs/r51_release.rst) |
 | 2.1 | 2fda372 (tag v2.1) | power and area recovery at both grades, same die and abstract | run 48, `SIGNOFF PASS` at 850 MHz and at 1 GHz with the release's goals, and both release runs pass |
 | 2.0 | 27ae546 (tag v2.0) | the 1 GHz grade: one layout signed off at 850 MHz and 1 GHz | run 27, `SIGNOFF PASS` at 850 MHz and at 1 GHz, and both release runs pass |
@@ -43,16 +48,17 @@ git tag -a v2.0 27ae546 -m "Release 2.0"
 git tag -a v2.1 2fda372 -m "Release 2.1"
 git tag -a v2.2 5fd219d -m "Release 2.2"
 git tag -a v2.3 d019869 -m "Release 2.3"
+git tag -a v2.4 5b187d0 -m "Release 2.4"
 ```
 
-Each release is rebuilt from its commit. At d019869, `make signoff`
-builds release 2.3 (`make all views`). At 5fd219d, `make signoff` builds
+Each release is rebuilt from its commit. At 5b187d0, `make signoff`
+builds release 2.4, and at d019869 release 2.3 (`make all views`). At 5fd219d, `make signoff` builds
 the base and ECO 2 (`make all views`, then `make ECO=eco2 all views`). At
 2fda372 and 27ae546, `make all views` rebuilds release 2.1 or 2.0. At
 7c8363f, `make all views` rebuilds release 1.0, and at 027c58c it rebuilds
 1.0 and then `make ECO=eco1 all views` builds ECO 1 on its routed database.
-Release 2.3 was built from its commit in run 55 and release 2.2 from
-its own in run 51. The earlier releases were not rebuilt since, and their
+Release 2.4 was built from its commit in run 57, release 2.3 from its
+own in run 55 and release 2.2 from its own in run 51. The earlier releases were not rebuilt since, and their
 commits are unchanged. ECO 1's build was retired at release 2.0, whose RTL holds
 ECO 1's change, and ECO 2's at release 2.3 in the same way. ECO 2's patch,
 stage scripts and configurations stay in the tree (`eco/`,
@@ -60,14 +66,85 @@ stage scripts and configurations stay in the tree (`eco/`,
 outside the build and CI, and run at 5fd219d; `make ECO=eco2` at a later
 commit stops with that message.
 
+## Release 2.4
+
+Release 2.4 is commit 5b187d0 (tag v2.4), and **it is signed off at both
+grades** with the release's goals, every own check passing and
+[signoff/pending](signoff/pending) empty. Its RTL and bench are those of
+release 2.3; the change is that synthesis runs at high effort, which
+builds at high and at medium effort and keeps the better by period times
+area (`tools/synth.tcl`, 7613348). At medium effort the mended RTL gave
+6,595.4 um2 of cells, which starts the outline frozen at release 1.0 at
+0.48525, outside 0.48 +- 0.005; at high effort it gives 6,586.0 um2 and
+0.48472. The outline, pins, pin order, macro places, kept M7 tracks, bump
+grid and spare groups (69 groups, 897 cells) are those of release 2.3, and
+the abstract still equals that of release 1.1. The timing models, GDS and
+netlist are new (integration notes section 14).
+
+Run 57 ran `make signoff` at 5b187d0 in a fresh clone with an empty build
+folder and the locked limits beside it, at 8 threads. It built the layout
+and its views once, ran the sign-off command with `--record` on
+`signoff/vsq.toml` (850 MHz) and `signoff/vsq_1ghz.toml` (1 GHz) side by
+side, then the equivalence step and every own check, in 30 minutes, and
+ended with no failed step:
+
+```
+check-layout PASS: failures 0, open items 0
+SIGNOFF PASS vsq: 30 passed; not applicable: frozen, antenna, levels, record
+SIGNOFF PASS vsq_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record
+```
+
+Every locked limit and every goal of the release passed at both grades, and
+the `faults` item passed 3 of 3. The equivalence step proved the final
+netlist equal to the RTL (EQUIVALENT, exit 0). Every own check passed:
+check-layout (starting utilization 0.48472), check-skew (40.8 ps at SS,
+35.1 ps at FF), check-scan (10,337 bits), check-reset-x (0 of 417),
+check-bist-netlist, check-vt (5.5%), check-m7, check-spares, check-pins,
+and at each grade check-ir-windows (1.50% and 1.75%), check-bank-power
+(4.72 and 5.53 mW) and power-split (56.04 and 65.55 mW). The mutation run
+left only mutant 3, as in every release (96.7%, control mutants 100% at
+850 MHz and 95% at 1 GHz). Run 56 had built the same layout at cb271f3,
+with the same figures, and failed only `rebuilt` on the views of release
+2.3 that were committed then; 5b187d0 commits its views.
+
+`signoff run --release` then ran on both configurations on the same
+build, beside the locked limits and with the figures that run 56 recorded
+in `runs/signoff.csv` (run 57 wrote them again without a change), each
+with its own output folder:
+
+```
+SIGNOFF PASS vsq: 31 passed; not applicable: frozen, antenna, levels
+SIGNOFF PASS vsq_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+```
+
+The worst 1 GHz path runs from the input `dr_ready` to the drain's head
+line register (+89.6 ps, [runs/r57_paths.txt](runs/r57_paths.txt)). The
+layout check now fails an item that misses unless `signoff/pending` holds
+a row for it (2c7d2a9), and CI's bad case of a missed utilization with no
+row fails it. Records: [runs/r56_release.rst](runs/r56_release.rst).
+
+### Goals of release 2.4
+
+The release keeps the goals of releases 2.2 and 2.3, which stand in both
+sign-off configurations beside the locked limits. The figures below are
+those of run 57 at 5b187d0.
+
+| Goal | Release 2.3 | Release 2.4 goal | Release 2.4 |
+|---|---|---|---|
+| Power at the virus load, 850 MHz | 56.78 mW | at most 57.5 mW | 56.04 mW, met |
+| Power at the virus load, 1 GHz | 66.44 mW | at most 67.3 mW | 65.55 mW, met |
+| Cell area without macros, taps and fill | 8,474.9 um2 | at most 8,525 um2 | 8,439.7 um2, met |
+| Setup slack at SS, 1 GHz | +84.1 ps | at least +50 ps | +89.6 ps, met |
+
 ## Release 2.3
 
-Release 2.3 is commit d019869 (tag v2.3). **It is not signed off while
-the row `check-layout-utilization` stands in
-[signoff/pending](signoff/pending)**: the requirements sign a design off
-when its sign-off runs give `SIGNOFF PASS` and the project's own checks
-pass, and the own layout check misses its starting utilization item. The
-sign-off command passed at both grades with the release's goals (run 55). It is a new layout from RTL that mends
+Release 2.3 is commit d019869 (tag v2.3). **It is not signed off**: the
+requirements sign a design off when its sign-off runs give `SIGNOFF PASS`
+and the project's own checks pass, and the own layout check misses its
+starting utilization item. That miss stood as the row
+`check-layout-utilization` in `signoff/pending` from 2c7d2a9 until release
+2.4, which replaces release 2.3. The sign-off command passed at both grades
+with the release's goals (run 55). It is a new layout from RTL that mends
 three places where release 2.2 broke a rule of the interface
 specification, and its RTL holds ECO 2's guard rule, as release 2.0 held
 ECO 1's. No port, register, mode or feature was added. The outline, pins,
@@ -108,9 +185,10 @@ check passed: check-skew (65.5 ps at SS, 55.1 ps at FF), check-scan (10,337
 bits), check-reset-x (0 of 417), check-bist-netlist, check-vt (2.2%),
 check-m7, check-spares, check-pins, and at each grade check-ir-windows
 (1.51% and 1.76%), check-bank-power (4.72 and 5.53 mW) and power-split
-(56.78 and 66.44 mW). check-layout passes every item but one. An item that misses its target
-fails the check unless `signoff/pending` holds a row for it; with the row
-the check ends open, not passed. On run 55's placed layout at 2c7d2a9:
+(56.78 and 66.44 mW). check-layout passed every item but one. From
+2c7d2a9 an item that misses its target fails the check unless
+`signoff/pending` holds a row for it, and with the row the check ends
+open, not passed. On run 55's placed layout at 2c7d2a9:
 
 ```
 open utilization              starting utilization 0.48525 (6595.4 um2 of cells and 1872.6 um2 of banks), target 0.48 +- 0.005 (open: check-layout-utilization in signoff/pending)
@@ -120,7 +198,7 @@ check-layout OPEN: failures 0, open items 1
 The mended RTL synthesizes to 6,595.4 um2 of cells against 6,499.9 um2 at
 the freeze of release 1.0, so the frozen outline starts at 0.48525, outside
 0.48 +- 0.005. The outline was kept, so that the abstract and the part's
-floorplan do not change. The row and the item stay open below.
+floorplan do not change. Release 2.4 meets the band with the same RTL.
 
 `signoff run --release` then ran on both configurations on the same build,
 beside the locked limits and with the figures that run 55 recorded in
@@ -414,42 +492,41 @@ and its path classes), [runs/r21_rtl_fixes.rst](runs/r21_rtl_fixes.rst),
 ## Targets and results
 
 The targets of the requirements, and of the 1 GHz grade's locked limits, are
-compared below with the results of release 2.2's base layout and ECO 2 (run
-51, commit 5fd219d) and of release 2.3 (run 55, commit d019869). One
-layout serves both grades. The banks have only a typical Liberty view, so
-the timing, power and drop figures that include them are estimates. The
-figures of releases 2.0 and 2.1 stand in this table at their tags and in
-their run records.
+compared below with the results of release 2.3 (run 55, commit d019869) and
+release 2.4 (run 57, commit 5b187d0). One layout serves both grades. The
+banks have only a typical Liberty view, so the timing, power and drop
+figures that include them are estimates. The figures of releases 2.0 to 2.2
+stand in this table at their tags and in their run records.
 
-| Target | Specification | 850 MHz, 2.2 base and ECO 2 | 850 MHz, 2.3 | 1 GHz, 2.2 base and ECO 2 | 1 GHz, 2.3 | Source |
+| Target | Specification | 850 MHz, 2.3 | 850 MHz, 2.4 | 1 GHz, 2.3 | 1 GHz, 2.4 | Source |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS (FF) in func and mbist | 850 MHz and 1 GHz, 5% OCV, 35 ps uncertainty | +195.8 ps (+356.3 ps), ECO 2 +195.9 ps (+356.4 ps) | +192.0 ps (+349.8 ps) | +74.4 ps (+268.3 ps), ECO 2 +74.4 ps (+268.4 ps) | +84.1 ps (+261.8 ps) | sign-off slack |
-| Scan shift, setup at SS | 100 MHz on `test_clk` | +1,577.2 ps, ECO 2 +1,576.1 ps | +1,622.8 ps | the same | +1,622.8 ps | sign-off slack |
-| Hold at FF (SS), every mode | 8 ps uncertainty | +10.9 ps (+36.3 ps), ECO 2 +10.9 ps (+34.9 ps) | +8.3 ps (+21.6 ps) | the same | +8.3 ps (+21.6 ps) | sign-off slack |
-| Port budgets | 530, 590, 470 ps outside at 850 MHz; 451, 502, 400 ps at 1 GHz; APB 40% | met on both layouts | met | met on both layouts | met | sign-off sdc, slack, clocks |
-| Core clock skew, bank pins included | at most 80 ps | 69.4 ps at SS, 50.6 ps at FF on both (sign-off, over all clock pins: 69.6 ps) | 65.5 ps at SS, 55.1 ps at FF (sign-off, over all clock pins: 63.8 ps) | the same | the same | `make check-skew`, sign-off clocks |
+| Core clock, setup at SS (FF) in func and mbist | 850 MHz and 1 GHz, 5% OCV, 35 ps uncertainty | +192.0 ps (+349.8 ps) | +177.6 ps (+340.7 ps) | +84.1 ps (+261.8 ps) | +89.6 ps (+252.7 ps) | sign-off slack |
+| Scan shift, setup at SS | 100 MHz on `test_clk` | +1,622.8 ps | +1,620.0 ps | the same | the same | sign-off slack |
+| Hold at FF (SS), every mode | 8 ps uncertainty | +8.3 ps (+21.6 ps) | +13.8 ps (+38.3 ps) | the same | the same | sign-off slack |
+| Port budgets | 530, 590, 470 ps outside at 850 MHz; 451, 502, 400 ps at 1 GHz; APB 40% | met | met | met | met | sign-off sdc, slack, clocks |
+| Core clock skew, bank pins included | at most 80 ps | 65.5 ps at SS, 55.1 ps at FF (sign-off, over all clock pins: 63.8 ps) | 40.8 ps at SS, 35.1 ps at FF (sign-off, over all clock pins: 40.6 ps) | the same | the same | `make check-skew`, sign-off clocks |
 | Lookup to merged line | at most 7 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | bench `+test=stream` |
 | Store visible to a lookup | in the next cycle | checked in every run | checked in every run | the same | the same | bench |
 | Store and lookup throughput | 54.4 GB/s at 850 MHz, 64.0 GB/s at 1 GHz | 54.42 and 54.42 GB/s | 54.42 and 54.42 GB/s | 64.00 and 64.00 GB/s | 64.00 and 64.00 GB/s | bench `+test=stream` |
-| Drain read slots beside lookups | a lookup takes the slot only with a winner's data half (interface 5.5) | taken by lookups without data | eligible store presented within 16 edges | the same | the same RTL | bench `+test=read_slot`, `directed` |
-| Unmapped APB addresses | read 0, write ignored, `apb_pslverr` 1 (interface 10.2) | 765 of 4,087 addresses read register data | 0 of 4,087 | the same | the same RTL | bench `+test=unmapped` |
-| `STATUS` after a failed BIST | `MBIST_DONE` 1 only with `MBIST_FAIL` 1 (interface 10.1) | `MBIST_DONE` alone under split arrivals | 0 wrong reads of 4,622 | the same | 0 wrong reads of 3,996 | `make unit-status` |
-| Modes | func, shift, mbist | all three timed at SS, TT and FF on both layouts | all three timed at SS, TT and FF | the same | the same | sign-off |
-| Scan | full scan, 8 chains within 5% | 8 chains of 1,281 and 1,282 flops, 10,331 bits shifted on each final netlist with no mismatch | 8 chains of 1,282 and 1,283 flops, 10,337 bits shifted with no mismatch; spare flops outside the chains | the same netlists | the same netlist | `make check-scan` |
-| Vt mix | SLVT at most 32% of cells | 2.7% | 2.2% | the same layouts | the same layout | `make check-vt` |
-| Outline | 120.582 x 144.720 um, frozen at 48% starting utilization | 17,451 um2, item passed | 17,451 um2, starting utilization 0.48525, outside 0.48 +- 0.005: open, `check-layout-utilization` in `signoff/pending` | the same | the same | sign-off placement, goals, `make check-layout` |
-| Pins, pin order, bump grid | those of release 1.1 | both abstracts equal to 1.1's byte for byte | abstract equal to 1.1's byte for byte | the same | the same | `make check-pins`, sign-off rebuilt |
-| Edges and layers | pins by interface, signals M1 to M7 | signals on M2 to M7, M8 and M9 power only; ECO 2 differs from the base in M2 to M7 and V1 to V6 only | signals on M2 to M7, M8 and M9 power only | the same | the same | `make check-layout`, sign-off routing |
-| Kept M7 tracks | one third free at full height | 640 of 1,884 tracks (34.0%), no wire on them, both layouts | 640 of 1,884 tracks (34.0%), no wire on them | the same | the same | `make check-m7` |
-| Static IR drop at the virus load | 3% at 1.25 times, held as 2.4% | VDD 1.96%, VSS 1.70%, both layouts | VDD 1.99%, VSS 1.82% | VDD 2.29%, VSS 1.99%, both layouts | VDD 2.33%, VSS 2.13% | sign-off ir |
-| 10 um windows | 2.5% at 1.25 times, held as 2.0% | 1.50% over a bank, 1.00% elsewhere | 1.51% over a bank, 0.99% elsewhere | 1.76% over a bank, 1.17% elsewhere | 1.76% over a bank, 1.15% elsewhere | `make check-ir-windows` |
-| SRAM power for IR analysis | 3.5 mW per macro | each bank at its own Liberty power, at least 4.72 mW | at least 4.72 mW | at least 5.53 mW | at least 5.53 mW | `make check-bank-power` |
-| Power at the virus load | measured | 56.7 mW on both, 37.8 mW of it in the banks | 56.8 mW, 37.8 mW of it in the banks | 66.4 mW on both, 44.2 mW in the banks | 66.4 mW, 44.2 mW in the banks | sign-off power |
-| BIST on the final netlist | passes | passes in 773 cycles, stuck bit reported, both netlists | passes in 773 cycles, stuck bit reported | the same netlists | the same netlist | `make check-bist-netlist` |
-| Control outputs after reset | never unknown | 0 of 417 cycles, both netlists | 0 of 417 cycles | the same netlists | the same netlist | `make check-reset-x` |
-| Size | about 50,000 cells | 47,007 synthesized, 60,577 placed with 897 spare cells | 47,312 synthesized, 60,473 placed with 897 spare cells | the same | the same | sign-off size, placement |
-| DRC and LVS | no marker beyond a stock block's | 0 router markers, sign-off drc (39 sampled windows) and lvs (metal traced to the cells) pass on both | 0 router markers, sign-off drc and lvs pass | the same | the same | sign-off |
-| Counters | never show a torn value | both halves change at one edge; unit bench across the wraps | unchanged RTL | the same | the same | `make unit-counter` |
+| Drain read slots beside lookups | a lookup takes the slot only with a winner's data half (interface 5.5) | eligible store presented within 16 edges | the same RTL | the same | the same RTL | bench `+test=read_slot`, `directed` |
+| Unmapped APB addresses | read 0, write ignored, `apb_pslverr` 1 (interface 10.2) | 0 of 4,087 | the same RTL | the same | the same RTL | bench `+test=unmapped` |
+| `STATUS` after a failed BIST | `MBIST_DONE` 1 only with `MBIST_FAIL` 1 (interface 10.1) | 0 wrong reads of 4,622 | the same RTL | 0 wrong reads of 3,996 | the same RTL | `make unit-status` |
+| Modes | func, shift, mbist | all three timed at SS, TT and FF | all three timed at SS, TT and FF | the same | the same | sign-off |
+| Scan | full scan, 8 chains within 5% | 8 chains of 1,282 and 1,283 flops, 10,337 bits shifted with no mismatch; spare flops outside the chains | the same on the new netlist | the same netlist | the same netlist | `make check-scan` |
+| Vt mix | SLVT at most 32% of cells | 2.2% | 5.5% | the same layout | the same layout | `make check-vt` |
+| Outline | 120.582 x 144.720 um, frozen at 48% starting utilization | 17,451 um2, starting utilization 0.48525, outside 0.48 +- 0.005: release not signed off | 17,451 um2, starting utilization 0.48472, item passed | the same | the same | sign-off placement, goals, `make check-layout` |
+| Pins, pin order, bump grid | those of release 1.1 | abstract equal to 1.1's byte for byte | abstract equal to 1.1's byte for byte | the same | the same | `make check-pins`, sign-off rebuilt |
+| Edges and layers | pins by interface, signals M1 to M7 | signals on M2 to M7, M8 and M9 power only | signals on M2 to M7, M8 and M9 power only | the same | the same | `make check-layout`, sign-off routing |
+| Kept M7 tracks | one third free at full height | 640 of 1,884 tracks (34.0%), no wire on them | 640 of 1,884 tracks (34.0%), no wire on them | the same | the same | `make check-m7` |
+| Static IR drop at the virus load | 3% at 1.25 times, held as 2.4% | VDD 1.99%, VSS 1.82% | VDD 1.98%, VSS 1.36% | VDD 2.33%, VSS 2.13% | VDD 2.32%, VSS 1.59% | sign-off ir |
+| 10 um windows | 2.5% at 1.25 times, held as 2.0% | 1.51% over a bank, 0.99% elsewhere | 1.50% over a bank, 0.98% elsewhere | 1.76% over a bank, 1.15% elsewhere | 1.75% over a bank, 1.15% elsewhere | `make check-ir-windows` |
+| SRAM power for IR analysis | 3.5 mW per macro | at least 4.72 mW | at least 4.72 mW | at least 5.53 mW | at least 5.53 mW | `make check-bank-power` |
+| Power at the virus load | measured | 56.8 mW, 37.8 mW of it in the banks | 56.0 mW, 37.8 mW of it in the banks | 66.4 mW, 44.2 mW in the banks | 65.6 mW, 44.2 mW in the banks | sign-off power |
+| BIST on the final netlist | passes | passes in 773 cycles, stuck bit reported | passes in 773 cycles, stuck bit reported | the same netlist | the same netlist | `make check-bist-netlist` |
+| Control outputs after reset | never unknown | 0 of 417 cycles | 0 of 417 cycles | the same netlist | the same netlist | `make check-reset-x` |
+| Size | about 50,000 cells | 47,312 synthesized, 60,473 placed with 897 spare cells | 46,069 synthesized, 59,197 placed with 897 spare cells | the same | the same | sign-off size, placement |
+| DRC and LVS | no marker beyond a stock block's | 0 router markers, sign-off drc and lvs pass | 0 router markers, sign-off drc and lvs pass | the same | the same | sign-off |
+| Counters | never show a torn value | unchanged RTL | unchanged RTL | the same | the same | `make unit-counter` |
 
 ## Releases 1.1 and 1.0
 
@@ -506,9 +583,10 @@ of release 1.0 (run 15) and release 1.1 (run 19), both at 850 MHz.
 
 ## Closed and open
 
-The items of release 2.3 are listed below. Those of release 2.2 are closed
-as its section states, except its 850 MHz base release run, which was not
-repeated at 5fd219d; release 2.3 replaces that layout.
+The items of releases 2.3 and 2.4 are listed below. Those of release 2.2
+are closed as its section states, except its 850 MHz base release run,
+which was not repeated at 5fd219d; releases 2.3 and 2.4 replace that
+layout.
 
 | Item | State |
 |---|---|
@@ -516,27 +594,29 @@ repeated at 5fd219d; release 2.3 replaces that layout.
 | Unmapped reads return 0 with `apb_pslverr` 1, writes ignored | closed, `vsq_apb_regs`; `unmapped` over all 4,087 unmapped byte addresses, fails before and passes after |
 | `STATUS` keeps the order of `MBIST_FAIL` and `MBIST_DONE` across the crossing, crossing declaration says how | closed, `vsq_apb_regs` and the sign-off crossing entries; `make unit-status` fails on 2.2's register block and passes after, `unit-status-bad` in CI |
 | ECO 2's guard rule held in the RTL and bench | closed, b7aba7b; the bench's `guard_restart` case |
-| Faults planted again by sign-off | closed, `faults` 3 of 3 (run 55) |
-| One new layout of the mended RTL, signed off at both grades with every locked limit, the goals, equivalence and every own check on the final netlist | open: run 55 at d019869 passed the sign-off command at both grades, equivalence and every own check but the item below, so release 2.3 is not signed off |
-| check-layout, starting utilization within 0.5 points of 48% | open, row `check-layout-utilization` in `signoff/pending`: 0.48525, because the mended RTL synthesizes to 6,595.4 um2 against 6,499.9 um2 at the freeze and the outline is kept for the abstract |
-| An own check fails on a miss unless `signoff/pending` holds its row | closed, 2c7d2a9: check-layout reads `signoff/pending` and nothing else, ends open with the row and fails without it; `check-layout-bad` in CI fails a missed utilization (0.492) with no row, which the check of 62d2616 passed. No other own check takes a list of misses. |
-| `signoff run --release` at both grades beside the locked limits | closed, both pass on run 55's build at 2857fc9 (code of d019869), 7 threads each, side by side |
-| Setup at both grades with the release's margins after the read slot change | closed, +84.1 ps at 1 GHz against the goal of +50 ps and +74.4 ps in 2.2; the worst path now ends at the slot flop |
+| Faults planted again by sign-off | closed, `faults` 3 of 3 (runs 55 and 57) |
+| One new layout of the mended RTL, signed off at both grades with every locked limit, the goals, equivalence and every own check on the final netlist | closed by release 2.4: run 57 at 5b187d0, `make signoff` with no failed step and `signoff/pending` empty. Release 2.3 (run 55) passed the sign-off command at both grades but missed the utilization item, and is not signed off |
+| check-layout, starting utilization within 0.5 points of 48% in the frozen outline | closed by release 2.4: 0.48472 (6,586.0 um2 of cells, synthesis at high effort, 7613348); release 2.3 missed it at 0.48525, and its row `check-layout-utilization` stood in `signoff/pending` from 2c7d2a9 to cb271f3 |
+| An own check fails on a miss unless `signoff/pending` holds its row | closed, 2c7d2a9: check-layout reads `signoff/pending` and nothing else, ends open with the row and fails without it; `check-layout-bad` fails a missed utilization (0.492) with no row, which the check of 62d2616 passed. No other own check takes a list of misses. |
+| `signoff run --release` at both grades beside the locked limits | closed for release 2.4: both pass on run 57's build at 5b187d0, 7 threads each, side by side; for release 2.3 both passed on run 55's build at 2857fc9 |
+| Setup at both grades with the release's margins | closed, +89.6 ps at 1 GHz in release 2.4 against the goal of +50 ps (+84.1 ps in 2.3) |
 | ECO 2's patch, stages and configurations kept in the tree outside the build and CI, with the commit at which they run | closed, 5fd219d (tag v2.2); `make ECO=eco2` stops with that message |
-| Views of release 2.3 | closed, `views/` (98d089c): both timing models at both grades new, abstract unchanged |
-| Documents: specification 3.3, 3.4, 9.2; interface 5.5, 10.1, 10.2; the corrections of the interface and the specification merged in e78e5cc; integration notes 6.2 and 13; review rows DR5-1 to DR5-3; records of runs 52 to 55 | closed |
-| Mutants of the new lookup logic | closed: survivor 26 of run 52 and survivor 18 of runs 52 to 54 got cases that catch them (`read_order` at every entry, `stale_lines`), and run 55 left only mutant 3 |
-| CI with the new cases, the unit bench of `STATUS` and its bad case, and the layout check's bad cases, under 20 minutes with an empty HOME | open for 2c7d2a9, whose layout check and bad case have not been through `.ci/run` yet; `.ci/run` in a fresh clone of 50b625b (the code of d019869, with the list of misses that 2c7d2a9 removed) with an empty HOME at 8 threads, 14 of 14 passed in 669 s. Left out of CI, for their time: the layout stages after scan stitching, the sign-off runs of the full layout and `check-pins-bad`, which needs a built abstract. |
+| Views of release 2.4 | closed, `views/` (5b187d0): both timing models at both grades new, abstract unchanged; those of release 2.3 stand at tag v2.3 |
+| Documents: specification 3.3, 3.4, 9.2; interface 5.5, 10.1, 10.2; the corrections of the interface and the specification merged in e78e5cc; integration notes 6.2, 13 and 14; review rows DR5-1 to DR5-3; records of runs 52 to 57 | closed |
+| Mutants of the new lookup logic | closed: survivor 26 of run 52 and survivor 18 of runs 52 to 54 got cases that catch them (`read_order` at every entry, `stale_lines`), and runs 55 and 57 left only mutant 3 |
+| CI with the new cases, the unit bench of `STATUS` and its bad case, and the layout check's bad cases, under 20 minutes with an empty HOME | CIROW |
 
 ## Known weaknesses
 
-- Release 2.3 misses the own layout check's utilization item: the frozen
-  outline starts at 0.48525 with the mended RTL. A later RTL change that
-  adds cells moves it further from 0.48, with the outline fixed.
-- Hold at FF is +8.3 ps in release 2.3 (+10.9 ps in 2.2), and the VSS drop
-  is 1.82% and 2.13% (1.70% and 1.99% in 2.2), within their limits (run
-  55). The goals are met with 50.1 um2 of cell area and 34.1 ps of 1 GHz
-  setup to spare.
+- Release 2.4 starts the frozen outline at 0.48472, 4.9 um2 of cells
+  under the band's upper edge of 0.485, with synthesis at high effort. A
+  later RTL change that adds cells, or synthesis at medium effort, leaves
+  the band, with the outline fixed; release 2.3 is outside it (0.48525).
+- The 1 GHz VDD drop of release 2.4 is 2.32% against the 2.4% held (run
+  57), 0.08 points to spare, as in release 2.3 (2.33%). Hold at FF is
+  +13.8 ps (+8.3 ps in 2.3). Cells of the SLVT flavour rose from 2.2% to
+  5.5%, far under 32%. The goals are met with 85.3 um2 of cell area and
+  39.6 ps of 1 GHz setup to spare.
 - The bench's check `drain_blocked` fails when `dr_valid` is high at the
   third edge after `mbist_en` rises, while interface section 9.3 lets a line
   presented before a core reset be accepted up to edge r+3. No test drives
@@ -608,8 +688,9 @@ repeated at 5fd219d; release 2.3 replaces that layout.
   slew at typical 55.6 ps against 60 ps (run 48). The tree of release 2.2,
   built again around the spare groups, has 69.4 ps with an entry register
   as the latest sink, and 49.3 ps of clock pin slew (run 51), and that of
-  release 2.3 65.5 ps and 52.6 ps (run 55); how the tree lands still
-  follows the placement.
+  release 2.3 65.5 ps and 52.6 ps (run 55), and that of release 2.4
+  40.8 ps and 49.0 ps (run 57); how the tree lands still follows the
+  placement.
 - No port register is clocked ahead of the mean arrival (review row DR3-2),
   and no entry's registers were moved toward its clock gate: each entry's
   mask bits sit by the select logic of their columns. A gate for each
@@ -642,9 +723,9 @@ repeated at 5fd219d; release 2.3 replaces that layout.
   leaves out the markers of rules that stock blocks break too. LVS traces the
   GDS's metal to the cells' pins, since the kit has no LVS deck, and the banks
   are black boxes without layout.
-- Global routing ends with 63 tracks on 61 gcell edges over the reduced
+- Global routing ends with 28 tracks on 28 gcell edges over the reduced
   capacity that the flow sets for detailed routing, and none over the full
-  capacity (run 55). Detailed
+  capacity (run 57). Detailed
   routing finishes with no marker.
 
 ## Hand-off views
@@ -655,11 +736,13 @@ corners, and for each grade the Liberty models at SS and FF and the
 constraints of each mode. `make views-commit` copies the abstract and the
 four timing models into [views/](views), which the sign-off command
 compares with the ones just built. The views in `views/` are those of
-release 2.3; those of ECO 2 stand at tag v2.2. The pin table
+release 2.4; those of release 2.3 stand at tag v2.3 and those of ECO 2 at
+tag v2.2. The pin table
 [doc/pin_order.rst](doc/pin_order.rst) is that of release 1.1, and `make
 check-pins` holds every new abstract to it. The clock insertion delay
-stands in each timing model's header: 234.0 ps at SS and 142.5 ps at FF in
-release 2.3 (mean over 10,197 sinks), against 229.8 ps and 142.1 ps in the
+stands in each timing model's header: 222.4 ps at SS and 136.2 ps at FF in
+release 2.4 (mean over 10,197 sinks), against 234.0 ps and 142.5 ps in
+release 2.3, 229.8 ps and 142.1 ps in the
 base of release 2.2, 220.6 ps and 135.2 ps in release 2.1, 244.2 ps and
 150.8 ps in release 2.0 and 234.1 ps and 141.3 ps in release 1.1.
 
@@ -673,7 +756,7 @@ C compiler for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | **The test command.** Function checks of the 1 GHz grade (lock, design, bench, coverage, mutants), the lock check of the 850 MHz configuration, the bench from random start values, the clock gate check's bad case, the read slot and unmapped address cases in full, the unit bench of `STATUS` and its bad case, the counter's unit bench and its bad case, the reads across a core reset and their bad case, the flow through scan stitching with its checks (the layout check ends open on the row in `signoff/pending`), the layout check's bad cases, the spare stage with `check-spares` and its bad case, equivalence of the stitched netlist with the RTL, the early sign-off run on its DEF and the own checks' bad cases. It closes with a line `N passed, N failed`. |
+| `make ci` | **The test command.** Function checks of the 1 GHz grade (lock, design, bench, coverage, mutants), the lock check of the 850 MHz configuration, the bench from random start values, the clock gate check's bad case, the read slot and unmapped address cases in full, the unit bench of `STATUS` and its bad case, the counter's unit bench and its bad case, the reads across a core reset and their bad case, the flow through scan stitching with its checks (the layout check fails an item that misses unless `signoff/pending` holds its row), the layout check's bad cases, the spare stage with `check-spares` and its bad case, equivalence of the stitched netlist with the RTL, the early sign-off run on its DEF and the own checks' bad cases. It closes with a line `N passed, N failed`. |
 | `make` | Synthesis to the finished layout and GDS under `build/flow/vsq/`, implemented with the 1 GHz constraints. |
 | `make views` | Hand-off views of both grades in `build/flow/vsq/views/`, each written in a session of its own. |
 | `make views-commit` | Copies the kept views into `views/`. |
