@@ -144,3 +144,14 @@ in ``runs/signoff.csv``, each with its own output folder, side by side at
 
    SIGNOFF PASS vsq: 31 passed; not applicable: frozen, antenna, levels
    SIGNOFF PASS vsq_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+
+CI
+--
+
+``.ci/run`` in a fresh clone of e01cdc1 (the code of 5b187d0, with the
+README and records of this file) with an empty HOME at 8 threads passed 14
+of 14 steps in 662 s. The flow step's layout check passed the
+utilization item at 0.48472 (``check-layout PASS: failures 0, open items
+0``), and the layout-bad step failed the check on each of its three bad
+cases: broken settings, the outline report at 0.492 with no row, and a row
+for ``aspect``, which passes.

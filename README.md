@@ -604,7 +604,7 @@ layout.
 | Views of release 2.4 | closed, `views/` (5b187d0): both timing models at both grades new, abstract unchanged; those of release 2.3 stand at tag v2.3 |
 | Documents: specification 3.3, 3.4, 9.2; interface 5.5, 10.1, 10.2; the corrections of the interface and the specification merged in e78e5cc; integration notes 6.2, 13 and 14; review rows DR5-1 to DR5-3; records of runs 52 to 57 | closed |
 | Mutants of the new lookup logic | closed: survivor 26 of run 52 and survivor 18 of runs 52 to 54 got cases that catch them (`read_order` at every entry, `stale_lines`), and runs 55 and 57 left only mutant 3 |
-| CI with the new cases, the unit bench of `STATUS` and its bad case, and the layout check's bad cases, under 20 minutes with an empty HOME | CIROW |
+| CI with the new cases, the unit bench of `STATUS` and its bad case, and the layout check's bad cases, under 20 minutes with an empty HOME | closed: `.ci/run` in a fresh clone of e01cdc1 (the code of 5b187d0) with an empty HOME at 8 threads, 14 of 14 passed in 662 s; the flow step's layout check passed utilization at 0.48472, and the layout-bad step failed the check on all three bad cases, the missed utilization with no row among them. Left out of CI, for their time: the layout stages after scan stitching, the sign-off runs of the full layout and `check-pins-bad`, which needs a built abstract. |
 
 ## Known weaknesses
 
