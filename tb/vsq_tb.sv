@@ -2072,6 +2072,122 @@ module vsq_tb;
   endtask
 
   // ==========================================================================
+  // Core reset in scan capture
+  // ==========================================================================
+
+  // apb_clk stops low while this is set, so that only clk pulses in capture.
+  bit apb_clock_hold = 0;
+
+  task automatic enter_capture();
+    apb_clock_hold = 1;
+    wait (apb_clk === 1'b0);
+    step(1);
+    test_mode = 1'b1;
+    step(2);
+  endtask
+
+  // The control values cross to the core again only once apb_clk runs, so
+  // the readies stay low until the bench is back in functional mode.
+  task automatic leave_capture();
+    test_mode      = 1'b0;
+    apb_clock_hold = 0;
+  endtask
+
+  // In test_mode rst_n resets the core logic at the next edge. A half
+  // accepted at edge k, with rst_n falling before k+1, is therefore still
+  // registered in the store port when k+1 resets the queue. Functional mode
+  // never allows this, because its readies fall early enough for the last
+  // accepted half to reach the queue before the reset. The reset must
+  // discard that half with the rest of the queue.
+  task automatic capture_reset_case(string name, bit address_half, bit data_half);
+    longint held;
+    int     waited;
+    bit     at_edge;
+
+    // Uncommitted stores across the reset
+    traffic_off();
+    drain_mode = DRAIN_ALWAYS;
+    wait_core_ready();
+    wait_lookups_done();
+    drain_all();
+    for (int index = 0; index < 6; index++)
+      void'(add_store(stimulus.store_line(), stimulus.mask(), stimulus.line()));
+    wait_stores_in();
+
+    // Halves accepted at edge k
+    enter_capture();
+    held = add_store(stimulus.store_line(), stimulus.mask(), stimulus.line(),
+                     address_half ? 0 : NEVER, data_half ? 0 : NEVER);
+    waited = 0;
+    while (((address_half && reference.address_next <= held) || (data_half && reference.data_next <= held)) &&
+           waited < 20) begin
+      step(1);
+      waited++;
+    end
+    at_edge = waited < 20 &&
+              reference.address_next == held + longint'(address_half) &&
+              reference.data_next == held + longint'(data_half);
+    if (at_edge && address_half)
+      at_edge = address_edges[held] == cycle;
+    if (at_edge && data_half)
+      at_edge = data_edges[held] == cycle;
+    reached($sformatf("%s of store %0d accepted alone at the edge before rst_n falls in capture", name, held),
+            at_edge);
+
+    // Reset after edge k
+    // The fill is queued before rst_n rises, so that its halves are offered
+    // from the first edge after the reset.
+    rst_n = 1'b0;
+    step(5);
+    for (int index = 0; index < ENTRIES + 2; index++)
+      void'(add_store(stimulus.store_line(), stimulus.mask(), stimulus.line()));
+    step(1);
+    rst_n = 1'b1;
+    step(4);
+    leave_capture();
+
+    // Exactly ENTRIES halves per channel
+    wait_core_ready();
+    waited = 0;
+    while ((st_addr_ready !== 1'b0 || st_data_ready !== 1'b0) && waited < 200) begin
+      step(1);
+      waited++;
+    end
+    step(8);
+    if (reference.address_next != ENTRIES || reference.data_next != ENTRIES ||
+        st_addr_ready !== 1'b0 || st_data_ready !== 1'b0)
+      fail($sformatf("%s: %0d address and %0d data halves taken after the reset, readies %b and %b, expected %0d of each and both low",
+                     name, reference.address_next, reference.data_next, st_addr_ready, st_data_ready, ENTRIES));
+
+    // Lookups at both queue ends
+    add_lookup(plan[0].line_addr, plan[0].byte_mask);
+    add_lookup(plan[ENTRIES - 1].line_addr, plan[ENTRIES - 1].byte_mask);
+    wait_lookups_done();
+
+    // Commit and drain
+    commit_request = ENTRIES;
+    drain_all();
+  endtask
+
+  task automatic test_reset_capture();
+    power_on();
+    wait_core_ready();
+
+    // Functional traffic
+    traffic_random();
+    step(300);
+
+    capture_reset_case("address half", 1'b1, 1'b0);
+    capture_reset_case("data half", 1'b0, 1'b1);
+    capture_reset_case("address and data halves", 1'b1, 1'b1);
+
+    // Registers after the last reset
+    apb_expect(REG_STATUS, 32'hc, 32'h8);
+    apb_expect(REG_ERROR, 32'h7, 32'(reference.error_bits()));
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // STARVE reset value
   // ==========================================================================
 
@@ -3066,13 +3182,15 @@ module vsq_tb;
       watchdog_cycles = 60000;
     if (test_name == "unmapped")
       watchdog_cycles = 400000;
+    if (test_name == "reset_capture")
+      watchdog_cycles = 8000;
 
     // Clocks
     fork
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(APB_PERIOD_NS * 0.37);
-        forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
+        forever #(APB_PERIOD_NS / 2.0) apb_clk = apb_clk ? 1'b0 : !apb_clock_hold;
       end
       begin
         #(period_ns * watchdog_cycles);
@@ -3102,6 +3220,7 @@ module vsq_tb;
       "flush":         test_flush();
       "reset_core":    test_reset_core();
       "reset_apb":     test_reset_apb();
+      "reset_capture": test_reset_capture();
       "starve_reset":  test_starve_reset();
       "apb":           test_apb();
       "guard_restart": test_guard_restart();

@@ -69,8 +69,10 @@ package vsq_tb_pkg;
   // Random source
   // ==========================================================================
 
-  // The bench draws its own numbers so that a seed gives the same traffic in
-  // every simulator, whatever the order of its processes.
+  // The bench draws its own numbers and never calls the simulator's
+  // generator. The processes share this source, so the traffic of one seed
+  // still follows the order in which a simulator runs them, and it differs
+  // between the two simulators.
   class vsq_random;
 
     logic [63:0] state;
