@@ -33,6 +33,7 @@ BENCH_RUNS    := test=directed \
                  test=flush,seed=4 \
                  test=reset_core,seed=5 \
                  test=reset_apb,seed=6 \
+                 test=reset_capture,seed=9 \
                  test=starve_reset,seed=8,starve_check \
                  test=apb,seed=7 \
                  test=guard_restart \
@@ -112,24 +113,35 @@ RANDOM_START_RUNS  := test=reset_core,seed=5 \
                       test=mbist
 RANDOM_START_SEEDS ?= 1 2 3 4
 
+# Power-up states
+# A register that keeps its value through the reset leaves it behind only
+# from a start in which the reset register is set from the first edge and
+# that register holds 1. For one bit this is about one start in sixteen, so
+# one short run also goes from 60 more starts.
+POWER_UP_RUN       := test=random,seed=1
+POWER_UP_SEEDS     ?= $(shell seq 5 64)
+
+RANDOM_START_CASES  = $(foreach run,$(RANDOM_START_RUNS),$(addprefix $(run)@,$(RANDOM_START_SEEDS))) \
+                      $(addprefix $(POWER_UP_RUN)@,$(POWER_UP_SEEDS))
+
 bench-random-start:
 	@test -n "$(SIM_RUN_RANDOM)" || { echo "SIM_RUN_RANDOM is not set (tools/sim.mk)"; exit 1; }
 	@mkdir -p $(BENCH_DIR)/random_start
-	@failed=0; \
-	for run in $(RANDOM_START_RUNS); do \
-	  for start in $(RANDOM_START_SEEDS); do \
-	    args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(PERIOD_NS)"; \
-	    log=$(BENCH_DIR)/random_start/$$(echo $$run | tr '=,:' '___')_start_$$start.log; \
-	    $(call SIM_RUN_RANDOM,$(BENCH_TOP),$(ALL_FILES),$$args,$(BENCH_DUT),$$start) > $$log 2>&1; \
-	    status=$$?; \
-	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
-	      echo "pass  random start $$start  $$run"; \
-	    else \
-	      first=$$(grep -v '^- ' $$log | grep -i -m1 'error\|fail'); \
-	      echo "FAIL  random start $$start  $$run  (exit $$status: $$first)"; failed=1; \
-	    fi; \
-	  done; \
+	@failed=0; count=0; \
+	for case in $(RANDOM_START_CASES); do \
+	  run=$${case%@*}; start=$${case#*@}; count=$$((count + 1)); \
+	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(PERIOD_NS)"; \
+	  log=$(BENCH_DIR)/random_start/$$(echo $$run | tr '=,:' '___')_start_$$start.log; \
+	  $(call SIM_RUN_RANDOM,$(BENCH_TOP),$(ALL_FILES),$$args,$(BENCH_DUT),$$start) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "pass  random start $$start  $$run"; \
+	  else \
+	    first=$$(grep -v '^- ' $$log | grep -i -m1 'error\|fail'); \
+	    echo "FAIL  random start $$start  $$run  (exit $$status: $$first)"; failed=1; \
+	  fi; \
 	done; \
+	echo "random start: $$count runs"; \
 	exit $$failed
 
 # ============================================================================
