@@ -84,3 +84,17 @@ name    = "status_order"
 patch   = "tests/faults/status_order.patch"
 command = "make --no-print-directory -f tb/unit.mk unit-status-verilator"
 says    = "shows MBIST_DONE 1 with MBIST_FAIL 0"
+
+# The store port's address write register without its reset, caught by the
+# core reset in scan capture and by the power-up starts
+[[fault]]
+name    = "address_write_reset_capture"
+patch   = "tests/faults/address_write_reset.patch"
+command = "make --no-print-directory -f tb/bench.mk bench-verilator BENCH_RUNS=test=reset_capture,seed=9"
+says    = "FAIL  verilator  test=reset_capture,seed=9  (exit 0: BENCH FAIL"
+
+[[fault]]
+name    = "address_write_reset_power_up"
+patch   = "tests/faults/address_write_reset.patch"
+command = "make --no-print-directory -f tb/bench.mk bench-random-start"
+says    = "FAIL  random start"
