@@ -37,13 +37,17 @@ step function bash -c "make --no-print-directory grade-design && \
     signoff run $CONF --only lock,design,bench,coverage,mutants -j $THREADS --out build/signoff/ci-function"
 step lock-850mhz signoff run $CONF_850 --only lock --out build/signoff/ci-lock-850mhz
 
-# Bench from random start values, and the entry clock gate check on its bad case
+# Bench from random start values, power-up starts among them, and the entry
+# clock gate check on its bad case
 step bench-random-start make --no-print-directory -f tb/bench.mk bench-random-start BENCH_THREADS="$THREADS"
 step bench-bad make --no-print-directory -f tb/bench.mk bench-bad BENCH_THREADS="$THREADS"
 
 # Read slot and unmapped address cases in full, on the bench binary just built
 step bench-cases make --no-print-directory -f tb/bench.mk bench-verilator BENCH_RUNS="test=read_slot test=unmapped" \
     BENCH_THREADS="$THREADS"
+
+# Core resets in scan capture with a half accepted at the edge before, in both simulators
+step bench-capture make --no-print-directory -f tb/bench.mk bench BENCH_RUNS="test=reset_capture,seed=9" BENCH_THREADS="$THREADS"
 
 # STATUS order of the BIST bits under split arrivals, and the testbench on a lost order
 step unit-status make --no-print-directory -f tb/unit.mk unit-status unit-status-bad BENCH_THREADS="$THREADS"
