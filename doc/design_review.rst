@@ -207,7 +207,9 @@ in the models that ``make model`` runs.
        6.1, require.
      - The shift simulation through all eight chains on the netlist,
        ``make check-scan``, and its bad case ``make check-scan-bad``.
-       Capture is a tester rule and has no run of its own.
+       Capture is a tester rule. The bench run ``+test=reset_capture``
+       pulses ``clk`` alone in capture, with ``apb_clk`` stopped, and resets
+       the core there (specification section 12).
    * - R3-1
      - Dropping the readies at the edge after the reset pin is first sampled
        means reading the first synchronizer flop, which may be metastable,

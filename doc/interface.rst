@@ -623,7 +623,12 @@ after stitching, and the longest chain is at most 5% longer than the shortest.
 In capture, each capture cycle pulses exactly one of ``clk`` and ``apb_clk``.
 The paths between the two domains are not timed for hold, and a capture that
 pulses both at once can corrupt them. In ``test_mode`` the reset pins act
-directly on their domains without the synchronizers.
+directly on their domains without the synchronizers. The readies of a
+domain then fall with its pin, its logic is reset at every edge while the
+pin is low, and the readies stay low for at least two edges after the pin
+rises. A store half accepted at the last edge before ``rst_n`` falls is
+discarded with the rest of the queue, and the queue is empty after the
+reset, as section 8.2 gives.
 
 9.3 Memory BIST
 ---------------

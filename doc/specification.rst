@@ -777,6 +777,19 @@ lookup latency of 3 cycles at both. The RTL
 assertions are enabled once a core reset applied at ``rst_n`` has been
 released, and ``make bench-random-start`` runs the bench from random
 two-state start values to show that none fires before the reset has acted.
+It also runs one short run from 60 more starts. A register that keeps its
+value through a core reset shows in functional mode only from a start in
+which the reset register is set from the first edge and that register holds
+1. In a reset in traffic the readies fall one edge before the reset, so
+the handshake registers already hold 0 when it begins (section 2.2).
+
+In scan capture the reset pins act without the synchronizers, so a store
+half accepted at the edge before ``rst_n`` falls is still in the store
+port's registers when the queue is reset. The run ``+test=reset_capture``
+stops ``apb_clk``, enters capture and resets the core right after such an
+edge, for the address half, the data half and both. It then fills the queue
+in functional mode, checks that each channel takes exactly 48 halves, and
+drains every store against the reference model.
 
 The power-virus run (``+test=virus``) sets ``CTRL.GATE_OPEN`` and offers, at
 every edge, a full-mask store with inverted data and a full-mask lookup that
