@@ -73,6 +73,7 @@ Run  Commit   Stage reached      WNS ps      TNS   Hold WNS ps     Hold cells CT
 55   d019869  sign-off (28)      +84.1 (s)   0     +8.3 (s)        3,146 / 6,928         63        0     8,474.9 (s)
 56   cb271f3  sign-off (29)      +89.6 (s)   0     +13.8 (s)       3,050 / 6,942         28        0     8,439.7 (s)
 57   5b187d0  sign-off (30)      +89.6 (s)   0     +13.8 (s)       3,050 / 6,942         28        0     8,439.7 (s)
+58   9d480bb  sign-off (31)      +89.6 (s)   0     +13.8 (s)       3,050 / 6,942         28        0     8,439.7 (s)
 ===  =======  =================  ==========  ====  ==============  ====================  ========  ====  ===========
 
 Notes to the table:
@@ -166,6 +167,7 @@ Run    Record                          Decision
 55     ``r53_mends.rst``               SIGNOFF PASS at both grades, utilization item missed, release 2.3
 56     ``r56_release.rst``             synthesis at high effort, utilization 0.48472, views of 2.3 fail rebuilt
 57     ``r56_release.rst``             SIGNOFF PASS at both grades, every own check passes, release 2.4
+58     ``r58_reset_tests.rst``         capture reset run and power-up starts, faults 5 of 5, same layout as 57
 =====  ==============================  ============================================
 
 3 Pictures and reports
@@ -296,3 +298,8 @@ SS is +177.6 ps.
 beside the locked limits, then ``signoff run --release`` of both grades on
 its build. The row gives the 1 GHz figures. At 850 MHz setup at SS is
 +177.6 ps. Same layout and figures as run 56.
+
+(31) ``make signoff`` in a fresh clone beside the locked limits, with the
+capture reset run, the power-up starts and the planted lost address write
+reset. The row gives the 1 GHz figures. At 850 MHz setup at SS is
++177.6 ps. Same layout and figures as run 57.

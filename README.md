@@ -51,6 +51,10 @@ git tag -a v2.3 d019869 -m "Release 2.3"
 git tag -a v2.4 5b187d0 -m "Release 2.4"
 ```
 
+The commits after 5b187d0 add tests, run records and documents, and keep
+the RTL, flow and views of release 2.4; run 58 built them again at 9d480bb
+with the same figures.
+
 Each release is rebuilt from its commit. At 5b187d0, `make signoff`
 builds release 2.4, and at d019869 release 2.3 (`make all views`). At 5fd219d, `make signoff` builds
 the base and ECO 2 (`make all views`, then `make ECO=eco2 all views`). At
@@ -135,6 +139,47 @@ those of run 57 at 5b187d0.
 | Power at the virus load, 1 GHz | 66.44 mW | at most 67.3 mW | 65.55 mW, met |
 | Cell area without macros, taps and fill | 8,474.9 um2 | at most 8,525 um2 | 8,439.7 um2, met |
 | Setup slack at SS, 1 GHz | +84.1 ps | at least +50 ps | +89.6 ps, met |
+
+## Resets in scan capture and at power-up
+
+A fault that removes the reset of the store port's address write register
+passed every test of CI at a256ed0. From 63ce5ab the bench catches it at
+the ports, in two ways, with the RTL of release 2.4 unchanged:
+
+- The run `+test=reset_capture` resets the core in scan capture right after
+  an edge that accepted an address half, a data half or both. In capture
+  the reset pins act without the synchronizers, so that half is still
+  registered when the queue is reset, and with the fault it becomes an
+  entry that no store sent. The run then fills the queue, checks 48 halves
+  on each channel and drains every store against the reference model. It
+  fails on the fault, and on the data write register without its reset, in
+  both simulators.
+- `make bench-random-start` also runs one short run from 60 more start
+  values. The fault shows in functional mode only from a power-up state in
+  which the reset holds from the first edge and the register starts at 1,
+  about one start in sixteen, and it fails from starts 19 and 50.
+
+In a reset in traffic the readies fall one edge before the reset, so the
+register already holds 0 when the reset begins. In functional mode the
+fault therefore shows only from those power-up states. The sign-off
+configuration `signoff/vsq.toml` plants the fault once for each of the two
+tests. CI runs both (37f6e60). Run 58 ran `make signoff` at 9d480bb in a
+fresh clone beside the locked limits, at 8 threads, in 79 minutes, and
+ended with no failed step:
+
+```
+PASS  faults       5 of 5 items passed, 1062 s
+SIGNOFF PASS vsq: 30 passed; not applicable: frozen, antenna, levels, record
+SIGNOFF PASS vsq_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record
+check-layout PASS: failures 0, open items 0
+```
+
+It built the layout of release 2.4 again, with every figure equal to run
+57's, EQUIVALENT from the equivalence step and every own check passing.
+The release runs were not repeated, since the layout, views and recorded
+figures are unchanged. The interface (section 9.2), the specification
+(section 12) and review row R2-4 state the capture case. Record:
+[runs/r58_reset_tests.rst](runs/r58_reset_tests.rst).
 
 ## Release 2.3
 
@@ -594,7 +639,8 @@ layout.
 | Unmapped reads return 0 with `apb_pslverr` 1, writes ignored | closed, `vsq_apb_regs`; `unmapped` over all 4,087 unmapped byte addresses, fails before and passes after |
 | `STATUS` keeps the order of `MBIST_FAIL` and `MBIST_DONE` across the crossing, crossing declaration says how | closed, `vsq_apb_regs` and the sign-off crossing entries; `make unit-status` fails on 2.2's register block and passes after, `unit-status-bad` in CI |
 | ECO 2's guard rule held in the RTL and bench | closed, b7aba7b; the bench's `guard_restart` case |
-| Faults planted again by sign-off | closed, `faults` 3 of 3 (runs 55 and 57) |
+| Faults planted again by sign-off | closed, `faults` 3 of 3 (runs 55 and 57), 5 of 5 with the lost address write reset planted for each of its two tests (run 58 at 9d480bb) |
+| A lost reset of the store port's address write register fails a test at the ports | closed, 63ce5ab and 4bd04e7: `reset_capture` fails on it in both simulators, and so do starts 19 and 50 of the power-up starts; both run in CI (37f6e60) |
 | One new layout of the mended RTL, signed off at both grades with every locked limit, the goals, equivalence and every own check on the final netlist | closed by release 2.4: run 57 at 5b187d0, `make signoff` with no failed step and `signoff/pending` empty. Release 2.3 (run 55) passed the sign-off command at both grades but missed the utilization item, and is not signed off |
 | check-layout, starting utilization within 0.5 points of 48% in the frozen outline | closed by release 2.4: 0.48472 (6,586.0 um2 of cells, synthesis at high effort, 7613348); release 2.3 missed it at 0.48525, and its row `check-layout-utilization` stood in `signoff/pending` from 2c7d2a9 to cb271f3 |
 | An own check fails on a miss unless `signoff/pending` holds its row | closed, 2c7d2a9: check-layout reads `signoff/pending` and nothing else, ends open with the row and fails without it; `check-layout-bad` fails a missed utilization (0.492) with no row, which the check of 62d2616 passed. No other own check takes a list of misses. |
@@ -604,9 +650,22 @@ layout.
 | Views of release 2.4 | closed, `views/` (5b187d0): both timing models at both grades new, abstract unchanged; those of release 2.3 stand at tag v2.3 |
 | Documents: specification 3.3, 3.4, 9.2; interface 5.5, 10.1, 10.2; the corrections of the interface and the specification merged in e78e5cc; integration notes 6.2, 13 and 14; review rows DR5-1 to DR5-3; records of runs 52 to 57 | closed |
 | Mutants of the new lookup logic | closed: survivor 26 of run 52 and survivor 18 of runs 52 to 54 got cases that catch them (`read_order` at every entry, `stale_lines`), and runs 55 and 57 left only mutant 3 |
-| CI with the new cases, the unit bench of `STATUS` and its bad case, and the layout check's bad cases, under 20 minutes with an empty HOME | closed: `.ci/run` in a fresh clone of e01cdc1 (the code of 5b187d0) with an empty HOME at 8 threads, 14 of 14 passed in 662 s; the flow step's layout check passed utilization at 0.48472, and the layout-bad step failed the check on all three bad cases, the missed utilization with no row among them. Left out of CI, for their time: the layout stages after scan stitching, the sign-off runs of the full layout and `check-pins-bad`, which needs a built abstract. |
+| CI with the new cases, the capture reset run and the power-up starts, the unit bench of `STATUS` and its bad case, and the layout check's bad cases, with an empty HOME | passes, with its time open: `.ci/run` in a fresh clone of 37f6e60 with an empty HOME at 8 threads gave 15 of 15 passed in 1,296 s, over the 20 minutes aimed at. Building the bench in Verilator took 523 s of it (the `bench-bad` step), about as long as the bench of a256ed0 took on this machine beside a layout run (464 s). `bench-capture` took under 1 s and `bench-random-start` 55 s. Left out of CI, for their time: the layout stages after scan stitching, the sign-off runs of the full layout and `check-pins-bad`, which needs a built abstract. |
 
 ## Known weaknesses
+
+- The run `reset_capture` is not among the twelve runs of the sign-off
+  bench, so the sign-off command's bench, gate simulation and mutant draw
+  do not run it; the planted fault of `signoff/vsq.toml` runs it. The
+  power-up starts are drawn, not chosen: a lost reset of another one-bit
+  register shows from about one start in sixteen, which the 60 starts
+  reach with a chance of about 98%. No test resets the APB domain in scan
+  capture.
+- One seed does not give the same traffic in both simulators, because the
+  bench's processes share one random source and the two simulators run
+  them in another order (`+test=random +seed=1` prints `stores 2198/2200`
+  in Verilator and `stores 2138/2144` in the four-state simulator). Which
+  draws move first was not looked into.
 
 - Release 2.4 starts the frozen outline at 0.48472, 4.9 um2 of cells
   under the band's upper edge of 0.485, with synthesis at high effort. A
@@ -767,7 +826,7 @@ C compiler for the protocol models.
 | `make check-spares` | Every spare cell against the table of the spare stage: master, place and tie nets (`check-spares-bad` fails on a resized spare and a spare input off its tie). |
 | `make GRADE=850mhz TARGET` | Runs `timing`, `ci-flow`, `check-skew` or a grade's own checks with the constraints or sign-off run of the 850 MHz grade (the default is `1ghz`). |
 | `make bench` | All testbench runs in Verilator and in the four-state simulator (`PERIOD_NS=1.0` for the 1 GHz period). |
-| `make bench-random-start` | Bench runs from random start values, in which no assertion may fire. |
+| `make bench-random-start` | Bench runs from random start values, in which no assertion may fire, and one short run from 60 more starts for the power-up states. |
 | `make unit-counter`, `make unit-counter-bad` | The event counter's unit bench, and its failure on a late carry. |
 | `make unit-counter-read`, `make unit-counter-read-bad` | Counter and `ERROR` reads across a core reset with a drifting APB clock, and their failure on an inverted error flag. |
 | `make check-pins` | The abstract's signal pins against the pin table of release 1.1. |
@@ -796,4 +855,4 @@ C compiler for the protocol models.
 | `runs/` | Table of runs, a record of each run that decided something, report excerpts and pictures |
 | `eco/` | ECO 2's patch of the RTL, bench and interface text of release 2.1, and the make rules of the ECO build, which run at tag v2.2 |
 | `tests/cases/` | Bad inputs that the own checks must fail |
-| `tests/faults/` | The faults of release 2.2 that release 2.3 mends, which the sign-off command plants again and the bench must fail |
+| `tests/faults/` | The faults of release 2.2 that release 2.3 mends and the lost address write reset, which the sign-off command plants again and the bench must fail |
